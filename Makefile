@@ -1,0 +1,30 @@
+# kingklip-rxq
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/kingklip_rxq.toml
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all ci signoff-bench signoff test
+
+CI_STEPS ?= signoff-bench check-stack check-stack-fails ci-flow check-floorplan check-floorplan-fails signoff-early
+
+all: place
+
+# Run the testbench and the lock and design checks
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Run every check on the built layout
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+test: signoff-bench
+
+# Run every CI step and print the tally
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)

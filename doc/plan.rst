@@ -1,0 +1,462 @@
+Plan
+====
+
+kingklip-rxq is the receive descriptor queue manager of one 200GbE port of an
+SR-IOV NIC. It classifies each received frame to one of 64 functions and 256
+queues, hands the frame a prefetched receive descriptor, and issues one DMA
+command for it. After the DMA engine acknowledges the data write, the block
+writes the completed descriptor back into the host ring. The design is one flat
+level, ``kingklip_rxq``, with 11 SRAM macros, built at 850 MHz on a seven-metal
+ASAP7 stack whose top layer is M7.
+
+The ports, word formats and registers are in the Interface document. This plan
+gives the structure behind them and derives the sizes and margins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+   * - ``core_clk``
+     - clock
+     - 1.176 ns (850 MHz), setup uncertainty 35 ps, hold 8 ps
+   * - ``pcie_clk``
+     - clock
+     - 2.000 ns (500 MHz), asynchronous to ``core_clk``, setup uncertainty
+       60 ps, hold 8 ps
+   * - ``core_rst_n``
+     - reset
+     - active low, asynchronous at the pin, two-flop synchronizer, synchronous
+       inside
+   * - ``pcie_rst_n``
+     - reset
+     - the same, into ``pcie_clk``
+   * - ``func``
+     - mode
+     - both clocks at speed, ``scan_en`` = 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns, ``scan_en`` = 1
+
+Every flop has a synchronous reset or none. Data registers (word and command
+pipelines, line buffers) have no reset. The ``pcie_clk`` domain holds only the
+write side of the doorbell FIFO and its input registers. The only crossings
+are the FIFO's Gray-coded pointers, the FIFO's reset request and reset flag,
+and the two reset pins, each through a two-flop synchronizer.
+
+The core clock comes from the receive pipeline's 256-bit bus at 200 Gb/s
+(200 Gb/s over 256 bits is 781 MHz, so 850 MHz leaves 9% of margin).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - unit
+     - macros
+     - job
+   * - ``rxq_ingress``
+     -
+     - input register of ``meta_*``, even-cycle accept, reservation of a
+       command credit, a completion entry and a response slot
+   * - ``rxq_classifier``
+     - ``u_tag0``, ``u_tag1`` (``fakeram_256x128``), ``u_function_pool``
+       (``fakeram7_256x32``)
+     - set hash, tag read, 4-way compare and way select, function and pool
+       read, queue selection
+   * - ``rxq_config``
+     -
+     - configuration decode, global registers, counters, weights, filter
+       staging, response FIFO and deferred disable responses
+   * - ``rxq_ring_manager``
+     - ``u_ring_config``, ``u_ring_pointers`` (``fakeram_256x64``)
+     - ring base and size, pointer read-modify-writes for doorbells, fetch
+       issue, reclaim and configuration, pending bits, fetch requests
+   * - ``rxq_doorbell``
+     - ``u_fifo`` (``fakeregfile_32x46``)
+     - 32-entry doorbell FIFO from ``pcie_clk`` to ``core_clk``, reset
+       handshake
+   * - ``rxq_scheduler``
+     -
+     - weighted round-robin choice of the next queue to fetch
+   * - ``rxq_desc_cache``
+     -
+     - per-queue cache state, fetch slot table, fill control, read mux,
+       command build
+   * - ``rxq_desc_lane`` (4)
+     - ``u_descriptors`` (``fakeram_256x128``)
+     - lane ``k`` of every slot's line buffer, its fill mux and its macro
+   * - ``rxq_writeback``
+     - ``u_completions`` (``fakeram_256x128``)
+     - completion FIFO, acknowledgement bitmap, in-order release, line merge,
+       ``host_wb_*``
+   * - wrappers
+     -
+     - ``rxq_sram_*`` for each macro kind, ``rxq_clock_gate``, ``rxq_sync``,
+       ``rxq_reset_sync``
+
+Frame pipeline
+--------------
+
+The ingress takes a word only in an even cycle, so a frame touches each macro
+on odd edges and leaves the even edges for fills, configuration and the
+initialization walk. The ingress reserves everything that a frame can need
+before it raises ``meta_ready``, so nothing after the ingress register stalls.
+Edge numbers count from the edge that accepts the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - work
+   * - 0
+     - word captured in the ingress register
+   * - 1
+     - set hashed from the register, both tag macros sample it
+   * - 2
+     - tag read, 4-way compare and way select, registered
+   * - 3
+     - function and pool macro samples the set, enabled on a hit only
+   * - 4
+     - way field selected, queue computed, registered
+   * - 5
+     - per-queue state read and updated in the same cycle, the descriptor
+       macro of the queue's read lane samples the queue, and a fill is decided
+       if this frame takes the last cached descriptor and the next line is
+       staged
+   * - 6
+     - the fill, if any, written into all four descriptor macros, and in other
+       registers the descriptor read with the first 2:1 mux of each lane pair
+   * - 7
+     - final 2:1 mux and command build into the output register, completion
+       entry written
+   * - 8
+     - ``host_cmd_valid`` sampled by the DMA engine
+
+The tag read, compare and way select share one cycle, the pattern of the tag
+stage in "A Low-Latency, Energy-Efficient L1 Cache Based on a Self-Timed
+Pipeline" (Cache Implementation, Pipeline Stages), where the tag memory is read
+and compared before the data memory is touched.
+
+Accept to command takes 8 of the 9 cycles that the specification allows. The
+ninth is kept for one repeater stage if the placed design needs it, most
+likely at edge 5. Per-queue state is read and written in one cycle, so frames
+two cycles apart to one queue need no bypass. The fill decided at edge 5 is
+written at edge 6, and the next frame to the queue reads the new line at
+edge 7, so a queue that receives a frame every two cycles loses none at the
+turn of a line.
+
+A configuration word rides the pipeline in a frame slot. Its register writes
+take effect at the stage where frames read them: ``MISS_CONTROL`` at edge 4
+and queue ``CONTROL`` at edge 5. A filter ``COMMIT`` reads the tag word on an
+even edge, writes it back with the new way on a later even edge, and writes
+the function and pool macro exactly two cycles after that. A frame reads the
+tags two cycles before it reads the function and pool, so it sees the old or
+the new entry.
+
+Macro port schedule
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - macro
+     - odd edges
+     - even edges
+   * - tag 0 and 1
+     - frame tag read
+     - configuration read-modify-write (the kit RAMs have no write mask),
+       initialization walk
+   * - function and pool
+     - frame read on a hit
+     - configuration write, initialization walk
+   * - descriptor 0 to 3
+     - frame read (one macro)
+     - line fill (all four at one address)
+   * - completion
+     - entry write
+     - release read-ahead (also on odd edges without an entry write)
+   * - ring configuration
+     - write-back line address
+     - pointer operations (base and size)
+   * - ring pointers
+     - write of the read-modify-write
+     - read of the read-modify-write
+
+Configuration accesses to the ring configuration macro take precedence over
+both kinds of edge. The ring pointer macro serves one read-modify-write every
+two cycles, shared by fetch issue (which also writes ``HEAD``), doorbells,
+reclaim and configuration.
+
+Per-queue state
+---------------
+
+Each queue's cache state lives in flops, so the edge-5 lookup is a 256:1 mux
+and a small update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - enabled, draining
+     - 2
+     - queue control
+   * - cached count
+     - 3
+     - descriptors of the cached line still unused (0 to 4)
+   * - read position
+     - 2
+     - lane of the next cached descriptor
+   * - line index
+     - 13
+     - ring line of the cached line
+   * - issue and fill sequence
+     - 12
+     - modulo-64 counters of lines fetched and filled; lines ahead is their
+       difference
+   * - next line staged, slot
+     - 7
+     - the next line in ring order has returned, and where it is
+   * - demand count and limit
+     - 13
+     - frames in the current window, lines allowed ahead
+   * - idle age
+     - 4
+     - windows without a frame
+
+A frame's ring index is ``4 * line_index + read_position``. The ring pointer
+macro keeps tail, fetch index and ``HEAD`` for each queue, and a pending bit in
+flops says that the tail and the fetch index differ.
+
+Fetch slots
+-----------
+
+A fetch slot holds one outstanding fetch, and then its returned line until the
+line is filled. Its table entry gives the state (free, outstanding, staged or
+dropping), the queue, the sequence number, the ring index of the first fetched
+descriptor and the count of fetched descriptors. Lane ``k`` of every slot's
+line sits in ``rxq_desc_lane`` ``k``, each slot's slice behind its own clock
+gate.
+
+A returned line is staged. If it is its queue's next line, the queue's
+next-line flag points at it, and if the queue has nothing cached it is filled
+at the next free even edge. A fill sets the queue's line index, read position
+and count from the slot, frees the slot, and looks up the slot of the
+following line. Fills for one queue go strictly in ring order, whatever order
+the lines return in.
+
+The slot rules, prefetch limits, demand window and reclaim are given in the
+Interface document (Descriptor cache). They keep idle and slow queues from
+holding the slots that busy queues need. Of the ``FETCH_SLOTS`` slots, four are
+kept for queues that have nothing, and one queue alone can use all of the
+others.
+
+The scheduler gives each free slot to a function in weighted round-robin
+order, then to that function's queue with the fewest cached descriptors plus
+four for each line ahead. It is pipelined over two cycles. The pointer
+read-modify-write checks again that there is something to fetch, and cancels
+the fetch otherwise.
+
+Write-back
+----------
+
+Every deliver command takes a completion entry in command order. The entry
+holds the queue, the ring index and 104 bits of completion. The release reads
+entries ahead into a window of flops on every edge without an entry write,
+sends the oldest one once its acknowledgement bit is set, and merges a run of
+one queue within one ring line into one ``host_wb`` line. Each line's address
+comes from a ring configuration read on an odd edge.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+Accept to command is 8 core cycles (9.4 ns) with one cycle in reserve.
+
+Throughput against the fetch round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One frame every two cycles is 425 Mpps, against 298 Mpps for 64-byte frames
+at 200 Gb/s (84 bytes each on the wire). It needs 0.5 descriptors a cycle, one
+line every 8 cycles. With ``P = FETCH_SLOTS - 4`` slots free to prefetch and a
+mean slot hold of ``H`` cycles (the round trip plus the time staged), fetches
+supply ``4 * P / H`` descriptors a cycle, so the rate holds while ``H`` stays
+within ``8 * P`` cycles. The round trip supported by the chosen slot count is
+therefore ``8 * (FETCH_SLOTS - 4)`` cycles, and the workloads of the testbench
+run at 90% of it.
+
+The ring pointer macro gives 425 M read-modify-writes a second. Fetch issue
+takes 106 M of them at the sustained rate, which leaves 319 M for doorbells,
+so doorbells must post at least 1.5 descriptors each on average (the
+workloads post four).
+
+The completion macro is written on every odd edge at the sustained rate, and
+so runs at exactly its port's capacity there. At the 298 Mpps line rate, 30%
+of the odd edges carry no write, and the release uses them to catch up after a
+credit gap.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 7
+     - 16.72 x 84.0
+     - 9,831
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351
+   * - ``fakeregfile_32x46``
+     - 1
+     - 6.08 x 16.8
+     - 102
+   * - total
+     - 11
+     -
+     - 11,689
+
+The core is sized at 52% utilization, counted as standard cells and macros
+over the core area, with a 4:1 aspect. The first synthesis gives the cell area
+and the outline, and the README and the run records carry the figures.
+
+Pins and tracks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - north
+     - ``host_*``
+     - 1,332
+     - M5
+   * - south
+     - ``meta_*``, ``rsp_*``, ``core_clk``, ``core_rst_n``
+     - 198
+     - M5
+   * - west
+     - ``db_*``, ``pcie_clk``, ``pcie_rst_n``
+     - 50
+     - M4
+   * - east
+     - ``scan_*``
+     - 33
+     - M4
+
+M5 has a pitch of 48 nm, so a 444 um north edge has about 9,250 tracks for
+1,332 pins. M6 runs east to west at a 64 nm pitch, so a 111 um tall core has
+about 1,730 M6 tracks, or about 1,390 after a 20% grid share, against about
+500 signals that cross each macro.
+
+IR budget
+~~~~~~~~~
+
+The static IR drop limit is 3% of the supply on each rail. The macros are
+taken at the specification's powers (2.0 mW for each 256x128 macro, 1.0 mW for
+each smaller one, 16 mW in all). The grid feeds every cell from the M7 straps,
+which are the block's power pins, through M6 straps and via stacks to the M1
+rails and M2 followpins.
+
+Floorplan
+---------
+
+The strip runs west to east with the parser to the south and the DMA engine to
+the north. The 84 um tall 256x128 macros nearly fill the core's height, so all
+macros stand in one row flush with the core's south edge, and a standard-cell
+band runs the full length above them. Every kit macro has its pins on one
+edge, on M4, and blocks M1 to M4. Each macro faces the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 28 22
+
+   * - region, west to east
+     - macros and pin side
+     - logic
+     - ports
+   * - doorbell and ring
+     - doorbell FIFO facing west, ring configuration and ring pointers facing
+       east
+     - ``pcie_clk`` write side at the west edge, ring manager and scheduler
+     - ``db_*`` west, ``host_fetch_req_*`` north
+   * - classifier
+     - tag 0 facing east, tag 1 and function-pool facing west
+     - ingress, hash, compare, configuration
+     - ``meta_*``, ``rsp_*`` south
+   * - lanes 0 and 1
+     - descriptor 0 facing east, descriptor 1 facing west
+     - both slices, pair mux
+     - fetch data bits 255:0 north
+   * - descriptor control
+     -
+     - per-queue state, slot table, final mux, command
+     - ``host_cmd_*``, fetch response tag north, ``core_clk`` south
+   * - lanes 2 and 3
+     - descriptor 2 facing east, descriptor 3 facing west
+     - both slices, pair mux
+     - fetch data bits 511:256 north
+   * - write-back
+     - completion macro facing west
+     - acknowledgement bitmap, release, merge
+     - ``host_ack_*``, ``host_wb_*`` north, ``scan_*`` east
+
+The fetch response is bit-sliced, so each 128-bit quarter enters the north
+edge right above its lane. Signals that cross a macro run on M5, M6 or M7.
+Macros keep a halo of at least 2 um, and the band above the row is at least
+14 um tall so that its rows get taps.
+
+Power, clock and scan
+---------------------
+
+The rails are the cells' M1 rails with M2 followpins. Straps run on M6
+(horizontal) and M7 (vertical) only, with nothing on M3 to M5 but vias. The
+M7 straps are the block's power pins, because the chip grid lands on M7. The
+grid's share of M6 and M7 tracks starts near 20% and is recorded in the runs.
+
+``core_clk`` enters at the middle of the south edge and drives the core
+registers and the core-side clock pins of ten macros through one tree. The
+macro clock pins hang on the register tree. Each fetch slot's slice has its
+own clock gate in each lane, built from the kit's ICG cell with its test
+enable tied to ``scan_en``. LVT is the base flavour. SLVT is used only where
+timing repair needs it, and at most 25% of instances.
+
+There are 16 scan chains, 15 on ``core_clk`` balanced within 5% and one on
+``pcie_clk``. ASAP7's scan flop has no asynchronous reset and only an inverted
+output, so the chains invert. The flow swaps flops for scan flops after the
+floorplan and stitches the chains by placement after global placement. No
+chain ends on a synchronizer's first stage.
+
+Seven-metal stack
+-----------------
+
+A project script derives the seven-metal platform from the installed ASAP7
+platform by removal only: M8, M9, V7, V8 and the pad layer go from the
+technology LEF, from the RC settings and extraction rules, and from the
+tracks. Every flow stage and the sign-off configuration use the derived
+files, so the kit's rule decks still apply.
