@@ -38,9 +38,10 @@ argument and described in the Verification document.
      - With four lines ahead, one queue gets 68 Mpps at a 200-cycle round
        trip.
      - high
-     - Lines ahead are limited by the prefetch share (``FETCH_SLOTS - 4``)
-       and the demand limit only. The scheduler favours the queue with the
-       fewest cached and staged descriptors.
+     - Lines ahead are limited only by the prefetch share
+       (``FETCH_SLOTS - 4``) and by the queue's demand over one round trip.
+       The scheduler favours the queue with the fewest cached and staged
+       descriptors.
      - ``single`` (one function, then one queue, at one frame every two
        cycles)
    * - R4
@@ -126,9 +127,10 @@ argument and described in the Verification document.
      - Queues that receive a frame every 2,000 cycles are never idle, hold
        all prefetch slots with staged lines, and starve a busy queue.
      - high
-     - Each queue's lines ahead are limited by its demand in the last
-       window, and a fetch that finds no slot may reclaim a staged line above
-       that limit.
+     - A queue prefetches only while it holds fewer descriptors than it
+       received in the last demand window, which is set to the round trip,
+       and a fetch that finds no slot may reclaim a staged line beyond that
+       demand.
      - ``slots`` (slow queues beside a busy one)
    * - R16
      - A core reset while ``pcie_clk`` is stopped, or shorter than one

@@ -546,17 +546,25 @@ Fetch slots (``FETCH_SLOTS``, default 32) are shared by all queues:
 - A fetch for a queue that has no line cached, staged or outstanding may take
   any free slot.
 - Any other fetch is a prefetch. A prefetch is issued only while more than
-  four slots are free, only for a queue that is not idle, and only while the
-  queue's lines ahead (outstanding and staged) stay below its demand limit.
-- A queue is idle when it has received no frame for ``IDLE_WINDOWS`` demand
-  windows (default 8 windows of 256 cycles, 2,048 cycles).
-- The demand limit of a queue is the number of frames that it received in the
-  last complete demand window, divided by four and rounded up, and at most
-  ``FETCH_SLOTS - 4``.
+  four slots are free, only for a queue that is not idle, only while the queue
+  has fewer than ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and
+  only while the descriptors that it holds, cached plus four for each line
+  ahead, are fewer than its demand.
+- The demand of a queue is the number of frames that it received in the last
+  complete demand window of ``DEMAND_WINDOW`` cycles. Set the window to the
+  fetch round trip of your host. A queue then holds about what it uses in one
+  round trip, and its lines do not wait staged in the slots that other queues
+  need.
+- A queue is idle when it has received no frame for ``IDLE_PERIODS`` periods
+  of 256 cycles (default 8 periods, 2,048 cycles).
 - A fetch that finds no slot reclaims the newest staged line of a queue that is
-  idle or above its demand limit and has no later line outstanding. The line
-  is dropped, and that queue's fetch index moves back to the line's first
-  fetched descriptor, so it is fetched again later.
+  idle, or that would still hold at least its demand without that line, and
+  that has no later line outstanding. The line is dropped, and that queue's
+  fetch index moves back to the line's first fetched descriptor, so it is
+  fetched again later. An allowed prefetch that finds four or fewer slots free
+  may reclaim such a line in the same way.
+- Every frame that reaches its queue counts toward the queue's demand and
+  clears its idle age, whatever command it gets.
 
 Functions take free slots in weighted round-robin order by their ``WEIGHT``
 registers. Within a function, the queue with the fewest cached and staged
@@ -578,10 +586,11 @@ Queue disable
 Writing 0 to the enable bit of an enabled queue starts a drain. While it
 drains, the queue's frames get discard commands (reason 2), its staged lines
 are freed, and its outstanding fetches are freed when they return, without a
-fill. The response to the disable is sent once the queue's last completion has
-been written back and every fetch of the queue has returned. Base and size
-writes are refused (status 1) while the queue is enabled or draining, and so is
-an enable write while it drains. At most four disables may drain at once, and a
+fill. The response to the disable is sent once every completion taken before
+the disable, of any queue, has been written back and every fetch of the queue
+has returned. Base and size writes are refused (status 1) while the queue is
+enabled or draining, and so is any ``CONTROL`` write while it drains. Writing 1
+to an enabled queue changes nothing and is answered with status 0. At most four disables may drain at once, and a
 fifth disable write is answered with status 3 (busy) and changes nothing.
 
 Doorbells
@@ -606,9 +615,11 @@ and must never be acknowledged.
 The block releases the oldest outstanding entry once it is acknowledged, so
 completions leave in command order and never before their data write.
 Consecutive entries of one queue whose descriptors lie in one ring line are
-merged into one write-back line. A line is held open while the next entry
-continues its run, for at most ``MERGE_LIMIT`` cycles (default 16), and is sent
-at once otherwise.
+merged into one write-back line. A line is held open while the next entry in
+command order has been written and continues the run, for at most
+``MERGE_LIMIT`` cycles from the line's first entry (default 16). It is sent at
+once when no later entry exists yet or the next one does not continue the
+run.
 
 When fewer than 64 entries are free, a frame of a function that holds more than
 ``4 * WEIGHT`` entries gets a discard command (reason 4).
@@ -618,7 +629,9 @@ Registers
 
 A configuration word addresses a register by table, index and field. An
 address outside the tables below gets status 2. Reads of write-only fields and
-writes of read-only fields also get status 2.
+writes of read-only fields also get status 2. A write of a value outside a
+field's stated range gets status 1 and changes nothing. Write data bits outside
+the register's fields are ignored.
 
 .. list-table:: Tables
    :header-rows: 1
@@ -660,13 +673,14 @@ writes of read-only fields also get status 2.
    * - 2
      - ``DEMAND_WINDOW``
      - RW
-     - 256
-     - [11:0] demand window in cycles (16 to 4095)
+     - ``8 * (FETCH_SLOTS - 4)``
+     - [11:0] demand window in cycles (16 to 4095), the fetch round trip
    * - 3
-     - ``IDLE_WINDOWS``
+     - ``IDLE_PERIODS``
      - RW
      - 8
-     - [3:0] windows without a frame before a queue is idle (1 to 15)
+     - [3:0] periods of 256 cycles without a frame before a queue is idle
+       (1 to 15)
    * - 4
      - ``MERGE_LIMIT``
      - RW
@@ -829,7 +843,8 @@ The block settles every meeting of requests on one resource as follows.
      - A frame that takes the queue's last cached descriptor, while the next
        line is staged, decides the fill in the same cycle, and the next frame
        to the queue, two cycles later, finds the new line. A line that returns
-       to a queue with nothing cached is filled at the next free even edge.
+       to a queue with nothing cached is filled within six cycles of the
+       response.
        A frame that arrives before that fill gets a discard command.
    * - acknowledgement and release on one entry
      - An acknowledgement in the cycle before the entry would be released
@@ -872,10 +887,15 @@ A PCIe reset alone clears the doorbell write side and empties the FIFO.
 ``pcie_rst_n`` must stay low for at least four ``pcie_clk`` cycles with the
 clock running. The core side's read side is held in reset until it has seen
 the write side's reset assert and release, so no old doorbell is replayed.
-``db_ready`` is low while either side is in reset, and rises no earlier than
-the second ``pcie_clk`` cycle after both are out of it. The core domain and its
-tables are not affected. Doorbells in flight when the PCIe reset asserts are
-lost.
+The core domain and its tables are not affected.
+
+``db_ready`` falls within three ``pcie_clk`` edges after ``pcie_rst_n`` falls,
+and within four after a core reset reaches the write side. Doorbells taken in
+that window, or still in the FIFO, are lost. After the reset handshake both
+sides leave reset, and ``db_ready`` rises about nine ``pcie_clk`` edges after
+``pcie_rst_n`` rises (the count depends on the ratio of the clocks, because
+the handshake crosses twice). While ``pcie_clk`` is stopped, ``db_ready``
+keeps its last value, and nothing is taken.
 
 The first doorbell taken after either reset is the first one that moves a tail.
 

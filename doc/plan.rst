@@ -227,12 +227,12 @@ and a small update.
    * - next line staged, slot
      - 7
      - the next line in ring order has returned, and where it is
-   * - demand count and limit
-     - 13
-     - frames in the current window, lines allowed ahead
+   * - demand count and demand
+     - 16
+     - frames in the current window and in the last complete one
    * - idle age
      - 4
-     - windows without a frame
+     - 256-cycle periods without a frame
 
 A frame's ring index is ``4 * line_index + read_position``. The ring pointer
 macro keeps tail, fetch index and ``HEAD`` for each queue, and a pending bit in
@@ -296,6 +296,15 @@ supply ``4 * P / H`` descriptors a cycle, so the rate holds while ``H`` stays
 within ``8 * P`` cycles. The round trip supported by the chosen slot count is
 therefore ``8 * (FETCH_SLOTS - 4)`` cycles, and the workloads of the testbench
 run at 90% of it.
+
+That bound leaves no time for a line to wait staged, so a queue must fetch
+just ahead of its use. A prefetch is therefore allowed only while the
+descriptors that a queue holds are fewer than the frames that it received in
+the last demand window, and the window is set to the round trip. A queue then
+holds about one round trip's worth of descriptors, whatever its share of the
+traffic, and its last line arrives about when it is needed. A limit counted in
+lines instead lets every queue keep a whole line staged, which needs a slot
+per busy queue whatever the round trip.
 
 The ring pointer macro gives 425 M read-modify-writes a second. Fetch issue
 takes 106 M of them at the sustained rate, which leaves 319 M for doorbells,

@@ -1,0 +1,804 @@
+// Descriptor cache
+
+module rxq_desc_cache
+  import rxq_pkg::*;
+#(
+  parameter int SLOTS = FETCH_SLOTS_DEFAULT
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic edge_even,
+
+  input  logic        stage4_valid,
+  input  logic [1:0]  stage4_kind,
+  input  logic [77:0] stage4_payload,
+  input  logic [5:0]  stage4_function,
+  input  logic [7:0]  stage4_queue,
+  input  logic        stage4_hit,
+  input  logic        stage4_miss_discard,
+
+  input  logic [11:0] demand_window,
+  input  logic [3:0]  idle_windows,
+
+  input  logic [63:0]       over_share,
+  input  logic [7:0]        completion_tail,
+  output logic              deliver,
+  output logic [5:0]        deliver_function,
+  output logic              discard,
+  output logic              completion_write,
+  output logic [7:0]        completion_number,
+  output completion_entry_t completion_data,
+
+  output logic count_no_descriptor,
+  output logic count_queue_off,
+  output logic count_over_share,
+
+  input  logic       drain_full,
+  output logic       lookup_enabled,
+  output logic       lookup_draining,
+  output logic [1:0] control_status,
+  output logic       drain_start,
+  input  logic       drain_done,
+  input  logic [7:0] drain_done_queue,
+  input  logic [7:0] drain_probe_queue,
+  output logic       drain_probe_busy,
+
+  output logic        stage5_valid,
+  output logic [1:0]  stage5_kind,
+  output logic [77:0] stage5_payload,
+  output logic        stage6_valid,
+  output logic [1:0]  stage6_kind,
+  output logic [77:0] stage6_payload,
+  output logic        stage6_enable,
+
+  output logic [QUEUES-1:0]      queue_active,
+  output logic [QUEUES-1:0]      queue_first,
+  output logic [QUEUES-1:0]      queue_prefetch,
+  output logic [QUEUES-1:0][2:0] cached_count,
+  output logic [QUEUES-1:0][5:0] lines_ahead,
+  input  logic                   first_fetch_waiting,
+  input  logic                   prefetch_waiting,
+
+  input  logic [7:0]  operation_queue,
+  output logic [2:0]  issue_count,
+  output logic [5:0]  issue_ahead,
+  output logic        issue_prefetch,
+  output logic        issue_active,
+  output logic        issue_idle,
+  output logic        issue_oldest_valid,
+  output logic [14:0] issue_oldest_start,
+  output logic [5:0]  free_slot,
+  output logic [6:0]  free_count,
+  input  logic        allocate,
+  input  logic [14:0] allocate_start,
+  input  logic [2:0]  allocate_count,
+
+  output logic        reclaim_request,
+  output logic [7:0]  reclaim_queue,
+  output logic [14:0] reclaim_start,
+  output logic        reclaim_ready,
+  input  logic        reclaim_chosen,
+
+  input  logic              host_fetch_rsp_valid,
+  input  logic [5:0]        host_fetch_rsp_tag,
+  input  descriptor_t [3:0] fetch_lines,
+
+  output logic     host_cmd_valid,
+  output command_t host_cmd_data
+);
+
+  // Field views
+  // verilator lint_off UNUSEDSIGNAL
+  config_payload_t   request;
+  descriptor_entry_t line_entry;
+  // verilator lint_on UNUSEDSIGNAL
+
+  localparam int LINE_LIMIT = SLOTS - 4;
+
+  // Per-queue state
+  logic [QUEUES-1:0]      queue_enabled;
+  logic [QUEUES-1:0]      queue_draining;
+  logic [QUEUES-1:0][1:0] read_position;
+  logic [QUEUES-1:0][1:0] demand_frames;
+  logic [QUEUES-1:0][5:0] demand_lines;
+  logic [QUEUES-1:0][5:0] demand_limit;
+  logic [QUEUES-1:0][3:0] idle_age;
+  logic [QUEUES-1:0]      queue_empty;
+  logic [QUEUES-1:0]      queue_idle;
+  logic [QUEUES-1:0]      queue_reclaimable;
+  logic [QUEUES-1:0]      stage_hit;
+  logic [QUEUES-1:0]      fill_hit;
+  logic [QUEUES-1:0]      operation_hit;
+  logic [QUEUES-1:0]      reclaim_hit;
+  logic [QUEUES-1:0]      drain_hit;
+
+  // Fetch slots
+  logic [SLOTS-1:0][1:0]  slot_state;
+  logic [SLOTS-1:0][7:0]  slot_queue;
+  logic [SLOTS-1:0][5:0]  slot_before;
+  logic [SLOTS-1:0]       slot_newest;
+  logic [SLOTS-1:0][14:0] slot_start;
+  logic [SLOTS-1:0][2:0]  slot_count;
+  logic [SLOTS-1:0]       slot_fill_request;
+  logic [SLOTS-1:0]       slot_write;
+  logic [SLOTS-1:0]       slot_free;
+
+  // Fetch response
+  logic       response_valid;
+  logic [5:0] response_tag;
+
+  // State cycle
+  logic             frame_word;
+  logic             frame_queued;
+  logic [2:0]       lookup_count;
+  logic [1:0]       lookup_position;
+  logic             lookup_active;
+  logic             share_blocked;
+  logic [SLOTS-1:0] stage_match;
+  logic [SLOTS-1:0] next_match;
+  logic             next_found;
+  logic             take;
+  logic [2:0]       frame_reason;
+  logic             frame_fill;
+  logic             control_write;
+  logic             queue_table_word;
+  logic             enable_queue;
+  logic             disable_queue;
+  logic [3:0]       lane_read;
+  logic [2:0]       count_next;
+  logic [1:0]       position_next;
+
+  // Window
+  logic [11:0] window_count;
+  logic        window_end;
+
+  // Fill
+  logic [SLOTS-1:0] engine_pick;
+  logic [SLOTS-1:0] engine_slot;
+  logic             engine_valid;
+  logic             engine_ready;
+  logic [7:0]       engine_queue;
+  logic             engine_next;
+  logic             engine_empty;
+  logic             engine_drop;
+  logic             return_fill;
+  logic             fill_decide;
+  logic [SLOTS-1:0] fill_onehot;
+  logic [7:0]       fill_queue_next;
+  logic [2:0]       fill_count_next;
+  logic [14:0]      fill_start_next;
+  logic             fill_valid;
+  logic [SLOTS-1:0] fill_select;
+  logic [7:0]       fill_queue;
+  logic [2:0]       fill_count;
+  logic [14:0]      fill_start;
+
+  // Issue lookup
+  logic [7:0]       issue_queue;
+  logic [SLOTS-1:0] operation_match;
+  logic [SLOTS-1:0] oldest_match;
+
+  // Reclaim
+  logic [5:0] reclaim_slot;
+  logic [5:0] sweep_next;
+  logic [7:0] sweep_queue;
+  logic       reclaim_candidate;
+  logic       reclaim_wanted;
+  logic       reclaim_commit;
+  logic [5:0] reclaim_before;
+  logic       reclaim_pending;
+  logic [7:0] reclaim_pending_queue;
+
+  // Command pipeline
+  logic [7:0]              stage5_queue;
+  logic [5:0]              stage5_function;
+  logic                    stage5_hit;
+  logic                    stage5_miss;
+  logic                    stage5_deliver;
+  logic [2:0]              stage5_reason;
+  logic [7:0]              stage5_wb_tag;
+  logic [1:0]              stage5_position;
+  logic                    stage5_enable;
+  logic [7:0]              stage6_queue;
+  logic [5:0]              stage6_function;
+  logic                    stage6_hit;
+  logic                    stage6_miss;
+  logic                    stage6_deliver;
+  logic [2:0]              stage6_reason;
+  logic [7:0]              stage6_wb_tag;
+  logic [1:0]              stage6_position;
+  descriptor_entry_t [3:0] lane_data;
+  descriptor_entry_t       pair_low;
+  descriptor_entry_t       pair_high;
+  frame_payload_t          frame;
+  command_t                command;
+  logic [15:0]             ring_index;
+
+  // Capture the response tag
+  always_ff @(posedge clk) begin
+    response_valid <= host_fetch_rsp_valid;
+    response_tag <= host_fetch_rsp_tag;
+  end
+
+  // Flag each queue
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [6:0] margin;
+      margin = {1'b0, lines_ahead[q]} - {1'b0, demand_limit[q]};
+      queue_empty[q] = cached_count[q] == 3'd0;
+      queue_idle[q] = idle_age[q] >= idle_windows;
+      queue_active[q] = queue_enabled[q] && !queue_draining[q];
+      queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
+      queue_prefetch[q] = !queue_idle[q] && margin[6];
+      queue_reclaimable[q] = queue_idle[q] || !(margin[6] || margin == 7'd0);
+    end
+  end
+
+  // Look up the pipeline queue
+  assign request = config_payload_t'(stage4_payload);
+  assign frame_word = stage4_valid && stage4_kind == KIND_FRAME;
+  assign frame_queued = frame_word && !stage4_miss_discard;
+  assign lookup_enabled = queue_enabled[stage4_queue];
+  assign lookup_draining = queue_draining[stage4_queue];
+  assign lookup_count = cached_count[stage4_queue];
+  assign lookup_position = read_position[stage4_queue];
+  assign lookup_active = lookup_enabled && !lookup_draining;
+  assign share_blocked = over_share[stage4_function];
+
+  // Match the slots of the pipeline queue
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      stage_match[s] = slot_queue[s] == stage4_queue;
+      next_match[s] = stage_match[s] && slot_state[s] == SLOT_STAGED && slot_before[s] == 6'd0;
+    end
+  end
+
+  assign next_found = |next_match;
+
+  // Decide the frame
+  assign take = frame_queued && lookup_active && !share_blocked && lookup_count != 3'd0;
+
+  always_comb begin
+    if (stage4_miss_discard) begin
+      frame_reason = REASON_FILTER_MISS;
+    end else if (!lookup_active) begin
+      frame_reason = REASON_QUEUE_OFF;
+    end else if (share_blocked) begin
+      frame_reason = REASON_OVER_SHARE;
+    end else if (lookup_count == 3'd0) begin
+      frame_reason = REASON_NO_DESCRIPTOR;
+    end else begin
+      frame_reason = REASON_NONE;
+    end
+  end
+
+  assign frame_fill = frame_queued && lookup_active && next_found && (lookup_count == 3'd0 || (take && lookup_count == 3'd1));
+
+  assign deliver = take;
+  assign deliver_function = stage4_function;
+  assign discard = frame_word && !take;
+  assign count_no_descriptor = frame_word && frame_reason == REASON_NO_DESCRIPTOR;
+  assign count_queue_off = frame_word && frame_reason == REASON_QUEUE_OFF;
+  assign count_over_share = frame_word && frame_reason == REASON_OVER_SHARE;
+
+  // Decide a queue control write
+  assign control_write = stage4_valid && stage4_kind == KIND_WRITE && queue_access(stage4_kind, request.register_table, request.index, request.field, FIELD_CONTROL);
+  assign queue_table_word = stage4_valid && stage4_kind != KIND_FRAME && request.register_table == TABLE_QUEUE;
+
+  always_comb begin
+    control_status = STATUS_DONE;
+    enable_queue = 1'b0;
+    disable_queue = 1'b0;
+    if (lookup_draining) begin
+      control_status = STATUS_REFUSED;
+    end else if (request.data[0]) begin
+      enable_queue = control_write && !lookup_enabled;
+    end else if (lookup_enabled) begin
+      if (drain_full) begin
+        control_status = STATUS_BUSY;
+      end else begin
+        disable_queue = control_write;
+      end
+    end
+  end
+
+  assign drain_start = disable_queue;
+
+  // Read the descriptor lane
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_read[k] = take && lookup_position == 2'(k);
+    end
+  end
+
+  // Count the demand window
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_count <= '0;
+      window_end <= 1'b0;
+    end else begin
+      window_end <= window_count + 12'd1 >= demand_window;
+      if (window_count + 12'd1 >= demand_window) begin
+        window_count <= '0;
+      end else begin
+        window_count <= window_count + 12'd1;
+      end
+    end
+  end
+
+  // Decode the queues that change
+  assign stage_hit = queue_decode(stage4_queue);
+  assign fill_hit = queue_decode(fill_queue);
+  assign operation_hit = queue_decode(operation_queue);
+  assign reclaim_hit = queue_decode(reclaim_pending_queue);
+  assign drain_hit = queue_decode(drain_done_queue);
+
+  // Update the queue enables
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        queue_enabled[q] <= 1'b0;
+        queue_draining[q] <= 1'b0;
+      end else if ((enable_queue || disable_queue) && stage_hit[q]) begin
+        queue_enabled[q] <= enable_queue;
+        queue_draining[q] <= disable_queue;
+      end else if (drain_done && drain_hit[q]) begin
+        queue_draining[q] <= 1'b0;
+      end
+    end
+  end
+
+  // Update the cached line
+  // Frames and control writes change a queue at odd edges and fills at even
+  // edges, so one edge never carries both.
+  assign count_next = take ? lookup_count - 3'd1 : 3'd0;
+  assign position_next = take ? lookup_position + 2'd1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        cached_count[q] <= '0;
+        read_position[q] <= '0;
+      end else if ((take || enable_queue || disable_queue) && stage_hit[q]) begin
+        cached_count[q] <= count_next;
+        read_position[q] <= position_next;
+      end else if (fill_valid && fill_hit[q]) begin
+        cached_count[q] <= fill_count;
+        read_position[q] <= fill_start[1:0];
+      end
+    end
+  end
+
+  // Count the lines ahead
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic up;
+      logic down;
+      up = allocate && operation_hit[q];
+      down = (fill_valid && fill_hit[q]) || (reclaim_pending && reclaim_hit[q]);
+      if (rst || ((enable_queue || disable_queue) && stage_hit[q])) begin
+        lines_ahead[q] <= '0;
+      end else if (up != down) begin
+        lines_ahead[q] <= lines_ahead[q] + (down ? 6'h3f : 6'h01);
+      end
+    end
+  end
+
+  // Count the frames of the window
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic       frame_here;
+      logic [5:0] lines_step;
+      frame_here = frame_queued && stage_hit[q];
+      lines_step = demand_lines[q];
+      if (frame_here && demand_frames[q] == 2'd0 && demand_lines[q] != 6'(LINE_LIMIT)) begin
+        lines_step = demand_lines[q] + 6'd1;
+      end
+      if (rst || (enable_queue && stage_hit[q])) begin
+        demand_frames[q] <= '0;
+        demand_lines[q] <= '0;
+        demand_limit[q] <= '0;
+        idle_age[q] <= '0;
+      end else if (window_end) begin
+        demand_frames[q] <= '0;
+        demand_lines[q] <= '0;
+        demand_limit[q] <= lines_step;
+        if (frame_here || demand_lines[q] != 6'd0) begin
+          idle_age[q] <= '0;
+        end else if (idle_age[q] != 4'd15) begin
+          idle_age[q] <= idle_age[q] + 4'd1;
+        end
+      end else if (frame_here) begin
+        demand_frames[q] <= demand_frames[q] + 2'd1;
+        demand_lines[q] <= lines_step;
+        idle_age[q] <= '0;
+      end
+    end
+  end
+
+  // Pick a returned line to fill
+  assign engine_pick = SLOTS'(lowest_bit(64'(slot_fill_request)));
+
+  always_comb begin
+    engine_queue = '0;
+    engine_next = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      engine_queue = engine_queue | (slot_queue[s] & {8{engine_slot[s]}});
+      engine_next = engine_next | (engine_slot[s] && slot_state[s] == SLOT_STAGED && slot_before[s] == 6'd0);
+    end
+  end
+
+  assign engine_empty = queue_empty[engine_queue];
+  assign engine_drop = engine_valid && !(engine_next && engine_empty);
+
+  // Check the pick at even edges, fill at odd edges
+  // A fill written at the even edge may be the one that makes the picked
+  // queue non-empty, so the pick waits for another round after any fill.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_valid <= 1'b0;
+      engine_ready <= 1'b0;
+      engine_slot <= '0;
+    end else if (edge_even) begin
+      engine_ready <= engine_valid && engine_next && engine_empty && !fill_valid;
+    end else begin
+      engine_valid <= engine_pick != '0;
+      engine_slot <= engine_pick;
+      engine_ready <= 1'b0;
+    end
+  end
+
+  assign return_fill = engine_ready && !frame_fill && !queue_table_word && engine_next;
+  assign fill_decide = frame_fill || return_fill;
+  assign fill_onehot = frame_fill ? next_match : engine_slot;
+  assign fill_queue_next = frame_fill ? stage4_queue : engine_queue;
+
+  always_comb begin
+    fill_count_next = '0;
+    fill_start_next = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fill_count_next = fill_count_next | (slot_count[s] & {3{fill_onehot[s]}});
+      fill_start_next = fill_start_next | (slot_start[s] & {15{fill_onehot[s]}});
+    end
+  end
+
+  // Register the fill
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= fill_decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_select <= fill_onehot;
+    fill_queue <= fill_queue_next;
+    fill_count <= fill_count_next;
+    fill_start <= fill_start_next;
+  end
+
+  // Look up the issuing queue
+  // The ring manager uses this port in cycles that end at odd edges, and a
+  // queue STATUS read uses it in cycles that end at even edges.
+  assign issue_queue = edge_even ? stage5_queue : operation_queue;
+  assign issue_count = cached_count[issue_queue];
+  assign issue_ahead = lines_ahead[issue_queue];
+  assign issue_prefetch = queue_prefetch[issue_queue];
+  assign issue_active = queue_active[issue_queue];
+  assign issue_idle = queue_idle[issue_queue];
+
+  // Find the oldest line ahead
+  always_comb begin
+    issue_oldest_start = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      operation_match[s] = slot_queue[s] == operation_queue;
+      oldest_match[s] = operation_match[s] && (slot_state[s] == SLOT_OUTSTANDING || slot_state[s] == SLOT_STAGED) && slot_before[s] == 6'd0;
+      issue_oldest_start = issue_oldest_start | (slot_start[s] & {15{oldest_match[s]}});
+    end
+  end
+
+  assign issue_oldest_valid = |oldest_match;
+
+  // Find a free slot
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free[s] = slot_state[s] == SLOT_FREE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= '0;
+    end else begin
+      free_count <= count_ones(64'(slot_free));
+    end
+    free_slot <= encode_onehot(lowest_bit(64'(slot_free)));
+  end
+
+  // Reclaim when a fetch is held back only by the slot count
+  assign reclaim_wanted = (first_fetch_waiting && free_count == 7'd0) || (prefetch_waiting && free_count <= 7'd4);
+
+  // Sweep the slots for the newest staged line of a spare queue
+  // The candidate is checked again in the cycle of the pointer read, so the
+  // rule holds at the moment of reclaim even though the sweep is slow.
+  assign sweep_next = reclaim_slot == 6'(SLOTS - 1) ? 6'd0 : reclaim_slot + 6'd1;
+
+  always_comb begin
+    reclaim_start = '0;
+    reclaim_before = '0;
+    reclaim_candidate = 1'b0;
+    sweep_queue = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reclaim_slot == 6'(s)) begin
+        reclaim_start = slot_start[s];
+        reclaim_before = slot_before[s];
+        reclaim_candidate = slot_state[s] == SLOT_STAGED && slot_newest[s] && slot_queue[s] == reclaim_queue;
+      end
+      if (sweep_next == 6'(s)) begin
+        sweep_queue = slot_queue[s];
+      end
+    end
+  end
+
+  assign reclaim_ready = reclaim_candidate && queue_reclaimable[reclaim_queue];
+  assign reclaim_commit = reclaim_chosen && reclaim_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reclaim_slot <= '0;
+      reclaim_queue <= '0;
+      reclaim_request <= 1'b0;
+    end else begin
+      reclaim_request <= reclaim_ready && reclaim_wanted && !reclaim_commit;
+      if (reclaim_commit || !(reclaim_ready && reclaim_wanted)) begin
+        reclaim_slot <= sweep_next;
+        reclaim_queue <= sweep_queue;
+      end
+    end
+  end
+
+  // Take the reclaimed line off the queue at the pointer write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reclaim_pending <= 1'b0;
+    end else begin
+      reclaim_pending <= reclaim_commit;
+    end
+    reclaim_pending_queue <= reclaim_queue;
+  end
+
+  // Update the fetch slots
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_write[s] = response_valid && response_tag == 6'(s) && slot_state[s] == SLOT_OUTSTANDING;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic returned;
+      logic dropped;
+      logic allocated;
+      returned = response_valid && response_tag == 6'(s);
+      dropped = disable_queue && stage_match[s];
+      allocated = allocate && free_slot == 6'(s);
+
+      if (rst) begin
+        slot_state[s] <= SLOT_FREE;
+        slot_fill_request[s] <= 1'b0;
+      end else begin
+        case (slot_state[s])
+          SLOT_FREE: begin
+            if (allocated) begin
+              slot_state[s] <= SLOT_OUTSTANDING;
+            end
+          end
+          SLOT_OUTSTANDING: begin
+            if (returned) begin
+              slot_state[s] <= dropped ? SLOT_FREE : SLOT_STAGED;
+              slot_fill_request[s] <= !dropped;
+            end else if (dropped) begin
+              slot_state[s] <= SLOT_DROPPING;
+            end
+          end
+          SLOT_STAGED: begin
+            if ((fill_decide && fill_onehot[s]) || (reclaim_commit && reclaim_slot == 6'(s)) || dropped) begin
+              slot_state[s] <= SLOT_FREE;
+              slot_fill_request[s] <= 1'b0;
+            end else if (edge_even && engine_drop && engine_slot[s]) begin
+              slot_fill_request[s] <= 1'b0;
+            end
+          end
+          default: begin
+            if (returned) begin
+              slot_state[s] <= SLOT_FREE;
+            end
+          end
+        endcase
+      end
+
+      // Record a new fetch
+      if (allocated) begin
+        slot_queue[s] <= operation_queue;
+        slot_start[s] <= allocate_start;
+        slot_count[s] <= allocate_count;
+        slot_before[s] <= issue_ahead;
+      end else if (fill_valid && slot_queue[s] == fill_queue) begin
+        slot_before[s] <= slot_before[s] - 6'd1;
+      end
+
+      // Keep the newest line of each queue
+      if (allocated) begin
+        slot_newest[s] <= 1'b1;
+      end else if (allocate && operation_match[s]) begin
+        slot_newest[s] <= 1'b0;
+      end else if (reclaim_commit && slot_queue[s] == reclaim_queue && slot_before[s] == reclaim_before - 6'd1) begin
+        slot_newest[s] <= 1'b1;
+      end
+    end
+  end
+
+  // Report slots that still hold a draining queue
+  always_ff @(posedge clk) begin
+    logic busy;
+    busy = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      busy = busy | (slot_queue[s] == drain_probe_queue && (slot_state[s] == SLOT_OUTSTANDING || slot_state[s] == SLOT_DROPPING));
+    end
+    drain_probe_busy <= busy;
+  end
+
+  // Descriptor lanes
+  rxq_desc_lane #(.SLOTS(SLOTS)) u_lane0 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .fetch_data(fetch_lines[0]),
+    .slot_write(slot_write),
+    .fill_write(fill_valid),
+    .fill_select(fill_select),
+    .fill_queue(fill_queue),
+    .fill_line_index(fill_start[14:2]),
+    .read_enable(lane_read[0]),
+    .read_queue(stage4_queue),
+    .read_data(lane_data[0])
+  );
+
+  rxq_desc_lane #(.SLOTS(SLOTS)) u_lane1 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .fetch_data(fetch_lines[1]),
+    .slot_write(slot_write),
+    .fill_write(fill_valid),
+    .fill_select(fill_select),
+    .fill_queue(fill_queue),
+    .fill_line_index(fill_start[14:2]),
+    .read_enable(lane_read[1]),
+    .read_queue(stage4_queue),
+    .read_data(lane_data[1])
+  );
+
+  rxq_desc_lane #(.SLOTS(SLOTS)) u_lane2 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .fetch_data(fetch_lines[2]),
+    .slot_write(slot_write),
+    .fill_write(fill_valid),
+    .fill_select(fill_select),
+    .fill_queue(fill_queue),
+    .fill_line_index(fill_start[14:2]),
+    .read_enable(lane_read[2]),
+    .read_queue(stage4_queue),
+    .read_data(lane_data[2])
+  );
+
+  rxq_desc_lane #(.SLOTS(SLOTS)) u_lane3 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .fetch_data(fetch_lines[3]),
+    .slot_write(slot_write),
+    .fill_write(fill_valid),
+    .fill_select(fill_select),
+    .fill_queue(fill_queue),
+    .fill_line_index(fill_start[14:2]),
+    .read_enable(lane_read[3]),
+    .read_queue(stage4_queue),
+    .read_data(lane_data[3])
+  );
+
+  // Register the state cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage5_valid <= 1'b0;
+    end else begin
+      stage5_valid <= stage4_valid;
+    end
+    stage5_kind <= stage4_kind;
+    stage5_payload <= stage4_payload;
+    stage5_queue <= stage4_queue;
+    stage5_function <= stage4_function;
+    stage5_hit <= stage4_hit;
+    stage5_miss <= stage4_miss_discard;
+    stage5_deliver <= take;
+    stage5_reason <= frame_reason;
+    stage5_wb_tag <= completion_tail;
+    stage5_position <= lookup_position;
+    stage5_enable <= enable_queue;
+  end
+
+  // Register the lane pairs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage6_valid <= 1'b0;
+    end else begin
+      stage6_valid <= stage5_valid;
+    end
+    stage6_kind <= stage5_kind;
+    stage6_payload <= stage5_payload;
+    stage6_queue <= stage5_queue;
+    stage6_function <= stage5_function;
+    stage6_hit <= stage5_hit;
+    stage6_miss <= stage5_miss;
+    stage6_deliver <= stage5_deliver;
+    stage6_reason <= stage5_reason;
+    stage6_wb_tag <= stage5_wb_tag;
+    stage6_position <= stage5_position;
+    stage6_enable <= stage5_enable;
+    pair_low <= stage5_position[0] ? lane_data[1] : lane_data[0];
+    pair_high <= stage5_position[0] ? lane_data[3] : lane_data[2];
+  end
+
+  // Build the command
+  assign line_entry = stage6_position[1] ? pair_high : pair_low;
+  assign frame = frame_payload_t'(stage6_payload);
+  assign ring_index = {1'b0, line_entry.line_index, stage6_position};
+
+  always_comb begin
+    command = '0;
+    command.opcode = stage6_deliver;
+    command.reason = stage6_reason;
+    command.length = frame.length;
+    command.handle = frame.handle;
+    command.vlan_present = frame.vlan_present;
+    command.vlan_id = frame.vlan_present ? frame.vlan_id : 12'd0;
+    if (!stage6_miss) begin
+      command.function_number = stage6_function;
+      command.queue_number = stage6_queue;
+    end
+    if (stage6_deliver) begin
+      command.wb_tag = stage6_wb_tag;
+      command.ring_index = ring_index;
+      command.flags = line_entry.descriptor.flags;
+      command.buffer_address = line_entry.descriptor.buffer_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_cmd_valid <= 1'b0;
+    end else begin
+      host_cmd_valid <= stage6_valid && stage6_kind == KIND_FRAME;
+    end
+    host_cmd_data <= command;
+  end
+
+  // Write the completion entry
+  assign completion_write = stage6_valid && stage6_kind == KIND_FRAME && stage6_deliver;
+  assign completion_number = stage6_wb_tag;
+
+  always_comb begin
+    completion_data = '0;
+    completion_data.queue_number = stage6_queue;
+    completion_data.ring_index = ring_index;
+    completion_data.body.flags = line_entry.descriptor.flags;
+    completion_data.body.function_number = stage6_function;
+    completion_data.body.filter_hit = stage6_hit;
+    completion_data.body.vlan_present = frame.vlan_present;
+    completion_data.body.vlan_id = frame.vlan_id;
+    completion_data.body.length = frame.length;
+    completion_data.body.handle = frame.handle;
+    completion_data.body.rss_hash = frame.rss_hash;
+  end
+
+endmodule

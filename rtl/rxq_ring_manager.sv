@@ -1,0 +1,348 @@
+// Ring manager
+
+module rxq_ring_manager
+  import rxq_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       edge_even,
+  input  logic       walk_active,
+  input  logic [7:0] walk_address,
+
+  input  logic           stage3_valid,
+  input  logic [1:0]     stage3_kind,
+  input  logic [77:0]    stage3_payload,
+  input  logic           stage4_valid,
+  input  logic [1:0]     stage4_kind,
+  input  logic [77:0]    stage4_payload,
+  input  logic           lookup_enabled,
+  input  logic           lookup_draining,
+  input  logic           stage5_valid,
+  input  logic [1:0]     stage5_kind,
+  input  logic [77:0]    stage5_payload,
+  input  logic           stage6_enable,
+  input  logic [77:0]    stage6_payload,
+  output ring_config_t   config_read_data,
+  output ring_pointers_t pointer_read_data,
+
+  input  logic      db_out_valid,
+  input  doorbell_t db_out_data,
+  output logic      db_out_ready,
+  output logic      bad_doorbell,
+
+  input  logic              fetch_valid,
+  input  logic [7:0]        fetch_queue,
+  output logic              fetch_taken,
+  output logic              credits_available,
+  output logic [QUEUES-1:0] pending,
+  output logic [7:0]        operation_queue,
+  input  logic [2:0]        issue_count,
+  input  logic [5:0]        issue_ahead,
+  input  logic              issue_prefetch,
+  input  logic              issue_active,
+  input  logic              issue_oldest_valid,
+  input  logic [14:0]       issue_oldest_start,
+  input  logic [5:0]        free_slot,
+  input  logic [6:0]        free_count,
+  output logic              allocate,
+  output logic [14:0]       allocate_start,
+  output logic [2:0]        allocate_count,
+
+  input  logic        reclaim_request,
+  input  logic [7:0]  reclaim_queue,
+  input  logic [14:0] reclaim_start,
+  input  logic        reclaim_ready,
+  output logic        reclaim_chosen,
+
+  input  logic        host_fetch_req_credit,
+  output logic        host_fetch_req_valid,
+  output logic [57:0] host_fetch_req_addr,
+  output logic [5:0]  host_fetch_req_tag,
+
+  input  logic        line_request,
+  input  logic [7:0]  line_request_queue,
+  output logic        line_grant,
+  output logic [57:0] line_base
+);
+
+  // Field views
+  // verilator lint_off UNUSEDSIGNAL
+  config_payload_t request3;
+  config_payload_t request4;
+  config_payload_t request5;
+  config_payload_t request6;
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic         claim_config;
+  logic         claim_pointers;
+  logic         config_write;
+  ring_config_t config_merged;
+
+  logic       choose_reclaim;
+  logic       choose_fetch;
+  logic       choose_doorbell;
+  logic       prefer_fetch;
+  logic [7:0] chosen_queue;
+
+  logic        operation_fetch;
+  logic        operation_doorbell;
+  logic        operation_reclaim;
+  logic        operation_owner;
+  logic [15:0] operation_tail;
+  logic [14:0] operation_start;
+
+  logic [15:0]       ring_mask;
+  logic [15:0]       posted;
+  logic [2:0]        room;
+  logic [2:0]        fetch_count;
+  logic [15:0]       fetch_next;
+  logic [15:0]       head_base;
+  logic [15:0]       head_next;
+  logic              issue_first;
+  logic              slot_allowed;
+  logic              fetch_commit;
+  logic              fetch_empty;
+  logic              doorbell_commit;
+  logic              pointer_write;
+  ring_pointers_t    pointer_next;
+  logic              pending_write;
+  logic              pending_value;
+  logic [QUEUES-1:0] operation_hit;
+  logic [QUEUES-1:0] enable_hit;
+
+  logic       credit_pulse;
+  logic [7:0] credits;
+
+  ring_config_t   config_write_data;
+  logic           config_enable;
+  logic           config_write_enable;
+  logic [7:0]     config_address;
+  ring_pointers_t pointer_write_data;
+  logic           pointer_enable;
+  logic           pointer_write_enable;
+  logic [7:0]     pointer_address;
+
+  // Decode the queue register words in flight
+  assign request3 = config_payload_t'(stage3_payload);
+  assign request4 = config_payload_t'(stage4_payload);
+  assign request5 = config_payload_t'(stage5_payload);
+  assign request6 = config_payload_t'(stage6_payload);
+
+  // A queue register word owns the pointer slot that starts at its edge 4
+  // and the one that starts at its edge 6, so no fetch, doorbell or reclaim
+  // lands on the queue while the word changes or reads it.
+  assign claim_config = stage3_valid && stage3_kind != KIND_FRAME && request3.register_table == TABLE_QUEUE && request3.index < 12'd256;
+  assign claim_pointers = stage5_valid && stage5_kind != KIND_FRAME && request5.register_table == TABLE_QUEUE && request5.index < 12'd256;
+
+  // Merge a base or size write
+  always_comb begin
+    config_merged = config_read_data;
+    config_write = 1'b0;
+    if (stage4_valid && stage4_kind == KIND_WRITE && !lookup_enabled && !lookup_draining) begin
+      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_LOW)) begin
+        config_merged.base_line[25:0] = request4.data[31:6];
+        config_write = 1'b1;
+      end
+      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_HIGH)) begin
+        config_merged.base_line[57:26] = request4.data;
+        config_write = 1'b1;
+      end
+      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_SIZE) && request4.data[3:0] >= 4'd2) begin
+        config_merged.size = request4.data[3:0];
+        config_write = 1'b1;
+      end
+    end
+  end
+
+  // Choose the pointer operation at even edges
+  assign choose_reclaim = edge_even && !walk_active && !claim_config && !claim_pointers && reclaim_request;
+  assign choose_fetch = edge_even && !walk_active && !claim_config && !claim_pointers && !reclaim_request && fetch_valid && (prefer_fetch || !db_out_valid);
+  assign choose_doorbell = edge_even && !walk_active && !claim_config && !claim_pointers && !reclaim_request && db_out_valid && !choose_fetch;
+  assign fetch_taken = choose_fetch;
+  assign db_out_ready = choose_doorbell;
+  assign reclaim_chosen = choose_reclaim;
+
+  always_comb begin
+    chosen_queue = db_out_data.queue_number;
+    if (choose_reclaim) begin
+      chosen_queue = reclaim_queue;
+    end else if (choose_fetch) begin
+      chosen_queue = fetch_queue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operation_fetch <= 1'b0;
+      operation_doorbell <= 1'b0;
+      operation_reclaim <= 1'b0;
+      prefer_fetch <= 1'b0;
+    end else begin
+      operation_fetch <= choose_fetch;
+      operation_doorbell <= choose_doorbell;
+      operation_reclaim <= choose_reclaim && reclaim_ready;
+      if (fetch_valid && db_out_valid && (choose_fetch || choose_doorbell)) begin
+        prefer_fetch <= choose_doorbell;
+      end
+    end
+    operation_queue <= chosen_queue;
+    operation_owner <= db_out_data.function_number == db_out_data.queue_number[7:2] && db_out_data.value_high == 16'd0;
+    operation_tail <= db_out_data.tail;
+    operation_start <= reclaim_start;
+  end
+
+  // Work out the fetch
+  assign ring_mask = 16'((17'd1 << config_read_data.size) - 17'd1);
+  assign posted = (pointer_read_data.tail - pointer_read_data.fetch) & ring_mask;
+  assign room = 3'd4 - {1'b0, pointer_read_data.fetch[1:0]};
+  assign fetch_count = posted < 16'(room) ? posted[2:0] : room;
+  assign fetch_next = (pointer_read_data.fetch + 16'(fetch_count)) & ring_mask;
+
+  // Place the head behind every descriptor not yet handed out
+  assign head_base = issue_oldest_valid ? {1'b0, issue_oldest_start} : pointer_read_data.fetch;
+  assign head_next = (head_base - 16'(issue_count)) & ring_mask;
+
+  assign issue_first = issue_count == 3'd0 && issue_ahead == 6'd0;
+  assign slot_allowed = issue_first ? free_count != 7'd0 : issue_prefetch && free_count > 7'd4;
+  assign fetch_commit = operation_fetch && issue_active && posted != 16'd0 && credits != 8'd0 && slot_allowed;
+  assign fetch_empty = operation_fetch && posted == 16'd0;
+
+  // Check the doorbell
+  assign doorbell_commit = operation_doorbell && operation_owner && issue_active && (operation_tail & ~ring_mask) == 16'd0;
+  assign bad_doorbell = operation_doorbell && !doorbell_commit;
+
+  // Write the pointers back
+  always_comb begin
+    pointer_next = pointer_read_data;
+    pointer_next.reserved = '0;
+    pending_value = 1'b0;
+    if (fetch_commit) begin
+      pointer_next.fetch = fetch_next;
+      pointer_next.head = head_next;
+      pending_value = pointer_read_data.tail != fetch_next;
+    end else if (doorbell_commit) begin
+      pointer_next.tail = operation_tail;
+      pending_value = operation_tail != pointer_read_data.fetch;
+    end else if (operation_reclaim) begin
+      pointer_next.fetch = {1'b0, operation_start};
+      pending_value = pointer_read_data.tail != {1'b0, operation_start};
+    end
+  end
+
+  assign pointer_write = fetch_commit || doorbell_commit || operation_reclaim;
+  assign pending_write = pointer_write || fetch_empty;
+
+  assign operation_hit = queue_decode(operation_queue);
+  assign enable_hit = queue_decode(request6.index[7:0]);
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        pending[q] <= 1'b0;
+      end else if (pending_write && operation_hit[q]) begin
+        pending[q] <= pending_value;
+      end else if (stage6_enable && enable_hit[q]) begin
+        pending[q] <= 1'b0;
+      end
+    end
+  end
+
+  // Allocate the slot and send the request
+  assign allocate = fetch_commit;
+  assign allocate_start = pointer_read_data.fetch[14:0];
+  assign allocate_count = fetch_count;
+
+  always_ff @(posedge clk) begin
+    credit_pulse <= host_fetch_req_credit;
+    if (rst) begin
+      host_fetch_req_valid <= 1'b0;
+      credits <= '0;
+    end else begin
+      host_fetch_req_valid <= fetch_commit;
+      credits <= credits + 8'(credit_pulse) - 8'(fetch_commit);
+    end
+    host_fetch_req_addr <= config_read_data.base_line + 58'(pointer_read_data.fetch[15:2]);
+    host_fetch_req_tag <= free_slot;
+  end
+
+  assign credits_available = credits != 8'd0;
+
+  // Serve the write-back at odd edges the configuration leaves free
+  assign config_write_enable = !edge_even && config_write;
+  assign line_grant = !edge_even && !walk_active && !config_write && line_request;
+  assign line_base = config_read_data.base_line;
+
+  // Drive the ring configuration macro
+  always_comb begin
+    config_enable = 1'b0;
+    config_address = chosen_queue;
+    config_write_data = config_merged;
+    if (walk_active) begin
+      config_enable = 1'b1;
+      config_address = walk_address;
+      config_write_data = '0;
+    end else if (edge_even) begin
+      if (claim_config) begin
+        config_enable = 1'b1;
+        config_address = request3.index[7:0];
+      end else begin
+        config_enable = choose_fetch || choose_doorbell;
+      end
+    end else if (config_write) begin
+      config_enable = 1'b1;
+      config_address = request4.index[7:0];
+    end else begin
+      config_enable = line_grant;
+      config_address = line_request_queue;
+    end
+  end
+
+  rxq_sram_256x64 u_ring_config (
+    .clk(clk),
+    .enable(config_enable),
+    .write(walk_active || config_write_enable),
+    .address(config_address),
+    .write_data(config_write_data),
+    .read_data(config_read_data)
+  );
+
+  // Drive the ring pointer macro
+  always_comb begin
+    pointer_enable = 1'b0;
+    pointer_write_enable = 1'b0;
+    pointer_address = chosen_queue;
+    pointer_write_data = pointer_next;
+    if (walk_active) begin
+      pointer_enable = 1'b1;
+      pointer_write_enable = 1'b1;
+      pointer_address = walk_address;
+      pointer_write_data = '0;
+    end else if (edge_even) begin
+      if (claim_pointers) begin
+        pointer_enable = 1'b1;
+        pointer_address = request5.index[7:0];
+      end else begin
+        pointer_enable = choose_fetch || choose_doorbell || choose_reclaim;
+      end
+    end else if (stage6_enable) begin
+      pointer_enable = 1'b1;
+      pointer_write_enable = 1'b1;
+      pointer_address = request6.index[7:0];
+      pointer_write_data = '0;
+    end else begin
+      pointer_enable = pointer_write;
+      pointer_write_enable = pointer_write;
+      pointer_address = operation_queue;
+    end
+  end
+
+  rxq_sram_256x64 u_ring_pointers (
+    .clk(clk),
+    .enable(pointer_enable),
+    .write(pointer_write_enable),
+    .address(pointer_address),
+    .write_data(pointer_write_data),
+    .read_data(pointer_read_data)
+  );
+
+endmodule
