@@ -22,27 +22,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pcie_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pcie_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "pcie_rst_n", "active": "low", "sync": false}
+    {
+      "port": "pcie_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kingklip_rxq_tb",
-    "files": ["tb/kingklip_rxq_tb.sv"],
+    "files": [
+      "tb/rxq_tb_pkg.sv",
+      "tb/rxq_host_memory.sv",
+      "tb/rxq_meta_source.sv",
+      "tb/rxq_dma_engine.sv",
+      "tb/rxq_fetch_responder.sv",
+      "tb/rxq_ack_generator.sv",
+      "tb/rxq_doorbell_driver.sv",
+      "tb/rxq_ref_model.sv",
+      "tb/kingklip_rxq_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=latency",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=slots",
+      "+test=doorbells",
+      "+test=reassign",
+      "+test=acks",
+      "+test=writeback",
+      "+test=config"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rxq_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kingklip_rxq_func.sdc"]},
-  "goal": {"figure": "bench_frame_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kingklip_rxq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -541,7 +541,7 @@ descriptor in ring order. If the queue has none cached, the frame gets a
 discard command (reason 1) at once and is counted. A frame never waits, so one
 queue cannot stall the others.
 
-Fetch slots (``FETCH_SLOTS``, default 32) are shared by all queues:
+Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
 
 - A fetch for a queue that has no line cached, staged or outstanding may take
   any free slot.
@@ -549,16 +549,17 @@ Fetch slots (``FETCH_SLOTS``, default 32) are shared by all queues:
   four slots are free, only for a queue that is not idle, only while the queue
   has fewer than ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and
   only while the descriptors that it holds, cached plus four for each line
-  ahead, are fewer than its demand.
+  ahead, do not exceed its demand.
 - The demand of a queue is the number of frames that it received in the last
-  complete demand window of ``DEMAND_WINDOW`` cycles. Set the window to the
-  fetch round trip of your host. A queue then holds about what it uses in one
-  round trip, and its lines do not wait staged in the slots that other queues
-  need.
+  complete demand window of ``DEMAND_WINDOW`` cycles. Set the window to a
+  slot's hold time, which is the fetch round trip of your host plus the
+  block's own part (see `Rates`_). A queue then holds about what it uses while
+  a fetch is under way, and its lines do not wait staged in the slots that
+  other queues need.
 - A queue is idle when it has received no frame for ``IDLE_PERIODS`` periods
   of 256 cycles (default 8 periods, 2,048 cycles).
 - A fetch that finds no slot reclaims the newest staged line of a queue that is
-  idle, or that would still hold at least its demand without that line, and
+  idle, or that would still hold more than its demand without that line, and
   that has no later line outstanding. The line is dropped, and that queue's
   fetch index moves back to the line's first fetched descriptor, so it is
   fetched again later. An allowed prefetch that finds four or fewer slots free
@@ -911,8 +912,13 @@ average at most 0.375 per core cycle (319 M/s). Doorbells must therefore post
 at least 1.5 descriptors each on average at the sustained rate. A faster
 doorbell stream is back-pressured on ``db_ready`` and nothing is lost.
 
-A fetch slot is held for the round trip and for the time that its line waits
-staged. With ``S`` slots, of which ``S - 4`` can prefetch, the sustained rate
-holds for every queue pattern while a slot's hold time stays within
-``8 * (S - 4)`` cycles: 224 cycles at the default of 32 slots. The round trip
-that the chosen ``FETCH_SLOTS`` supports is stated in the plan.
+A fetch slot is held from its allocation until its line is filled. That is
+the host's fetch round trip, from ``host_fetch_req_valid`` to
+``host_fetch_rsp_valid``, plus the block's own part of at most 16 cycles
+(allocation to request, and response to fill), plus any time that the line
+waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 4`` can prefetch,
+the sustained rate holds for every queue pattern while the hold time stays
+within ``8 * (S - 4)`` cycles. The host round trip that the block supports is
+therefore ``8 * (S - 4) - 16`` cycles: 80 cycles at the default of 16 slots.
+Set ``DEMAND_WINDOW`` to your round trip plus 16 cycles. Its reset value,
+``8 * (S - 4)``, suits the longest supported round trip.

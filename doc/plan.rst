@@ -293,14 +293,37 @@ at 200 Gb/s (84 bytes each on the wire). It needs 0.5 descriptors a cycle, one
 line every 8 cycles. With ``P = FETCH_SLOTS - 4`` slots free to prefetch and a
 mean slot hold of ``H`` cycles (the round trip plus the time staged), fetches
 supply ``4 * P / H`` descriptors a cycle, so the rate holds while ``H`` stays
-within ``8 * P`` cycles. The round trip supported by the chosen slot count is
-therefore ``8 * (FETCH_SLOTS - 4)`` cycles, and the workloads of the testbench
-run at 90% of it.
+within ``8 * P`` cycles. ``H`` holds the host's round trip, the block's own 16
+cycles (scheduler, pointer read-modify-write and request register on the way
+out, response register and fill on the way back) and the time staged. The
+host round trip supported by the chosen slot count is therefore
+``8 * (FETCH_SLOTS - 4) - 16`` cycles, and the workloads of the testbench run at
+90% of it.
 
-That bound leaves no time for a line to wait staged, so a queue must fetch
+.. list-table::
+   :header-rows: 1
+
+   * - ``FETCH_SLOTS``
+     - slot hold budget (cycles)
+     - supported host round trip (cycles)
+     - workload round trip (cycles)
+   * - 16 (chosen)
+     - 96
+     - 80
+     - 72
+   * - 32
+     - 224
+     - 208
+     - 187
+   * - 48
+     - 352
+     - 336
+     - 302
+
+That budget leaves no time for a line to wait staged, so a queue must fetch
 just ahead of its use. A prefetch is therefore allowed only while the
-descriptors that a queue holds are fewer than the frames that it received in
-the last demand window, and the window is set to the round trip. A queue then
+descriptors that a queue holds do not exceed the frames that it received in
+the last demand window, and the window is set to the slot's hold time. A queue then
 holds about one round trip's worth of descriptors, whatever its share of the
 traffic, and its last line arrives about when it is needed. A limit counted in
 lines instead lets every queue keep a whole line staged, which needs a slot

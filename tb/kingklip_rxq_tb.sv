@@ -1,0 +1,1862 @@
+// Receive queue manager testbench
+
+`timescale 1ns / 1ps
+
+module kingklip_rxq_tb;
+  import rxq_tb_pkg::*;
+
+  localparam int FETCH_SLOTS = rxq_pkg::FETCH_SLOTS_DEFAULT;
+  localparam int HOLD_BUDGET = 8 * (FETCH_SLOTS - 4);
+  localparam int BLOCK_HOLD = 16;
+  localparam int SUPPORTED_ROUND_TRIP = HOLD_BUDGET - BLOCK_HOLD;
+  localparam int WARM_UP_CYCLES = 4 * 256 + 2 * HOLD_BUDGET;
+  localparam real PCIE_PERIOD = 2.0;
+  localparam longint WATCHDOG_CYCLES = 60000;
+
+  // Workload round trip and demand window margin
+  int demand_margin = 0;
+  int demand_window = HOLD_BUDGET;
+  int round_trip_percent = 90;
+  int workload_round_trip = SUPPORTED_ROUND_TRIP * 9 / 10;
+
+  // Clocks
+  real core_period = 1.176;
+  logic core_clk = 1'b0;
+  logic pcie_clk = 1'b0;
+  logic pcie_running = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial forever begin
+    #(PCIE_PERIOD / 2.0);
+    if (pcie_running || pcie_clk)
+      pcie_clk = ~pcie_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Design ports
+  logic core_rst_n = 1'b0;
+  logic pcie_rst_n = 1'b0;
+  logic meta_valid;
+  logic meta_ready;
+  logic [127:0] meta_data;
+  logic rsp_valid;
+  logic rsp_ready = 1'b0;
+  logic [63:0] rsp_data;
+  logic host_fetch_req_valid;
+  logic [63:6] host_fetch_req_addr;
+  logic [5:0] host_fetch_req_tag;
+  logic host_fetch_req_credit;
+  logic host_fetch_rsp_valid;
+  logic [5:0] host_fetch_rsp_tag;
+  logic [511:0] host_fetch_rsp_data;
+  logic host_cmd_valid;
+  logic [159:0] host_cmd_data;
+  logic host_cmd_credit;
+  logic host_ack_valid;
+  logic [7:0] host_ack_tag;
+  logic host_wb_valid;
+  logic [63:6] host_wb_addr;
+  logic [3:0] host_wb_mask;
+  logic [511:0] host_wb_data;
+  logic host_wb_credit;
+  logic db_valid;
+  logic db_ready;
+  logic [45:0] db_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  kingklip_rxq dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .meta_valid(meta_valid),
+    .meta_ready(meta_ready),
+    .meta_data(meta_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .host_fetch_req_valid(host_fetch_req_valid),
+    .host_fetch_req_addr(host_fetch_req_addr),
+    .host_fetch_req_tag(host_fetch_req_tag),
+    .host_fetch_req_credit(host_fetch_req_credit),
+    .host_fetch_rsp_valid(host_fetch_rsp_valid),
+    .host_fetch_rsp_tag(host_fetch_rsp_tag),
+    .host_fetch_rsp_data(host_fetch_rsp_data),
+    .host_cmd_valid(host_cmd_valid),
+    .host_cmd_data(host_cmd_data),
+    .host_cmd_credit(host_cmd_credit),
+    .host_ack_valid(host_ack_valid),
+    .host_ack_tag(host_ack_tag),
+    .host_wb_valid(host_wb_valid),
+    .host_wb_addr(host_wb_addr),
+    .host_wb_mask(host_wb_mask),
+    .host_wb_data(host_wb_data),
+    .host_wb_credit(host_wb_credit),
+    .pcie_clk(pcie_clk),
+    .pcie_rst_n(pcie_rst_n),
+    .db_valid(db_valid),
+    .db_ready(db_ready),
+    .db_data(db_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Host side
+  rxq_host_memory memory ();
+
+  rxq_meta_source meta (
+    .core_clk(core_clk),
+    .meta_valid(meta_valid),
+    .meta_ready(meta_ready),
+    .meta_data(meta_data)
+  );
+
+  rxq_fetch_responder fetch (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_fetch_req_valid(host_fetch_req_valid),
+    .host_fetch_req_addr(host_fetch_req_addr),
+    .host_fetch_req_tag(host_fetch_req_tag),
+    .host_fetch_req_credit(host_fetch_req_credit),
+    .host_fetch_rsp_valid(host_fetch_rsp_valid),
+    .host_fetch_rsp_tag(host_fetch_rsp_tag),
+    .host_fetch_rsp_data(host_fetch_rsp_data)
+  );
+
+  rxq_dma_engine dma (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_cmd_valid(host_cmd_valid),
+    .host_cmd_credit(host_cmd_credit),
+    .host_wb_valid(host_wb_valid),
+    .host_wb_addr(host_wb_addr),
+    .host_wb_mask(host_wb_mask),
+    .host_wb_data(host_wb_data),
+    .host_wb_credit(host_wb_credit)
+  );
+
+  rxq_ack_generator acks (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_cmd_valid(host_cmd_valid),
+    .host_cmd_data(host_cmd_data),
+    .host_ack_valid(host_ack_valid),
+    .host_ack_tag(host_ack_tag)
+  );
+
+  rxq_doorbell_driver doorbells (
+    .pcie_clk(pcie_clk),
+    .db_valid(db_valid),
+    .db_ready(db_ready),
+    .db_data(db_data)
+  );
+
+  rxq_ref_model #(
+    .FETCH_SLOTS(FETCH_SLOTS)
+  ) model (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .meta_valid(meta_valid),
+    .meta_ready(meta_ready),
+    .meta_data(meta_data),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .host_fetch_req_valid(host_fetch_req_valid),
+    .host_fetch_req_addr(host_fetch_req_addr),
+    .host_fetch_req_tag(host_fetch_req_tag),
+    .host_fetch_req_credit(host_fetch_req_credit),
+    .host_fetch_rsp_valid(host_fetch_rsp_valid),
+    .host_fetch_rsp_tag(host_fetch_rsp_tag),
+    .host_cmd_valid(host_cmd_valid),
+    .host_cmd_data(host_cmd_data),
+    .host_cmd_credit(host_cmd_credit),
+    .host_ack_valid(host_ack_valid),
+    .host_ack_tag(host_ack_tag),
+    .host_wb_valid(host_wb_valid),
+    .host_wb_addr(host_wb_addr),
+    .host_wb_mask(host_wb_mask),
+    .host_wb_data(host_wb_data),
+    .host_wb_credit(host_wb_credit),
+    .pcie_clk(pcie_clk),
+    .pcie_rst_n(pcie_rst_n),
+    .db_valid(db_valid),
+    .db_ready(db_ready),
+    .db_data(db_data)
+  );
+
+  // Bench errors
+  int errors = 0;
+  string test_name = "workload";
+  string phase_name = "start";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %0.3f ns, cycle %0d, %s: %s", $realtime, cycle, phase_name, message);
+  endfunction
+
+  task automatic phase(string name);
+    phase_name = name;
+    $display("[%0d] %s: %s", cycle, test_name, name);
+  endtask
+
+  task automatic note(string message);
+    $display("[%0d]   %s", cycle, message);
+  endtask
+
+  // End the run
+  task automatic finish_run();
+    int total;
+    total = errors + model.errors + fetch.errors;
+    $display("[%0d] %s: frames %0d, deliveries %0d, discards %0d/%0d/%0d/%0d (reasons 1 to 4), write-back lines %0d, responses %0d",
+             cycle, test_name, model.frames_accepted, model.deliveries, model.discards[1], model.discards[2],
+             model.discards[3], model.discards[4], model.wb_lines_seen, model.responses_seen);
+    $display("[%0d] %s: %0d frames checked against a returned line, write-back lines %0d closed (longest wait %0d) and %0d held (at most %0d cycles past the limit)",
+             cycle, test_name, model.fill_checks, model.closed_lines, model.max_closed_wait, model.held_lines,
+             model.max_held_excess);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge core_clk)
+    if (cycle == WATCHDOG_CYCLES) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+
+  // Response sink
+  logic [31:0] random_state = 32'h7e57_c0de;
+  int rsp_ready_percent = 100;
+  logic rsp_hold = 1'b0;
+
+  function automatic int random_below(int limit);
+    random_state = next_random(random_state);
+    return (limit <= 1) ? 0 : int'(random_state % 32'(limit));
+  endfunction
+
+  always @(negedge core_clk)
+    rsp_ready = !rsp_hold && random_below(100) < rsp_ready_percent;
+
+  // Configuration responses
+  logic [63:0] responses [logic [7:0]];
+  logic tag_busy [256] = '{default: 1'b0};
+  int tag_status [256] = '{default: -1};
+  int tags_in_use = 0;
+  logic [7:0] next_tag = 8'd0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && rsp_valid && rsp_ready && tag_busy[rsp_data[63:56]]) begin
+      response_t response;
+      response = rsp_data;
+      responses[response.tag] = rsp_data;
+      tag_busy[response.tag] = 1'b0;
+      tags_in_use--;
+      if (tag_status[response.tag] >= 0 && int'(response.status) != tag_status[response.tag])
+        fail($sformatf("configuration tag %0d (table index %0d field %0d) got status %0d, the test needs %0d",
+                       response.tag, response.index, response.field, response.status,
+                       tag_status[response.tag]));
+      tag_status[response.tag] = -1;
+    end
+
+  // Accepted word monitor
+  logic measuring = 1'b0;
+  longint measure_first = 0;
+  longint measure_last = 0;
+  int measure_frames = 0;
+  int words_in_window = 0;
+  logic counting_words = 1'b0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && meta_valid && meta_ready) begin
+      if (counting_words)
+        words_in_window++;
+      if (measuring && meta_data[127:126] == KIND_FRAME) begin
+        if (measure_frames == 0)
+          measure_first = cycle;
+        measure_last = cycle;
+        measure_frames++;
+      end
+    end
+
+  // Configuration access
+  // These functions only queue words. Words take effect and are answered in order, so a test waits
+  // with wait_config only where it needs the answers or their effect.
+
+  function automatic logic [7:0] post_config(logic [1:0] kind, int table_number, int index, int field,
+                                             logic [31:0] data, int status);
+    logic [7:0] tag;
+    if (tags_in_use >= 250) begin
+      fail("the test queued more configuration words than it has tags");
+      return next_tag;
+    end
+    while (tag_busy[next_tag])
+      next_tag++;
+    tag = next_tag;
+    next_tag++;
+    tag_busy[tag] = 1'b1;
+    tags_in_use++;
+    tag_status[tag] = status;
+    responses.delete(tag);
+    meta.send(config_word(kind, tag, table_number, index, field, data));
+    return tag;
+  endfunction
+
+  function automatic void post_write(int table_number, int index, int field, logic [31:0] data);
+    void'(post_config(KIND_WRITE, table_number, index, field, data, int'(STATUS_DONE)));
+  endfunction
+
+  function automatic void write_status(int table_number, int index, int field, logic [31:0] data,
+                                       logic [1:0] status);
+    void'(post_config(KIND_WRITE, table_number, index, field, data, int'(status)));
+  endfunction
+
+  function automatic void read_status(int table_number, int index, int field, logic [1:0] status);
+    void'(post_config(KIND_READ, table_number, index, field, 32'h5a5a_0000 | 32'(index), int'(status)));
+  endfunction
+
+  // Read a register whose value only the test knows
+  function automatic void read_expect(int table_number, int index, int field, logic [31:0] value,
+                                      logic [31:0] mask);
+    while (tag_busy[next_tag])
+      next_tag++;
+    model.expect_read(next_tag, value, mask);
+    void'(post_config(KIND_READ, table_number, index, field, 32'h0, int'(STATUS_DONE)));
+  endfunction
+
+  // Drop every pending answer, for a core reset
+  function automatic void forget_config();
+    tag_busy = '{default: 1'b0};
+    tags_in_use = 0;
+  endfunction
+
+  task automatic wait_response(input logic [7:0] tag);
+    int waited;
+    waited = 0;
+    while (!responses.exists(tag)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 8000) begin
+        fail($sformatf("no response to configuration tag %0d", tag));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Wait for every posted configuration word
+  task automatic wait_config();
+    int waited;
+    waited = 0;
+    while (tags_in_use > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%0d configuration responses missing", tags_in_use));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Bring the block out of reset
+  task automatic bring_up();
+    phase("reset");
+    core_rst_n = 1'b0;
+    pcie_rst_n = 1'b0;
+    repeat (16)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    pcie_rst_n = 1'b1;
+    repeat (4)
+      @(negedge core_clk);
+  endtask
+
+  // Filter and queue setup
+  logic [47:0] function_mac [64] = '{default: '0};
+  logic function_vlan_present [64] = '{default: 1'b0};
+  logic [11:0] function_vlan_id [64] = '{default: '0};
+  logic way_used [1024] = '{default: 1'b0};
+  int generation [256] = '{default: 0};
+  int ring_sizes [256] = '{default: 0};
+
+  function automatic logic [47:0] make_mac(int function_number, int variant);
+    return {8'h02, 8'(variant), 8'h4b, 8'(function_number * 37 + variant), 8'(function_number), 8'h10};
+  endfunction
+
+  function automatic int queue_count(int pool);
+    return (pool == 0) ? 1 : (pool == 1) ? 2 : 4;
+  endfunction
+
+  function automatic void post_filter(int index, logic [47:0] mac, logic vlan_present, logic [11:0] vlan_id,
+                             int function_number, int pool);
+    post_write(TABLE_FILTER, index, FIELD_KEY_LOW, mac[31:0]);
+    post_write(TABLE_FILTER, index, FIELD_KEY_HIGH, key_high_value(1'b1, mac, vlan_present, vlan_id));
+    post_write(TABLE_FILTER, index, FIELD_ACTION, action_value(function_number, pool));
+    post_write(TABLE_FILTER, index, FIELD_COMMIT, 32'h1);
+  endfunction
+
+  // Place a filter entry for a function in a free way of its set
+  function automatic void add_function(int function_number, int pool, logic vlan_present, logic [11:0] vlan_id);
+    logic [47:0] mac;
+    int index;
+    int variant;
+    variant = 0;
+    do begin
+      mac = make_mac(function_number, variant);
+      index = -1;
+      for (int way = 0; way < 4 && index < 0; way++)
+        if (!way_used[int'(filter_set(mac, vlan_present, vlan_id)) * 4 + way])
+          index = int'(filter_set(mac, vlan_present, vlan_id)) * 4 + way;
+      variant++;
+    end while (index < 0);
+    way_used[index] = 1'b1;
+    function_mac[function_number] = mac;
+    function_vlan_present[function_number] = vlan_present;
+    function_vlan_id[function_number] = vlan_id;
+    post_filter(index, mac, vlan_present, vlan_id, function_number, pool);
+  endfunction
+
+  // Route misses to a default function
+  function automatic void set_default_function(int function_number, int pool);
+    post_write(TABLE_GLOBAL, 0, FIELD_MISS_CONTROL, (32'(pool) << 16) | (32'(function_number) << 8) | 32'h1);
+    function_mac[function_number] = 48'h0200_dead_0001;
+    function_vlan_present[function_number] = 1'b0;
+  endfunction
+
+  function automatic void post_queue(int queue, int size);
+    logic [63:0] base;
+    generation[queue]++;
+    ring_sizes[queue] = size;
+    base = ring_base(queue, generation[queue]);
+    post_write(TABLE_QUEUE, queue, FIELD_BASE_LOW, base[31:0]);
+    post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, base[63:32]);
+    post_write(TABLE_QUEUE, queue, FIELD_SIZE, 32'(size));
+    post_write(TABLE_QUEUE, queue, FIELD_CONTROL, 32'h1);
+  endfunction
+
+  // Start host rings once the enables have been answered
+  function automatic void start_rings(int queues[$], int chunk, int ahead, logic automatic_posting);
+    foreach (queues[i])
+      dma.start_ring(queues[i], ring_base(queues[i], generation[queues[i]]), ring_sizes[queues[i]], chunk, ahead,
+                     automatic_posting);
+  endfunction
+
+  task automatic setup_queues(int queues[$], int size, int chunk, int ahead, logic automatic_posting);
+    foreach (queues[i]) begin
+      if (tags_in_use > 192)
+        wait_config();
+      post_queue(queues[i], size);
+    end
+    wait_config();
+    start_rings(queues, chunk, ahead, automatic_posting);
+  endtask
+
+  function automatic target_t queue_target(int queue);
+    target_t target;
+    target.mac = function_mac[queue / 4];
+    target.vlan_present = function_vlan_present[queue / 4];
+    target.vlan_id = function_vlan_id[queue / 4];
+    target.rss_low = 2'(queue % 4);
+    return target;
+  endfunction
+
+  function automatic void start_traffic(int queues[$], int rate);
+    target_t targets[$];
+    foreach (queues[i])
+      targets.push_back(queue_target(queues[i]));
+    meta.set_targets(targets);
+    meta.rate_per_mille = rate;
+    meta.traffic = 1'b1;
+  endfunction
+
+  function automatic void send_frame(int queue);
+    target_t target;
+    target = queue_target(queue);
+    meta.send(frame_word(target.mac, target.vlan_present, target.vlan_id, 14'(64 + random_below(1500)),
+                         {random_state[31:2], target.rss_low}, 19'(random_below(1 << 19))));
+    random_state = next_random(random_state);
+  endfunction
+
+  // Set the fetch round trip and the demand window to match it
+  function automatic void set_round_trip(int cycles, int jitter);
+    fetch.round_trip = cycles;
+    fetch.jitter = jitter;
+    demand_window = cycles + jitter / 2 + BLOCK_HOLD + demand_margin;
+    post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'(demand_window));
+  endfunction
+
+  // Queue lists
+  function automatic void add_queues(ref int queues[$], input int function_number, input int pool);
+    for (int i = 0; i < queue_count(pool); i++)
+      queues.push_back(function_number * 4 + i);
+  endfunction
+
+  // Waits
+  task automatic run_cycles(longint cycles);
+    longint start;
+    start = cycle;
+    while (cycle < start + cycles) begin
+      @(posedge core_clk);
+      if ((cycle - start) % 2000 == 1999)
+        note($sformatf("%0d cycles, %0d frames, %0d deliveries, %0d discards", cycle - start,
+                       model.frames_accepted, model.deliveries, model.total_discards()));
+    end
+  endtask
+
+  task automatic quiesce();
+    int waited;
+    meta.traffic = 1'b0;
+    waited = 0;
+    while (!meta.idle() || model.pending_commands() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("metadata words not taken");
+        finish_run();
+      end
+    end
+    repeat (16)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_doorbells();
+    int waited;
+    waited = 0;
+    while (doorbells.backlog() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("doorbells not taken");
+        finish_run();
+      end
+    end
+    repeat (64)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_released(int limit);
+    int waited;
+    waited = 0;
+    while (model.outstanding_entries() > limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 10000) begin
+        fail($sformatf("%0d completions not written back", model.outstanding_entries()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Read every counter while nothing is in flight
+  task automatic check_counters();
+    logic [31:0] values [8:15];
+    logic [7:0] tags [8:15];
+    quiesce();
+    wait_doorbells();
+    wait_released(0);
+    repeat (32)
+      @(posedge core_clk);
+    for (int field = 8; field <= 15; field++)
+      tags[field] = post_config(KIND_READ, TABLE_GLOBAL, 0, field, 32'h0, int'(STATUS_DONE));
+    wait_config();
+    for (int field = 8; field <= 15; field++)
+      values[field] = responses[tags[field]][31:0];
+    note($sformatf("counters: frames %0d, misses %0d, no descriptor %0d, queue off %0d, over share %0d, bad doorbells %0d, stray acks %0d, bad words %0d",
+                   values[8], values[9], values[10], values[11], values[12], values[13], values[14], values[15]));
+  endtask
+
+  // Measure discards over a window
+  task automatic measure_window(input int queues[$], input longint cycles, input string label,
+                                output int discards);
+    int at_start [$];
+    int after;
+    foreach (queues[i])
+      at_start.push_back(model.queue_discards[queues[i]]);
+    model.fetch_occupancy_sum = 0;
+    model.fetch_occupancy_cycles = 0;
+    model.fetch_occupancy_max = 0;
+    run_cycles(cycles);
+    note($sformatf("fetches in flight: %0.1f on average, %0d at most", real'(model.fetch_occupancy_sum) /
+                   real'(model.fetch_occupancy_cycles), model.fetch_occupancy_max));
+    discards = 0;
+    foreach (queues[i]) begin
+      after = model.queue_discards[queues[i]];
+      discards += after - at_start[i];
+      if (after != at_start[i])
+        note($sformatf("queue %0d: %0d discards", queues[i], after - at_start[i]));
+    end
+    note($sformatf("%s: %0d discards in %0d cycles", label, discards, cycles));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Sustained workload
+  task automatic run_workload();
+    int functions [6] = '{3, 14, 22, 37, 49, 60};
+    int pools [6] = '{2, 1, 0, 3, 1, 0};
+    int queues [$];
+    int order [$];
+    int discards;
+    real interval;
+    bring_up();
+
+    phase("configuration");
+    set_default_function(55, 1);
+    for (int i = 0; i < 6; i++) begin
+      add_function(functions[i], pools[i], i == 1 || i == 4, 12'(16'h0100 + 16'(i * 7)));
+      post_write(TABLE_FUNCTION, 0 + functions[i], FIELD_WEIGHT, 32'(2 * queue_count(pools[i])));
+      add_queues(queues, functions[i], pools[i]);
+    end
+    post_write(TABLE_FUNCTION, 55, FIELD_WEIGHT, 32'h4);
+    add_queues(queues, 55, 1);
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd12);
+    set_round_trip(workload_round_trip, 0);
+    acks.delay = 16;
+    acks.jitter = 16;
+    setup_queues(queues, 8, 4, 64, 1'b1);
+    note($sformatf("%0d queues of 7 functions, fetch round trip %0d cycles (%0d fetch slots)", queues.size(),
+                   workload_round_trip, FETCH_SLOTS));
+    wait_doorbells();
+    run_cycles(workload_round_trip + 100);
+
+    // Interleave the queues of all functions
+    for (int k = 0; k < 4; k++)
+      foreach (queues[i])
+        if (queues[i] % 4 == k)
+          order.push_back(queues[i]);
+
+    phase("warm-up");
+    start_traffic(order, 1000);
+    run_cycles(WARM_UP_CYCLES);
+
+    phase("sustained window");
+    measure_frames = 0;
+    measuring = 1'b1;
+    measure_window(queues, 6000, "sustained window", discards);
+    measuring = 1'b0;
+    if (discards != 0)
+      fail($sformatf("%0d discards in the sustained window", discards));
+    interval = real'(measure_last - measure_first) / real'(measure_frames - 1);
+    note($sformatf("%0d frames accepted in the window", measure_frames));
+    $display("FIGURE frame_interval_cycles %0.3f", interval);
+    if (interval > 2.0)
+      fail($sformatf("frame interval %0.3f cycles, the limit is 2.0", interval));
+
+    phase("drain and read back");
+    check_counters();
+    foreach (queues[i])
+      read_expect(TABLE_QUEUE, queues[i], FIELD_TAIL, 32'(dma.ring_posted[queues[i]] % 256), 32'hFFFF);
+    for (int i = 0; i < 6; i++)
+      read_status(TABLE_FUNCTION, functions[i], FIELD_WEIGHT, STATUS_DONE);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // One function, then one queue
+  task automatic run_single();
+    int function_queues [$];
+    int single_queue [$];
+    int discards;
+    bring_up();
+
+    phase("configuration");
+    add_function(12, 2, 1'b0, 12'h0);
+    add_function(33, 0, 1'b1, 12'h2c1);
+    post_write(TABLE_FUNCTION, 12, FIELD_WEIGHT, 32'd8);
+    add_queues(function_queues, 12, 2);
+    single_queue.push_back(33 * 4);
+    set_round_trip(workload_round_trip, 0);
+    acks.delay = 10;
+    acks.jitter = 20;
+    setup_queues(function_queues, 9, 4, 192, 1'b1);
+    setup_queues(single_queue, 10, 4, 256, 1'b1);
+    wait_doorbells();
+    run_cycles(workload_round_trip + 100);
+
+    phase("one function, four queues");
+    start_traffic(function_queues, 1000);
+    run_cycles(WARM_UP_CYCLES);
+    measure_window(function_queues, 3000, "one function", discards);
+    if (discards != 0)
+      fail($sformatf("one function at one frame every two cycles: %0d discards after warm-up", discards));
+
+    phase("one queue");
+    start_traffic(single_queue, 1000);
+    run_cycles(WARM_UP_CYCLES);
+    measure_window(single_queue, 4000, "one queue", discards);
+    if (discards != 0)
+      fail($sformatf("one queue with frames two cycles apart: %0d discards after warm-up", discards));
+    note($sformatf("one queue: %0d deliveries, %0d line turns", model.queue_deliveries[single_queue[0]],
+                   model.queue_deliveries[single_queue[0]] / 4));
+
+    phase("drain");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Uncontended latency
+  task automatic run_latency();
+    int queues [$];
+    int empty_queue [$];
+    int checks_before;
+    int delivered;
+    int waited;
+    longint returned;
+    bring_up();
+
+    phase("configuration");
+    add_function(5, 0, 1'b0, 12'h0);
+    add_function(6, 0, 1'b0, 12'h0);
+    queues.push_back(20);
+    set_round_trip(40, 0);
+    setup_queues(queues, 6, 4, 48, 1'b1);
+    wait_doorbells();
+    run_cycles(200);
+
+    phase("single frames");
+    for (int i = 0; i < 12; i++) begin
+      send_frame(20);
+      if (i == 5)
+        send_frame(24);
+      if (i == 8)
+        meta.send(frame_word(48'h0200_0000_beef, 1'b0, 12'h0, 14'd64, 32'h0, 19'h1));
+      quiesce();
+      run_cycles(40);
+    end
+    read_expect(TABLE_GLOBAL, 0, FIELD_ID, BLOCK_ID, 32'hFFFF_FFFF);
+
+    phase("line returned to an empty queue");
+    add_function(7, 0, 1'b0, 12'h0);
+    empty_queue.push_back(28);
+    setup_queues(empty_queue, 6, 1, 63, 1'b0);
+    checks_before = model.fill_checks;
+    for (int i = 0; i < 6; i++) begin
+      delivered = model.queue_deliveries[28];
+      send_frame(28);
+      quiesce();
+      if (model.queue_deliveries[28] != delivered)
+        fail("a frame to the empty queue got a descriptor");
+
+      // Post one descriptor and offer a frame in the cycle after which it must be taken
+      returned = model.latest_response(28);
+      dma.post(28, 1);
+      waited = 0;
+      while (model.latest_response(28) == returned && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      returned = model.latest_response(28);
+      while (cycle < returned + 7)
+        @(posedge core_clk);
+      send_frame(28);
+      quiesce();
+      if (model.queue_deliveries[28] != delivered + 1)
+        fail($sformatf("the frame accepted 8 cycles after the line returned to the empty queue got no descriptor"));
+    end
+    note($sformatf("%0d frames accepted 8 or 9 cycles after a line returned to the empty queue",
+                   model.fill_checks - checks_before));
+    if (model.fill_checks - checks_before != 6)
+      fail("the reference model did not check every frame after a returned line");
+
+    note($sformatf("largest accept-to-command latency %0d cycles", model.max_latency));
+    $display("FIGURE command_latency_cycles %0d", model.max_latency);
+    if (model.max_latency > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, the limit is %0d", model.max_latency, LATENCY_LIMIT));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Resets
+  task automatic reset_traffic_setup(ref int queues[$]);
+    queues.delete();
+    way_used = '{default: 1'b0};
+    add_function(40, 2, 1'b0, 12'h0);
+    add_function(41, 2, 1'b1, 12'h077);
+    add_queues(queues, 40, 2);
+    add_queues(queues, 41, 2);
+    setup_queues(queues, 6, 2, 32, 1'b1);
+  endtask
+
+  // Hold the core in reset and clear the host side with it
+  task automatic core_reset_pulse(int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    meta.traffic = 1'b0;
+    meta.flush();
+    dma.stop_all_rings();
+    doorbells.flush();
+    forget_config();
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  task automatic run_resets();
+    int queues [$];
+    int delivered;
+    int lines;
+    int ready_low;
+    logic [7:0] tag;
+    longint release_cycle;
+    longint accept_cycle;
+    bring_up();
+
+    phase("traffic before resets");
+    set_round_trip(60, 20);
+    fetch.reorder = 1'b1;
+    reset_traffic_setup(queues);
+    wait_doorbells();
+    start_traffic(queues, 600);
+    run_cycles(1500);
+
+    phase("core reset in mid-traffic");
+
+    // Grant one credit per link after this reset, in the cycle after the release, so that a
+    // lost pulse stops the block for good
+    dma.command_initial_credits = 1;
+    dma.wb_initial_credits = 1;
+    fetch.initial_credits = 1;
+    core_reset_pulse(20);
+    delivered = model.deliveries;
+    lines = model.wb_lines_seen;
+    tag = post_config(KIND_READ, TABLE_GLOBAL, 0, FIELD_ID, 32'h0, int'(STATUS_DONE));
+    doorbells.post(doorbell_word(40, 160, 16'd3, 16'h0));
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    @(negedge core_clk);
+    acks.send_stray(8'd17);
+    accept_cycle = 0;
+    while (accept_cycle == 0 && cycle < release_cycle + 400) begin
+      @(posedge core_clk);
+      if (meta_valid && meta_ready)
+        accept_cycle = cycle;
+    end
+    note($sformatf("first word taken %0d cycles after the release", accept_cycle - release_cycle));
+    if (accept_cycle == 0 || accept_cycle - release_cycle > WALK_CYCLES + 8)
+      fail("the first word after a core reset was not taken in the first even cycle after the walk");
+    wait_response(tag);
+    reset_traffic_setup(queues);
+    wait_doorbells();
+    start_traffic(queues, 600);
+    run_cycles(400);
+    if (model.deliveries == delivered || model.wb_lines_seen == lines)
+      fail("no deliveries or write-back lines with one credit per link after the core reset");
+    check_counters();
+    dma.command_initial_credits = 24;
+    dma.wb_initial_credits = 8;
+    fetch.initial_credits = 16;
+    dma.grant_credits(23, 7);
+    fetch.grant_credits(15);
+    if (model.bad_doorbells_seen != 1 || model.stray_acks_seen != 1)
+      fail($sformatf("after the core reset: %0d bad doorbells and %0d stray acknowledgements seen, expected 1 and 1",
+                     model.bad_doorbells_seen, model.stray_acks_seen));
+    delivered = model.deliveries;
+    start_traffic(queues, 600);
+    run_cycles(1000);
+    if (model.deliveries == delivered)
+      fail("no deliveries after the core reset");
+
+    phase("PCIe reset in mid-traffic");
+    for (int round = 0; round < 12; round++)
+      foreach (queues[i])
+        if (dma.posted_ahead(queues[i]) < 60)
+          dma.post(queues[i], 1);
+    repeat (20)
+      @(negedge pcie_clk);
+    pcie_rst_n = 1'b0;
+    repeat (4)
+      @(negedge pcie_clk);
+    pcie_rst_n = 1'b1;
+    dma.ring_all();
+    delivered = model.deliveries;
+    run_cycles(1500);
+    if (model.deliveries == delivered)
+      fail("no deliveries after the PCIe reset");
+    check_counters();
+    if (model.bad_doorbells_seen != 1)
+      fail("a doorbell was dropped or replayed after the PCIe reset");
+
+    phase("core reset with pcie_clk stopped");
+    @(negedge pcie_clk);
+    pcie_running = 1'b0;
+    #(4 * PCIE_PERIOD);
+    core_reset_pulse(20);
+    core_rst_n = 1'b1;
+    run_cycles(WALK_CYCLES + 20);
+    reset_traffic_setup(queues);
+    for (int i = 0; i < 8; i++)
+      send_frame(queues[0]);
+    quiesce();
+    if (model.queue_discards[queues[0]] < 8)
+      fail("frames were not discarded while the doorbell clock was stopped");
+    run_cycles(400);
+    delivered = model.deliveries;
+    pcie_running = 1'b1;
+    wait_doorbells();
+    run_cycles(300);
+    start_traffic(queues, 500);
+    run_cycles(1000);
+    if (model.deliveries == delivered)
+      fail("no deliveries after pcie_clk restarted");
+
+    phase("core reset shorter than a pcie_clk period");
+    quiesce();
+    dma.stop_all_rings();
+    wait_doorbells();
+    @(negedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    meta.flush();
+    doorbells.flush();
+    forget_config();
+    #1.7;
+    core_rst_n = 1'b1;
+    ready_low = 0;
+    repeat (40) begin
+      @(posedge pcie_clk);
+      if (!db_ready)
+        ready_low++;
+    end
+    if (ready_low == 0)
+      fail("db_ready never fell after a short core reset");
+    run_cycles(WALK_CYCLES);
+    reset_traffic_setup(queues);
+    wait_doorbells();
+    delivered = model.deliveries;
+    start_traffic(queues, 600);
+    run_cycles(1000);
+    if (model.deliveries == delivered)
+      fail("no deliveries after the short core reset");
+    check_counters();
+    if (model.bad_doorbells_seen != 1)
+      fail("a doorbell posted before a core reset was replayed");
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Back-pressure and credits
+  task automatic run_backpressure();
+    int queues [$];
+    int commands;
+    bring_up();
+
+    phase("sender gaps and a slow response stream");
+    add_function(1, 2, 1'b0, 12'h0);
+    add_function(2, 2, 1'b1, 12'h3e8);
+    add_queues(queues, 1, 2);
+    add_queues(queues, 2, 2);
+    set_round_trip(80, 40);
+    fetch.reorder = 1'b1;
+    setup_queues(queues, 7, 4, 48, 1'b1);
+    wait_doorbells();
+    meta.gap_percent = 40;
+    rsp_ready_percent = 50;
+    dma.command_credit_delay = 90;
+    start_traffic(queues, 1000);
+    for (int i = 0; i < 30; i++) begin
+      read_status(TABLE_FUNCTION, i, FIELD_WEIGHT, STATUS_DONE);
+      run_cycles(50);
+    end
+    meta.gap_percent = 0;
+    rsp_ready_percent = 100;
+    dma.command_credit_delay = 3;
+
+    phase("response stream stopped");
+    rsp_hold = 1'b1;
+    for (int i = 0; i < 12; i++)
+      read_status(TABLE_GLOBAL, 0, FIELD_MISS_CONTROL, STATUS_DONE);
+    run_cycles(300);
+    words_in_window = 0;
+    counting_words = 1'b1;
+    run_cycles(200);
+    counting_words = 1'b0;
+    if (words_in_window != 0)
+      fail($sformatf("%0d words taken with the response stream stopped and its slots full", words_in_window));
+    if (model.max_responses_pending > RESPONSE_SLOTS)
+      fail($sformatf("%0d configuration words held for the response stream, it has %0d slots",
+                     model.max_responses_pending, RESPONSE_SLOTS));
+    note($sformatf("responses held: %0d", model.max_responses_pending));
+    rsp_hold = 1'b0;
+    wait_config();
+
+    phase("no command credits");
+    dma.command_credits_paused = 1'b1;
+    run_cycles(200);
+    words_in_window = 0;
+    counting_words = 1'b1;
+    commands = dma.commands;
+    run_cycles(100);
+    counting_words = 1'b0;
+    if (words_in_window != 0 || dma.commands != commands)
+      fail("words taken or commands sent with no command credit left");
+    dma.command_credits_paused = 1'b0;
+
+    phase("no fetch credits");
+    fetch.credits_paused = 1'b1;
+    run_cycles(400);
+    fetch.credits_paused = 1'b0;
+
+    phase("no write-back credits");
+    dma.wb_credits_paused = 1'b1;
+    run_cycles(300);
+    dma.wb_credits_paused = 1'b0;
+    run_cycles(500);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Fetch slot sharing
+  task automatic run_slots();
+    int set_a [$];
+    int set_b [$];
+    int busy [$];
+    int slow [$];
+    int discards;
+    target_t slow_targets [$];
+    bring_up();
+
+    phase("traffic shift between two sets of 32 queues");
+    set_round_trip(workload_round_trip, 0);
+    fetch.reorder = 1'b0;
+    for (int function_number = 8; function_number < 16; function_number++) begin
+      add_function(function_number, 2, 1'b0, 12'h0);
+      add_queues(set_a, function_number, 2);
+    end
+    for (int function_number = 40; function_number < 48; function_number++) begin
+      add_function(function_number, 2, function_number % 2 == 1, 12'(function_number));
+      add_queues(set_b, function_number, 2);
+    end
+    setup_queues(set_a, 7, 4, 48, 1'b1);
+    setup_queues(set_b, 7, 4, 48, 1'b1);
+    wait_doorbells();
+    acks.delay = 12;
+    acks.jitter = 8;
+    start_traffic(set_a, 1000);
+    run_cycles(2500);
+    start_traffic(set_b, 1000);
+
+    // Wait for one complete demand window, which ends at most two windows after the shift, and
+    // then one round trip
+    run_cycles(2 * demand_window + workload_round_trip);
+    measure_window(set_b, 2000, "new set of queues", discards);
+    if (discards != 0)
+      fail($sformatf("%0d discards on the new queues after their first round trip", discards));
+    quiesce();
+
+    phase("slow queues beside one busy queue");
+    add_function(20, 0, 1'b0, 12'h0);
+    busy.push_back(80);
+    for (int function_number = 24; function_number < 28; function_number++) begin
+      add_function(function_number, 2, 1'b0, 12'h0);
+      add_queues(slow, function_number, 2);
+    end
+    setup_queues(busy, 9, 4, 192, 1'b1);
+    setup_queues(slow, 5, 4, 24, 1'b1);
+    wait_doorbells();
+    foreach (slow[i])
+      slow_targets.push_back(queue_target(slow[i]));
+    meta.set_slow_targets(slow_targets, 2000);
+    start_traffic(busy, 1000);
+    run_cycles(WARM_UP_CYCLES + 2000);
+    measure_window(busy, 4000, "busy queue", discards);
+    if (discards != 0)
+      fail($sformatf("the busy queue lost %0d frames beside slow queues", discards));
+    slow_targets.delete();
+    meta.set_slow_targets(slow_targets, 2000);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Doorbells
+  task automatic run_doorbells();
+    int traffic_queues [$];
+    int storm_queues [$];
+    int partial [$];
+    int rounds;
+    logic done;
+    logic [7:0] tag;
+    logic [7:0] read_tag;
+    int discards_before;
+    bring_up();
+
+    phase("doorbell storm");
+    add_function(10, 2, 1'b0, 12'h0);
+    add_queues(traffic_queues, 10, 2);
+    for (int function_number = 16; function_number < 24; function_number++) begin
+      add_function(function_number, 2, 1'b0, 12'h0);
+      add_queues(storm_queues, function_number, 2);
+    end
+    set_round_trip(60, 0);
+    setup_queues(traffic_queues, 8, 4, 128, 1'b1);
+    setup_queues(storm_queues, 6, 1, 63, 1'b0);
+    wait_doorbells();
+    start_traffic(traffic_queues, 1000);
+    run_cycles(300);
+    for (int round = 0; round < 16; round++)
+      foreach (storm_queues[i])
+        dma.post(storm_queues[i], 1);
+    note($sformatf("%0d doorbells of one descriptor each posted", doorbells.backlog()));
+    wait_doorbells();
+    note($sformatf("db_ready low with a doorbell waiting in %0d pcie_clk cycles", doorbells.ready_low_while_valid));
+    quiesce();
+    foreach (storm_queues[i])
+      read_expect(TABLE_QUEUE, storm_queues[i], FIELD_TAIL, 32'd16, 32'hFFFF);
+
+    phase("storm descriptors delivered");
+    rounds = 0;
+    do begin
+      done = 1'b1;
+      foreach (storm_queues[i])
+        if (model.queue_deliveries[storm_queues[i]] < 16) begin
+          send_frame(storm_queues[i]);
+          done = 1'b0;
+        end
+      run_cycles(150);
+      rounds++;
+    end while (!done && rounds < 40);
+    quiesce();
+    run_cycles(400);
+    foreach (storm_queues[i]) begin
+      if (model.queue_deliveries[storm_queues[i]] != 16)
+        fail($sformatf("queue %0d delivered %0d of its 16 posted descriptors", storm_queues[i],
+                       model.queue_deliveries[storm_queues[i]]));
+      discards_before = model.queue_discards[storm_queues[i]];
+      send_frame(storm_queues[i]);
+      quiesce();
+      if (model.queue_discards[storm_queues[i]] != discards_before + 1)
+        fail($sformatf("queue %0d delivered more descriptors than were posted", storm_queues[i]));
+    end
+
+    phase("bad doorbells");
+    doorbells.post(doorbell_word(17, 64, 16'd20, 16'h0));
+    doorbells.post(doorbell_word(16, 64, 16'd64, 16'h0));
+    doorbells.post(doorbell_word(16, 64, 16'd17, 16'h1));
+    doorbells.post(doorbell_word(50, 200, 16'd1, 16'h0));
+    wait_doorbells();
+    dma.post(65, 2);
+    wait_doorbells();
+    run_cycles(200);
+    acks.paused = 1'b1;
+    send_frame(65);
+    send_frame(65);
+    quiesce();
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, 65, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    run_cycles(20);
+    doorbells.post(doorbell_word(16, 65, 16'd19, 16'h0));
+    wait_doorbells();
+    read_tag = post_config(KIND_READ, TABLE_QUEUE, 65, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    wait_response(read_tag);
+    acks.paused = 1'b0;
+    wait_response(tag);
+    read_expect(TABLE_QUEUE, 64, FIELD_TAIL, 32'd16, 32'hFFFF);
+    check_counters();
+    if (model.bad_doorbells_seen != 5)
+      fail($sformatf("%0d doorbells seen as bad, the test sent 5", model.bad_doorbells_seen));
+
+    phase("partly posted line");
+    add_function(11, 0, 1'b0, 12'h0);
+    partial.push_back(44);
+    setup_queues(partial, 4, 1, 15, 1'b0);
+    dma.post(44, 2);
+    wait_doorbells();
+    run_cycles(200);
+    read_expect(TABLE_QUEUE, 44, FIELD_TAIL, 32'd2, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 44, FIELD_FETCH, 32'd2, 32'hFFFF);
+    send_frame(44);
+    send_frame(44);
+    quiesce();
+    dma.post(44, 2);
+    wait_doorbells();
+    run_cycles(200);
+    read_expect(TABLE_QUEUE, 44, FIELD_FETCH, 32'd4, 32'hFFFF);
+    send_frame(44);
+    quiesce();
+    send_frame(44);
+    quiesce();
+    if (model.queue_deliveries[44] != 4)
+      fail($sformatf("partly posted line: %0d of 4 descriptors delivered", model.queue_deliveries[44]));
+    send_frame(44);
+    quiesce();
+    if (model.queue_deliveries[44] != 4 || model.queue_discards[44] != 1)
+      fail("partly posted line: a frame took a descriptor that was never posted");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Queue disable and reassignment
+  task automatic run_reassign();
+    int queues [$];
+    int target [$];
+    int drained [$];
+    logic [7:0] tag;
+    logic [7:0] drain_tags [$];
+    int delivered;
+    longint resumed;
+    bring_up();
+
+    phase("traffic with long round trips");
+    add_function(28, 2, 1'b0, 12'h0);
+    add_function(29, 2, 1'b1, 12'h5a5);
+    add_queues(queues, 28, 2);
+    add_queues(queues, 29, 2);
+    set_round_trip(300, 150);
+    fetch.reorder = 1'b1;
+    acks.delay = 120;
+    acks.jitter = 60;
+    setup_queues(queues, 6, 4, 40, 1'b1);
+    wait_doorbells();
+    start_traffic(queues, 500);
+    run_cycles(1500);
+    write_status(TABLE_QUEUE, 113, FIELD_BASE_LOW, 32'h0, STATUS_REFUSED);
+    write_status(TABLE_QUEUE, 113, FIELD_SIZE, 32'd5, STATUS_REFUSED);
+
+    phase("enable written again under traffic");
+    delivered = model.queue_deliveries[112];
+    post_write(TABLE_QUEUE, 112, FIELD_CONTROL, 32'h1);
+    run_cycles(300);
+    post_write(TABLE_QUEUE, 112, FIELD_CONTROL, 32'h1);
+    read_expect(TABLE_QUEUE, 112, FIELD_CONTROL, 32'h1, 32'hFFFF_FFFF);
+    run_cycles(300);
+    if (model.queue_deliveries[112] == delivered)
+      fail("no deliveries on queue 112 after its enable was written again");
+
+    phase("disable in mid-traffic");
+    note($sformatf("queue 113: %0d fetches and %0d completions outstanding", model.queue_fetches[113],
+                   model.outstanding_entries()));
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, 113, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    dma.stop_ring(113);
+    write_status(TABLE_QUEUE, 113, FIELD_BASE_LOW, 32'h0, STATUS_REFUSED);
+    write_status(TABLE_QUEUE, 113, FIELD_SIZE, 32'd5, STATUS_REFUSED);
+    write_status(TABLE_QUEUE, 113, FIELD_CONTROL, 32'h1, STATUS_REFUSED);
+    write_status(TABLE_QUEUE, 113, FIELD_CONTROL, 32'h0, STATUS_REFUSED);
+    read_status(TABLE_QUEUE, 113, FIELD_CONTROL, STATUS_DONE);
+    wait_response(tag);
+    note("disable answered");
+    read_expect(TABLE_QUEUE, 113, FIELD_CONTROL, 32'h0, 32'hFFFF_FFFF);
+
+    phase("queue on a new ring");
+    target.push_back(113);
+    setup_queues(target, 5, 4, 24, 1'b1);
+    delivered = model.queue_deliveries[113];
+    run_cycles(2000);
+    if (model.queue_deliveries[113] == delivered)
+      fail("no deliveries on the new ring");
+
+    phase("five disables at once");
+    acks.paused = 1'b1;
+    drained = '{112, 114, 115, 116};
+
+    // Give every queue to be drained a completion that waits for its acknowledgement
+    foreach (drained[i]) begin
+      delivered = model.queue_deliveries[drained[i]];
+      for (int attempt = 0; attempt < 40 && model.queue_deliveries[drained[i]] == delivered; attempt++) begin
+        send_frame(drained[i]);
+        run_cycles(40);
+      end
+      if (model.queue_deliveries[drained[i]] == delivered)
+        fail($sformatf("queue %0d delivered nothing before its disable", drained[i]));
+    end
+    foreach (drained[i]) begin
+      tag = post_config(KIND_WRITE, TABLE_QUEUE, drained[i], FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+      drain_tags.push_back(tag);
+      dma.stop_ring(drained[i]);
+    end
+    write_status(TABLE_QUEUE, 117, FIELD_CONTROL, 32'h0, STATUS_BUSY);
+    read_expect(TABLE_QUEUE, 117, FIELD_CONTROL, 32'h1, 32'hFFFF_FFFF);
+    run_cycles(200);
+    acks.paused = 1'b0;
+    foreach (drain_tags[i])
+      wait_response(drain_tags[i]);
+    note("four drains answered");
+    setup_queues(drained, 6, 4, 40, 1'b1);
+    run_cycles(1500);
+
+    phase("disable behind another queue's completion");
+    quiesce();
+    wait_released(0);
+    acks.paused = 1'b1;
+    delivered = model.queue_deliveries[118];
+    for (int attempt = 0; attempt < 40 && model.queue_deliveries[118] == delivered; attempt++) begin
+      send_frame(118);
+      run_cycles(40);
+    end
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, 119, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    dma.stop_ring(119);
+    run_cycles(500);
+    if (model.outstanding_entries() == 0)
+      fail("queue 118 has no completion outstanding");
+    if (responses.exists(tag))
+      fail("the disable of queue 119 was answered while an earlier completion of queue 118 was outstanding");
+    resumed = cycle;
+    acks.paused = 1'b0;
+    wait_response(tag);
+    note($sformatf("disable answered %0d cycles after the acknowledgements resumed", cycle - resumed));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Acknowledgements
+  task automatic run_acks();
+    int queues [$];
+    logic [7:0] stray_tags [$];
+    logic [7:0] repeated;
+    int strays;
+    bring_up();
+
+    phase("traffic");
+    add_function(30, 2, 1'b0, 12'h0);
+    add_function(31, 0, 1'b0, 12'h0);
+    add_queues(queues, 30, 2);
+    set_round_trip(50, 0);
+    acks.delay = 10;
+    acks.jitter = 10;
+    setup_queues(queues, 6, 4, 40, 1'b1);
+    wait_doorbells();
+    start_traffic(queues, 300);
+    run_cycles(800);
+    quiesce();
+    wait_released(0);
+
+    phase("stray acknowledgements of free entries");
+    stray_tags = '{8'd5, 8'd77, 8'd150};
+    foreach (stray_tags[i]) begin
+      if (!model.tag_free(stray_tags[i]))
+        fail("entry expected free is outstanding");
+      acks.send_stray(stray_tags[i]);
+      acks.held_tags[stray_tags[i]] = 1'b1;
+    end
+    run_cycles(20);
+
+    phase("acknowledgement of a discard's zero tag");
+    send_frame(124);
+    quiesce();
+    if (model.discards[REASON_QUEUE_OFF] == 0)
+      fail("the frame to the closed queue was not discarded");
+    if (!model.tag_free(8'd0))
+      wait_released(0);
+    acks.send_stray(8'd0);
+    acks.held_tags[0] = 1'b1;
+    run_cycles(20);
+
+    phase("repeated acknowledgement");
+    dma.wb_credits_paused = 1'b1;
+    start_traffic(queues, 300);
+    run_cycles(200);
+    meta.traffic = 1'b0;
+    run_cycles(60);
+    repeated = 8'd0;
+    for (int tag = 0; tag < 256; tag++)
+      if (model.tag_outstanding[tag] && model.tag_acked[tag])
+        repeated = 8'(tag);
+    if (!model.tag_outstanding[repeated] || !model.tag_acked[repeated])
+      fail("no acknowledged entry waiting for its write-back");
+    acks.send_stray(repeated);
+    run_cycles(20);
+    dma.wb_credits_paused = 1'b0;
+
+    phase("entries reused after stray acknowledgements");
+    start_traffic(queues, 300);
+    run_cycles(3000);
+    check_counters();
+    strays = model.stray_acks_seen;
+    if (strays != 5)
+      fail($sformatf("%0d stray acknowledgements seen, the test sent 5", strays));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Write-back merging, catch-up and shares
+  task automatic merge_phase(string label, int rate, int ack_delay, longint cycles, output int lines,
+                             output int entries, output int full);
+    int lines_before;
+    int entries_before;
+    int full_before;
+    acks.delay = ack_delay;
+    acks.jitter = 0;
+    meta.rate_per_mille = rate;
+    run_cycles(400);
+    lines_before = model.wb_lines_seen;
+    entries_before = model.wb_entries_seen;
+    full_before = model.full_lines_seen;
+    run_cycles(cycles);
+    lines = model.wb_lines_seen - lines_before;
+    entries = model.wb_entries_seen - entries_before;
+    full = model.full_lines_seen - full_before;
+    note($sformatf("%s: %0d completions in %0d lines, %0d lines full", label, entries, lines, full));
+  endtask
+
+  task automatic run_writeback();
+    int merge_queue [$];
+    int queues [$];
+    int share_a [$];
+    int share_b [$];
+    int lines;
+    int entries;
+    int full;
+    int baseline;
+    int waited;
+    int held_before;
+    int over_share_before;
+    bring_up();
+
+    phase("merging one queue");
+    add_function(34, 0, 1'b0, 12'h0);
+    merge_queue.push_back(136);
+    set_round_trip(40, 0);
+    setup_queues(merge_queue, 8, 4, 128, 1'b1);
+    wait_doorbells();
+    start_traffic(merge_queue, 1000);
+    model.max_release_wait = 0;
+    merge_phase("frames two cycles apart", 1000, 4, 1200, lines, entries, full);
+    if (full * 16 < entries * 3)
+      fail("completions of one queue two cycles apart were not merged into full lines");
+    merge_phase("frames four cycles apart", 250, 4, 1200, lines, entries, full);
+    if (full * 16 < entries * 3)
+      fail("completions of one queue four cycles apart were not merged into full lines");
+    note($sformatf("longest wait from acknowledgement to write-back: %0d cycles", model.max_release_wait));
+    if (model.max_release_wait > 16 + 10)
+      fail("a write-back line was held longer than MERGE_LIMIT");
+
+    phase("merge limit 0");
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd0);
+    merge_phase("frames sixteen cycles apart", 62, 4, 1000, lines, entries, full);
+    if (lines != entries)
+      fail("lines were held open with MERGE_LIMIT 0");
+
+    phase("no hold without a continuing entry");
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd255);
+    model.max_release_wait = 0;
+    merge_phase("frames twenty cycles apart", 50, 4, 800, lines, entries, full);
+    note($sformatf("longest wait from acknowledgement to write-back: %0d cycles", model.max_release_wait));
+    if (lines != entries)
+      fail("completions twenty cycles apart were merged");
+
+    phase("merge limit cut");
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd6);
+    held_before = model.held_lines;
+    merge_phase("frames two cycles apart, acknowledgements out of order", 1000, 4, 800, lines, entries, full);
+    acks.jitter = 0;
+    note($sformatf("%0d lines held for a continuing entry", model.held_lines - held_before));
+    if (model.held_lines == held_before)
+      fail("no write-back line was held for a continuing entry");
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd16);
+    quiesce();
+
+    phase("credit gap at line rate");
+    add_function(35, 2, 1'b0, 12'h0);
+    add_function(36, 2, 1'b1, 12'h0f0);
+    add_queues(queues, 35, 2);
+    add_queues(queues, 36, 2);
+    setup_queues(queues, 7, 4, 100, 1'b1);
+    wait_doorbells();
+    acks.delay = 10;
+    acks.jitter = 10;
+    start_traffic(queues, 350);
+    run_cycles(1000);
+    baseline = model.outstanding_entries();
+    dma.wb_credits_paused = 1'b1;
+    run_cycles(200);
+    note($sformatf("%0d completions outstanding after the gap, %0d before", model.outstanding_entries(), baseline));
+    dma.wb_credits_paused = 1'b0;
+    waited = 0;
+    while (model.outstanding_entries() > baseline + 16 && waited < 800) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("backlog drained in %0d cycles", waited));
+    if (waited >= 800)
+      fail("the write-back backlog after a credit gap was not drained at line rate");
+
+    phase("acknowledgement delay spike at line rate");
+    run_cycles(400);
+    baseline = model.outstanding_entries();
+    acks.spike_delay = 300;
+    acks.spike_until = acks.cycle + 150;
+    run_cycles(450);
+    note($sformatf("%0d completions outstanding after the spike, %0d before", model.outstanding_entries(), baseline));
+    waited = 0;
+    while (model.outstanding_entries() > baseline + 16 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("backlog drained in %0d cycles", waited));
+    if (waited >= 1000)
+      fail("the write-back backlog after an acknowledgement spike was not drained at line rate");
+    quiesce();
+    wait_released(0);
+
+    phase("per-function share");
+    add_function(37, 2, 1'b0, 12'h0);
+    add_queues(share_b, 37, 2);
+    share_a = queues[0:3];
+    post_write(TABLE_FUNCTION, 35, FIELD_WEIGHT, 32'd4);
+    post_write(TABLE_FUNCTION, 37, FIELD_WEIGHT, 32'd15);
+    setup_queues(share_b, 7, 4, 100, 1'b1);
+    wait_doorbells();
+    run_cycles(200);
+    acks.paused = 1'b1;
+    over_share_before = model.discards[REASON_OVER_SHARE];
+    start_traffic(share_a, 1000);
+    waited = 0;
+    while (model.discards[REASON_OVER_SHARE] < over_share_before + 8 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("function 35 holds %0d entries, %0d free", model.held_by_function[35],
+                   COMPLETION_ENTRIES - model.outstanding_entries()));
+    if (waited >= 4000)
+      fail("no reason 4 discards for a function over its share");
+    over_share_before = model.discards[REASON_OVER_SHARE];
+    start_traffic(share_b, 1000);
+    waited = 0;
+    while (model.discards[REASON_OVER_SHARE] < over_share_before + 8 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("function 37 holds %0d entries, %0d free", model.held_by_function[37],
+                   COMPLETION_ENTRIES - model.outstanding_entries()));
+    if (waited >= 4000)
+      fail("no reason 4 discards for the second function");
+    meta.traffic = 1'b0;
+    run_cycles(100);
+    acks.paused = 1'b0;
+    check_counters();
+    start_traffic(share_a, 500);
+    over_share_before = model.discards[REASON_OVER_SHARE];
+    run_cycles(1000);
+    if (model.discards[REASON_OVER_SHARE] != over_share_before)
+      fail("reason 4 discards with the completion queue drained");
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Registers and classification
+  task automatic run_config();
+    int queues [$];
+    int status_queue [$];
+    int filter_queues [$];
+    int traffic_queues [$];
+    logic [47:0] mac_old;
+    logic [47:0] mac_new;
+    int index;
+    bring_up();
+
+    phase("reset values");
+    for (int field = 0; field <= 4; field++)
+      read_status(TABLE_GLOBAL, 0, field, STATUS_DONE);
+    for (int field = 8; field <= 15; field++)
+      read_status(TABLE_GLOBAL, 0, field, STATUS_DONE);
+    for (int queue = 0; queue < 256; queue += 85)
+      for (int field = 0; field <= 6; field++)
+        read_expect(TABLE_QUEUE, queue, field, 32'h0, 32'hFFFF_FFFF);
+    read_expect(TABLE_QUEUE, 255, FIELD_STATUS, 32'h0, 32'hFFFE_FFFF);
+    read_status(TABLE_FUNCTION, 63, FIELD_WEIGHT, STATUS_DONE);
+    read_status(TABLE_FILTER, 1023, FIELD_KEY_HIGH, STATUS_DONE);
+    wait_config();
+
+    phase("register writes and reads");
+    post_write(TABLE_GLOBAL, 0, FIELD_MISS_CONTROL, 32'h0003_3F01);
+    read_status(TABLE_GLOBAL, 0, FIELD_MISS_CONTROL, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_MISS_CONTROL, 32'h0000_0000);
+    post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'd4095);
+    read_status(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'd16);
+    read_status(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, STATUS_DONE);
+    write_status(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'd15, STATUS_REFUSED);
+    write_status(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'd0, STATUS_REFUSED);
+    read_status(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'(HOLD_BUDGET));
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd15);
+    read_status(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, STATUS_DONE);
+    write_status(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd0, STATUS_REFUSED);
+    read_status(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
+    read_status(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd8);
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd255);
+    read_status(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, STATUS_DONE);
+    post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd16);
+    for (int entry = 0; entry < 1024; entry += 341) begin
+      post_write(TABLE_FILTER, entry, FIELD_KEY_LOW, 32'h1234_5600 + 32'(entry));
+      post_write(TABLE_FILTER, 0, FIELD_KEY_HIGH, 32'h1abc_0000 + 32'(entry));
+      post_write(TABLE_FILTER, 7, FIELD_ACTION, 32'h0000_0300 + 32'(entry % 64));
+      post_write(TABLE_FILTER, entry, FIELD_COMMIT, 32'h0);
+      for (int field = 0; field <= 2; field++)
+        read_status(TABLE_FILTER, entry, field, STATUS_DONE);
+      read_status(TABLE_FILTER, entry ^ 1, FIELD_KEY_HIGH, STATUS_DONE);
+    end
+    write_status(TABLE_FILTER, 1024, FIELD_KEY_LOW, 32'hFFFF_FFFF, STATUS_BAD_ADDRESS);
+    post_write(TABLE_FILTER, 2, FIELD_COMMIT, 32'h0);
+    read_status(TABLE_FILTER, 2, FIELD_KEY_LOW, STATUS_DONE);
+    for (int queue = 0; queue < 256; queue += 127) begin
+      post_write(TABLE_QUEUE, queue, FIELD_BASE_LOW, 32'hFFFF_FFFF);
+      post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, 32'h8765_4321);
+      post_write(TABLE_QUEUE, queue, FIELD_SIZE, 32'd15);
+      for (int field = 0; field <= 3; field++)
+        read_status(TABLE_QUEUE, queue, field, STATUS_DONE);
+      post_write(TABLE_QUEUE, queue, FIELD_SIZE, 32'd2);
+      write_status(TABLE_QUEUE, queue, FIELD_SIZE, 32'd0, STATUS_REFUSED);
+      write_status(TABLE_QUEUE, queue, FIELD_SIZE, 32'd1, STATUS_REFUSED);
+      read_status(TABLE_QUEUE, queue, FIELD_SIZE, STATUS_DONE);
+    end
+    for (int function_number = 0; function_number < 64; function_number += 21) begin
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd15);
+      read_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, STATUS_DONE);
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd1);
+      write_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd0, STATUS_REFUSED);
+      read_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, STATUS_DONE);
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd4);
+    end
+    wait_config();
+
+    phase("bad addresses");
+    read_status(TABLE_GLOBAL, 1, FIELD_ID, STATUS_BAD_ADDRESS);
+    write_status(TABLE_GLOBAL, 0, FIELD_ID, 32'h1, STATUS_BAD_ADDRESS);
+    for (int field = 5; field <= 7; field++)
+      read_status(TABLE_GLOBAL, 0, field, STATUS_BAD_ADDRESS);
+    read_status(TABLE_GLOBAL, 0, 16, STATUS_BAD_ADDRESS);
+    read_status(TABLE_GLOBAL, 0, 255, STATUS_BAD_ADDRESS);
+    for (int field = 8; field <= 15; field++)
+      write_status(TABLE_GLOBAL, 0, field, 32'h0, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FILTER, 1024, FIELD_KEY_LOW, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FILTER, 4095, FIELD_ACTION, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FILTER, 3, FIELD_COMMIT, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FILTER, 3, 4, STATUS_BAD_ADDRESS);
+    read_status(TABLE_QUEUE, 256, FIELD_CONTROL, STATUS_BAD_ADDRESS);
+    read_status(TABLE_QUEUE, 5, 8, STATUS_BAD_ADDRESS);
+    for (int field = 4; field <= 7; field++)
+      write_status(TABLE_QUEUE, 5, field, 32'h1, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FUNCTION, 64, FIELD_WEIGHT, STATUS_BAD_ADDRESS);
+    read_status(TABLE_FUNCTION, 3, 1, STATUS_BAD_ADDRESS);
+    for (int table_number = 4; table_number < 16; table_number += 11)
+      read_status(table_number, 0, 0, STATUS_BAD_ADDRESS);
+    meta.send({KIND_RESERVED, 126'h0});
+    meta.send({KIND_RESERVED, 126'h3_1234_5678});
+    check_counters();
+    check_counters();
+
+    phase("classification");
+    way_used = '{default: 1'b0};
+    post_write(TABLE_FILTER, 0, FIELD_KEY_LOW, 32'h0);
+    post_write(TABLE_FILTER, 0, FIELD_KEY_HIGH, 32'h0);
+    post_write(TABLE_FILTER, 0, FIELD_ACTION, 32'h0);
+    for (int entry = 0; entry < 1024; entry += 341)
+      post_write(TABLE_FILTER, entry, FIELD_COMMIT, 32'h0);
+    wait_config();
+    add_function(5, 0, 1'b0, 12'h0);
+    add_function(6, 1, 1'b0, 12'h0);
+    add_function(7, 2, 1'b0, 12'h0);
+    add_function(8, 3, 1'b0, 12'h0);
+    add_function(9, 0, 1'b1, 12'h123);
+    queues = '{20, 24, 25, 28, 30, 32, 33, 36};
+    setup_queues(queues, 6, 4, 32, 1'b1);
+    mac_old = 48'h0200_1111_2222;
+    index = int'(filter_set(mac_old, 1'b0, 12'h0)) * 4;
+    foreach (way_used[i])
+      if (i / 4 == index / 4 || i / 4 == index / 4 + 17)
+        way_used[i] = 1'b1;
+    post_filter(index + 2, mac_old, 1'b0, 12'h0, 10, 0);
+    post_filter(index + 3, mac_old, 1'b0, 12'h0, 11, 0);
+
+    // Place an entry in a set other than its own, where it must never match
+    post_filter(index + 4 * 17, 48'h0200_3333_4444, 1'b0, 12'h0, 11, 0);
+    wait_config();
+    wait_doorbells();
+    run_cycles(200);
+    for (int function_number = 5; function_number <= 8; function_number++)
+      for (int rss = 0; rss < 4; rss++)
+        send_frame(function_number * 4 + rss);
+    meta.send(frame_word(function_mac[9], 1'b1, 12'h123, 14'd100, 32'h0, 19'h11));
+    meta.send(frame_word(function_mac[9], 1'b1, 12'h124, 14'd100, 32'h0, 19'h12));
+    meta.send(frame_word(function_mac[9], 1'b0, 12'h123, 14'd100, 32'h0, 19'h13));
+    meta.send(frame_word(mac_old, 1'b0, 12'h0, 14'd100, 32'h1, 19'h14));
+    meta.send(frame_word(48'h0200_3333_4444, 1'b0, 12'h0, 14'd100, 32'h1, 19'h15));
+    quiesce();
+    set_default_function(12, 1);
+    status_queue = '{48};
+    setup_queues(status_queue, 5, 4, 16, 1'b1);
+    wait_doorbells();
+    run_cycles(200);
+    for (int rss = 0; rss < 4; rss++)
+      meta.send(frame_word(48'h0200_dead_0001, 1'b0, 12'h0, 14'd200, 32'(rss), 19'h20));
+    quiesce();
+    check_counters();
+
+    phase("queue status");
+    add_function(15, 0, 1'b0, 12'h0);
+    status_queue = '{60};
+    setup_queues(status_queue, 5, 8, 8, 1'b0);
+    dma.post(60, 8);
+    wait_doorbells();
+    run_cycles(300);
+    read_expect(TABLE_QUEUE, 60, FIELD_TAIL, 32'd8, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 60, FIELD_FETCH, 32'd4, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 60, FIELD_HEAD, 32'd0, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 60, FIELD_STATUS, 32'h0004, 32'h3F07);
+    send_frame(60);
+    quiesce();
+    run_cycles(700);
+    read_expect(TABLE_QUEUE, 60, FIELD_FETCH, 32'd4, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 60, FIELD_HEAD, 32'd0, 32'hFFFF);
+    read_expect(TABLE_QUEUE, 60, FIELD_STATUS, 32'h0003, 32'h1_3F07);
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
+    run_cycles(600);
+    read_expect(TABLE_QUEUE, 60, FIELD_STATUS, 32'h1_0003, 32'h1_3F07);
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd8);
+
+    phase("filter entry rewritten under traffic");
+    mac_new = mac_old ^ 48'h0000_0055_5500;
+    filter_queues = '{52, 56, 57};
+    traffic_queues = '{52, 56, 57, 49};
+    add_function(13, 0, 1'b0, 12'h0);
+    add_function(14, 1, 1'b0, 12'h0);
+    setup_queues(filter_queues, 7, 4, 64, 1'b1);
+    wait_doorbells();
+    function_mac[13] = mac_old;
+    function_mac[14] = mac_new;
+    post_filter(index, mac_old, 1'b0, 12'h0, 13, 0);
+    wait_config();
+    start_traffic(traffic_queues, 1000);
+    for (int round = 0; round < 10; round++) begin
+      run_cycles(100);
+      if (round % 2 == 0)
+        post_filter(index, mac_new, 1'b0, 12'h0, 14, 1);
+      else
+        post_filter(index, mac_old, 1'b0, 12'h0, 13, 0);
+      wait_config();
+    end
+    run_cycles(100);
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Run selection
+  // Give every test its own process, because Verilator builds all the tests of one process into
+  // a single function that takes many minutes to compile.
+  function automatic logic selected(string name);
+    return test_name == name;
+  endfunction
+
+  task automatic end_run();
+    quiesce();
+    wait_config();
+    if (model.pending_responses() != 0)
+      fail($sformatf("%0d configuration words never answered", model.pending_responses()));
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("round_trip_percent=%d", round_trip_percent))
+      workload_round_trip = SUPPORTED_ROUND_TRIP * round_trip_percent / 100;
+    void'($value$plusargs("demand_margin=%d", demand_margin));
+    $display("[0] %s: fetch slots %0d, supported fetch round trip %0d cycles, core_clk %0.3f ns",
+             test_name, FETCH_SLOTS, SUPPORTED_ROUND_TRIP, core_period);
+    case (test_name)
+      "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
+      "writeback", "config": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin
+    #0;
+    if (selected("workload")) begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("single")) begin
+      run_single();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("latency")) begin
+      run_latency();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("resets")) begin
+      run_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("backpressure")) begin
+      run_backpressure();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("slots")) begin
+      run_slots();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("doorbells")) begin
+      run_doorbells();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("reassign")) begin
+      run_reassign();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("acks")) begin
+      run_acks();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("writeback")) begin
+      run_writeback();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("config")) begin
+      run_config();
+      end_run();
+    end
+  end
+
+endmodule
