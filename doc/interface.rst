@@ -563,7 +563,9 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
   that has no later line outstanding. The line is dropped, and that queue's
   fetch index moves back to the line's first fetched descriptor, so it is
   fetched again later. An allowed prefetch that finds four or fewer slots free
-  may reclaim such a line in the same way.
+  may reclaim such a line in the same way. A fill wins over a reclaim: a line
+  that is filled at the edge where a reclaim would take it is not reclaimed,
+  and the fetch that wanted its slot tries again.
 - Every frame that reaches its queue counts toward the queue's demand and
   clears its idle age, whatever command it gets.
 
@@ -612,6 +614,12 @@ marks an entry as acknowledged only if the entry is outstanding and not yet
 acknowledged. Any other acknowledgement (a free entry, a repeated one) is
 counted in ``stray_acks`` and changes nothing. A discard command has no entry
 and must never be acknowledged.
+
+The DMA engine must acknowledge each deliver command exactly once. An 8-bit
+tag cannot tell a late repeat from the acknowledgement of a later command that
+reuses the entry, so ``stray_acks`` counts only the repeats that arrive before
+the entry is taken again. A repeat after that releases the new command's
+completion before its data write.
 
 The block releases the oldest outstanding entry once it is acknowledged, so
 completions leave in command order and never before their data write.
