@@ -1,0 +1,121 @@
+# kingklip_rxq flow through detailed placement
+
+FLOW_BUILD ?= build/flow
+PLATFORM_BUILD ?= build/platform/asap7_7m
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+export FLOW_BUILD
+export PLATFORM_DIR := $(abspath $(PLATFORM_BUILD))
+export NUM_CORES
+
+STAGE = $(PYTHON) flow/stage.py --stamps $(FLOW_BUILD)/stamps
+OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(NUM_CORES)
+TECH_LEF = $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef
+CONSTRAINTS = constraints/*.sdc constraints/*.tcl
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(TECH_LEF)
+
+.PHONY: platform check-stack check-stack-fails synth floorplan taps pdn scan-swap \
+        global-place scan-stitch place check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
+        signoff-early
+
+# Seven-metal platform
+platform:
+	@$(STAGE) platform --inputs platform/derive_stack.py \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/,lef/asap7_tech_1x_201209.lef setRC.tcl fastroute.tcl openRoad config.mk rcx_patterns.rules) \
+	  --outputs $(TECH_LEF) -- $(PYTHON) platform/derive_stack.py --out $(PLATFORM_BUILD)
+
+check-stack: platform
+	$(PYTHON) scripts/check_stack.py --derived $(PLATFORM_BUILD)
+
+# Show that the stack check catches an added layer
+STACK_BAD = build/platform/bad_stack
+check-stack-fails: platform
+	rm -rf $(STACK_BAD) && cp -a $(PLATFORM_BUILD) $(STACK_BAD)
+	awk '{ print } /^END M7$$/ { while ((getline line < "tests/cases/stack_added_layer.lef") > 0) print line }' \
+	  $(PLATFORM_BUILD)/lef/asap7_tech_1x_201209.lef > $(STACK_BAD)/lef/asap7_tech_1x_201209.lef
+	$(PYTHON) scripts/check_stack.py --derived $(STACK_BAD) > $(STACK_BAD).log; status=$$?; cat $(STACK_BAD).log; \
+	  if [ $$status -eq 1 ] && grep -q "layer M8 above M7" $(STACK_BAD).log; then \
+	    echo "check-stack-fails: the bad stack was caught as expected"; \
+	  else echo "check-stack-fails: FAIL, the bad stack was not caught (status $$status)"; exit 1; fi
+
+# Synthesis by ORFS, stopped at the netlist
+# The platform sets DONT_USE_CELLS itself, so the full list goes on ORFS's command line
+synth: export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+synth: export RTL_FILES := $(abspath $(RTL_FILES))
+
+synth: platform
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
+	@$(STAGE) synth --inputs $(RTL_FILES) flow/config.mk flow/synth.sh flow/cell_count.tcl $(TECH_LEF) \
+	  --env DONT_USE_CELLS --outputs $(FLOW_BUILD)/1_synth.v --log $(FLOW_BUILD)/logs/1_synth.log \
+	  -- sh flow/synth.sh
+
+# Own stages, each saving a database
+define openroad_stage
+	@$(STAGE) $(1) --inputs flow/$(1).tcl $(FLOW_COMMON) $(2) --outputs $(3) --log $(FLOW_BUILD)/logs/$(1).log \
+	  -- $(OPENROAD) flow/$(1).tcl
+endef
+
+floorplan: synth
+	$(call openroad_stage,floorplan,$(FLOW_BUILD)/1_synth.v,$(FLOW_BUILD)/2_floorplan.odb)
+
+taps: floorplan
+	$(call openroad_stage,taps,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_BUILD)/3_taps.odb)
+
+pdn: taps
+	$(call openroad_stage,pdn,$(FLOW_BUILD)/3_taps.odb,$(FLOW_BUILD)/4_pdn.odb)
+
+scan-swap: pdn
+	$(call openroad_stage,scan_swap,$(FLOW_BUILD)/4_pdn.odb,$(FLOW_BUILD)/5_scan_swap.odb)
+
+global-place: scan-swap
+	$(call openroad_stage,global_place,$(FLOW_BUILD)/5_scan_swap.odb,$(FLOW_BUILD)/6_global_place.odb)
+
+scan-stitch: global-place
+	$(call openroad_stage,scan_stitch,$(FLOW_BUILD)/6_global_place.odb,$(FLOW_BUILD)/7_scan_stitch.odb)
+
+place: scan-stitch
+	$(call openroad_stage,detail_place,$(FLOW_BUILD)/7_scan_stitch.odb,$(FLOW_BUILD)/8_placed.odb)
+
+# Floorplan and scan rules on the placed design
+CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/8_placed.odb
+
+# Show that the floorplan check catches a turned macro and a moved pin
+check-floorplan-fails: place
+	mkdir -p $(FLOW_BUILD)/tests
+	$(OPENROAD) tests/cases/floorplan_misplaced.tcl > $(FLOW_BUILD)/tests/floorplan_misplaced_build.log
+	$(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/tests/floorplan_misplaced.odb > $(FLOW_BUILD)/tests/floorplan_misplaced.log; status=$$?; \
+	  cat $(FLOW_BUILD)/tests/floorplan_misplaced.log; \
+	  if [ $$status -eq 1 ] && grep -q "tag0 .* pins face west" $(FLOW_BUILD)/tests/floorplan_misplaced.log \
+	     && grep -q "port scan_en is on the north edge" $(FLOW_BUILD)/tests/floorplan_misplaced.log; then \
+	    echo "check-floorplan-fails: the misplaced floorplan was caught as expected"; \
+	  else echo "check-floorplan-fails: FAIL, the misplaced floorplan was not caught (status $$status)"; exit 1; fi
+
+# Flow through global placement and scan stitch for continuous integration. A
+# constraint that matches nothing shows as an STA warning while the SDC is read.
+ci-flow: scan-stitch
+	$(OPENROAD) flow/ci_layout.tcl > $(FLOW_BUILD)/logs/ci_layout.log 2>&1; status=$$?; \
+	  grep "ci_layout" $(FLOW_BUILD)/logs/ci_layout.log; exit $$status
+	$(OPENROAD) flow/ci_constraints.tcl > $(FLOW_BUILD)/logs/ci_constraints.log 2>&1; status=$$?; \
+	  grep -A40 "ci_constraints" $(FLOW_BUILD)/logs/ci_constraints.log; exit $$status
+	@if grep -E "WARNING STA-[0-9]+.*not found" $(FLOW_BUILD)/logs/ci_constraints.log; then \
+	  echo "ci-flow: FAIL, a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: PASS"
+
+# Show that the flow check catches a constraint that matches nothing
+ci-flow-fails: scan-stitch
+	CI_EXTRA_SDC=tests/cases/unmatched_constraint.sdc $(OPENROAD) flow/ci_constraints.tcl \
+	  > $(FLOW_BUILD)/logs/ci_constraints_bad.log 2>&1; \
+	  if grep -E "WARNING STA-[0-9]+.*not found" $(FLOW_BUILD)/logs/ci_constraints_bad.log; then \
+	    echo "ci-flow-fails: the unmatched constraint was caught as expected"; \
+	  else echo "ci-flow-fails: FAIL, the unmatched constraint was not caught"; exit 1; fi
+
+# Early sign-off on the placed database
+SIGNOFF_CONFIG ?= signoff/kingklip_rxq.toml
+signoff-early: place
+	@test -f $(SIGNOFF_CONFIG) || { echo "signoff-early: no $(SIGNOFF_CONFIG)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_placed.odb

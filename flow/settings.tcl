@@ -1,0 +1,55 @@
+# kingklip_rxq flow settings
+
+set design kingklip_rxq
+set flow_build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+
+# Libraries
+set vt_flavours {LVT SLVT}
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeregfile_32x46}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 4.0
+set core_margin 2.16
+set macro_halo 2.0
+set band_min_height 14.0
+
+# Macro row, west to east. A macro entry gives its role, master, a regular
+# expression that picks its instance among that master's, and its pin side; a
+# pin side of east means the macro is mirrored so that its pin edge faces east.
+# A channel entry gives the share of the free width that goes to logic there.
+set macro_row {
+    {channel pcie_write          0.6}
+    {macro   doorbell            fakeregfile_32x46 {.}               west}
+    {channel doorbell_ring       0}
+    {macro   ring_pointers       fakeram_256x64    {pointer}         east}
+    {channel ring_manager        1.5}
+    {macro   tag0                fakeram_256x128   {tag\D*0}         east}
+    {channel classifier          1.5}
+    {macro   tag1                fakeram_256x128   {tag\D*1}         west}
+    {channel function_pool       0.5}
+    {macro   function_pool       fakeram7_256x32   {.}               west}
+    {channel pool_lane           0}
+    {macro   descriptor0         fakeram_256x128   {lane\W*0\W}      east}
+    {channel lanes01             2.0}
+    {macro   descriptor1         fakeram_256x128   {lane\W*1\W}      west}
+    {channel descriptor_control  2.0}
+    {macro   descriptor2         fakeram_256x128   {lane\W*2\W}      east}
+    {channel lanes23             2.0}
+    {macro   descriptor3         fakeram_256x128   {lane\W*3\W}      west}
+    {channel writeback           1.5}
+    {macro   completion          fakeram_256x128   {writeback|completion} west}
+    {channel east_edge           0}
+}
+
+# Ring configuration stands on the ring pointer macro: role, master, pattern, pin side, base
+set macro_stacked {
+    {ring_config fakeram_256x64 {config} east ring_pointers}
+}
+
+# Scan
+set core_chains 15
+set pcie_chains 1
+set chain_balance 0.05
