@@ -45,8 +45,8 @@ report_checks -path_delay max -corner slow -path_group core_clk -group_path_coun
 set handle [open $reports/place_setup_core_clk_failing.txt]
 set failing 0
 while {[gets $handle line] >= 0} {
-    if {[llength $line] != 3 || ![string is double [lindex $line 2]]} continue
-    lassign $line start end slack
+    if {[llength $line] != 5 || ![string is double [lindex $line 4]]} continue
+    lassign $line start - end - slack
     set key {}
     foreach name [list $start $end] {
         regsub -all {\[[0-9]+\]} $name {[*]} name

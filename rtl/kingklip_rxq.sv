@@ -103,6 +103,7 @@ module kingklip_rxq
   logic [QUEUES-1:0][5:0] lines_ahead;
   logic [2:0]             issue_count;
   logic [5:0]             issue_ahead;
+  logic                   issue_first;
   logic                   issue_prefetch;
   logic                   issue_active;
   logic                   issue_idle;
@@ -127,6 +128,7 @@ module kingklip_rxq
   logic              fetch_taken;
   logic              credits_available;
   logic [QUEUES-1:0] pending;
+  logic [7:0]        choose_queue;
   logic [7:0]        operation_queue;
   logic              allocate;
   logic [14:0]       allocate_start;
@@ -156,7 +158,7 @@ module kingklip_rxq
   logic [5:0]                miss_function;
   logic [1:0]                miss_pool;
   logic [11:0]               demand_window;
-  logic [3:0]                idle_windows;
+  logic [3:0]                idle_periods;
   logic [7:0]                merge_limit;
   logic [FUNCTIONS-1:0][3:0] weights;
   filter_key_t               commit_key;
@@ -259,7 +261,7 @@ module kingklip_rxq
     .stage4_hit(stage4_hit),
     .stage4_miss_discard(stage4_miss_discard),
     .demand_window(demand_window),
-    .idle_windows(idle_windows),
+    .idle_periods(idle_periods),
     .over_share(over_share),
     .completion_tail(completion_tail),
     .deliver(deliver),
@@ -294,9 +296,11 @@ module kingklip_rxq
     .lines_ahead(lines_ahead),
     .first_fetch_waiting(first_fetch_waiting),
     .prefetch_waiting(prefetch_waiting),
+    .choose_queue(choose_queue),
     .operation_queue(operation_queue),
     .issue_count(issue_count),
     .issue_ahead(issue_ahead),
+    .issue_first(issue_first),
     .issue_prefetch(issue_prefetch),
     .issue_active(issue_active),
     .issue_idle(issue_idle),
@@ -352,9 +356,10 @@ module kingklip_rxq
     .fetch_taken(fetch_taken),
     .credits_available(credits_available),
     .pending(pending),
+    .choose_queue(choose_queue),
     .operation_queue(operation_queue),
     .issue_count(issue_count),
-    .issue_ahead(issue_ahead),
+    .issue_first(issue_first),
     .issue_prefetch(issue_prefetch),
     .issue_active(issue_active),
     .issue_oldest_valid(issue_oldest_valid),
@@ -404,6 +409,7 @@ module kingklip_rxq
     .clk(core_clk),
     .rst(core_rst),
     .edge_even(edge_even),
+    .queue_enable(stage6_enable),
     .deliver(deliver),
     .deliver_function(deliver_function),
     .completion_tail(completion_tail),
@@ -431,7 +437,7 @@ module kingklip_rxq
   );
 
   // Configuration and responses
-  rxq_config u_config (
+  rxq_config #(.SLOTS(FETCH_SLOTS)) u_config (
     .clk(core_clk),
     .rst(core_rst),
     .edge_even(edge_even),
@@ -463,7 +469,7 @@ module kingklip_rxq
     .miss_function(miss_function),
     .miss_pool(miss_pool),
     .demand_window(demand_window),
-    .idle_windows(idle_windows),
+    .idle_periods(idle_periods),
     .merge_limit(merge_limit),
     .weights(weights),
     .commit_key(commit_key),

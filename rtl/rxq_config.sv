@@ -2,7 +2,9 @@
 
 module rxq_config
   import rxq_pkg::*;
-(
+#(
+  parameter int SLOTS = FETCH_SLOTS_DEFAULT
+) (
   input  logic clk,
   input  logic rst,
   input  logic edge_even,
@@ -39,7 +41,7 @@ module rxq_config
   output logic [5:0]                miss_function,
   output logic [1:0]                miss_pool,
   output logic [11:0]               demand_window,
-  output logic [3:0]                idle_windows,
+  output logic [3:0]                idle_periods,
   output logic [7:0]                merge_limit,
   output logic [FUNCTIONS-1:0][3:0] weights,
   output filter_key_t               commit_key,
@@ -184,8 +186,8 @@ module rxq_config
                 status3 = STATUS_REFUSED;
               end
             end
-            FIELD_IDLE_WINDOWS: begin
-              data3 = {28'd0, idle_windows};
+            FIELD_IDLE_PERIODS: begin
+              data3 = {28'd0, idle_periods};
               if (write3 && request3.data[3:0] == 4'd0) begin
                 status3 = STATUS_REFUSED;
               end
@@ -221,8 +223,8 @@ module rxq_config
       miss_action <= 1'b0;
       miss_function <= '0;
       miss_pool <= '0;
-      demand_window <= DEMAND_WINDOW_RESET;
-      idle_windows <= IDLE_WINDOWS_RESET;
+      demand_window <= 12'(8 * (SLOTS - 4));
+      idle_periods <= IDLE_PERIODS_RESET;
       merge_limit <= MERGE_LIMIT_RESET;
       for (int f = 0; f < FUNCTIONS; f++) begin
         weights[f] <= WEIGHT_RESET;
@@ -236,7 +238,7 @@ module rxq_config
             miss_pool <= request3.data[17:16];
           end
           FIELD_DEMAND_WINDOW: demand_window <= request3.data[11:0];
-          FIELD_IDLE_WINDOWS: idle_windows <= request3.data[3:0];
+          FIELD_IDLE_PERIODS: idle_periods <= request3.data[3:0];
           FIELD_MERGE_LIMIT: merge_limit <= request3.data[7:0];
           default: begin
           end
@@ -254,8 +256,18 @@ module rxq_config
   end
 
   // Count events, saturating, and clear on read
-  assign counter_events = {count_bad_word, count_stray_ack, count_bad_doorbell, count_over_share, count_queue_off, count_no_descriptor, count_filter_miss, count_frame};
+  // The events are registered first, because each comes out of a deep
+  // decision in its own unit. An event then lands one cycle later, which
+  // only moves the boundary between two reads of a counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_events <= '0;
+    end else begin
+      counter_events <= {count_bad_word, count_stray_ack, count_bad_doorbell, count_over_share, count_queue_off, count_no_descriptor, count_filter_miss, count_frame};
+    end
+  end
 
+  // Increment by flipping every bit with only ones below it
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       if (rst) begin
@@ -263,7 +275,7 @@ module rxq_config
       end else if (counter_clear && request3.field[2:0] == 3'(c)) begin
         counters[c] <= {31'd0, counter_events[c]};
       end else if (counter_events[c] && counters[c] != 32'hffff_ffff) begin
-        counters[c] <= counters[c] + 32'd1;
+        counters[c] <= counters[c] ^ 32'(below_ones({32'd0, counters[c]}));
       end
     end
   end

@@ -19,7 +19,7 @@ module rxq_desc_cache
   input  logic        stage4_miss_discard,
 
   input  logic [11:0] demand_window,
-  input  logic [3:0]  idle_windows,
+  input  logic [3:0]  idle_periods,
 
   input  logic [63:0]       over_share,
   input  logic [7:0]        completion_tail,
@@ -60,9 +60,11 @@ module rxq_desc_cache
   input  logic                   first_fetch_waiting,
   input  logic                   prefetch_waiting,
 
+  input  logic [7:0]  choose_queue,
   input  logic [7:0]  operation_queue,
   output logic [2:0]  issue_count,
   output logic [5:0]  issue_ahead,
+  output logic        issue_first,
   output logic        issue_prefetch,
   output logic        issue_active,
   output logic        issue_idle,
@@ -95,15 +97,16 @@ module rxq_desc_cache
   // verilator lint_on UNUSEDSIGNAL
 
   localparam int LINE_LIMIT = SLOTS - 4;
+  localparam int DEMAND_LIMIT = 4 * LINE_LIMIT + 4;
+  localparam int DEMAND_WIDTH = $clog2(DEMAND_LIMIT + 1);
 
   // Per-queue state
   logic [QUEUES-1:0]      queue_enabled;
   logic [QUEUES-1:0]      queue_draining;
   logic [QUEUES-1:0][1:0] read_position;
-  logic [QUEUES-1:0][1:0] demand_frames;
-  logic [QUEUES-1:0][5:0] demand_lines;
-  logic [QUEUES-1:0][5:0] demand_limit;
-  logic [QUEUES-1:0][3:0] idle_age;
+  logic [QUEUES-1:0][DEMAND_WIDTH-1:0] demand_count;
+  logic [QUEUES-1:0][DEMAND_WIDTH-1:0] demand;
+  logic [QUEUES-1:0][4:0] idle_age;
   logic [QUEUES-1:0]      queue_empty;
   logic [QUEUES-1:0]      queue_idle;
   logic [QUEUES-1:0]      queue_reclaimable;
@@ -127,6 +130,10 @@ module rxq_desc_cache
   // Fetch response
   logic       response_valid;
   logic [5:0] response_tag;
+  logic [7:0] response_queue;
+  logic [5:0] response_before;
+  logic       response_stage;
+  logic       response_fill;
 
   // State cycle
   logic             frame_word;
@@ -149,11 +156,14 @@ module rxq_desc_cache
   logic [2:0]       count_next;
   logic [1:0]       position_next;
 
-  // Window
+  // Window and idle period
   logic [11:0] window_count;
   logic        window_end;
+  logic [7:0]  period_count;
+  logic        period_end;
 
   // Fill
+  logic [SLOTS-1:0] engine_requests;
   logic [SLOTS-1:0] engine_pick;
   logic [SLOTS-1:0] engine_slot;
   logic             engine_valid;
@@ -161,13 +171,16 @@ module rxq_desc_cache
   logic [7:0]       engine_queue;
   logic             engine_next;
   logic             engine_empty;
+  logic             engine_refill;
   logic             engine_drop;
   logic             return_fill;
   logic             fill_decide;
   logic [SLOTS-1:0] fill_onehot;
   logic [7:0]       fill_queue_next;
-  logic [2:0]       fill_count_next;
-  logic [14:0]      fill_start_next;
+  logic [2:0]       next_count;
+  logic [14:0]      next_start;
+  logic [2:0]       engine_count;
+  logic [14:0]      engine_start;
   logic             fill_valid;
   logic [SLOTS-1:0] fill_select;
   logic [7:0]       fill_queue;
@@ -176,8 +189,10 @@ module rxq_desc_cache
 
   // Issue lookup
   logic [7:0]       issue_queue;
+  logic             issue_filled;
   logic [SLOTS-1:0] operation_match;
   logic [SLOTS-1:0] oldest_match;
+  logic [14:0]      oldest_start;
 
   // Reclaim
   logic [5:0] reclaim_slot;
@@ -222,16 +237,17 @@ module rxq_desc_cache
   end
 
   // Flag each queue
+  // A queue holds its cached descriptors plus four for each line ahead.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [6:0] margin;
-      margin = {1'b0, lines_ahead[q]} - {1'b0, demand_limit[q]};
+      logic [8:0] held;
+      held = {1'b0, lines_ahead[q], 2'd0} + 9'(cached_count[q]);
       queue_empty[q] = cached_count[q] == 3'd0;
-      queue_idle[q] = idle_age[q] >= idle_windows;
+      queue_idle[q] = idle_age[q] > {1'b0, idle_periods};
       queue_active[q] = queue_enabled[q] && !queue_draining[q];
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
-      queue_prefetch[q] = !queue_idle[q] && margin[6];
-      queue_reclaimable[q] = queue_idle[q] || !(margin[6] || margin == 7'd0);
+      queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && held <= 9'(demand[q]);
+      queue_reclaimable[q] = queue_idle[q] || held > 9'(demand[q]) + 9'd4;
     end
   end
 
@@ -327,6 +343,17 @@ module rxq_desc_cache
     end
   end
 
+  // Count the idle periods
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      period_count <= '0;
+      period_end <= 1'b0;
+    end else begin
+      period_count <= period_count + 8'd1;
+      period_end <= period_count == 8'hff;
+    end
+  end
+
   // Decode the queues that change
   assign stage_hit = queue_decode(stage4_queue);
   assign fill_hit = queue_decode(fill_queue);
@@ -386,39 +413,48 @@ module rxq_desc_cache
   end
 
   // Count the frames of the window
+  // Demand beyond DEMAND_LIMIT allows no further line, so the count stops
+  // there. A frame at the window's last edge counts in that window.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic       frame_here;
-      logic [5:0] lines_step;
+      logic                    frame_here;
+      logic [DEMAND_WIDTH-1:0] frames_next;
       frame_here = frame_queued && stage_hit[q];
-      lines_step = demand_lines[q];
-      if (frame_here && demand_frames[q] == 2'd0 && demand_lines[q] != 6'(LINE_LIMIT)) begin
-        lines_step = demand_lines[q] + 6'd1;
+      frames_next = demand_count[q];
+      if (frame_here && demand_count[q] != DEMAND_WIDTH'(DEMAND_LIMIT)) begin
+        frames_next = demand_count[q] + DEMAND_WIDTH'(1);
       end
-      if (rst || (enable_queue && stage_hit[q])) begin
-        demand_frames[q] <= '0;
-        demand_lines[q] <= '0;
-        demand_limit[q] <= '0;
-        idle_age[q] <= '0;
+      if (rst) begin
+        demand_count[q] <= '0;
+        demand[q] <= '0;
       end else if (window_end) begin
-        demand_frames[q] <= '0;
-        demand_lines[q] <= '0;
-        demand_limit[q] <= lines_step;
-        if (frame_here || demand_lines[q] != 6'd0) begin
-          idle_age[q] <= '0;
-        end else if (idle_age[q] != 4'd15) begin
-          idle_age[q] <= idle_age[q] + 4'd1;
-        end
-      end else if (frame_here) begin
-        demand_frames[q] <= demand_frames[q] + 2'd1;
-        demand_lines[q] <= lines_step;
+        demand_count[q] <= '0;
+        demand[q] <= frames_next;
+      end else begin
+        demand_count[q] <= frames_next;
+      end
+    end
+  end
+
+  // Age the queues without frames
+  // The age counts period ends since the last frame, so a queue turns idle
+  // only after IDLE_PERIODS whole periods without one, and the first partial
+  // period never counts.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst || (frame_queued && stage_hit[q])) begin
         idle_age[q] <= '0;
+      end else if (period_end && idle_age[q] != 5'd16) begin
+        idle_age[q] <= idle_age[q] + 5'd1;
       end
     end
   end
 
   // Pick a returned line to fill
-  assign engine_pick = SLOTS'(lowest_bit(64'(slot_fill_request)));
+  // The slot just found ready is left out, since its request clears only at
+  // the edge that writes its line.
+  assign engine_requests = slot_fill_request & ~(engine_slot & {SLOTS{engine_ready}});
+  assign engine_pick = SLOTS'(lowest_bit(64'(engine_requests)));
 
   always_comb begin
     engine_queue = '0;
@@ -430,18 +466,19 @@ module rxq_desc_cache
   end
 
   assign engine_empty = queue_empty[engine_queue];
-  assign engine_drop = engine_valid && !(engine_next && engine_empty);
+  assign engine_refill = fill_valid && fill_queue == engine_queue;
+  assign engine_drop = engine_valid && !(engine_next && engine_empty) && !engine_refill;
 
-  // Check the pick at even edges, fill at odd edges
-  // A fill written at the even edge may be the one that makes the picked
-  // queue non-empty, so the pick waits for another round after any fill.
+  // Check the pick at even edges, decide the fill at odd edges
+  // A fill written at the even edge of the check may be the one that makes
+  // the picked queue non-empty, so that pick waits for another round.
   always_ff @(posedge clk) begin
     if (rst) begin
       engine_valid <= 1'b0;
       engine_ready <= 1'b0;
       engine_slot <= '0;
     end else if (edge_even) begin
-      engine_ready <= engine_valid && engine_next && engine_empty && !fill_valid;
+      engine_ready <= engine_valid && engine_next && engine_empty && !engine_refill;
     end else begin
       engine_valid <= engine_pick != '0;
       engine_slot <= engine_pick;
@@ -455,11 +492,15 @@ module rxq_desc_cache
   assign fill_queue_next = frame_fill ? stage4_queue : engine_queue;
 
   always_comb begin
-    fill_count_next = '0;
-    fill_start_next = '0;
+    next_count = '0;
+    next_start = '0;
+    engine_count = '0;
+    engine_start = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      fill_count_next = fill_count_next | (slot_count[s] & {3{fill_onehot[s]}});
-      fill_start_next = fill_start_next | (slot_start[s] & {15{fill_onehot[s]}});
+      next_count = next_count | (slot_count[s] & {3{next_match[s]}});
+      next_start = next_start | (slot_start[s] & {15{next_match[s]}});
+      engine_count = engine_count | (slot_count[s] & {3{engine_slot[s]}});
+      engine_start = engine_start | (slot_start[s] & {15{engine_slot[s]}});
     end
   end
 
@@ -475,36 +516,45 @@ module rxq_desc_cache
   always_ff @(posedge clk) begin
     fill_select <= fill_onehot;
     fill_queue <= fill_queue_next;
-    fill_count <= fill_count_next;
-    fill_start <= fill_start_next;
+    fill_count <= frame_fill ? next_count : engine_count;
+    fill_start <= frame_fill ? next_start : engine_start;
   end
 
-  // Look up the issuing queue
-  // The ring manager uses this port in cycles that end at odd edges, and a
-  // queue STATUS read uses it in cycles that end at even edges.
-  assign issue_queue = edge_even ? stage5_queue : operation_queue;
-  assign issue_count = cached_count[issue_queue];
-  assign issue_ahead = lines_ahead[issue_queue];
-  assign issue_prefetch = queue_prefetch[issue_queue];
-  assign issue_active = queue_active[issue_queue];
-  assign issue_idle = queue_idle[issue_queue];
+  // Look up the queue of the next pointer operation
+  // The lookup is registered. At an even edge it takes the queue that the
+  // ring manager chooses there, and at an odd edge the queue of a STATUS
+  // read at edge 5. A fill of the chosen queue at the choosing edge leaves
+  // the head as it was, since the fill moves the oldest line ahead into the
+  // cache, but it takes one line off the count ahead.
+  assign issue_queue = edge_even ? choose_queue : stage4_queue;
+  assign issue_filled = fill_valid && fill_queue == issue_queue;
 
-  // Find the oldest line ahead
   always_comb begin
-    issue_oldest_start = '0;
+    oldest_start = '0;
     for (int s = 0; s < SLOTS; s++) begin
       operation_match[s] = slot_queue[s] == operation_queue;
-      oldest_match[s] = operation_match[s] && (slot_state[s] == SLOT_OUTSTANDING || slot_state[s] == SLOT_STAGED) && slot_before[s] == 6'd0;
-      issue_oldest_start = issue_oldest_start | (slot_start[s] & {15{oldest_match[s]}});
+      oldest_match[s] = slot_queue[s] == issue_queue && (slot_state[s] == SLOT_OUTSTANDING || slot_state[s] == SLOT_STAGED) && slot_before[s] == 6'd0;
+      oldest_start = oldest_start | (slot_start[s] & {15{oldest_match[s]}});
     end
   end
 
-  assign issue_oldest_valid = |oldest_match;
+  always_ff @(posedge clk) begin
+    issue_count <= cached_count[issue_queue];
+    issue_ahead <= lines_ahead[issue_queue] - 6'(issue_filled);
+    issue_first <= queue_first[issue_queue];
+    issue_prefetch <= queue_prefetch[issue_queue];
+    issue_active <= queue_active[issue_queue];
+    issue_idle <= queue_idle[issue_queue];
+    issue_oldest_valid <= |oldest_match;
+    issue_oldest_start <= oldest_start;
+  end
 
   // Find a free slot
+  // A slot whose fill is being written counts as free, since it is free at
+  // the edge that registers the count.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_free[s] = slot_state[s] == SLOT_FREE;
+      slot_free[s] = slot_state[s] == SLOT_FREE || (fill_valid && fill_select[s]);
     end
   end
 
@@ -522,7 +572,9 @@ module rxq_desc_cache
 
   // Sweep the slots for the newest staged line of a spare queue
   // The candidate is checked again in the cycle of the pointer read, so the
-  // rule holds at the moment of reclaim even though the sweep is slow.
+  // rule holds at the moment of reclaim even though the sweep is slow. A line
+  // waiting for the fill engine or being filled is never taken, so a fill
+  // wins over a reclaim.
   assign sweep_next = reclaim_slot == 6'(SLOTS - 1) ? 6'd0 : reclaim_slot + 6'd1;
 
   always_comb begin
@@ -534,7 +586,7 @@ module rxq_desc_cache
       if (reclaim_slot == 6'(s)) begin
         reclaim_start = slot_start[s];
         reclaim_before = slot_before[s];
-        reclaim_candidate = slot_state[s] == SLOT_STAGED && slot_newest[s] && slot_queue[s] == reclaim_queue;
+        reclaim_candidate = slot_state[s] == SLOT_STAGED && slot_newest[s] && !slot_fill_request[s] && !(fill_valid && fill_select[s]) && slot_queue[s] == reclaim_queue;
       end
       if (sweep_next == 6'(s)) begin
         sweep_queue = slot_queue[s];
@@ -569,7 +621,30 @@ module rxq_desc_cache
     reclaim_pending_queue <= reclaim_queue;
   end
 
+  // Ask for a fill when a line returns to an empty queue
+  // Only the next line of a queue with nothing cached needs the fill engine.
+  // Any other line is filled by the frame that takes the last descriptor
+  // before it, and a frame that takes it in the cycle of the return counts
+  // as emptying the queue.
+  always_comb begin
+    response_queue = '0;
+    response_before = '0;
+    response_stage = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (response_tag == 6'(s)) begin
+        response_queue = slot_queue[s];
+        response_before = slot_before[s];
+        response_stage = stage_match[s];
+      end
+    end
+  end
+
+  assign response_fill = response_before == 6'd0 && (queue_empty[response_queue] || (take && lookup_count == 3'd1 && response_stage));
+
   // Update the fetch slots
+  // A filled slot is freed at the edge that writes its line into the cache,
+  // one cycle after the fill is decided, so the slot and the cached count
+  // change together for the lookups of the ring manager.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_write[s] = response_valid && response_tag == 6'(s) && slot_state[s] == SLOT_OUTSTANDING;
@@ -598,13 +673,13 @@ module rxq_desc_cache
           SLOT_OUTSTANDING: begin
             if (returned) begin
               slot_state[s] <= dropped ? SLOT_FREE : SLOT_STAGED;
-              slot_fill_request[s] <= !dropped;
+              slot_fill_request[s] <= !dropped && response_fill;
             end else if (dropped) begin
               slot_state[s] <= SLOT_DROPPING;
             end
           end
           SLOT_STAGED: begin
-            if ((fill_decide && fill_onehot[s]) || (reclaim_commit && reclaim_slot == 6'(s)) || dropped) begin
+            if ((fill_valid && fill_select[s]) || (reclaim_commit && reclaim_slot == 6'(s)) || dropped) begin
               slot_state[s] <= SLOT_FREE;
               slot_fill_request[s] <= 1'b0;
             end else if (edge_even && engine_drop && engine_slot[s]) begin

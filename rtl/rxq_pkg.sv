@@ -3,7 +3,7 @@
 package rxq_pkg;
 
   // Sizes
-  localparam int FETCH_SLOTS_DEFAULT = 32;
+  localparam int FETCH_SLOTS_DEFAULT = 16;
   localparam int QUEUES = 256;
   localparam int FUNCTIONS = 64;
   localparam int COMPLETION_ENTRIES = 256;
@@ -27,7 +27,7 @@ package rxq_pkg;
   localparam logic [7:0] FIELD_ID = 8'd0;
   localparam logic [7:0] FIELD_MISS_CONTROL = 8'd1;
   localparam logic [7:0] FIELD_DEMAND_WINDOW = 8'd2;
-  localparam logic [7:0] FIELD_IDLE_WINDOWS = 8'd3;
+  localparam logic [7:0] FIELD_IDLE_PERIODS = 8'd3;
   localparam logic [7:0] FIELD_MERGE_LIMIT = 8'd4;
   localparam logic [7:0] FIELD_FRAMES = 8'd8;
   localparam logic [7:0] FIELD_FILTER_MISSES = 8'd9;
@@ -72,8 +72,7 @@ package rxq_pkg;
 
   // Reset values
   localparam logic [31:0] BLOCK_ID = 32'h6b72_0001;
-  localparam logic [11:0] DEMAND_WINDOW_RESET = 12'd256;
-  localparam logic [3:0] IDLE_WINDOWS_RESET = 4'd8;
+  localparam logic [3:0] IDLE_PERIODS_RESET = 4'd8;
   localparam logic [7:0] MERGE_LIMIT_RESET = 8'd16;
   localparam logic [3:0] WEIGHT_RESET = 4'd4;
 
@@ -264,9 +263,39 @@ package rxq_pkg;
     return hit;
   endfunction
 
+  // Mark every bit above a set bit
+  // The prefix runs over groups of eight bits and then within each group,
+  // so a mapper that turns it into chains leaves two short chains.
+  function automatic logic [63:0] above_set(input logic [63:0] bits);
+    logic [7:0]  group_any;
+    logic [7:0]  group_above;
+    logic [63:0] above;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+    end
+    group_above[0] = 1'b0;
+    for (int g = 1; g < 8; g++) begin
+      group_above[g] = group_above[g-1] | group_any[g-1];
+    end
+    for (int g = 0; g < 8; g++) begin
+      logic seen;
+      seen = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        above[8*g+i] = group_above[g] | seen;
+        seen = seen | bits[8*g+i];
+      end
+    end
+    return above;
+  endfunction
+
+  // Mark every bit that has only ones below it
+  function automatic logic [63:0] below_ones(input logic [63:0] bits);
+    return ~above_set(~bits);
+  endfunction
+
   // Isolate the lowest set bit
   function automatic logic [63:0] lowest_bit(input logic [63:0] bits);
-    return bits & (~bits + 64'd1);
+    return bits & ~above_set(bits);
   endfunction
 
   // Encode a one-hot word
@@ -279,6 +308,17 @@ package rxq_pkg;
       end
     end
     return index;
+  endfunction
+
+  // Add a ring line number to a base line address
+  // The upper bits take a precomputed increment, so the carry runs through
+  // the low fourteen bits only.
+  function automatic logic [57:0] line_address(input logic [57:0] base_line, input logic [13:0] line);
+    logic [14:0] low;
+    logic [43:0] high;
+    low = {1'b0, base_line[13:0]} + {1'b0, line};
+    high = low[14] ? base_line[57:14] ^ 44'(below_ones({20'd0, base_line[57:14]})) : base_line[57:14];
+    return {high, low[13:0]};
   endfunction
 
   // Count the set bits by a tree of adders
@@ -330,7 +370,7 @@ package rxq_pkg;
         if (index == 12'd0) begin
           case (field)
             FIELD_ID: valid = !write;
-            FIELD_MISS_CONTROL, FIELD_DEMAND_WINDOW, FIELD_IDLE_WINDOWS, FIELD_MERGE_LIMIT: valid = 1'b1;
+            FIELD_MISS_CONTROL, FIELD_DEMAND_WINDOW, FIELD_IDLE_PERIODS, FIELD_MERGE_LIMIT: valid = 1'b1;
             FIELD_FRAMES, FIELD_FILTER_MISSES, FIELD_NO_DESCRIPTOR, FIELD_QUEUE_OFF,
             FIELD_OVER_SHARE, FIELD_BAD_DOORBELLS, FIELD_STRAY_ACKS, FIELD_BAD_WORDS: valid = !write;
             default: valid = 1'b0;

@@ -35,9 +35,10 @@ module rxq_ring_manager
   output logic              fetch_taken,
   output logic              credits_available,
   output logic [QUEUES-1:0] pending,
+  output logic [7:0]        choose_queue,
   output logic [7:0]        operation_queue,
   input  logic [2:0]        issue_count,
-  input  logic [5:0]        issue_ahead,
+  input  logic              issue_first,
   input  logic              issue_prefetch,
   input  logic              issue_active,
   input  logic              issue_oldest_valid,
@@ -92,13 +93,14 @@ module rxq_ring_manager
   logic [14:0] operation_start;
 
   logic [15:0]       ring_mask;
-  logic [15:0]       posted;
+  logic              posted;
   logic [2:0]        room;
+  logic              line_partial;
   logic [2:0]        fetch_count;
+  logic [15:0]       line_next;
   logic [15:0]       fetch_next;
   logic [15:0]       head_base;
   logic [15:0]       head_next;
-  logic              issue_first;
   logic              slot_allowed;
   logic              fetch_commit;
   logic              fetch_empty;
@@ -107,7 +109,10 @@ module rxq_ring_manager
   ring_pointers_t    pointer_next;
   logic              pending_write;
   logic              pending_value;
-  logic [QUEUES-1:0] operation_hit;
+  logic              pending_update;
+  logic              pending_next;
+  logic [7:0]        pending_queue;
+  logic [QUEUES-1:0] pending_hit;
   logic [QUEUES-1:0] enable_hit;
 
   logic       credit_pulse;
@@ -171,6 +176,18 @@ module rxq_ring_manager
     end
   end
 
+  // Name the queue for the state lookup
+  // The lookup ignores the walk and the claims, which stop the operation
+  // itself, so the lookup does not wait for their decode.
+  always_comb begin
+    choose_queue = db_out_data.queue_number;
+    if (reclaim_request) begin
+      choose_queue = reclaim_queue;
+    end else if (fetch_valid && (prefer_fetch || !db_out_valid)) begin
+      choose_queue = fetch_queue;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       operation_fetch <= 1'b0;
@@ -192,20 +209,25 @@ module rxq_ring_manager
   end
 
   // Work out the fetch
+  // Tail and fetch index both lie inside the ring, so descriptors are posted
+  // whenever the two differ, and a fetch stops short of the end of its line
+  // only where the tail lies further on in that same line. The new fetch
+  // index is then the tail, and otherwise the start of the next line.
   assign ring_mask = 16'((17'd1 << config_read_data.size) - 17'd1);
-  assign posted = (pointer_read_data.tail - pointer_read_data.fetch) & ring_mask;
+  assign posted = pointer_read_data.tail != pointer_read_data.fetch;
   assign room = 3'd4 - {1'b0, pointer_read_data.fetch[1:0]};
-  assign fetch_count = posted < 16'(room) ? posted[2:0] : room;
-  assign fetch_next = (pointer_read_data.fetch + 16'(fetch_count)) & ring_mask;
+  assign line_partial = pointer_read_data.tail[15:2] == pointer_read_data.fetch[15:2] && pointer_read_data.tail[1:0] > pointer_read_data.fetch[1:0];
+  assign fetch_count = line_partial ? {1'b0, pointer_read_data.tail[1:0] - pointer_read_data.fetch[1:0]} : room;
+  assign line_next = {pointer_read_data.fetch[15:2] + 14'd1, 2'd0} & ring_mask;
+  assign fetch_next = line_partial ? pointer_read_data.tail : line_next;
 
   // Place the head behind every descriptor not yet handed out
   assign head_base = issue_oldest_valid ? {1'b0, issue_oldest_start} : pointer_read_data.fetch;
   assign head_next = (head_base - 16'(issue_count)) & ring_mask;
 
-  assign issue_first = issue_count == 3'd0 && issue_ahead == 6'd0;
   assign slot_allowed = issue_first ? free_count != 7'd0 : issue_prefetch && free_count > 7'd4;
-  assign fetch_commit = operation_fetch && issue_active && posted != 16'd0 && credits != 8'd0 && slot_allowed;
-  assign fetch_empty = operation_fetch && posted == 16'd0;
+  assign fetch_commit = operation_fetch && issue_active && posted && credits != 8'd0 && slot_allowed;
+  assign fetch_empty = operation_fetch && !posted;
 
   // Check the doorbell
   assign doorbell_commit = operation_doorbell && operation_owner && issue_active && (operation_tail & ~ring_mask) == 16'd0;
@@ -232,15 +254,28 @@ module rxq_ring_manager
   assign pointer_write = fetch_commit || doorbell_commit || operation_reclaim;
   assign pending_write = pointer_write || fetch_empty;
 
-  assign operation_hit = queue_decode(operation_queue);
+  // Update the pending bits a cycle after the pointer write
+  // The scheduler skips a queue for four cycles after handing it over, so
+  // the late update is never seen as a second fetch of that queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_update <= 1'b0;
+    end else begin
+      pending_update <= pending_write;
+    end
+    pending_next <= pending_value;
+    pending_queue <= operation_queue;
+  end
+
+  assign pending_hit = queue_decode(pending_queue);
   assign enable_hit = queue_decode(request6.index[7:0]);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
         pending[q] <= 1'b0;
-      end else if (pending_write && operation_hit[q]) begin
-        pending[q] <= pending_value;
+      end else if (pending_update && pending_hit[q]) begin
+        pending[q] <= pending_next;
       end else if (stage6_enable && enable_hit[q]) begin
         pending[q] <= 1'b0;
       end
@@ -261,7 +296,7 @@ module rxq_ring_manager
       host_fetch_req_valid <= fetch_commit;
       credits <= credits + 8'(credit_pulse) - 8'(fetch_commit);
     end
-    host_fetch_req_addr <= config_read_data.base_line + 58'(pointer_read_data.fetch[15:2]);
+    host_fetch_req_addr <= line_address(config_read_data.base_line, pointer_read_data.fetch[15:2]);
     host_fetch_req_tag <= free_slot;
   end
 

@@ -23,27 +23,46 @@ module rxq_scheduler
   output logic       prefetch_waiting
 );
 
-  logic [QUEUES-1:0] queue_wanted;
-  logic [63:0]       function_wanted;
-  logic              first_allowed;
-  logic              prefetch_allowed;
+  logic [QUEUES-1:0]         queue_wanted;
+  logic [FUNCTIONS-1:0]      function_wanted;
+  logic [3:0][FUNCTIONS-1:0] member_wanted;
+  logic                      first_allowed;
+  logic                      prefetch_allowed;
 
-  logic [5:0]  turn_function;
-  logic [3:0]  turn_grants;
-  logic [63:0] later_wanted;
-  logic [5:0]  next_function;
-  logic        next_found;
-  logic [5:0]  pick_function;
-  logic        pick_found;
-  logic        pick_stays;
+  // Turn, one-hot over the functions
+  logic [FUNCTIONS-1:0] turn;
+  logic [FUNCTIONS-1:0] turn_later;
+  logic [3:0]           turn_grants;
+  logic [3:0]           turn_weight;
+  logic                 turn_wanted;
+  logic [FUNCTIONS-1:0] later_wanted;
+  logic                 later_found;
+  logic [FUNCTIONS-1:0] later_above;
+  logic [FUNCTIONS-1:0] wanted_above;
+  logic [FUNCTIONS-1:0] next_turn;
+  logic [FUNCTIONS-1:0] next_later;
+  logic [FUNCTIONS-1:0] pick;
+  logic                 pick_found;
+  logic                 pick_stays;
 
-  logic       chosen_valid;
-  logic [5:0] chosen_function;
-  logic [3:0] chosen_wanted;
-  logic       chosen_move;
-  logic       output_free;
+  logic chosen_valid;
+  logic chosen_move;
+  logic output_free;
 
+  // Queue choice within the function
+  logic [5:0]      chosen_function;
+  logic [3:0]      chosen_wanted;
+  logic [3:0][2:0] chosen_cached;
+  logic [3:0][5:0] chosen_ahead;
   logic [3:0][8:0] depth;
+  logic [3:0]      candidate;
+  logic            recent_turn;
+  logic            low_pick;
+  logic            low_found;
+  logic [8:0]      low_depth;
+  logic            high_pick;
+  logic            high_found;
+  logic [8:0]      high_depth;
   logic [1:0]      best_queue;
   logic            best_found;
   logic [7:0]      recent_queue;
@@ -80,61 +99,99 @@ module rxq_scheduler
 
   always_comb begin
     for (int f = 0; f < FUNCTIONS; f++) begin
-      function_wanted[f] = queue_wanted[4*f] || queue_wanted[4*f+1] || queue_wanted[4*f+2] || queue_wanted[4*f+3];
+      for (int i = 0; i < 4; i++) begin
+        member_wanted[i][f] = queue_wanted[4*f+i];
+      end
+      function_wanted[f] = |queue_wanted[4*f +: 4];
     end
   end
 
   // Find the next function in turn
-  assign later_wanted = function_wanted & ~((64'd2 << turn_function) - 64'd1);
-  assign next_function = encode_onehot(lowest_bit(later_wanted != 64'd0 ? later_wanted : function_wanted));
-  assign next_found = function_wanted != 64'd0;
+  // The turn is kept one-hot beside a mask of the functions after it. The
+  // mask for a new turn is the prefix tree of the wanted set, the same tree
+  // that isolates the lowest wanted function.
+  assign later_wanted = function_wanted & turn_later;
+  assign later_found = later_wanted != '0;
+  assign later_above = above_set(later_wanted);
+  assign wanted_above = above_set(function_wanted);
+  assign next_turn = later_found ? later_wanted & ~later_above : function_wanted & ~wanted_above;
+  assign next_later = later_found ? later_above : wanted_above;
+
+  // Read the weight of the turn
+  always_comb begin
+    turn_weight = '0;
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      turn_weight = turn_weight | (weights[f] & {4{turn[f]}});
+    end
+  end
+
+  assign turn_wanted = |(function_wanted & turn);
 
   // Keep the turn for up to WEIGHT picks
-  assign pick_stays = function_wanted[turn_function] && turn_grants < weights[turn_function];
-  assign pick_function = pick_stays ? turn_function : next_function;
-  assign pick_found = pick_stays || next_found;
+  assign pick_stays = turn_wanted && turn_grants < turn_weight;
+  assign pick = pick_stays ? turn : next_turn;
+  assign pick_found = function_wanted != '0;
   assign output_free = !fetch_valid || fetch_taken;
   assign chosen_move = chosen_valid && output_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn_function <= '0;
+      turn <= 64'd1;
+      turn_later <= above_set(64'd1);
       turn_grants <= '0;
       chosen_valid <= 1'b0;
     end else if (!chosen_valid || chosen_move) begin
       chosen_valid <= pick_found;
       if (pick_found) begin
-        turn_function <= pick_function;
+        turn <= pick;
+        if (!pick_stays) begin
+          turn_later <= next_later;
+        end
         turn_grants <= pick_stays ? turn_grants + 4'd1 : 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!chosen_valid || chosen_move) begin
-      chosen_function <= pick_function;
-      for (int i = 0; i < 4; i++) begin
-        chosen_wanted[i] <= queue_wanted[{pick_function, 2'(i)}];
+  // Gather the four queues of the chosen function
+  assign chosen_function = encode_onehot(turn);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      chosen_wanted[i] = |(member_wanted[i] & turn);
+      chosen_cached[i] = '0;
+      chosen_ahead[i] = '0;
+      for (int f = 0; f < FUNCTIONS; f++) begin
+        chosen_cached[i] = chosen_cached[i] | (cached_count[4*f+i] & {3{turn[f]}});
+        chosen_ahead[i] = chosen_ahead[i] | (lines_ahead[4*f+i] & {6{turn[f]}});
       end
+      depth[i] = {1'b0, chosen_ahead[i], 2'd0} + 9'(chosen_cached[i]);
     end
   end
 
-  // Pick the queue with the fewest descriptors on hand
-  // A queue just handed to the ring manager is skipped for a few cycles,
-  // because its flags have not yet seen that fetch.
+  // Skip the queue just handed to the ring manager
+  // Its flags have not yet seen that fetch for a few cycles.
+  assign recent_turn = recent_age != 3'd0 && turn[recent_queue[7:2]];
+
   always_comb begin
-    best_queue = '0;
-    best_found = 1'b0;
-    for (int i = 3; i >= 0; i--) begin
-      depth[i] = {6'd0, cached_count[{chosen_function, 2'(i)}]} + {1'b0, lines_ahead[{chosen_function, 2'(i)}], 2'd0};
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = chosen_wanted[i] && !(recent_turn && recent_queue[1:0] == 2'(i));
     end
-    for (int i = 3; i >= 0; i--) begin
-      if (chosen_wanted[i] && !(recent_age != 3'd0 && recent_queue == {chosen_function, 2'(i)})) begin
-        if (!best_found || depth[i] <= depth[best_queue]) begin
-          best_queue = 2'(i);
-          best_found = 1'b1;
-        end
-      end
+  end
+
+  // Pick the queue with the fewest descriptors on hand, lowest on a tie
+  assign low_pick = candidate[1] && (!candidate[0] || depth[1] < depth[0]);
+  assign low_found = candidate[0] || candidate[1];
+  assign low_depth = low_pick ? depth[1] : depth[0];
+  assign high_pick = candidate[3] && (!candidate[2] || depth[3] < depth[2]);
+  assign high_found = candidate[2] || candidate[3];
+  assign high_depth = high_pick ? depth[3] : depth[2];
+  assign best_found = low_found || high_found;
+
+  always_comb begin
+    if (high_found && (!low_found || high_depth < low_depth)) begin
+      best_queue = {1'b1, high_pick};
+    end else begin
+      best_queue = {1'b0, low_pick};
     end
   end
 

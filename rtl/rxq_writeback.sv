@@ -7,6 +7,7 @@ module rxq_writeback
   input  logic rst,
   input  logic edge_even,
 
+  input  logic              queue_enable,
   input  logic              deliver,
   input  logic [5:0]        deliver_function,
   output logic [7:0]        completion_tail,
@@ -49,11 +50,14 @@ module rxq_writeback
   logic              read_issue;
   logic              read_pending;
   logic [1:0]        read_slot;
+  logic [7:0]        read_number;
+  logic              read_acked;
   completion_entry_t macro_read_data;
 
   // Release window
   completion_entry_t [RELEASE_WINDOW-1:0] window_entry;
   logic [RELEASE_WINDOW-1:0]              window_valid;
+  logic [RELEASE_WINDOW-1:0]              window_acked;
   logic [RELEASE_WINDOW-1:0]              window_same;
   logic [RELEASE_WINDOW-1:0][57:0]        window_address;
   logic [RELEASE_WINDOW-1:0]              window_address_valid;
@@ -88,6 +92,7 @@ module rxq_writeback
   logic              release_head;
   logic              line_open;
   logic [7:0]        line_age;
+  logic [2:0]        line_entries;
   logic [3:0]        mask_after;
   logic              open_after;
   logic [7:0]        age_after;
@@ -100,6 +105,8 @@ module rxq_writeback
   logic              send;
   logic              credit_pulse;
   logic [7:0]        credits;
+  logic [7:0]        credits_kept;
+  logic [7:0]        credits_spent;
   completion_t       head_completion;
 
   // Function shares
@@ -155,9 +162,14 @@ module rxq_writeback
       read_pending <= read_issue;
     end
     read_slot <= read_pointer[1:0];
+    read_number <= read_pointer[7:0];
+    read_acked <= acked[read_pointer[7:0]] || (ack_good && ack_tag == read_pointer[7:0]);
   end
 
   // Compare each arrival with the entry before it
+  // A queue enabled again may start its new ring in the line number where
+  // its old ring stopped, so an enable breaks the run, and the next arrival
+  // reads its own line address instead of reusing the last one sent.
   assign arrival_same = last_valid && macro_read_data.queue_number == last_queue && macro_read_data.ring_index[15:2] == last_line;
 
   always_ff @(posedge clk) begin
@@ -165,6 +177,8 @@ module rxq_writeback
       last_valid <= 1'b0;
     end else if (read_pending) begin
       last_valid <= 1'b1;
+    end else if (queue_enable) begin
+      last_valid <= 1'b0;
     end
     if (read_pending) begin
       last_queue <= macro_read_data.queue_number;
@@ -220,11 +234,24 @@ module rxq_writeback
       end
 
       if (address_pending && address_pending_slot == 2'(i)) begin
-        window_address[i] <= line_base + 58'(window_entry[i].ring_index[15:2]);
+        window_address[i] <= line_address(line_base, window_entry[i].ring_index[15:2]);
       end
       if (read_pending && read_slot == 2'(i)) begin
         window_entry[i] <= macro_read_data;
         window_same[i] <= arrival_same;
+      end
+    end
+  end
+
+  // Keep the acknowledgement of each window entry
+  // An entry brings the bit of the acknowledgement bitmap along when it is
+  // read, so the release never indexes the bitmap itself.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RELEASE_WINDOW; i++) begin
+      if (read_pending && read_slot == 2'(i)) begin
+        window_acked[i] <= read_acked || (ack_good && ack_tag == read_number);
+      end else if (ack_good && ack_offset < 8'(RELEASE_WINDOW) && ack_tag[1:0] == 2'(i)) begin
+        window_acked[i] <= 1'b1;
       end
     end
   end
@@ -239,7 +266,7 @@ module rxq_writeback
   assign head_slot = release_pointer[1:0];
   assign head = window_entry[head_slot];
   assign head_lane = head.ring_index[1:0];
-  assign head_acked = acked[release_pointer[7:0]] || (ack_valid && ack_tag == release_pointer[7:0]);
+  assign head_acked = window_acked[head_slot] || (ack_valid && ack_tag == release_pointer[7:0]);
   assign head_continues = window_same[head_slot] && !host_wb_mask[head_lane];
   assign head_address_ready = window_same[head_slot] || window_address_valid[head_slot];
   assign release_head = window_valid[head_slot] && head_acked && (line_open ? head_continues : head_address_ready);
@@ -267,6 +294,10 @@ module rxq_writeback
   assign hold = next_written && (!next_present || next_continues) && age_after < merge_limit;
   assign send = open_after && !hold && credits != 8'd0;
 
+  // Count the credits both ways ahead of the late send decision
+  assign credits_kept = credits + 8'(credit_pulse);
+  assign credits_spent = credits_kept - 8'd1;
+
   // Assemble and send the line
   always_comb begin
     head_completion = '0;
@@ -286,7 +317,7 @@ module rxq_writeback
       line_open <= open_after && !send;
       host_wb_mask <= mask_after;
       line_age <= age_after;
-      credits <= credits + 8'(credit_pulse) - 8'(send);
+      credits <= send ? credits_spent : credits_kept;
     end
 
     if (release_head && !line_open && !window_same[head_slot]) begin
@@ -329,19 +360,23 @@ module rxq_writeback
   assign entry_released = release_head;
 
   // Count entries not yet written back
+  // The count of a sent line is registered before it is used, so both the
+  // count here and the drains in the configuration unit run one cycle late.
   always_comb begin
-    sent_entries = '0;
+    line_entries = '0;
     if (send) begin
       for (int k = 0; k < 4; k++) begin
-        sent_entries = sent_entries + 3'(mask_after[k]);
+        line_entries = line_entries + 3'(mask_after[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      sent_entries <= '0;
       unsent_entries <= '0;
     end else begin
+      sent_entries <= line_entries;
       unsent_entries <= unsent_entries + 9'(deliver) - 9'(sent_entries);
     end
   end

@@ -668,7 +668,11 @@ module kingklip_rxq_tb;
   task automatic run_single();
     int function_queues [$];
     int single_queue [$];
+    int demand_queue [$];
     int discards;
+    int requests_before;
+    int waited;
+    longint returned;
     bring_up();
 
     phase("configuration");
@@ -700,6 +704,24 @@ module kingklip_rxq_tb;
       fail($sformatf("one queue with frames two cycles apart: %0d discards after warm-up", discards));
     note($sformatf("one queue: %0d deliveries, %0d line turns", model.queue_deliveries[single_queue[0]],
                    model.queue_deliveries[single_queue[0]] / 4));
+
+    phase("demand from discarded frames");
+    add_function(44, 0, 1'b0, 12'h0);
+    demand_queue.push_back(176);
+    setup_queues(demand_queue, 8, 4, 255, 1'b0);
+    start_traffic(demand_queue, 1000);
+    run_cycles(3 * demand_window);
+    requests_before = model.queue_requests[176];
+    returned = model.latest_response(176);
+    dma.post(176, 32);
+    waited = 0;
+    while (model.latest_response(176) == returned && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("%0d fetches issued before the first line returned", model.queue_requests[176] - requests_before));
+    if (model.queue_requests[176] - requests_before < 2)
+      fail("no prefetch for a queue whose demand came from discarded frames");
 
     phase("drain");
     check_counters();
@@ -760,6 +782,10 @@ module kingklip_rxq_tb;
       returned = model.latest_response(28);
       while (cycle < returned + 7)
         @(posedge core_clk);
+
+      // Read the cache state ahead of the frame on every second round
+      if (i % 2 == 1)
+        read_expect(TABLE_QUEUE, 28, FIELD_STATUS, 32'h0000_0001, 32'h0000_3F07);
       send_frame(28);
       quiesce();
       if (model.queue_deliveries[28] != delivered + 1)
@@ -1021,7 +1047,13 @@ module kingklip_rxq_tb;
     int set_b [$];
     int busy [$];
     int slow [$];
+    int parked [$];
+    int second_busy [$];
+    int crowd [$];
+    int idle_queues [$];
     int discards;
+    int lines_ahead;
+    logic [7:0] status_tag;
     target_t slow_targets [$];
     bring_up();
 
@@ -1074,6 +1106,88 @@ module kingklip_rxq_tb;
     slow_targets.delete();
     meta.set_slow_targets(slow_targets, 2000);
     check_counters();
+
+    phase("parked lines beside a busy queue");
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
+    add_function(52, 0, 1'b0, 12'h0);
+    add_function(53, 0, 1'b0, 12'h0);
+    parked.push_back(208);
+    second_busy.push_back(212);
+    setup_queues(parked, 9, 4, 192, 1'b1);
+    setup_queues(second_busy, 9, 4, 192, 1'b1);
+    wait_doorbells();
+    start_traffic(parked, 1000);
+    run_cycles(1000);
+    start_traffic(second_busy, 1000);
+    status_tag = post_config(KIND_READ, TABLE_QUEUE, 208, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+    wait_response(status_tag);
+    note($sformatf("queue 208 stopped with %0d lines ahead", responses[status_tag][13:8]));
+    run_cycles(WARM_UP_CYCLES);
+    measure_window(second_busy, 3000, "busy queue beside parked lines", discards);
+    if (discards != 0)
+      fail($sformatf("the busy queue lost %0d frames beside parked lines", discards));
+    status_tag = post_config(KIND_READ, TABLE_QUEUE, 208, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+    wait_response(status_tag);
+    note($sformatf("queue 208 holds %0d lines ahead after the busy phase", responses[status_tag][13:8]));
+    quiesce();
+
+    phase("reclaim against a fill");
+    set_round_trip(20, 0);
+    post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'd400);
+    for (int function_number = 54; function_number < 56; function_number++) begin
+      add_function(function_number, 2, 1'b0, 12'h0);
+      add_queues(crowd, function_number, 2);
+    end
+    for (int function_number = 56; function_number < 60; function_number++) begin
+      add_function(function_number, 0, 1'b0, 12'h0);
+      idle_queues.push_back(function_number * 4);
+    end
+    setup_queues(crowd, 8, 4, 192, 1'b1);
+    setup_queues(idle_queues, 5, 4, 31, 1'b0);
+    wait_doorbells();
+    start_traffic(crowd, 1000);
+    run_cycles(1000);
+    lines_ahead = 0;
+    foreach (crowd[i]) begin
+      status_tag = post_config(KIND_READ, TABLE_QUEUE, crowd[i], FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+      wait_response(status_tag);
+      lines_ahead += int'(responses[status_tag][13:8]);
+    end
+    note($sformatf("the busy queues hold %0d lines ahead", lines_ahead));
+    for (int round = 0; round < 8; round++) begin
+      int queue;
+      int requests_before;
+      int delivered;
+      longint returned;
+      int waited;
+      queue = idle_queues[round % 4];
+
+      // Sweep the return of the idle queue's line over eight cycles
+      fetch.set_special_ring(ring_base(queue, generation[queue]), 5, 20 + round);
+      requests_before = model.queue_requests[queue];
+      delivered = model.queue_deliveries[queue];
+      returned = model.latest_response(queue);
+      dma.post(queue, 4);
+      waited = 0;
+      while (model.latest_response(queue) == returned && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      returned = model.latest_response(queue);
+      while (cycle < returned + 7)
+        @(posedge core_clk);
+      repeat (4)
+        send_frame(queue);
+      run_cycles(300);
+      if (model.queue_deliveries[queue] != delivered + 4)
+        fail($sformatf("queue %0d: %0d of 4 frames after its line returned got descriptors", queue,
+                       model.queue_deliveries[queue] - delivered));
+      if (model.queue_requests[queue] != requests_before + 1)
+        fail($sformatf("queue %0d fetched its line %0d times", queue, model.queue_requests[queue] - requests_before));
+    end
+    fetch.clear_special_ring();
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd8);
+    check_counters();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1082,6 +1196,8 @@ module kingklip_rxq_tb;
     int traffic_queues [$];
     int storm_queues [$];
     int partial [$];
+    int overrun [$];
+    int bad_before;
     int rounds;
     logic done;
     logic [7:0] tag;
@@ -1190,6 +1306,33 @@ module kingklip_rxq_tb;
     if (model.queue_deliveries[44] != 4 || model.queue_discards[44] != 1)
       fail("partly posted line: a frame took a descriptor that was never posted");
     check_counters();
+
+    phase("ring posted up to the last completion");
+    add_function(12, 0, 1'b0, 12'h0);
+    overrun.push_back(48);
+    setup_queues(overrun, 3, 1, 7, 1'b0);
+    dma.post(48, 3);
+    wait_doorbells();
+    run_cycles(200);
+    send_frame(48);
+    quiesce();
+    wait_released(0);
+    bad_before = model.bad_doorbells_seen;
+
+    // Post descriptors 3 to 7, which moves the tail to 0, seven ahead of the written-back one
+    dma.post(48, 5);
+    wait_doorbells();
+    for (int i = 0; i < 7; i++) begin
+      run_cycles(200);
+      send_frame(48);
+      quiesce();
+    end
+    note($sformatf("queue 48: %0d deliveries, %0d discards", model.queue_deliveries[48], model.queue_discards[48]));
+    if (model.queue_deliveries[48] != 8 || model.queue_discards[48] != 0)
+      fail("a ring posted up to one short of its last completion did not deliver descriptors 1 to 7");
+    if (model.bad_doorbells_seen != bad_before)
+      fail("the doorbell that filled the ring was counted as bad");
+    check_counters();
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1201,6 +1344,9 @@ module kingklip_rxq_tb;
     logic [7:0] tag;
     logic [7:0] drain_tags [$];
     int delivered;
+    int held [$];
+    int requests_before;
+    int waited;
     longint resumed;
     bring_up();
 
@@ -1301,6 +1447,36 @@ module kingklip_rxq_tb;
     acks.paused = 1'b0;
     wait_response(tag);
     note($sformatf("disable answered %0d cycles after the acknowledgements resumed", cycle - resumed));
+
+    phase("disable with a fetch held");
+    held.push_back(117);
+    fetch.set_special_ring(ring_base(117, generation[117]), ring_sizes[117], 1200);
+    requests_before = model.queue_requests[117];
+    start_traffic(held, 500);
+    waited = 0;
+    while (model.queue_requests[117] == requests_before && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    run_cycles(100);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, 117, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    dma.stop_ring(117);
+    run_cycles(300);
+    quiesce();
+    wait_released(0);
+    fetch.clear_special_ring();
+    if (model.queue_fetches[117] == 0)
+      fail("the held fetch of queue 117 returned early");
+    if (responses.exists(tag))
+      fail("the disable of queue 117 was answered with its fetch held");
+    wait_response(tag);
+    note($sformatf("disable answered, %0d fetches of queue 117 outstanding", model.queue_fetches[117]));
+    delivered = model.queue_deliveries[117];
+    setup_queues(held, 5, 4, 24, 1'b1);
+    start_traffic(held, 500);
+    run_cycles(800);
+    if (model.queue_deliveries[117] == delivered)
+      fail("no deliveries on queue 117 after it was enabled again");
     check_counters();
   endtask
 
@@ -1375,13 +1551,13 @@ module kingklip_rxq_tb;
 
   //--------------------------------------------------------------------------------------------
   // Write-back merging, catch-up and shares
-  task automatic merge_phase(string label, int rate, int ack_delay, longint cycles, output int lines,
-                             output int entries, output int full);
+  task automatic merge_phase(string label, int rate, int ack_delay, int ack_jitter, longint cycles,
+                             output int lines, output int entries, output int full);
     int lines_before;
     int entries_before;
     int full_before;
     acks.delay = ack_delay;
-    acks.jitter = 0;
+    acks.jitter = ack_jitter;
     meta.rate_per_mille = rate;
     run_cycles(400);
     lines_before = model.wb_lines_seen;
@@ -1416,10 +1592,10 @@ module kingklip_rxq_tb;
     wait_doorbells();
     start_traffic(merge_queue, 1000);
     model.max_release_wait = 0;
-    merge_phase("frames two cycles apart", 1000, 4, 1200, lines, entries, full);
+    merge_phase("frames two cycles apart", 1000, 4, 0, 1200, lines, entries, full);
     if (full * 16 < entries * 3)
       fail("completions of one queue two cycles apart were not merged into full lines");
-    merge_phase("frames four cycles apart", 250, 4, 1200, lines, entries, full);
+    merge_phase("frames four cycles apart", 250, 4, 0, 1200, lines, entries, full);
     if (full * 16 < entries * 3)
       fail("completions of one queue four cycles apart were not merged into full lines");
     note($sformatf("longest wait from acknowledgement to write-back: %0d cycles", model.max_release_wait));
@@ -1428,14 +1604,14 @@ module kingklip_rxq_tb;
 
     phase("merge limit 0");
     post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd0);
-    merge_phase("frames sixteen cycles apart", 62, 4, 1000, lines, entries, full);
+    merge_phase("frames sixteen cycles apart", 62, 4, 0, 1000, lines, entries, full);
     if (lines != entries)
       fail("lines were held open with MERGE_LIMIT 0");
 
     phase("no hold without a continuing entry");
     post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd255);
     model.max_release_wait = 0;
-    merge_phase("frames twenty cycles apart", 50, 4, 800, lines, entries, full);
+    merge_phase("frames twenty cycles apart", 50, 4, 0, 800, lines, entries, full);
     note($sformatf("longest wait from acknowledgement to write-back: %0d cycles", model.max_release_wait));
     if (lines != entries)
       fail("completions twenty cycles apart were merged");
@@ -1443,7 +1619,7 @@ module kingklip_rxq_tb;
     phase("merge limit cut");
     post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd6);
     held_before = model.held_lines;
-    merge_phase("frames two cycles apart, acknowledgements out of order", 1000, 4, 800, lines, entries, full);
+    merge_phase("frames two cycles apart, acknowledgements out of order", 1000, 4, 24, 800, lines, entries, full);
     acks.jitter = 0;
     note($sformatf("%0d lines held for a continuing entry", model.held_lines - held_before));
     if (model.held_lines == held_before)
@@ -1599,10 +1775,14 @@ module kingklip_rxq_tb;
     read_status(TABLE_FILTER, 2, FIELD_KEY_LOW, STATUS_DONE);
     for (int queue = 0; queue < 256; queue += 127) begin
       post_write(TABLE_QUEUE, queue, FIELD_BASE_LOW, 32'hFFFF_FFFF);
-      post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, 32'h8765_4321);
+      post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, 32'hFFFF_FFFF);
       post_write(TABLE_QUEUE, queue, FIELD_SIZE, 32'd15);
       for (int field = 0; field <= 3; field++)
         read_status(TABLE_QUEUE, queue, field, STATUS_DONE);
+      post_write(TABLE_QUEUE, queue, FIELD_BASE_LOW, 32'h0000_0000);
+      post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, 32'h8765_4321);
+      read_status(TABLE_QUEUE, queue, FIELD_BASE_LOW, STATUS_DONE);
+      read_status(TABLE_QUEUE, queue, FIELD_BASE_HIGH, STATUS_DONE);
       post_write(TABLE_QUEUE, queue, FIELD_SIZE, 32'd2);
       write_status(TABLE_QUEUE, queue, FIELD_SIZE, 32'd0, STATUS_REFUSED);
       write_status(TABLE_QUEUE, queue, FIELD_SIZE, 32'd1, STATUS_REFUSED);
@@ -1616,6 +1796,21 @@ module kingklip_rxq_tb;
       read_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, STATUS_DONE);
       post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd4);
     end
+    wait_config();
+
+    // Give every function a weight of its own, then its complement
+    for (int function_number = 0; function_number < 64; function_number++)
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'(function_number % 15 + 1));
+    for (int function_number = 0; function_number < 64; function_number++)
+      read_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, STATUS_DONE);
+    wait_config();
+    for (int function_number = 0; function_number < 64; function_number++)
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'(15 - function_number % 15));
+    for (int function_number = 0; function_number < 64; function_number++)
+      read_status(TABLE_FUNCTION, function_number, FIELD_WEIGHT, STATUS_DONE);
+    wait_config();
+    for (int function_number = 0; function_number < 64; function_number++)
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd4);
     wait_config();
 
     phase("bad addresses");
@@ -1739,6 +1934,117 @@ module kingklip_rxq_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Every queue
+  task automatic read_all_status(int queues[$], logic [31:0] value, logic [31:0] mask);
+    foreach (queues[i]) begin
+      if (tags_in_use > 192)
+        wait_config();
+      read_expect(TABLE_QUEUE, queues[i], FIELD_STATUS, value, mask);
+    end
+    wait_config();
+  endtask
+
+  // Disable a set of queues four at a time and check frames to every queue
+  task automatic disable_and_probe(int disabled[$], int queues[$]);
+    for (int first = 0; first < disabled.size(); first += 4) begin
+      for (int i = first; i < first + 4 && i < disabled.size(); i++) begin
+        post_write(TABLE_QUEUE, disabled[i], FIELD_CONTROL, 32'h0);
+        dma.stop_ring(disabled[i]);
+      end
+      wait_config();
+    end
+    foreach (queues[i])
+      send_frame(queues[i]);
+    quiesce();
+  endtask
+
+  task automatic run_queues();
+    int queues [$];
+    int group [$];
+    int evens [$];
+    int odds [$];
+    int discards;
+    int total;
+    int waited;
+    logic settled;
+    bring_up();
+
+    phase("every queue enabled");
+    set_round_trip(40, 0);
+    for (int function_number = 0; function_number < 64; function_number++) begin
+      add_function(function_number, 2, function_number % 3 == 1, 12'(function_number * 61));
+      add_queues(queues, function_number, 2);
+      if (tags_in_use > 192)
+        wait_config();
+    end
+    foreach (queues[i])
+      if (queues[i] % 2 == 0)
+        evens.push_back(queues[i]);
+      else
+        odds.push_back(queues[i]);
+    acks.delay = 8;
+    acks.jitter = 8;
+    setup_queues(queues, 6, 16, 32, 1'b1);
+
+    // Let the DMA engine post two chunks on every ring, one ring a cycle
+    run_cycles(600);
+    wait_doorbells();
+
+    // Wait until every queue has had a line back and no fetch is in flight
+    waited = 0;
+    do begin
+      run_cycles(50);
+      waited += 50;
+      settled = model.fetches_in_flight == 0;
+      foreach (queues[i])
+        if (model.latest_response(queues[i]) < 0)
+          settled = 1'b0;
+    end while (!settled && waited < 6000);
+    note($sformatf("every queue has fetched its first line, %0d cycles after the last doorbell", waited));
+    read_all_status(queues, 32'h0000_0004, 32'h0000_3F07);
+
+    phase("traffic over every queue, eight at a time");
+    total = 0;
+    for (int start = 0; start < 32; start++) begin
+      group.delete();
+      for (int k = 0; k < 8; k++)
+        group.push_back(start + 32 * k);
+      start_traffic(group, 1000);
+      run_cycles(250);
+      measure_window(group, 350, $sformatf("queues %0d to %0d in steps of 32", start, start + 224), discards);
+      total += discards;
+    end
+    if (total != 0)
+      fail($sformatf("%0d discards over the groups of eight queues", total));
+    quiesce();
+
+    phase("every queue idle, then busy");
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
+    run_cycles(600);
+    read_all_status(queues, 32'h0001_0000, 32'h0001_0000);
+    foreach (queues[i]) begin
+      send_frame(queues[i]);
+      read_expect(TABLE_QUEUE, queues[i], FIELD_STATUS, 32'h0000_0000, 32'h0001_0000);
+      if (tags_in_use > 192)
+        wait_config();
+    end
+    quiesce();
+    wait_config();
+    post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd8);
+
+    phase("even queues disabled");
+    disable_and_probe(evens, queues);
+    setup_queues(evens, 6, 16, 32, 1'b1);
+    run_cycles(300);
+    wait_doorbells();
+
+    phase("odd queues disabled");
+    disable_and_probe(odds, queues);
+    note($sformatf("%0d frames discarded as queue off", model.discards[REASON_QUEUE_OFF]));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Run selection
   // Give every test its own process, because Verilator builds all the tests of one process into
   // a single function that takes many minutes to compile.
@@ -1763,7 +2069,7 @@ module kingklip_rxq_tb;
              test_name, FETCH_SLOTS, SUPPORTED_ROUND_TRIP, core_period);
     case (test_name)
       "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
-      "writeback", "config": ;
+      "writeback", "config", "queues": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1855,6 +2161,14 @@ module kingklip_rxq_tb;
     #0;
     if (selected("config")) begin
       run_config();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("queues")) begin
+      run_queues();
       end_run();
     end
   end

@@ -31,6 +31,11 @@ module rxq_fetch_responder
   int credit_delay = 2;
   logic credits_paused = 1'b0;
 
+  // Lines with their own round trip
+  logic [57:0] special_first = '0;
+  logic [57:0] special_last = '0;
+  int special_round_trip = -1;
+
   // State
   longint cycle = 0;
   logic [31:0] random_state = 32'h5eed_f00d;
@@ -69,6 +74,8 @@ module rxq_fetch_responder
                    host_fetch_req_tag);
         end
       request.due = cycle + longint'(round_trip) + longint'(random_below(jitter + 1));
+      if (special_round_trip >= 0 && host_fetch_req_addr >= special_first && host_fetch_req_addr <= special_last)
+        request.due = cycle + longint'(special_round_trip);
       request.tag = host_fetch_req_tag;
       request.line_address = host_fetch_req_addr;
       request.data = kingklip_rxq_tb.memory.read_line(host_fetch_req_addr);
@@ -113,6 +120,17 @@ module rxq_fetch_responder
       end
     end
   end
+
+  // Give the lines of one ring their own round trip
+  function automatic void set_special_ring(logic [63:0] base, int size, int cycles);
+    special_first = base[63:6];
+    special_last = base[63:6] + 58'((1 << size) / 4 - 1);
+    special_round_trip = cycles;
+  endfunction
+
+  function automatic void clear_special_ring();
+    special_round_trip = -1;
+  endfunction
 
   function automatic void grant_credits(int count);
     credits_to_grant += count;

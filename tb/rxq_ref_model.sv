@@ -127,8 +127,9 @@ module rxq_ref_model
   longint answered_disable_sequence = 0;
 
   // Fill after a response to an empty queue
-  // Keep the accept cycles of the latest reason 1 discards since the queue's last delivery, and
-  // the latest fetch responses with whether each was the queue's only fetch outstanding.
+  // Keep the accept cycles of the frames since the queue's last delivery that found it empty (a
+  // reason 1 discard, or the delivery of a line's last lane), and the latest fetch responses with
+  // whether each was the queue's only fetch outstanding.
   localparam int STREAK_DEPTH = 16;
   localparam int RESPONSE_DEPTH = 4;
   localparam int FILL_DELAY = 8;
@@ -181,6 +182,7 @@ module rxq_ref_model
   int discards [8] = '{default: 0};
   int queue_deliveries [256] = '{default: 0};
   int queue_discards [256] = '{default: 0};
+  int queue_requests [256] = '{default: 0};
   int responses_seen = 0;
   int wb_lines_seen = 0;
   int wb_entries_seen = 0;
@@ -778,7 +780,13 @@ module rxq_ref_model
                        COMPLETION_ENTRIES - entries.size(), route.queue));
       if (fill_expected(route.queue, frame.accept_cycle))
         fill_checks++;
+
+      // Mark the queue empty after the last lane of a line, unless the next line was staged
       streak_count[route.queue] = 0;
+      if (command.ring_index[1:0] == 2'd3) begin
+        streak_accept[route.queue][0] = frame.accept_cycle;
+        streak_count[route.queue] = 1;
+      end
       take_deliver(command, frame, route);
       return;
     end
@@ -803,9 +811,10 @@ module rxq_ref_model
   endfunction
 
   // Find a line that must have been filled before a frame
-  // The frame's queue had nothing cached at an earlier reason 1 discard, and a response came
-  // back later as the queue's only fetch outstanding, with no other response since shortly
-  // before that discard. That line is the queue's next one and is filled within six cycles.
+  // The frame's queue was found empty by an earlier frame, and a response came back later as the
+  // queue's only fetch outstanding, with no other response since shortly before that frame. That
+  // line is the queue's next one and is filled within six cycles, or a staged line was filled by
+  // that frame and nothing has been delivered since.
   function automatic logic fill_expected(int queue, longint accept_cycle);
     int oldest;
     oldest = (response_count[queue] > RESPONSE_DEPTH) ? response_count[queue] - RESPONSE_DEPTH : 0;
@@ -1044,6 +1053,7 @@ module rxq_ref_model
     fetch_outstanding[tag] = 1'b1;
     fetch_queue[tag] = 8'(found);
     queue_fetches[found]++;
+    queue_requests[found]++;
     fetches_in_flight++;
     trace(found, $sformatf("fetch tag %0d line %0d, %0d outstanding, head %0d tail %0d", tag,
                            address - queue_base[found][63:6], queue_fetches[found], queue_head[found],

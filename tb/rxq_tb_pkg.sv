@@ -167,8 +167,12 @@ package rxq_tb_pkg;
   endfunction
 
   // Host ring base of a queue
+  // Spread the upper address bits over the queues, so that every base bit toggles in fetch and
+  // write-back addresses.
   function automatic logic [63:0] ring_base(int queue, int generation);
-    return 64'h0000_0040_0000_0000 + (64'(generation & 255) << 28) + (64'(queue & 255) << 20);
+    logic [31:0] spread;
+    spread = (32'(queue & 255) * 32'h0001_0F1D + 32'(generation & 255) * 32'h0035_A7C3) & 32'h007F_FFFF;
+    return (64'(spread) << 40) + 64'h0000_0040_0000_0000 + (64'(generation & 255) << 28) + (64'(queue & 255) << 20);
   endfunction
 
   // Descriptor posted at a ring position

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, before the clock tree (ideal clocks). Areas are standard cells
+without fill, with flops at their scan size where the stage has swapped them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 10 10 10 10 8 12
+
+   * - run
+     - stage reached
+     - ``FETCH_SLOTS``
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - `trial_synthesis`_
+     - synthesis
+     - 32
+     -
+     -
+     -
+     -
+     -
+     - 17,651
