@@ -28,3 +28,18 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      -
      - 17,651
+   * - `first_placement`_
+     - detailed placement
+     - 32
+     - -465.6
+     - -1871.0
+     - -9.6
+     -
+     -
+     - 17,515 (synthesis)
+
+.. _trial_synthesis: trial_synthesis.rst
+.. _first_placement: first_placement.rst
+
+Hold is before the clock tree, at the fast corner. Overflow and DRC counts
+start with global and detailed routing, which no run has reached yet.
