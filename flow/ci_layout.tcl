@@ -5,7 +5,11 @@ set stage_input $flow_build/4_pdn.odb
 source flow/load.tcl
 set problems 0
 
-# Check that macros and taps sit legally
+# Check that macros and taps sit legally. Standard cells are not placed yet in
+# this database, so they are taken out of this session before the check.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isFixed]} { odb::dbInst_destroy $inst }
+}
 if {[catch {check_placement -verbose} message]} {
     puts "ci_layout: FAIL: illegal macro or tap placement: $message"
     incr problems

@@ -26,8 +26,15 @@ def expand(patterns):
 
 
 def fingerprint(command, inputs, environment):
+    # Leave the thread count out, since it does not change the result's inputs
+    words = []
+    for word in command:
+        if words and words[-1] == "-threads":
+            words[-1] = None
+            continue
+        words.append(word)
     digest = hashlib.sha256()
-    digest.update(" ".join(command).encode())
+    digest.update(" ".join(word for word in words if word is not None).encode())
     for name in sorted(environment):
         digest.update(f"{name}={os.environ.get(name, '')}".encode())
     for path in inputs:
