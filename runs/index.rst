@@ -38,8 +38,19 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 17,515 (synthesis)
 
+   * - `placement_16_slots`_
+     - detailed placement
+     - 16
+     - -254.8
+     - -332.5
+     - -10.1
+     -
+     -
+     - 15,984 (synthesis)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _placement_16_slots: placement_16_slots.rst
 
 Hold is before the clock tree, at the fast corner. Overflow and DRC counts
 start with global and detailed routing, which no run has reached yet.

@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![placed layout](runs/first_placement.png)
+![placed layout](runs/placement_16_slots.png)
 
 ## Targets and results
 
@@ -20,14 +20,14 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
 |---|---|---|
 | one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | not measured: the workload run fails on 23 discards before it prints the figure | bench `+test=workload`, 9a2fc48 |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 9a2fc48 |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16 | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 115,382 at 16 | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
 | supported host fetch round trip | 80 cycles at 16 slots (`8 * (16 - 4) - 16`); workloads at 72 | plan, Throughput against the fetch round trip |
-| outline 4:1 at 52% utilization | 489.2 x 122.3 um core, 51.8% at the floorplan, 53.4% after placement | [first placement](runs/first_placement.rst), 32 slots |
-| core_clk 850 MHz, placed setup slack no worse than about -59 ps | -465.6 ps (10,068 failing endpoints) | [first placement](runs/first_placement.rst), 32 slots |
-| pcie_clk 500 MHz | +800.5 ps at placement | [first placement](runs/first_placement.rst) |
-| grid on M6 and M7 only, about 20% of their tracks | M6 13.9%, M7 19.0% | [first placement](runs/first_placement.rst) |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,624 flops (0% spread), 80 on pcie_clk | [first placement](runs/first_placement.rst) |
-| SLVT at most 25% of instances | 8.7% after placement | [first placement](runs/first_placement.rst) |
+| outline 4:1 at 52% utilization | 473.0 x 118.3 um core, 52.0% at the floorplan, 53.0% after placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
+| core_clk 850 MHz, placed setup slack no worse than about -59 ps | -254.8 ps (3,809 failing endpoints) | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
+| pcie_clk 500 MHz | +792.6 ps at placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
+| grid on M6 and M7 only, about 20% of their tracks | M6 13.7%, M7 19.1% | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,271 flops (0% spread), 80 on pcie_clk | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
+| SLVT at most 25% of instances | 7.8% after placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
 | static IR drop at most 3% per rail | not yet run | |
 | nothing above M7 | not yet checked on a GDS (no routing yet) | |
 
@@ -54,9 +54,11 @@ Open:
 
 - Bench runs `workload` and `slots` lose frames to late prefetches
   (`signoff/pending`), so the frame interval figure is not yet printed.
-- Placed setup slack is -466 ps on core_clk, against about -59 ps wanted at
-  placement. The causes and fixes are in `runs/first_placement.rst`.
-- The trial flow ran at 32 slots; the flow at 16 slots runs in CI.
+- Placed setup slack is -255 ps on core_clk, against about -59 ps wanted at
+  placement. The causes and fixes are in `runs/first_placement.rst` and
+  `runs/placement_16_slots.rst`.
+- The scan stitch may end chain 15 on a synchronizer's first stage (see
+  `runs/placement_16_slots.rst`).
 - Mutants and coverage are not yet in CI, because two bench runs fail.
 - Clock tree, routing, GDS, power, IR drop, equivalence, crossings and the
   whole sign-off run have not been run.
