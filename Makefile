@@ -11,7 +11,7 @@ include flow/flow.mk
 
 .PHONY: all ci signoff-bench signoff test picture
 
-CI_STEPS ?= signoff-bench check-stack check-stack-fails ci-flow check-floorplan check-floorplan-fails signoff-early
+CI_STEPS ?= signoff-bench check-stack check-stack-fails ci-flow ci-flow-fails check-floorplan check-floorplan-fails signoff-early
 
 all: place
 

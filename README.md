@@ -77,7 +77,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the stack check and its failing case, the flow through global placement with its checks, the floorplan check and its failing case, and early sign-off on the placed database |
+| `make ci` | the test command: lock, design and bench checks, the stack check and its failing case, the flow through global placement with its checks and their failing case, the floorplan check and its failing case, and early sign-off on the placed database |
 | `make platform` | derives the seven-metal platform into `build/platform/asap7_7m` |
 | `make synth` | synthesis through ORFS on the derived platform |
 | `make place` | floorplan, taps, power grid, scan swap, global placement, scan stitch and detailed placement |
