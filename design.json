@@ -73,7 +73,8 @@
       "+test=reassign",
       "+test=acks",
       "+test=writeback",
-      "+test=config"
+      "+test=config",
+      "+test=queues"
     ]
   },
   "spec": "doc/interface.rst",

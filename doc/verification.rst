@@ -49,7 +49,9 @@ a few cycles after each transfer. A descriptor's contents are a function of
 its ring base and of its position since the queue was enabled, so a stale,
 repeated or skipped descriptor shows in the command. Ring lines that the host
 has not posted hold a poison pattern, and the fetch responder returns the
-line as it was when the block asked for it.
+line as it was when the block asked for it. Ring bases differ in their upper
+address bits from queue to queue and start eight lines below a 1 MiB
+boundary, so the line addresses of larger rings carry into the upper bits.
 
 Building and running
 --------------------
@@ -92,10 +94,10 @@ block takes them. It checks the following.
   and the runs that need zero discards count it.
 - A frame accepted 8 or more cycles after a line returned to its empty queue
   gets a descriptor, because such a line is filled within six cycles. The
-  model knows that the queue was empty from an earlier reason 1 discard, and
-  that the line was the queue's next one when it was the only fetch
-  outstanding and no other line of the queue returned since shortly before
-  that discard.
+  model knows that the queue was empty from an earlier frame that got a
+  reason 1 discard or took the last lane of a line, and that the line was the
+  queue's next one when it was the only fetch outstanding and no other line
+  of the queue returned since shortly before that frame.
 - A deliver command takes exactly the next posted descriptor of its queue,
   with its address, flags and ring index, and a completion entry that is not
   outstanding.
@@ -130,11 +132,11 @@ Runs
 
 The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 16``
 cycles, from the Interface document's Rates section: 80 cycles at 16 slots.
-The workloads run at 90% of it, 72 cycles. Every run sets ``DEMAND_WINDOW``
-to its own mean round trip plus 16 cycles, as that section asks of the host
-(88 cycles for the workloads). A run that needs zero discards starts counting
-after a warm-up of four 256-cycle periods and twice ``8 * (FETCH_SLOTS - 4)``
-cycles. The traffic shift counts from two demand windows and one round trip
+The workloads run at 90% of it, 72 cycles. Every run except the reclaim sweep
+sets ``DEMAND_WINDOW`` to its own mean round trip plus 16 cycles, as that
+section asks of the host (88 cycles for the workloads). A run that needs zero
+discards starts counting after a warm-up of four 256-cycle periods and twice
+``8 * (FETCH_SLOTS - 4)`` cycles. The traffic shift counts from two demand windows and one round trip
 after the shift, because the first complete window ends at most two windows
 after it.
 
@@ -164,7 +166,8 @@ after it.
      - Single frames with nothing else in flight: deliveries, a closed queue,
        a filter miss. Then six times one descriptor posted to an empty queue,
        and a frame offered so that it is accepted 8 or 9 cycles after the
-       line returns, which must get the descriptor.
+       line returns, which must get the descriptor. On every second round a
+       ``STATUS`` read ahead of the frame must show the line filled.
      - ``FIGURE command_latency_cycles``, fill of an empty queue
    * - ``+test=resets``
      - A core reset in mid-traffic with a word and a doorbell offered at
@@ -181,11 +184,13 @@ after it.
      - R17, credit links
    * - ``+test=slots``
      - Full traffic on 32 queues moved to 32 others, then one busy queue
-       beside 16 queues that get a frame every 2,000 cycles, then a busy
-       queue beside a queue parked with ten lines ahead. Zero discards on the
-       new queues and on each busy queue after warm-up. Last, lines returned
-       to idle queues while busy queues hold every prefetch slot, swept over
-       eight return times, and each must be fetched once and filled.
+       beside 16 queues that get a frame every 2,000 cycles. Zero discards on
+       the new queues and on the busy queue after warm-up. A queue parked
+       with lines ahead must keep them while a queue posted one descriptor
+       at a time asks for fetches and enough slots stay free, and a busy
+       queue beside it must then lose no frame. Last, lines returned to idle
+       queues while busy queues hold every prefetch slot, swept over eight
+       return times, and each must be fetched once and filled.
      - R1, R15
    * - ``+test=doorbells``
      - A storm of 512 single-descriptor doorbells beside full traffic, every
@@ -214,16 +219,27 @@ after it.
        acknowledgements out of order (lines cut at the limit), a 200-cycle
        credit gap and an acknowledgement delay spike at line rate (0.35
        frames a cycle) with the backlog drained, and reason 4 for two
-       functions with weights 4 and 15.
+       functions with weights 4 and 12.
      - R9, share rule
    * - ``+test=config``
-     - Reset values, writes and reads of every table, values out of range for
+     - Reset values, writes and reads of every table (every function's
+       weight, base registers with all bits set), values out of range for
        ``DEMAND_WINDOW``, ``IDLE_PERIODS``, ``SIZE`` and ``WEIGHT``, bad
        addresses, counters cleared on read, words of kind 3, classification
        by ways, VLAN and pools, miss handling, queue ``TAIL``, ``FETCH``,
        ``HEAD`` and ``STATUS`` with the idle bit, and a filter entry rewritten
        ten times under traffic.
      - R11
+   * - ``+test=queues``
+     - All 256 queues of 64 functions enabled. Every queue's ``STATUS`` after
+       its first line (4 cached, nothing ahead) and after one frame (3
+       cached, nothing ahead). Traffic over eight queues at a time through
+       all 256 at a 40-cycle round trip, zero discards after 250 cycles of
+       each group. Every queue's idle bit set, then cleared by a frame. Even
+       and then odd queues disabled, every queue's ``CONTROL`` read, frames
+       to every queue, the disabled ones enabled on new rings, and five
+       frames to every queue, which must all get descriptors.
+     - per-queue state, R2, R6
 
 Model scenarios
 ---------------
@@ -251,7 +267,8 @@ testbench. The table gives the run and phase that drives each one.
        nothing.
    * - reclaim against a fill
      - ``slots``, reclaim against a fill
-     - Busy queues hold every prefetch slot with a 400-cycle demand window.
+     - Busy queues hold every prefetch slot with a 400-cycle demand window
+       and a 20-cycle round trip.
        An idle queue gets four descriptors, its line returns 20 to 27 cycles
        after the request, and four frames offered from 8 cycles after the
        return must all get descriptors, with one fetch of the line.
@@ -265,9 +282,9 @@ testbench. The table gives the run and phase that drives each one.
        The queue is then enabled on a new ring.
    * - parked lines
      - ``slots``, parked lines beside a busy queue
-     - A queue stops with ten lines ahead, and a busy queue beside it must
-       lose no frame. The parked queue's lines ahead are printed before and
-       after.
+     - A queue stops with about six lines ahead and must keep them while
+       slots are free. A busy queue beside it must then lose no frame. The
+       parked queue's lines ahead are printed before and after.
    * - line turn
      - ``single``, one queue
      - About 630 line turns at one frame every two cycles.
@@ -278,7 +295,177 @@ testbench. The table gives the run and phase that drives each one.
 Results on the RTL
 ------------------
 
-RESULTS_PLACEHOLDER
+The table gives the results on the RTL of the work tree at commit ``dd4eeea``
+with the changes in progress on ``rxq_desc_cache.sv``, ``rxq_ingress.sv``,
+``rxq_ring_manager.sv`` and ``rxq_writeback.sv`` (the SHA-256 of ``rtl/*.sv``,
+concatenated in name order, begins ``9dd15947a1b4``), with
+``+period_ns=1.176``. The twelve runs simulate about 155,000 core cycles and
+take 13 s together. The sign-off configuration lists the first eleven, and
+``+test=queues`` is run by hand until it is added there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 9 56
+
+   * - run
+     - result
+     - cycles
+     - seconds
+     - notes
+   * - ``workload``
+     - fail
+     - 8,137
+     - 0.9
+     - frame interval 2.000, 30 discards (reason 1) in the 6,000-cycle
+       window
+   * - ``single``
+     - pass
+     - 11,030
+     - 1.3
+     - 631 line turns without a discard, 5 fetches before the first line of
+       the queue with discarded frames returned
+   * - ``latency``
+     - pass
+     - 2,250
+     - 0.3
+     - command latency 8 cycles, all six frames after a returned line
+       delivered
+   * - ``resets``
+     - pass
+     - 9,794
+     - 0.9
+     - first word taken 258 cycles after the release
+   * - ``backpressure``
+     - pass
+     - 4,116
+     - 0.5
+     - eight responses held with ``rsp_ready`` low
+   * - ``slots``
+     - fail
+     - 27,806
+     - 1.9
+     - 41 discards on the new queues after the shift, 34 on the busy queue
+       beside slow queues; parked lines kept, reclaim sweep passes
+   * - ``doorbells``
+     - pass
+     - 10,848
+     - 1.2
+     - ``db_ready`` low in 661 ``pcie_clk`` cycles of the storm
+   * - ``reassign``
+     - pass
+     - 10,684
+     - 0.7
+     -
+   * - ``acks``
+     - pass
+     - 4,732
+     - 0.3
+     -
+   * - ``writeback``
+     - pass
+     - 13,352
+     - 1.3
+     - backlogs drained in 319 and 616 cycles, 8 lines cut at ``MERGE_LIMIT``
+   * - ``config``
+     - pass
+     - 5,974
+     - 0.7
+     -
+   * - ``queues``
+     - fail
+     - 47,102
+     - 3.7
+     - 51 discards over the 32 groups, 18 queues got 4 of their 5 probe
+       frames
+
+The misses fall into two kinds. The first is a late prefetch at a queue's
+line turn. In ``workload``, queue 240 receives a frame every 32 cycles, so
+its demand over the 88-cycle window is 2 or 3. With a demand of 2 the queue
+asks for its next line only when it holds 2 descriptors, which last 64
+cycles, less than the 88-cycle hold. The trace shows the frame that left 2
+descriptors at cycle 1947, the request at 1970, the line back at 2042 and a
+frame accepted at 2038, which is discarded. The same pattern gives the
+discards in ``slots`` and in the groups of ``queues``. The demand rule has no
+margin for the rounding of frames to a window, and the 23 cycles from the
+decision to the request come on top. The specification must either give the
+rule a margin (for example one line above the demand) or bound the time from
+the decision to the request.
+
+The second kind is a queue that is empty, has posted descriptors and does not
+fetch until its next frame arrives. In the last probes of ``queues`` a frame
+reaches each queue every 536 cycles. Queue 7 takes its last cached
+descriptor (index 43) at cycle 39,168, and its next fetch goes out at 39,708,
+four cycles after the next frame was accepted, so that frame is discarded.
+The Interface document lets such a fetch take any free slot, and slots were
+free the whole time.
+
+The runs were also built on the RTL as Yosys reads it, which is what the
+sign-off mutant check simulates. There ``config`` and ``slots`` fail, because
+the ``ACTION`` of filter ways 1 to 3 reads as 0 and frames that hit those
+ways go to function 0. The cause is in the tools, not in the RTL or the bench.
+Yosys writes the merge ``action_merged[8*stage3_way +: 8] = commit_action``
+(``rxq_classifier.sv`` line 238) as a part-select of ``commit_action`` at the
+offset ``-8 * stage3_way``, and Verilator reads such a select as if the offset
+were 0. Writing the merge with constant indices (a loop over the four ways)
+avoids it.
+
+Mutants
+-------
+
+The mutant check needs every run to pass, so it cannot run on the work tree
+yet. The score below comes from a copy of the sources outside the repository
+in which the merge above is written with constant indices and the checks that
+fail on the RTL (the zero-discard counts of ``workload``, ``slots`` and
+``queues``, and the probe count of ``queues``) print their counts instead of
+failing, with ``+test=queues`` added to the runs. It is therefore a lower
+bound for a design that meets those checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+   * - all modules
+     - 23 of 30 (one more proved equivalent)
+     - 26
+   * - control logic
+     - 11 of 20
+     - 14
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why it survives
+   * - ``rxq_scheduler.sv`` 88, first fetch wanted without a free slot;
+       ``rxq_desc_cache.sv`` 254, bit 2 of a queue's held count
+     - They raise the discards of ``queues`` from 51 to 231 and of
+       ``workload`` from 30 to 53, so the zero-discard checks catch them once
+       the RTL meets those checks.
+   * - ``rxq_desc_cache.sv`` 423 and 435, a queue's demand count and window
+       end; 591, reclaim wanted whenever a first fetch waits; ``rxq_pkg.sv``
+       248, bit 13 of the enable decode
+     - They move the discards of ``queues`` between 35 and 58 against 51, and
+       its failed probes between 15 and 20 against 18. They are seen only
+       through the checks that the RTL still fails, and whether those checks
+       catch them on an RTL that passes is open.
+   * - ``rxq_scheduler.sv`` 83, 84, 164 and 216, the waiting flags, the
+       choice within function 33 and the last queue chosen
+     - They change only the order and time of fetches. The one at line 216
+       lowers the discards of ``workload`` from 30 to 5 and of ``queues``
+       from 51 to 18, which points at the last-queue rule as one cause of the
+       late prefetches.
+   * - ``rxq_desc_cache.sv`` 432, bit 4 of a queue's demand count;
+       ``rxq_ring_manager.sv`` 286, queue 247's pending bit set by other
+       queues; ``rxq_writeback.sv`` 423 and 424, one function's entry count
+     - No run shows an effect. The counts of discards, probes and reason 4
+       discards are the same as without them, so a sharper test per queue
+       and per function is still needed.
+   * - ``rxq_classifier.sv`` 297, the function carried by a configuration
+       word
+     - No later stage reads it for a configuration word.
 
 Not covered
 -----------
@@ -298,4 +485,6 @@ Not covered
   does not predict which queue a slot goes to, nor which line is reclaimed.
 - Whether the reclaim sweep hits the edge where a reclaim and a fill meet is
   not observed, since neither shows at the ports.
+- The fill check covers only lines that return while the queue is known to be
+  empty, after a reason 1 discard or after the last lane of a line.
 - Scan ports are held at zero.

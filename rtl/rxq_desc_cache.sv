@@ -172,6 +172,11 @@ module rxq_desc_cache
   logic             engine_next;
   logic             engine_empty;
   logic             engine_refill;
+  logic [SLOTS-1:0] engine_retry_slot;
+  logic             engine_filled;
+  logic             engine_retry;
+  logic [SLOTS-1:0] engine_check;
+  logic             engine_check_valid;
   logic             engine_drop;
   logic             return_fill;
   logic             fill_decide;
@@ -451,23 +456,31 @@ module rxq_desc_cache
   end
 
   // Pick a returned line to fill
-  // The slot just found ready is left out, since its request clears only at
-  // the edge that writes its line.
+  // The slot that tries its fill in the cycle of the pick is left out, since
+  // its request clears only at the edge that writes its line.
   assign engine_requests = slot_fill_request & ~(engine_slot & {SLOTS{engine_ready}});
   assign engine_pick = SLOTS'(lowest_bit(64'(engine_requests)));
+
+  // Try a slot again after a frame took its turn
+  // A frame's fill goes first, so a slot whose try was passed over is checked
+  // again at the next even edge in place of the new pick. Each fill decided
+  // by a frame then delays a returned line by two cycles.
+  assign engine_retry = engine_retry_slot != '0 && !engine_filled;
+  assign engine_check = engine_retry ? engine_retry_slot : engine_slot;
+  assign engine_check_valid = engine_retry || engine_valid;
 
   always_comb begin
     engine_queue = '0;
     engine_next = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      engine_queue = engine_queue | (slot_queue[s] & {8{engine_slot[s]}});
-      engine_next = engine_next | (engine_slot[s] && slot_state[s] == SLOT_STAGED && slot_before[s] == 6'd0);
+      engine_queue = engine_queue | (slot_queue[s] & {8{engine_check[s]}});
+      engine_next = engine_next | (engine_check[s] && slot_state[s] == SLOT_STAGED && slot_before[s] == 6'd0);
     end
   end
 
   assign engine_empty = queue_empty[engine_queue];
   assign engine_refill = fill_valid && fill_queue == engine_queue;
-  assign engine_drop = engine_valid && !(engine_next && engine_empty) && !engine_refill;
+  assign engine_drop = engine_check_valid && !(engine_next && engine_empty) && !engine_refill;
 
   // Check the pick at even edges, decide the fill at odd edges
   // A fill written at the even edge of the check may be the one that makes
@@ -477,12 +490,19 @@ module rxq_desc_cache
       engine_valid <= 1'b0;
       engine_ready <= 1'b0;
       engine_slot <= '0;
+      engine_retry_slot <= '0;
+      engine_filled <= 1'b0;
     end else if (edge_even) begin
-      engine_ready <= engine_valid && engine_next && engine_empty && !engine_refill;
+      engine_valid <= engine_check_valid;
+      engine_slot <= engine_check;
+      engine_ready <= engine_check_valid && engine_next && engine_empty && !engine_refill;
+      engine_retry_slot <= '0;
     end else begin
       engine_valid <= engine_pick != '0;
       engine_slot <= engine_pick;
       engine_ready <= 1'b0;
+      engine_retry_slot <= engine_slot & {SLOTS{engine_ready}};
+      engine_filled <= return_fill;
     end
   end
 
@@ -682,7 +702,7 @@ module rxq_desc_cache
             if ((fill_valid && fill_select[s]) || (reclaim_commit && reclaim_slot == 6'(s)) || dropped) begin
               slot_state[s] <= SLOT_FREE;
               slot_fill_request[s] <= 1'b0;
-            end else if (edge_even && engine_drop && engine_slot[s]) begin
+            end else if (edge_even && engine_drop && engine_check[s]) begin
               slot_fill_request[s] <= 1'b0;
             end
           end

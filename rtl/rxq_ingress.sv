@@ -32,6 +32,7 @@ module rxq_ingress
   logic       config_accepted;
   logic [7:0] command_credits;
   logic [8:0] free_entries;
+  logic [1:0] entries_returned;
   logic [3:0] free_responses;
   logic       walk_last;
   logic       next_even;
@@ -86,6 +87,17 @@ module rxq_ingress
     end
   end
 
+  // Register the returned entries
+  // An entry comes back a cycle after its discard or release, which only
+  // holds ready low a cycle longer when the entries run out.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entries_returned <= '0;
+    end else begin
+      entries_returned <= 2'(frame_discarded) + 2'(entry_released);
+    end
+  end
+
   // Count what the next word may need
   // A word accepted at the last even edge is counted here one edge late,
   // so ready looks past it by subtracting what its kind takes.
@@ -96,7 +108,7 @@ module rxq_ingress
       free_responses <= 4'(RESPONSE_SLOTS);
     end else begin
       command_credits <= command_credits + 8'(credit_pulse) - 8'(frame_accepted);
-      free_entries <= free_entries - 9'(frame_accepted) + 9'(frame_discarded) + 9'(entry_released);
+      free_entries <= free_entries - 9'(frame_accepted) + 9'(entries_returned);
       free_responses <= free_responses - 4'(config_accepted) + 4'(response_sent);
     end
   end

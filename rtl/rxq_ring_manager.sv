@@ -76,6 +76,8 @@ module rxq_ring_manager
 
   logic         claim_config;
   logic         claim_pointers;
+  logic         config_slot;
+  logic         config_allowed;
   logic         config_write;
   ring_config_t config_merged;
 
@@ -140,24 +142,31 @@ module rxq_ring_manager
   assign claim_pointers = stage5_valid && stage5_kind != KIND_FRAME && request5.register_table == TABLE_QUEUE && request5.index < 12'd256;
 
   // Merge a base or size write
+  // The slot is taken for every base or size write, so the macro address
+  // and enable never wait for the queue state read. Only the write enable
+  // does, and a refused write leaves a plain read behind.
   always_comb begin
     config_merged = config_read_data;
-    config_write = 1'b0;
-    if (stage4_valid && stage4_kind == KIND_WRITE && !lookup_enabled && !lookup_draining) begin
+    config_slot = 1'b0;
+    config_allowed = !lookup_enabled && !lookup_draining;
+    if (stage4_valid && stage4_kind == KIND_WRITE) begin
       if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_LOW)) begin
         config_merged.base_line[25:0] = request4.data[31:6];
-        config_write = 1'b1;
+        config_slot = 1'b1;
       end
       if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_HIGH)) begin
         config_merged.base_line[57:26] = request4.data;
-        config_write = 1'b1;
+        config_slot = 1'b1;
       end
-      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_SIZE) && request4.data[3:0] >= 4'd2) begin
+      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_SIZE)) begin
         config_merged.size = request4.data[3:0];
-        config_write = 1'b1;
+        config_slot = 1'b1;
+        config_allowed = !lookup_enabled && !lookup_draining && request4.data[3:0] >= 4'd2;
       end
     end
   end
+
+  assign config_write = config_slot && config_allowed;
 
   // Choose the pointer operation at even edges
   assign choose_reclaim = edge_even && !walk_active && !claim_config && !claim_pointers && reclaim_request;
@@ -304,7 +313,7 @@ module rxq_ring_manager
 
   // Serve the write-back at odd edges the configuration leaves free
   assign config_write_enable = !edge_even && config_write;
-  assign line_grant = !edge_even && !walk_active && !config_write && line_request;
+  assign line_grant = !edge_even && !walk_active && !config_slot && line_request;
   assign line_base = config_read_data.base_line;
 
   // Drive the ring configuration macro
@@ -323,7 +332,7 @@ module rxq_ring_manager
       end else begin
         config_enable = choose_fetch || choose_doorbell;
       end
-    end else if (config_write) begin
+    end else if (config_slot) begin
       config_enable = 1'b1;
       config_address = request4.index[7:0];
     end else begin

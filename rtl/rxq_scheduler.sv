@@ -57,6 +57,7 @@ module rxq_scheduler
   logic [3:0][8:0] depth;
   logic [3:0]      candidate;
   logic            recent_turn;
+  logic            offered_turn;
   logic            low_pick;
   logic            low_found;
   logic [8:0]      low_depth;
@@ -168,13 +169,15 @@ module rxq_scheduler
     end
   end
 
-  // Skip the queue just handed to the ring manager
-  // Its flags have not yet seen that fetch for a few cycles.
+  // Skip the queue on offer and the queue just handed over
+  // Their flags do not show that fetch for a few cycles, and a second fetch
+  // of either would only be cancelled by the ring manager.
   assign recent_turn = recent_age != 3'd0 && turn[recent_queue[7:2]];
+  assign offered_turn = fetch_valid && turn[fetch_queue[7:2]];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate[i] = chosen_wanted[i] && !(recent_turn && recent_queue[1:0] == 2'(i));
+      candidate[i] = chosen_wanted[i] && !(recent_turn && recent_queue[1:0] == 2'(i)) && !(offered_turn && fetch_queue[1:0] == 2'(i));
     end
   end
 

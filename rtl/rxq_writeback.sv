@@ -67,10 +67,12 @@ module rxq_writeback
   logic                                   arrival_same;
 
   // Line address reads
-  logic       address_wanted;
-  logic [1:0] address_slot;
-  logic       address_pending;
-  logic [1:0] address_pending_slot;
+  logic        address_wanted;
+  logic [1:0]  address_slot;
+  logic        address_pending;
+  logic [1:0]  address_pending_slot;
+  logic [13:0] address_line;
+  logic [57:0] address_sum;
 
   // Acknowledgements
   logic                          ack_valid;
@@ -109,6 +111,13 @@ module rxq_writeback
   logic [7:0]        credits_spent;
   completion_t       head_completion;
 
+  // Counted deliveries and releases
+  logic       delivered;
+  logic [5:0] delivered_function;
+  logic       released;
+  logic [7:0] released_number;
+  logic [5:0] released_function;
+
   // Function shares
   logic [FUNCTIONS-1:0][8:0] function_entries;
   logic [FUNCTIONS-1:0]      deliver_hit;
@@ -121,16 +130,32 @@ module rxq_writeback
     credit_pulse <= host_wb_credit;
   end
 
+  // Register the deliveries and releases for the counts
+  // The counts change a cycle after the state cycle or the release. The
+  // next frame's state cycle is two cycles on, so its tag is never stale.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delivered <= 1'b0;
+      released <= 1'b0;
+    end else begin
+      delivered <= deliver;
+      released <= release_head;
+    end
+    delivered_function <= deliver_function;
+    released_number <= release_pointer[7:0];
+    released_function <= head.queue_number[7:2];
+  end
+
   // Take entries in command order
   assign completion_tail = allocate_pointer[7:0];
-  assign entries_used = allocate_pointer - release_pointer;
+  assign entries_used = allocate_pointer + 9'(delivered) - release_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       allocate_pointer <= '0;
       write_pointer <= '0;
     end else begin
-      if (deliver) begin
+      if (delivered) begin
         allocate_pointer <= allocate_pointer + 9'd1;
       end
       if (completion_write) begin
@@ -210,7 +235,10 @@ module rxq_writeback
       address_pending <= line_request && line_grant;
     end
     address_pending_slot <= address_slot;
+    address_line <= window_entry[address_slot].ring_index[15:2];
   end
+
+  assign address_sum = line_address(line_base, address_line);
 
   // Fill the window
   // An arrival clears the address of its slot after a late address return,
@@ -234,7 +262,7 @@ module rxq_writeback
       end
 
       if (address_pending && address_pending_slot == 2'(i)) begin
-        window_address[i] <= line_address(line_base, window_entry[i].ring_index[15:2]);
+        window_address[i] <= address_sum;
       end
       if (read_pending && read_slot == 2'(i)) begin
         window_entry[i] <= macro_read_data;
@@ -342,14 +370,14 @@ module rxq_writeback
     end
   end
 
-  assign release_hit = queue_decode(release_pointer[7:0]);
+  assign release_hit = queue_decode(released_number);
   assign ack_hit = queue_decode(ack_tag);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < COMPLETION_ENTRIES; e++) begin
       if (rst) begin
         acked[e] <= 1'b0;
-      end else if (release_head && release_hit[e]) begin
+      end else if (released && release_hit[e]) begin
         acked[e] <= 1'b0;
       end else if (ack_good && ack_hit[e]) begin
         acked[e] <= 1'b1;
@@ -377,28 +405,32 @@ module rxq_writeback
       unsent_entries <= '0;
     end else begin
       sent_entries <= line_entries;
-      unsent_entries <= unsent_entries + 9'(deliver) - 9'(sent_entries);
+      unsent_entries <= unsent_entries + 9'(delivered) - 9'(sent_entries);
     end
   end
 
   // Hold each function to its share
-  assign deliver_hit = function_decode(deliver_function);
-  assign head_hit = function_decode(head.queue_number[7:2]);
+  assign deliver_hit = function_decode(delivered_function);
+  assign head_hit = function_decode(released_function);
 
+  // The share is judged on the counts after the registered changes, so the
+  // next frame's state cycle sees the delivery before it as the unregistered
+  // counts would.
   always_ff @(posedge clk) begin
     for (int f = 0; f < FUNCTIONS; f++) begin
-      logic up;
-      logic down;
-      up = deliver && deliver_hit[f];
-      down = release_head && head_hit[f];
+      logic [8:0] entries_next;
+      entries_next = function_entries[f];
+      if (delivered && deliver_hit[f] && !(released && head_hit[f])) begin
+        entries_next = function_entries[f] + 9'd1;
+      end else if (released && head_hit[f] && !(delivered && deliver_hit[f])) begin
+        entries_next = function_entries[f] - 9'd1;
+      end
       if (rst) begin
         function_entries[f] <= '0;
         over_share[f] <= 1'b0;
       end else begin
-        if (up != down) begin
-          function_entries[f] <= function_entries[f] + (down ? 9'h1ff : 9'h001);
-        end
-        over_share[f] <= entries_used > 9'd192 && function_entries[f] > {3'd0, weights[f], 2'd0};
+        function_entries[f] <= entries_next;
+        over_share[f] <= entries_used > 9'd192 && entries_next > {3'd0, weights[f], 2'd0};
       end
     end
   end

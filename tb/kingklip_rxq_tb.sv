@@ -1049,10 +1049,12 @@ module kingklip_rxq_tb;
     int slow [$];
     int parked [$];
     int second_busy [$];
+    int trickle [$];
     int crowd [$];
     int idle_queues [$];
     int discards;
     int lines_ahead;
+    int parked_lines;
     logic [7:0] status_tag;
     target_t slow_targets [$];
     bring_up();
@@ -1111,17 +1113,28 @@ module kingklip_rxq_tb;
     post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
     add_function(52, 0, 1'b0, 12'h0);
     add_function(53, 0, 1'b0, 12'h0);
+    add_function(60, 0, 1'b0, 12'h0);
     parked.push_back(208);
     second_busy.push_back(212);
+    trickle.push_back(240);
     setup_queues(parked, 9, 4, 192, 1'b1);
     setup_queues(second_busy, 9, 4, 192, 1'b1);
+    setup_queues(trickle, 5, 1, 2, 1'b1);
     wait_doorbells();
-    start_traffic(parked, 1000);
+    start_traffic(parked, 250);
     run_cycles(1000);
-    start_traffic(second_busy, 1000);
+
+    // Keep enough slots free beside the parked lines that no fetch may reclaim them, while a
+    // queue posted one descriptor at a time keeps asking for fetches into an empty cache
+    start_traffic(trickle, 16);
+    run_cycles(300);
     status_tag = post_config(KIND_READ, TABLE_QUEUE, 208, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
     wait_response(status_tag);
-    note($sformatf("queue 208 stopped with %0d lines ahead", responses[status_tag][13:8]));
+    parked_lines = int'(responses[status_tag][13:8]);
+    note($sformatf("queue 208 stopped with %0d lines ahead", parked_lines));
+    run_cycles(1500);
+    read_expect(TABLE_QUEUE, 208, FIELD_STATUS, 32'(parked_lines) << 8, 32'h0000_3F00);
+    start_traffic(second_busy, 1000);
     run_cycles(WARM_UP_CYCLES);
     measure_window(second_busy, 3000, "busy queue beside parked lines", discards);
     if (discards != 0)
@@ -1675,7 +1688,7 @@ module kingklip_rxq_tb;
     add_queues(share_b, 37, 2);
     share_a = queues[0:3];
     post_write(TABLE_FUNCTION, 35, FIELD_WEIGHT, 32'd4);
-    post_write(TABLE_FUNCTION, 37, FIELD_WEIGHT, 32'd15);
+    post_write(TABLE_FUNCTION, 37, FIELD_WEIGHT, 32'd12);
     setup_queues(share_b, 7, 4, 100, 1'b1);
     wait_doorbells();
     run_cycles(200);
@@ -1944,8 +1957,8 @@ module kingklip_rxq_tb;
     wait_config();
   endtask
 
-  // Disable a set of queues four at a time and check frames to every queue
-  task automatic disable_and_probe(int disabled[$], int queues[$]);
+  // Disable queues four at a time, then read every queue's control
+  task automatic disable_queues(int disabled[$], int queues[$]);
     for (int first = 0; first < disabled.size(); first += 4) begin
       for (int i = first; i < first + 4 && i < disabled.size(); i++) begin
         post_write(TABLE_QUEUE, disabled[i], FIELD_CONTROL, 32'h0);
@@ -1953,9 +1966,54 @@ module kingklip_rxq_tb;
       end
       wait_config();
     end
+    foreach (queues[i]) begin
+      if (tags_in_use > 192)
+        wait_config();
+      read_status(TABLE_QUEUE, queues[i], FIELD_CONTROL, STATUS_DONE);
+    end
+    wait_config();
+  endtask
+
+  // Wait until no fetch is in flight and every listed queue has had a line back since a cycle
+  task automatic wait_lines(int queues[$], longint since);
+    int waited;
+    int quiet;
+    logic settled;
+    waited = 0;
+    quiet = 0;
+    do begin
+      run_cycles(50);
+      waited += 50;
+      settled = model.fetches_in_flight == 0;
+      foreach (queues[i])
+        if (model.latest_response(queues[i]) <= since)
+          settled = 1'b0;
+      quiet = settled ? quiet + 1 : 0;
+    end while (quiet < 2 && waited < 8000);
+    note($sformatf("fetches settled after %0d cycles", waited));
+    if (quiet < 2)
+      fail("fetches did not settle");
+  endtask
+
+  // Send frames round the queues, which must deliver unless their queue is closed
+  task automatic probe_queues(int queues[$], int closed[$], int rounds);
+    int delivered_before [256];
+    logic queue_open [256];
+    foreach (queues[i]) begin
+      delivered_before[queues[i]] = model.queue_deliveries[queues[i]];
+      queue_open[queues[i]] = 1'b1;
+    end
+    foreach (closed[i])
+      queue_open[closed[i]] = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      foreach (queues[i])
+        send_frame(queues[i]);
+      quiesce();
+    end
     foreach (queues[i])
-      send_frame(queues[i]);
-    quiesce();
+      if (queue_open[queues[i]] && model.queue_deliveries[queues[i]] != delivered_before[queues[i]] + rounds)
+        fail($sformatf("queue %0d got %0d descriptors for its %0d probe frames", queues[i],
+                       model.queue_deliveries[queues[i]] - delivered_before[queues[i]], rounds));
   endtask
 
   task automatic run_queues();
@@ -1963,10 +2021,13 @@ module kingklip_rxq_tb;
     int group [$];
     int evens [$];
     int odds [$];
+    int none [$];
     int discards;
     int total;
+    int over_share_before;
     int waited;
     logic settled;
+    longint enabled_cycle;
     bring_up();
 
     phase("every queue enabled");
@@ -2003,6 +2064,13 @@ module kingklip_rxq_tb;
     note($sformatf("every queue has fetched its first line, %0d cycles after the last doorbell", waited));
     read_all_status(queues, 32'h0000_0004, 32'h0000_3F07);
 
+    // Take one descriptor from every queue, which leaves it above its demand
+    foreach (queues[i])
+      send_frame(queues[i]);
+    quiesce();
+    run_cycles(200);
+    read_all_status(queues, 32'h0000_0003, 32'h0000_3F07);
+
     phase("traffic over every queue, eight at a time");
     total = 0;
     for (int start = 0; start < 32; start++) begin
@@ -2032,14 +2100,52 @@ module kingklip_rxq_tb;
     wait_config();
     post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd8);
 
+    phase("share of every function");
+    for (int function_number = 0; function_number < 64; function_number++)
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd1);
+    wait_config();
+    wait_released(0);
+
+    // Hold every acknowledgement and load half the functions at a time, so that the entries
+    // pass the share limit while each loaded function holds more than its share
+    for (int half = 0; half < 2; half++) begin
+      acks.paused = 1'b1;
+      over_share_before = model.discards[REASON_OVER_SHARE];
+      for (int round = 0; round < 8; round++)
+        foreach (queues[i])
+          if ((queues[i] / 4) % 2 == half)
+            send_frame(queues[i]);
+      quiesce();
+      note($sformatf("functions of parity %0d: %0d reason 4 discards with %0d entries outstanding", half,
+                     model.discards[REASON_OVER_SHARE] - over_share_before, model.outstanding_entries()));
+      if (model.discards[REASON_OVER_SHARE] == over_share_before)
+        fail("no reason 4 discards with every function at weight 1 and the entries held");
+      acks.paused = 1'b0;
+      wait_released(0);
+    end
+    for (int function_number = 0; function_number < 64; function_number++)
+      post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd4);
+    wait_config();
+
     phase("even queues disabled");
-    disable_and_probe(evens, queues);
+    disable_queues(evens, queues);
+    probe_queues(queues, evens, 1);
+    enabled_cycle = cycle;
     setup_queues(evens, 6, 16, 32, 1'b1);
     run_cycles(300);
     wait_doorbells();
+    wait_lines(evens, enabled_cycle);
+    probe_queues(queues, none, 5);
 
     phase("odd queues disabled");
-    disable_and_probe(odds, queues);
+    disable_queues(odds, queues);
+    probe_queues(queues, odds, 1);
+    enabled_cycle = cycle;
+    setup_queues(odds, 6, 16, 32, 1'b1);
+    run_cycles(300);
+    wait_doorbells();
+    wait_lines(odds, enabled_cycle);
+    probe_queues(queues, none, 5);
     note($sformatf("%0d frames discarded as queue off", model.discards[REASON_QUEUE_OFF]));
     check_counters();
   endtask

@@ -141,8 +141,9 @@ module rxq_ref_model
   int fill_checks = 0;
 
   // Write-back timing
-  // A line that nothing lets the block hold must leave within RELEASE_SLACK cycles of the
-  // moment that its last entry, its turn and a credit are all there.
+  // A line that nothing lets the block hold must leave within RELEASE_SLACK cycles, plus one for
+  // an entry written as the line became ready, of the moment that its last entry, its turn and a
+  // credit are all there. The slack covers the release's read-ahead of one entry per free edge.
   localparam int RELEASE_SLACK = 8;
   longint previous_wb_cycle = 0;
   longint wb_credit_empty_cycle = 0;

@@ -168,11 +168,13 @@ package rxq_tb_pkg;
 
   // Host ring base of a queue
   // Spread the upper address bits over the queues, so that every base bit toggles in fetch and
-  // write-back addresses.
+  // write-back addresses, and start each ring eight lines below a 1 MiB boundary, so that the
+  // line address carries into the upper bits inside every ring of 16 lines or more.
   function automatic logic [63:0] ring_base(int queue, int generation);
     logic [31:0] spread;
     spread = (32'(queue & 255) * 32'h0001_0F1D + 32'(generation & 255) * 32'h0035_A7C3) & 32'h007F_FFFF;
-    return (64'(spread) << 40) + 64'h0000_0040_0000_0000 + (64'(generation & 255) << 28) + (64'(queue & 255) << 20);
+    return (64'(spread) << 40) + 64'h0000_0040_0000_0000 + (64'(generation & 255) << 28) + (64'(queue & 255) << 20) +
+           64'h0000_0000_000F_FE00;
   endfunction
 
   // Descriptor posted at a ring position
