@@ -18,8 +18,8 @@ corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | not measured: the workload run fails on 23 discards before it prints the figure | bench `+test=workload`, 9a2fc48 |
-| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 9a2fc48 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 7 discards, so sign-off does not take the figure | bench `+test=workload`, 3eb9441 |
+| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 3eb9441 |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 115,382 at 16 | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
 | supported host fetch round trip | 80 cycles at 16 slots (`8 * (16 - 4) - 16`); workloads at 72 | plan, Throughput against the fetch round trip |
 | outline 4:1 at 52% utilization | 473.0 x 118.3 um core, 52.0% at the floorplan, 53.0% after placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
@@ -44,16 +44,20 @@ Closed:
   pass, three fail and stay in as the listed misses of `doc/models.rst`.
 - RTL of every unit at `FETCH_SLOTS` = 16, lint-clean, read by Verilator and
   Yosys `read_slang`.
-- `signoff run --only lock,design,bench`: lock and design pass, 9 of 11 bench
-  runs pass.
+- `signoff run --only lock,design,bench`: lock and design pass, 9 of 12 bench
+  runs pass (commit 3eb9441).
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` on the placed database; the floorplan and scan
   check.
 
 Open:
 
-- Bench runs `workload` and `slots` lose frames to late prefetches
-  (`signoff/pending`), so the frame interval figure is not yet printed.
+- Bench runs `workload`, `slots` and `queues` lose frames to late prefetches
+  (`signoff/pending`): a demand of one to three frames a window triggers the
+  next fetch too late for the slot hold time, so the prefetch rule needs a
+  margin. The frame interval figure is therefore not yet taken.
+- The placement figures below come from the RTL of 9a2fc48; the RTL of
+  3eb9441 has been timed only before placement (935 ps worst path).
 - Placed setup slack is -255 ps on core_clk, against about -59 ps wanted at
   placement. The causes and fixes are in `runs/first_placement.rst` and
   `runs/placement_16_slots.rst`.
