@@ -21,7 +21,7 @@ TOP_LAYER = 7
 ASYNC_PORTS = {"core_rst_n", "pcie_rst_n"}
 
 # Macro row west to east, with the side that each macro's pins face
-MACRO_PLAN = [
+MACRO_ROW = [
     ("doorbell", "fakeregfile_32x46", "west"),
     ("ring_pointers", "fakeram_256x64", "east"),
     ("tag0", "fakeram_256x128", "east"),
@@ -33,10 +33,10 @@ MACRO_PLAN = [
     ("descriptor3", "fakeram_256x128", "west"),
     ("completion", "fakeram_256x128", "west"),
 ]
-STACKED_PLAN = [("ring_config", "fakeram_256x64", "east", "ring_pointers")]
+MACRO_STACKED = [("ring_config", "fakeram_256x64", "east", "ring_pointers")]
 
 # Edge and layer of each interface's ports
-PIN_PLAN = [
+PIN_SIDES = [
     (r"^(meta_|rsp_|core_clk$|core_rst_n$)", "south", "M5"),
     (r"^host_", "north", "M5"),
     (r"^(db_|pcie_clk$|pcie_rst_n$)", "west", "M4"),
@@ -136,14 +136,14 @@ def main():
         fail("flow chain counts differ from 15 on core_clk and 1 on pcie_clk")
     row = [tcl_list(entry) for entry in tcl_list(settings["macro_row"])]
     flow_macros = [(entry[1], entry[2], entry[4]) for entry in row if entry[0] == "macro"]
-    if flow_macros != MACRO_PLAN:
-        fail(f"flow macro row {flow_macros} differs from the plan")
+    if flow_macros != MACRO_ROW:
+        fail(f"flow macro row {flow_macros} differs from the specification")
     patterns = {entry[1]: entry[3] for entry in row if entry[0] == "macro"}
     for entry in tcl_list(settings.get("macro_stacked", "")):
         entry = tcl_list(entry)
         patterns[entry[0]] = entry[2]
-        if (entry[0], entry[1], entry[3], entry[4]) not in STACKED_PLAN:
-            fail(f"flow stacked macro {entry} differs from the plan")
+        if (entry[0], entry[1], entry[3], entry[4]) not in MACRO_STACKED:
+            fail(f"flow stacked macro {entry} differs from the specification")
 
     # Read the placed design
     if not os.path.isfile(args.odb):
@@ -188,20 +188,20 @@ def main():
 
     # Find macros by role
     role_of = {}
-    for role, master, _side in MACRO_PLAN + [(r[0], r[1], r[2]) for r in STACKED_PLAN]:
+    for role, master, _side in MACRO_ROW + [(r[0], r[1], r[2]) for r in MACRO_STACKED]:
         found = [inst for inst in macros if inst.getMaster().getName() == master and re.search(patterns.get(role, "$^"), inst.getName())]
         if len(found) != 1:
             fail(f"{role}: {len(found)} {master} instances match /{patterns.get(role)}/")
             continue
         role_of[role] = found[0]
-    if len(macros) != len(MACRO_PLAN) + len(STACKED_PLAN):
-        fail(f"{len(macros)} macros, the plan has {len(MACRO_PLAN) + len(STACKED_PLAN)}")
+    if len(macros) != len(MACRO_ROW) + len(MACRO_STACKED):
+        fail(f"{len(macros)} macros, the specification has {len(MACRO_ROW) + len(MACRO_STACKED)}")
 
     # Macro row, order and orientation
     facing = {"R0": "west", "MY": "east", "MX": "west", "R180": "east"}
     previous_east = None
     tallest = 0.0
-    for role, master, side in MACRO_PLAN + [(r[0], r[1], r[2]) for r in STACKED_PLAN]:
+    for role, master, side in MACRO_ROW + [(r[0], r[1], r[2]) for r in MACRO_STACKED]:
         inst = role_of.get(role)
         if inst is None:
             continue
@@ -209,10 +209,10 @@ def main():
         orient = inst.getOrient()
         actual = facing.get(orient, "north or south")
         if actual != side:
-            fail(f"{role} ({inst.getName()}) is {orient}, pins face {actual}, the plan says {side}")
+            fail(f"{role} ({inst.getName()}) is {orient}, pins face {actual}, the specification says {side}")
         if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
             fail(f"{role} lies outside the core")
-        stacked = [r for r in STACKED_PLAN if r[0] == role]
+        stacked = [r for r in MACRO_STACKED if r[0] == role]
         if stacked:
             base = role_of.get(stacked[0][3])
             if base and (box.yMin() != base.getBBox().yMax() or box.xMin() != base.getBBox().xMin()):
@@ -268,7 +268,7 @@ def main():
         if not pins:
             fail(f"port {name} has no pin")
             continue
-        rule = [plan for plan in PIN_PLAN if re.search(plan[0], name)]
+        rule = [entry for entry in PIN_SIDES if re.search(entry[0], name)]
         if not rule:
             fail(f"port {name} belongs to no interface")
             continue

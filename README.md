@@ -56,7 +56,7 @@ Open:
   (`signoff/pending`): a demand of one to three frames a window triggers the
   next fetch too late for the slot hold time, so the prefetch rule needs a
   margin. The frame interval figure is therefore not yet taken.
-- The placement figures below come from the RTL of 9a2fc48; the RTL of
+- The placement figures in the table come from the RTL of 9a2fc48; the RTL of
   3eb9441 has been timed only before placement (935 ps worst path).
 - Placed setup slack is -255 ps on core_clk, against about -59 ps wanted at
   placement. The causes and fixes are in `runs/first_placement.rst` and
