@@ -1,7 +1,10 @@
 # Drivers, loads and derates
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drive and load every port. Timing views are written without the drivers,
+# since a timing model would count the clock port's driver into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Apply on-chip variation to cells and nets

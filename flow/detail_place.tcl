@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set stage_input $flow_build/7_scan_stitch.odb
 source flow/load.tcl
+source flow/reports.tcl
 
 # Repair slew, capacitance, fanout and long wires at both corners
 estimate_parasitics -placement
@@ -14,95 +15,6 @@ optimize_mirroring
 check_placement -verbose
 write_db $flow_build/8_placed.odb
 
-# Worst slack at one corner, of one path group or of all
-proc worst_slack {delay corner {group ""}} {
-    set options [list -path_delay $delay -corner $corner -group_path_count 1]
-    if {$group ne ""} { lappend options -path_group [list $group] }
-    set worst ""
-    foreach path [find_timing_paths {*}$options] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-    return [expr {$worst eq "" ? "none" : [format "%.1f" $worst]}]
-}
-
 # Report setup at the slow corner and hold at the fast one, with ideal clocks
 estimate_parasitics -placement
-set reports $flow_build/reports
-file delete $reports/place_setup_group_paths.txt
-foreach clock {core_clk pcie_clk} {
-    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 200 -endpoint_path_count 1 \
-        -format end > $reports/place_setup_${clock}_endpoints.txt
-    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
-        -fields {slew cap fanout input_pins} -digits 1 > $reports/place_setup_${clock}_paths.txt
-}
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/place_hold_paths.txt
-
-# Group failing core_clk endpoints by start and end register, without bit
-# indices, and report the worst path of each group in full
-report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -format summary > $reports/place_setup_core_clk_failing.txt
-set handle [open $reports/place_setup_core_clk_failing.txt]
-set failing 0
-while {[gets $handle line] >= 0} {
-    if {[llength $line] != 5 || ![string is double [lindex $line 4]]} continue
-    lassign $line start - end - slack
-    set key {}
-    foreach name [list $start $end] {
-        regsub -all {\[[0-9]+\]} $name {[*]} name
-        regsub {\$_[A-Z0-9_]+(/|$)} $name {\1} name
-        lappend key $name
-    }
-    if {![info exists group_worst($key)]} {
-        set group_worst($key) [list $slack $start $end]
-        set group_count($key) 0
-    }
-    incr group_count($key)
-    incr failing
-}
-close $handle
-set rows {}
-foreach key [array names group_worst] {
-    lappend rows [list [lindex $group_worst($key) 0] $group_count($key) $key]
-}
-set rows [lsort -real -index 0 $rows]
-set groups [open $reports/place_setup_groups.txt w]
-puts $groups "$failing core_clk endpoints fail setup at the slow corner, in [llength $rows] groups"
-puts $groups [format "%9s %9s  %s" "worst ps" endpoints "start -> end"]
-foreach row $rows {
-    puts $groups [format "%9.1f %9d  %s -> %s" [lindex $row 0] [lindex $row 1] {*}[lindex $row 2]]
-}
-close $groups
-foreach row [lrange $rows 0 11] {
-    lassign $group_worst([lindex $row 2]) slack start end
-    report_checks -path_delay max -corner slow -from [get_pins $start] -to [get_pins $end] \
-        -fields {fanout cap slew} -digits 1 >> $reports/place_setup_group_paths.txt
-}
-
-# Summarize cells, utilization and timing
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set area 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
-    if {[$master isBlock]} continue
-    incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
-}
-set summary [open $reports/place_summary.txt w]
-foreach handle [list stdout $summary] {
-    puts $handle [format "place: %d standard cells, SLVT %.1f%%" $cells [expr {100.0 * $slvt / $cells}]]
-    puts $handle [format "place: utilization %.1f%% (cells, taps and macros over the core)" \
-        [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
-    foreach clock {core_clk pcie_clk} {
-        puts $handle "place: $clock worst setup slack [worst_slack max slow $clock] ps at the slow corner"
-    }
-    puts $handle "place: crossings and resets worst slack [worst_slack max slow {path delay}] ps"
-    puts $handle [format "place: setup TNS %.1f ps at the slow corner" [sta::total_negative_slack -corner slow -max]]
-    puts $handle "place: worst hold slack [worst_slack min fast] ps at the fast corner, before the clock tree"
-}
-close $summary
+report_stage_timing place

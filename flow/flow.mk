@@ -1,4 +1,4 @@
-# kingklip_rxq flow through detailed placement
+# kingklip_rxq flow
 
 FLOW_BUILD ?= build/flow
 PLATFORM_BUILD ?= build/platform/asap7_7m
@@ -19,7 +19,7 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(TECH_LEF)
 
 .PHONY: platform check-stack check-stack-fails synth floorplan taps pdn scan-swap \
         global-place scan-stitch place check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
-        signoff-early
+        signoff-early cts global-route detail-route eco fill final gds layout views
 
 # Seven-metal platform
 platform:
@@ -77,7 +77,43 @@ scan-stitch: global-place
 	$(call openroad_stage,scan_stitch,$(FLOW_BUILD)/6_global_place.odb,$(FLOW_BUILD)/7_scan_stitch.odb)
 
 place: scan-stitch
-	$(call openroad_stage,detail_place,$(FLOW_BUILD)/7_scan_stitch.odb,$(FLOW_BUILD)/8_placed.odb)
+	$(call openroad_stage,detail_place,$(FLOW_BUILD)/7_scan_stitch.odb flow/reports.tcl,$(FLOW_BUILD)/8_placed.odb)
+
+# Clock tree, routing and fill
+cts: place
+	$(call openroad_stage,cts,$(FLOW_BUILD)/8_placed.odb flow/reports.tcl,$(FLOW_BUILD)/9_cts.odb)
+
+global-route: cts
+	$(call openroad_stage,global_route,$(FLOW_BUILD)/9_cts.odb flow/reports.tcl,$(FLOW_BUILD)/10_global_route.odb)
+
+detail-route: global-route
+	$(call openroad_stage,detail_route,$(FLOW_BUILD)/10_global_route.odb flow/extract.tcl,$(FLOW_BUILD)/11_route.odb $(FLOW_BUILD)/11_route.spef)
+
+eco: detail-route
+	$(call openroad_stage,eco,$(FLOW_BUILD)/11_route.odb flow/reports.tcl flow/extract.tcl,$(FLOW_BUILD)/12_eco.odb)
+
+fill: eco
+	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco.odb,$(FLOW_BUILD)/13_fill.odb)
+
+final: fill
+	$(call openroad_stage,final,$(FLOW_BUILD)/13_fill.odb flow/reports.tcl flow/extract.tcl,\
+	  $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef)
+
+# Stream the GDS with the kit's cell layouts. The macros have abstracts only,
+# so their cells stay empty.
+KLAYOUT_LEFS = $(TECH_LEF) $(addprefix $(PLATFORM_BUILD)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef fakeram_256x64.lef fakeregfile_32x46.lef)
+CELL_GDS = $(addprefix $(PLATFORM_BUILD)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+gds: final
+	@$(STAGE) gds --inputs $(FLOW_BUILD)/final.def $(KLAYOUT_LEFS) $(CELL_GDS) --outputs $(FLOW_BUILD)/final.gds \
+	  --log $(FLOW_BUILD)/logs/gds.log -- sh -c '\
+	  $(PYTHON) $$FLOW_HOME/util/generate_klayout_tech.py --template $(PLATFORM_BUILD)/KLayout/asap7.lyt \
+	    --output $(FLOW_BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD) && \
+	  GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=kingklip_rxq -rd in_def=$(FLOW_BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds \
+	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= -r $$FLOW_HOME/util/def2stream.py'
+
+layout: gds
 
 # Floorplan and scan rules on the placed design
 CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py
@@ -119,3 +155,13 @@ SIGNOFF_CONFIG ?= signoff/kingklip_rxq.toml
 signoff-early: place
 	@test -f $(SIGNOFF_CONFIG) || { echo "signoff-early: no $(SIGNOFF_CONFIG)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_placed.odb
+
+# Hand-off views from the routed database, each corner's timing model in a
+# session of its own
+views: gds
+	@for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { echo "views: $$corner failed, see $(FLOW_BUILD)/logs/views_$$corner.log"; exit 1; }; \
+	  echo "views: $$corner timing model written"; \
+	done
+	@ls -l $(FLOW_BUILD)/views

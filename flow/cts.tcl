@@ -1,0 +1,165 @@
+# Clock tree and repair
+
+source flow/settings.tcl
+set stage_input $flow_build/8_placed.odb
+source flow/load.tcl
+source flow/reports.tcl
+
+set block [ord::get_db_block]
+
+# Time clock wires on M5, which the tree uses, instead of the platform's
+# average layer, which reads 51 ohm/um against M5's 19
+set_wire_rc -clock -layer M5
+
+# Take the macros' clock pins off the clock nets. The tree builder would put
+# them on a tree of their own that arrives well before the flops' tree, so
+# they are hung on the flops' leaf nets once the tree stands.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net_name [[$iterm getNet] getName]
+        if {$net_name ni {core_clk pcie_clk}} {
+            error "cts: [$inst getName] [[$iterm getMTerm] getName] is on $net_name, not on a clock port's net"
+        }
+        lappend macro_clock_pins [list $iterm $net_name]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
+
+# Build both trees
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+# Hang each macro clock pin on the leaf net of the nearest flop of its clock
+# that the tree reaches through buffers alone, not through a clock gate
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc on_buffers_only {net clock} {
+    while {1} {
+        if {[$net getName] eq $clock} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+foreach clock {core_clk pcie_clk} {
+    set leaves($clock) {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {![info exists ungated([$net getName])]} {
+            set ungated([$net getName]) [on_buffers_only $net $clock]
+        }
+        if {!$ungated([$net getName])} continue
+        lappend leaves($clock) [list {*}[centre [[$iterm getInst] getBBox]] $net]
+    }
+    puts "cts: [llength $leaves($clock)] $clock flops on tree buffers"
+}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm clock
+    lassign [centre [$iterm getBBox]] x y
+    set best ""
+    foreach leaf $leaves($clock) {
+        lassign $leaf leaf_x leaf_y net
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set best_net $net
+        }
+    }
+    if {$best eq ""} { error "cts: no $clock leaf for [[$iterm getInst] getName]" }
+    $iterm connect $best_net
+    puts [format "cts: %s %s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best_net getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Order each scan chain by leaf net. The chain keeps its flops, its first
+# and its last, but flops that share a leaf net now follow each other, so
+# that few shift paths cross between leaves whose arrivals differ by up to
+# 45 ps at the fast corner. Each such crossing needs hold buffers.
+set listing [open $flow_build/scan_chains.txt w]
+for {set chain 0} {$chain < $core_chains + $pcie_chains} {incr chain} {
+    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set order {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        lappend order $next
+        set net [[$next findITerm QN] getNet]
+    }
+    if {[llength $order] < 2} { error "cts: scan chain $chain has [llength $order] flops" }
+    set chain_in [[[lindex $order 0] findITerm SI] getNet]
+    set index 0
+    foreach inst [lrange $order 0 end-1] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        lappend members($leaf) [list $index $inst]
+        incr index
+    }
+    set groups {}
+    foreach leaf [array names members] {
+        set sum 0
+        foreach member $members($leaf) { incr sum [lindex $member 0] }
+        lappend groups [list [expr {double($sum) / [llength $members($leaf)]}] $leaf]
+    }
+    set new_order {}
+    foreach group [lsort -real -index 0 $groups] {
+        foreach member [lsort -integer -index 0 $members([lindex $group 1])] { lappend new_order [lindex $member 1] }
+    }
+    lappend new_order [lindex $order end]
+    array unset members
+    foreach inst $new_order { [$inst findITerm SI] disconnect }
+    set previous $chain_in
+    foreach inst $new_order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set crossings 0
+    for {set i 1} {$i < [llength $new_order]} {incr i} {
+        if {[[[[lindex $new_order $i] findITerm CLK] getNet] getName] ne [[[[lindex $new_order $i-1] findITerm CLK] getNet] getName]} {
+            incr crossings
+        }
+    }
+    puts "cts: scan chain $chain of [llength $new_order] flops now crosses leaf nets $crossings times"
+    foreach inst $new_order { puts $listing "$chain [$inst getName]" }
+}
+close $listing
+
+# Legalize the tree buffers
+detailed_placement
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/kingklip_rxq_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts_before_repair
+
+# Repair setup and hold at both corners. Hold keeps 10 ps in hand, since the
+# block's hold inside a top reads a few ps worse than alone.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $flow_build/9_cts.odb
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_skew -setup -digits 1 > $flow_build/reports/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $flow_build/reports/cts_skew.txt

@@ -1,0 +1,20 @@
+# Detailed route
+
+source flow/settings.tcl
+set ::clock_tree_built 1
+set stage_input $flow_build/10_global_route.odb
+source flow/load.tcl
+
+if {![grt::have_routes]} { error "detail_route: the database holds no global routes" }
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $flow_build/reports/drt_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+check_antennas -report_file $flow_build/reports/drt_antennas.txt
+write_db $flow_build/11_route.odb
+
+# Extract after writing the database, since extraction drops the router's patches
+source flow/extract.tcl
+extract_routed $flow_build/11_route.spef

@@ -1,0 +1,14 @@
+# Fill
+
+source flow/settings.tcl
+set ::clock_tree_built 1
+set stage_input $flow_build/12_eco.odb
+source flow/load.tcl
+
+# Fill every gap in every row. Decap cells would break spacing to the
+# routed wires at this point, so the rows take plain fillers only.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $flow_build/13_fill.odb
