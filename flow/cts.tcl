@@ -89,20 +89,33 @@ foreach entry $macro_clock_pins {
 # that few shift paths cross between leaves whose arrivals differ by up to
 # 45 ps at the fast corner. Each such crossing needs hold buffers.
 set listing [open $flow_build/scan_chains.txt w]
+proc next_scan_flop {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend ::repair_buffers $inst
+            lappend found {*}[next_scan_flop [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+set ::repair_buffers {}
 for {set chain 0} {$chain < $core_chains + $pcie_chains} {incr chain} {
-    set net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set chain_in [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set net $chain_in
     set order {}
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-        }
-        if {$next eq ""} break
+        set next [next_scan_flop $net]
+        if {[llength $next] > 1} { error "cts: [$net getName] reaches [llength $next] scan inputs" }
+        if {![llength $next]} break
         lappend order $next
         set net [[$next findITerm QN] getNet]
     }
     if {[llength $order] < 2} { error "cts: scan chain $chain has [llength $order] flops" }
-    set chain_in [[[lindex $order 0] findITerm SI] getNet]
     set index 0
     foreach inst [lrange $order 0 end-1] {
         set leaf [[[$inst findITerm CLK] getNet] getName]
@@ -137,6 +150,19 @@ for {set chain 0} {$chain < $core_chains + $pcie_chains} {incr chain} {
     foreach inst $new_order { puts $listing "$chain [$inst getName]" }
 }
 close $listing
+
+# Remove repair buffers that only drove scan inputs, which now hang on the
+# flops' outputs directly
+set removed 0
+foreach inst [lreverse $::repair_buffers] {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    if {$output ne "NULL" && [llength [$output getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+}
+puts "cts: $removed buffers on scan paths removed"
 
 # Legalize the tree buffers
 detailed_placement
