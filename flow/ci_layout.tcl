@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 set stage_input $flow_build/4_pdn.odb
+if {[info exists ::env(CI_LAYOUT_ODB)]} { set stage_input $::env(CI_LAYOUT_ODB) }
 source flow/load.tcl
 set problems 0
 

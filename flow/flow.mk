@@ -142,8 +142,17 @@ ci-flow: scan-stitch
 	  echo "ci-flow: FAIL, a constraint matches nothing"; exit 1; fi
 	@echo "ci-flow: PASS"
 
-# Show that the flow check catches a constraint that matches nothing
+# Show that the flow check catches a constraint that matches nothing, and an
+# overlapping macro cut off from the grid
 ci-flow-fails: scan-stitch
+	mkdir -p $(FLOW_BUILD)/tests
+	$(OPENROAD) tests/cases/layout_broken.tcl > $(FLOW_BUILD)/tests/layout_broken_build.log 2>&1
+	CI_LAYOUT_ODB=$(FLOW_BUILD)/tests/layout_broken.odb $(OPENROAD) flow/ci_layout.tcl \
+	  > $(FLOW_BUILD)/logs/ci_layout_bad.log 2>&1; status=$$?; grep "ci_layout" $(FLOW_BUILD)/logs/ci_layout_bad.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL: illegal macro or tap placement" $(FLOW_BUILD)/logs/ci_layout_bad.log \
+	     && grep -q "FAIL: VDD grid" $(FLOW_BUILD)/logs/ci_layout_bad.log; then \
+	    echo "ci-flow-fails: the broken macro row was caught as expected"; \
+	  else echo "ci-flow-fails: FAIL, the broken macro row was not caught (status $$status)"; exit 1; fi
 	CI_EXTRA_SDC=tests/cases/unmatched_constraint.sdc $(OPENROAD) flow/ci_constraints.tcl \
 	  > $(FLOW_BUILD)/logs/ci_constraints_bad.log 2>&1; \
 	  if grep -E "WARNING STA-[0-9]+.*not found" $(FLOW_BUILD)/logs/ci_constraints_bad.log; then \

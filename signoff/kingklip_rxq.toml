@@ -47,5 +47,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; scan_en is held low in functional mode"
 
+# Clock-domain crossings, all in the doorbell FIFO and the reset synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_doorbell.write_gray", "u_doorbell.read_gray"]
+reason = "Gray-coded doorbell FIFO pointers, write pointer from pcie_clk to core_clk and read pointer back, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_doorbell.write_flag", "u_doorbell.read_reset", "u_doorbell.reset_request"]
+reason = "level handshake that empties the doorbell FIFO when either side is reset; each flag is held until the other side's synchronized answer returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first"]
+reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["pcie_rst_n"]
+to = ["u_doorbell.u_pcie_reset.first"]
+reason = "asynchronous PCIe-side reset, asserted at once and released through a two-flop synchronizer on pcie_clk"
+
 [power]
 workload = "test=workload"
