@@ -7,11 +7,13 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kingklip_rxq.toml
 
 include flow/flow.mk
+include scripts/own_checks.mk
 -include model/model.mk
 
 .PHONY: all ci signoff-bench signoff test picture
 
-CI_STEPS ?= signoff-bench check-stack check-stack-fails ci-flow ci-flow-fails check-floorplan check-floorplan-fails signoff-early
+CI_STEPS ?= signoff-bench check-reset-x check-reset-x-fails check-stack check-stack-fails ci-flow ci-flow-fails \
+  check-floorplan check-floorplan-fails signoff-early
 
 all: place
 
@@ -19,9 +21,15 @@ all: place
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-# Run every check on the built layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Build the layout and the views, then run the project's own checks, their
+# failing cases and every sign-off check. Each part runs even when an
+# earlier one fails.
+signoff: views
+	@status=0; \
+	  $(MAKE) --no-print-directory -k own-checks own-checks-fails || status=1; \
+	  $(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/final.odb || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  exit $$status
 
 test: signoff-bench
 
