@@ -853,8 +853,11 @@ The block settles every meeting of requests on one resource as follows.
        line is staged, decides the fill in the same cycle, and the next frame
        to the queue, two cycles later, finds the new line. A line that returns
        to a queue with nothing cached is filled within six cycles of the
-       response.
-       A frame that arrives before that fill gets a discard command.
+       response when nothing else claims the even edge of its fill. A fill
+       that a frame decides goes first, returned lines are filled one at a
+       time, and a queue register word in its state cycle holds a returned
+       line back, so each of these ahead of a line delays its fill by two
+       cycles. A frame that arrives before that fill gets a discard command.
    * - acknowledgement and release on one entry
      - An acknowledgement in the cycle before the entry would be released
        is seen by the release. An acknowledgement of an entry that is being
@@ -925,8 +928,18 @@ the host's fetch round trip, from ``host_fetch_req_valid`` to
 ``host_fetch_rsp_valid``, plus the block's own part of at most 16 cycles
 (allocation to request, and response to fill), plus any time that the line
 waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 4`` can prefetch,
-the sustained rate holds for every queue pattern while the hold time stays
-within ``8 * (S - 4)`` cycles. The host round trip that the block supports is
+the sustained rate holds while the mean hold time stays within
+``8 * (S - 4)`` cycles. The host round trip that the block supports is
 therefore ``8 * (S - 4) - 16`` cycles: 80 cycles at the default of 16 slots.
 Set ``DEMAND_WINDOW`` to your round trip plus 16 cycles. Its reset value,
 ``8 * (S - 4)``, suits the longest supported round trip.
+
+A queue qualifies for its next prefetch only when a frame takes a
+descriptor, and the time from qualifying to the request is not part of the
+window. Lines of a busy queue can therefore come late, and lines of queues
+that share the rate wait staged for part of a frame interval. At 16 slots
+and a 72-cycle round trip the testbench measured no loss for one queue alone
+and for the four queues of one function, but 7 of about 3,000 frames lost
+with 16 queues that share the sustained rate, 45 of about 1,000 with 32
+queues, and 21 of about 2,000 for one busy queue beside 16 slow ones (see
+the Plan, Margin of the demand rule).

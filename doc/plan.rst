@@ -199,8 +199,15 @@ reclaim and configuration.
 Per-queue state
 ---------------
 
-Each queue's cache state lives in flops, so the edge-5 lookup is a 256:1 mux
-and a small update.
+Each queue's cache state lives in flops. At edge 4 the queue number is
+registered together with its decode in two one-hot halves of 16 bits, so
+each queue is selected by one AND gate. Every queue then updates its own
+state from its own flops at edge 5 (a frame takes a descriptor if the queue
+is enabled, not draining, not over its function's share and not empty). The
+256:1 read of the selected queue feeds only the command pipeline, and no
+256-way select waits on it. A configuration word reads its queue's enable
+and drain flags one cycle early, at edge 4, because only a drain that ends
+in between can change them.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +281,9 @@ Every deliver command takes a completion entry in command order. The entry
 holds the queue, the ring index and 104 bits of completion. The release reads
 entries ahead into a window of flops on every edge without an entry write,
 sends the oldest one once its acknowledgement bit is set, and merges a run of
-one queue within one ring line into one ``host_wb`` line. Each line's address
-comes from a ring configuration read on an odd edge.
+one queue within one ring line into one ``host_wb`` line. Each line's ring
+base comes from a ring configuration read on an odd edge and is kept in the
+window, and the line number is added when the line is opened.
 
 Sizes and margins
 -----------------
@@ -328,6 +336,45 @@ holds about one round trip's worth of descriptors, whatever its share of the
 traffic, and its last line arrives about when it is needed. A limit counted in
 lines instead lets every queue keep a whole line staged, which needs a slot
 per busy queue whatever the round trip.
+
+Margin of the demand rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A queue with ``h`` descriptors held when it qualifies for a prefetch needs
+its next line before its frame ``h + 1``. With a frame every ``P`` cycles,
+that is ``(h + 1) * P`` cycles away. The line arrives ``t_q + L + t_f``
+cycles later, where ``L`` is the host round trip, ``t_q`` the time from
+qualifying to the request (scheduler, choice of the pointer operation and
+its read-modify-write) and ``t_f`` the time from the response to the fill.
+The window of ``L + 16`` cycles covers ``t_f`` and the request register, but
+not ``t_q``. The queue qualifies at ``h = d``, the frames counted in the last
+window, so with ``d = (L + 16) / P`` the line is in time when
+``P >= t_q + t_f - 16``. A busy queue, with a short ``P``, has no margin,
+and the count rounds ``d`` down by up to one frame, which takes one more
+frame interval off the margin of every queue.
+
+In the sustained window of the ``workload`` run (16 queues, a frame every 32
+cycles for each, ``L`` = 72) ``t_q`` was measured from 4 to over 28 cycles,
+8 on average and under 16 for 93% of the fetches. Most lines arrive in
+time, and the late ones give the 7 discards of that run.
+
+A margin costs slot time. A line that arrives ``m`` frame intervals early
+waits ``m * P`` cycles staged in its slot, and at 16 slots the 12 that can
+prefetch already hold 10.7 lines on average in that run (9.2 outstanding,
+1.5 staged). Counting the demand over the window plus 24 cycles, which
+covers ``t_q`` in nearly every case, removed every discard of the
+``workload`` run at round trips of 52 and 60 cycles, but raised them from 7
+to 72 at 72 cycles, because the staged lines then use up the slots. A
+margin of a quarter of the demand changed nothing at 72 cycles, and a
+margin that applies only while more than eight slots are free cleared the
+``workload`` run but lost more frames of a busy queue beside slow queues.
+The rule therefore keeps no margin. At 16 slots the ``single`` run holds
+the rate at a 72-cycle round trip for one queue and for the four queues of
+one function, but 16 or 32 queues that share the sustained rate do not,
+because their frame intervals of 32 and 64 cycles leave lines staged for
+part of an interval. Holding the stated round trip for those patterns
+needs more prefetch slots than the 12 that 16 slots give, or a shorter
+supported round trip.
 
 The ring pointer macro gives 425 M read-modify-writes a second. Fetch issue
 takes 106 M of them at the sustained rate, which leaves 319 M for doorbells,

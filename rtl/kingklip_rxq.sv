@@ -53,7 +53,7 @@ module kingklip_rxq
   logic [127:0] word;
   logic         walk_active;
   logic [7:0]   walk_address;
-  logic         edge_even;
+  logic         walk_last;
   logic         count_frame;
   logic         count_bad_word;
 
@@ -68,6 +68,9 @@ module kingklip_rxq
   logic [77:0]    stage4_payload;
   logic [5:0]     stage4_function;
   logic [7:0]     stage4_queue;
+  logic [15:0]    stage4_queue_high;
+  logic [15:0]    stage4_queue_low;
+  logic           stage4_queued;
   logic           stage4_hit;
   logic           stage4_miss_discard;
   logic [31:0]    filter_key_value;
@@ -109,6 +112,7 @@ module kingklip_rxq
   logic                   issue_idle;
   logic                   issue_oldest_valid;
   logic [14:0]            issue_oldest_start;
+  logic                   doorbell_active;
   logic [5:0]             free_slot;
   logic [6:0]             free_count;
   logic                   reclaim_request;
@@ -128,7 +132,6 @@ module kingklip_rxq
   logic              fetch_taken;
   logic              credits_available;
   logic [QUEUES-1:0] pending;
-  logic [7:0]        choose_queue;
   logic [7:0]        operation_queue;
   logic              allocate;
   logic [14:0]       allocate_start;
@@ -140,6 +143,7 @@ module kingklip_rxq
   // Scheduler
   logic       fetch_valid;
   logic [7:0] fetch_queue;
+  logic [7:0] fetch_queue_next;
   logic       first_fetch_waiting;
   logic       prefetch_waiting;
 
@@ -205,7 +209,7 @@ module kingklip_rxq
     .word(word),
     .walk_active(walk_active),
     .walk_address(walk_address),
-    .edge_even(edge_even),
+    .walk_last(walk_last),
     .count_frame(count_frame),
     .count_bad_word(count_bad_word)
   );
@@ -233,6 +237,9 @@ module kingklip_rxq
     .stage4_payload(stage4_payload),
     .stage4_function(stage4_function),
     .stage4_queue(stage4_queue),
+    .stage4_queue_high(stage4_queue_high),
+    .stage4_queue_low(stage4_queue_low),
+    .stage4_queued(stage4_queued),
     .stage4_hit(stage4_hit),
     .stage4_miss_discard(stage4_miss_discard),
     .filter_key_value(filter_key_value),
@@ -252,12 +259,17 @@ module kingklip_rxq
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
-    .edge_even(edge_even),
+    .walk_active(walk_active),
+    .walk_last(walk_last),
+    .stage3_payload(stage3_payload),
     .stage4_valid(stage4_valid),
     .stage4_kind(stage4_kind),
     .stage4_payload(stage4_payload),
     .stage4_function(stage4_function),
     .stage4_queue(stage4_queue),
+    .stage4_queue_high(stage4_queue_high),
+    .stage4_queue_low(stage4_queue_low),
+    .stage4_queued(stage4_queued),
     .stage4_hit(stage4_hit),
     .stage4_miss_discard(stage4_miss_discard),
     .demand_window(demand_window),
@@ -296,8 +308,10 @@ module kingklip_rxq
     .lines_ahead(lines_ahead),
     .first_fetch_waiting(first_fetch_waiting),
     .prefetch_waiting(prefetch_waiting),
-    .choose_queue(choose_queue),
+    .fetch_queue_next(fetch_queue_next),
+    .doorbell_queue(db_out_data.queue_number),
     .operation_queue(operation_queue),
+    .doorbell_active(doorbell_active),
     .issue_count(issue_count),
     .issue_ahead(issue_ahead),
     .issue_first(issue_first),
@@ -329,14 +343,12 @@ module kingklip_rxq
   rxq_ring_manager u_ring_manager (
     .clk(core_clk),
     .rst(core_rst),
-    .edge_even(edge_even),
     .walk_active(walk_active),
+    .walk_last(walk_last),
     .walk_address(walk_address),
     .stage3_valid(stage3_valid),
     .stage3_kind(stage3_kind),
     .stage3_payload(stage3_payload),
-    .stage4_valid(stage4_valid),
-    .stage4_kind(stage4_kind),
     .stage4_payload(stage4_payload),
     .lookup_enabled(lookup_enabled),
     .lookup_draining(lookup_draining),
@@ -356,12 +368,12 @@ module kingklip_rxq
     .fetch_taken(fetch_taken),
     .credits_available(credits_available),
     .pending(pending),
-    .choose_queue(choose_queue),
     .operation_queue(operation_queue),
     .issue_count(issue_count),
     .issue_first(issue_first),
     .issue_prefetch(issue_prefetch),
     .issue_active(issue_active),
+    .doorbell_active(doorbell_active),
     .issue_oldest_valid(issue_oldest_valid),
     .issue_oldest_start(issue_oldest_start),
     .free_slot(free_slot),
@@ -399,6 +411,7 @@ module kingklip_rxq
     .weights(weights),
     .fetch_valid(fetch_valid),
     .fetch_queue(fetch_queue),
+    .fetch_queue_next(fetch_queue_next),
     .fetch_taken(fetch_taken),
     .first_fetch_waiting(first_fetch_waiting),
     .prefetch_waiting(prefetch_waiting)
@@ -408,7 +421,8 @@ module kingklip_rxq
   rxq_writeback u_writeback (
     .clk(core_clk),
     .rst(core_rst),
-    .edge_even(edge_even),
+    .walk_active(walk_active),
+    .walk_last(walk_last),
     .queue_enable(stage6_enable),
     .deliver(deliver),
     .deliver_function(deliver_function),
@@ -440,7 +454,8 @@ module kingklip_rxq
   rxq_config #(.SLOTS(FETCH_SLOTS)) u_config (
     .clk(core_clk),
     .rst(core_rst),
-    .edge_even(edge_even),
+    .walk_active(walk_active),
+    .walk_last(walk_last),
     .stage1_valid(stage1_valid),
     .stage1_word(stage1_word),
     .stage3_valid(stage3_valid),

@@ -27,6 +27,9 @@ module rxq_classifier
   output logic [77:0]  stage4_payload,
   output logic [5:0]   stage4_function,
   output logic [7:0]   stage4_queue,
+  output logic [15:0]  stage4_queue_high,
+  output logic [15:0]  stage4_queue_low,
+  output logic         stage4_queued,
   output logic         stage4_hit,
   output logic         stage4_miss_discard,
 
@@ -79,6 +82,7 @@ module rxq_classifier
   logic [5:0]     function3;
   logic [1:0]     pool3;
   logic           miss_discard3;
+  logic [7:0]     queue3;
 
   logic [1:0]   tag_enable;
   logic [1:0]   tag_write;
@@ -235,7 +239,12 @@ module rxq_classifier
 
   always_comb begin
     action_merged = action_read;
-    action_merged[8*stage3_way +: 8] = commit_action;
+    case (stage3_way)
+      2'd0: action_merged[7:0] = commit_action;
+      2'd1: action_merged[15:8] = commit_action;
+      2'd2: action_merged[23:16] = commit_action;
+      default: action_merged[31:24] = commit_action;
+    endcase
   end
 
   always_comb begin
@@ -265,7 +274,15 @@ module rxq_classifier
   );
 
   // Select the way and form the queue at edge 4
-  assign way_action = filter_action_t'(action_read[8*stage3_way +: 8]);
+  always_comb begin
+    case (stage3_way)
+      2'd0: way_action = filter_action_t'(action_read[7:0]);
+      2'd1: way_action = filter_action_t'(action_read[15:8]);
+      2'd2: way_action = filter_action_t'(action_read[23:16]);
+      default: way_action = filter_action_t'(action_read[31:24]);
+    endcase
+  end
+
   assign filter_action_value = way_action;
   assign frame3 = frame_payload_t'(stage3_payload);
   assign frame_word3 = stage3_valid && stage3_kind == KIND_FRAME;
@@ -282,25 +299,36 @@ module rxq_classifier
   end
 
   assign count_filter_miss = frame_word3 && !stage3_hit;
+  assign queue3 = stage3_kind == KIND_FRAME ? {function3, frame3.rss_hash[1:0] & pool_mask(pool3)} : request3.index[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage4_valid <= 1'b0;
+      stage4_queued <= 1'b0;
     end else begin
       stage4_valid <= stage3_valid;
+      stage4_queued <= frame_word3 && !miss_discard3;
     end
     stage4_kind <= stage3_kind;
     stage4_payload <= stage3_payload;
     stage4_hit <= stage3_hit;
+    stage4_queue <= queue3;
     if (stage3_kind == KIND_FRAME) begin
       stage4_function <= function3;
-      stage4_queue <= {function3, frame3.rss_hash[1:0] & pool_mask(pool3)};
       stage4_miss_discard <= miss_discard3;
     end else begin
       stage4_function <= '0;
-      stage4_queue <= request3.index[7:0];
       stage4_miss_discard <= 1'b0;
     end
+  end
+
+  // Register the queue decoded in two halves
+  // The per-queue state updates take their queue select from these flops,
+  // one AND gate per queue, so the 256-way fanout never hangs on the
+  // binary queue number.
+  always_ff @(posedge clk) begin
+    stage4_queue_high <= 16'd1 << queue3[7:4];
+    stage4_queue_low <= 16'd1 << queue3[3:0];
   end
 
 endmodule

@@ -7,7 +7,8 @@ module rxq_config
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic edge_even,
+  input  logic walk_active,
+  input  logic walk_last,
 
   input  logic         stage1_valid,
   input  logic [127:0] stage1_word,
@@ -79,6 +80,8 @@ module rxq_config
   config_payload_t request6;
   // verilator lint_on UNUSEDSIGNAL
 
+  logic edge_even;
+
   // Staging
   logic staging_write;
 
@@ -134,6 +137,15 @@ module rxq_config
   logic [63:0]                     push_data;
   logic                            output_load;
   logic                            pop;
+
+  // Keep the parity of the edges
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_even <= 1'b0;
+    end else begin
+      edge_even <= walk_active ? walk_last : !edge_even;
+    end
+  end
 
   // Stage filter entries at edge 2
   assign request1 = config_word_t'(stage1_word);
@@ -383,7 +395,7 @@ module rxq_config
   // edge, where ordered responses never arrive.
   assign probe_done = edge_even && drain_valid[probe_index] && drain_remaining[probe_index] == 9'd0 && !drain_probe_busy && drain_queue[probe_index] == drain_probe_queue;
   assign drain_done = probe_done;
-  assign drain_done_queue = drain_queue[probe_index];
+  assign drain_done_queue = drain_probe_queue;
 
   always_ff @(posedge clk) begin
     if (rst) begin

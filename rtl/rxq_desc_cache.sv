@@ -8,13 +8,18 @@ module rxq_desc_cache
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic edge_even,
+  input  logic walk_active,
+  input  logic walk_last,
 
+  input  logic [77:0] stage3_payload,
   input  logic        stage4_valid,
   input  logic [1:0]  stage4_kind,
   input  logic [77:0] stage4_payload,
   input  logic [5:0]  stage4_function,
   input  logic [7:0]  stage4_queue,
+  input  logic [15:0] stage4_queue_high,
+  input  logic [15:0] stage4_queue_low,
+  input  logic        stage4_queued,
   input  logic        stage4_hit,
   input  logic        stage4_miss_discard,
 
@@ -60,8 +65,10 @@ module rxq_desc_cache
   input  logic                   first_fetch_waiting,
   input  logic                   prefetch_waiting,
 
-  input  logic [7:0]  choose_queue,
+  input  logic [7:0]  fetch_queue_next,
+  input  logic [7:0]  doorbell_queue,
   input  logic [7:0]  operation_queue,
+  output logic        doorbell_active,
   output logic [2:0]  issue_count,
   output logic [5:0]  issue_ahead,
   output logic        issue_first,
@@ -92,9 +99,12 @@ module rxq_desc_cache
 
   // Field views
   // verilator lint_off UNUSEDSIGNAL
+  config_payload_t   request3;
   config_payload_t   request;
   descriptor_entry_t line_entry;
   // verilator lint_on UNUSEDSIGNAL
+
+  logic edge_even;
 
   localparam int LINE_LIMIT = SLOTS - 4;
   localparam int DEMAND_LIMIT = 4 * LINE_LIMIT + 4;
@@ -111,10 +121,13 @@ module rxq_desc_cache
   logic [QUEUES-1:0]      queue_idle;
   logic [QUEUES-1:0]      queue_reclaimable;
   logic [QUEUES-1:0]      stage_hit;
+  logic [QUEUES-1:0]      queue_take;
   logic [QUEUES-1:0]      fill_hit;
   logic [QUEUES-1:0]      operation_hit;
   logic [QUEUES-1:0]      reclaim_hit;
   logic [QUEUES-1:0]      drain_hit;
+  logic [15:0]            drain_high;
+  logic [15:0]            drain_low;
 
   // Fetch slots
   logic [SLOTS-1:0][1:0]  slot_state;
@@ -137,10 +150,12 @@ module rxq_desc_cache
 
   // State cycle
   logic             frame_word;
-  logic             frame_queued;
+  logic             frame_enabled;
+  logic             frame_draining;
   logic [2:0]       lookup_count;
   logic [1:0]       lookup_position;
   logic             lookup_active;
+  logic [7:0]       config_queue;
   logic             share_blocked;
   logic [SLOTS-1:0] stage_match;
   logic [SLOTS-1:0] next_match;
@@ -153,8 +168,6 @@ module rxq_desc_cache
   logic             enable_queue;
   logic             disable_queue;
   logic [3:0]       lane_read;
-  logic [2:0]       count_next;
-  logic [1:0]       position_next;
 
   // Window and idle period
   logic [11:0] window_count;
@@ -248,7 +261,6 @@ module rxq_desc_cache
       logic [8:0] held;
       held = {1'b0, lines_ahead[q], 2'd0} + 9'(cached_count[q]);
       queue_empty[q] = cached_count[q] == 3'd0;
-      queue_idle[q] = idle_age[q] > {1'b0, idle_periods};
       queue_active[q] = queue_enabled[q] && !queue_draining[q];
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
       queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && held <= 9'(demand[q]);
@@ -256,16 +268,54 @@ module rxq_desc_cache
     end
   end
 
+  // Keep the parity of the edges
+  // Every unit keeps its own copy, which toggles from its own output, so
+  // synthesis cannot merge the copies into one net with a wide fanout.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_even <= 1'b0;
+    end else begin
+      edge_even <= walk_active ? walk_last : !edge_even;
+    end
+  end
+
+  // Decode the pipeline queue
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      stage_hit[q] = stage4_queue_high[q / 16] && stage4_queue_low[q % 16];
+    end
+  end
+
   // Look up the pipeline queue
   assign request = config_payload_t'(stage4_payload);
   assign frame_word = stage4_valid && stage4_kind == KIND_FRAME;
-  assign frame_queued = frame_word && !stage4_miss_discard;
-  assign lookup_enabled = queue_enabled[stage4_queue];
-  assign lookup_draining = queue_draining[stage4_queue];
-  assign lookup_count = cached_count[stage4_queue];
-  assign lookup_position = read_position[stage4_queue];
-  assign lookup_active = lookup_enabled && !lookup_draining;
+
+  always_comb begin
+    frame_enabled = 1'b0;
+    frame_draining = 1'b0;
+    lookup_count = '0;
+    lookup_position = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      frame_enabled = frame_enabled | (queue_enabled[q] && stage_hit[q]);
+      frame_draining = frame_draining | (queue_draining[q] && stage_hit[q]);
+      lookup_count = lookup_count | (cached_count[q] & {3{stage_hit[q]}});
+      lookup_position = lookup_position | (read_position[q] & {2{stage_hit[q]}});
+    end
+  end
+
+  assign lookup_active = frame_enabled && !frame_draining;
   assign share_blocked = over_share[stage4_function];
+
+  // Look up the queue of a configuration word a cycle early
+  // Only a drain that ends in the cycle before the word's state cycle can
+  // change the state in between, because words are two cycles apart.
+  assign request3 = config_payload_t'(stage3_payload);
+  assign config_queue = request3.index[7:0];
+
+  always_ff @(posedge clk) begin
+    lookup_enabled <= queue_bit(queue_enabled, config_queue);
+    lookup_draining <= queue_bit(queue_draining, config_queue) && !(drain_done && drain_done_queue == config_queue);
+  end
 
   // Match the slots of the pipeline queue
   always_comb begin
@@ -278,7 +328,17 @@ module rxq_desc_cache
   assign next_found = |next_match;
 
   // Decide the frame
-  assign take = frame_queued && lookup_active && !share_blocked && lookup_count != 3'd0;
+  assign take = stage4_queued && lookup_active && !share_blocked && lookup_count != 3'd0;
+
+  // Decide the frame in each queue
+  // A queue's own state gives the same answer as the lookup, and the queue
+  // of a frame always belongs to the frame's function, so the update of each
+  // queue waits for no 256-way read.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_take[q] = stage4_queued && stage_hit[q] && queue_active[q] && !over_share[q / 4] && !queue_empty[q];
+    end
+  end
 
   always_comb begin
     if (stage4_miss_discard) begin
@@ -294,7 +354,7 @@ module rxq_desc_cache
     end
   end
 
-  assign frame_fill = frame_queued && lookup_active && next_found && (lookup_count == 3'd0 || (take && lookup_count == 3'd1));
+  assign frame_fill = stage4_queued && lookup_active && next_found && (lookup_count == 3'd0 || (take && lookup_count == 3'd1));
 
   assign deliver = take;
   assign deliver_function = stage4_function;
@@ -360,11 +420,23 @@ module rxq_desc_cache
   end
 
   // Decode the queues that change
-  assign stage_hit = queue_decode(stage4_queue);
   assign fill_hit = queue_decode(fill_queue);
   assign operation_hit = queue_decode(operation_queue);
   assign reclaim_hit = queue_decode(reclaim_pending_queue);
-  assign drain_hit = queue_decode(drain_done_queue);
+
+  // Decode the queue of the drain probe
+  // The probe queue changes only at even edges and a drain ends only at an
+  // even edge, so the decode is registered at the odd edge before.
+  always_ff @(posedge clk) begin
+    drain_high <= 16'd1 << drain_done_queue[7:4];
+    drain_low <= 16'd1 << drain_done_queue[3:0];
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      drain_hit[q] = drain_high[q / 16] && drain_low[q % 16];
+    end
+  end
 
   // Update the queue enables
   always_ff @(posedge clk) begin
@@ -384,17 +456,17 @@ module rxq_desc_cache
   // Update the cached line
   // Frames and control writes change a queue at odd edges and fills at even
   // edges, so one edge never carries both.
-  assign count_next = take ? lookup_count - 3'd1 : 3'd0;
-  assign position_next = take ? lookup_position + 2'd1 : 2'd0;
-
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
         cached_count[q] <= '0;
         read_position[q] <= '0;
-      end else if ((take || enable_queue || disable_queue) && stage_hit[q]) begin
-        cached_count[q] <= count_next;
-        read_position[q] <= position_next;
+      end else if (queue_take[q]) begin
+        cached_count[q] <= cached_count[q] - 3'd1;
+        read_position[q] <= read_position[q] + 2'd1;
+      end else if ((enable_queue || disable_queue) && stage_hit[q]) begin
+        cached_count[q] <= '0;
+        read_position[q] <= '0;
       end else if (fill_valid && fill_hit[q]) begin
         cached_count[q] <= fill_count;
         read_position[q] <= fill_start[1:0];
@@ -403,16 +475,24 @@ module rxq_desc_cache
   end
 
   // Count the lines ahead
+  // Both neighbours of the count are formed ahead of the late pointer
+  // write, which then only selects one.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic up;
-      logic down;
+      logic       up;
+      logic       down;
+      logic [5:0] ahead_up;
+      logic [5:0] ahead_down;
       up = allocate && operation_hit[q];
       down = (fill_valid && fill_hit[q]) || (reclaim_pending && reclaim_hit[q]);
+      ahead_up = lines_ahead[q] + 6'd1;
+      ahead_down = lines_ahead[q] - 6'd1;
       if (rst || ((enable_queue || disable_queue) && stage_hit[q])) begin
         lines_ahead[q] <= '0;
-      end else if (up != down) begin
-        lines_ahead[q] <= lines_ahead[q] + (down ? 6'h3f : 6'h01);
+      end else if (up && !down) begin
+        lines_ahead[q] <= ahead_up;
+      end else if (down && !up) begin
+        lines_ahead[q] <= ahead_down;
       end
     end
   end
@@ -424,7 +504,7 @@ module rxq_desc_cache
     for (int q = 0; q < QUEUES; q++) begin
       logic                    frame_here;
       logic [DEMAND_WIDTH-1:0] frames_next;
-      frame_here = frame_queued && stage_hit[q];
+      frame_here = stage4_queued && stage_hit[q];
       frames_next = demand_count[q];
       if (frame_here && demand_count[q] != DEMAND_WIDTH'(DEMAND_LIMIT)) begin
         frames_next = demand_count[q] + DEMAND_WIDTH'(1);
@@ -444,13 +524,21 @@ module rxq_desc_cache
   // Age the queues without frames
   // The age counts period ends since the last frame, so a queue turns idle
   // only after IDLE_PERIODS whole periods without one, and the first partial
-  // period never counts.
+  // period never counts. The idle flag is registered from the new age, so
+  // it lags only a write of IDLE_PERIODS, by one cycle.
   always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
-      if (rst || (frame_queued && stage_hit[q])) begin
+      logic [4:0] age_next;
+      age_next = idle_age[q];
+      if (period_end && idle_age[q] != 5'd16) begin
+        age_next = idle_age[q] + 5'd1;
+      end
+      if (rst || (stage4_queued && stage_hit[q])) begin
         idle_age[q] <= '0;
-      end else if (period_end && idle_age[q] != 5'd16) begin
-        idle_age[q] <= idle_age[q] + 5'd1;
+        queue_idle[q] <= 1'b0;
+      end else begin
+        idle_age[q] <= age_next;
+        queue_idle[q] <= age_next > {1'b0, idle_periods};
       end
     end
   end
@@ -478,7 +566,7 @@ module rxq_desc_cache
     end
   end
 
-  assign engine_empty = queue_empty[engine_queue];
+  assign engine_empty = queue_bit(queue_empty, engine_queue);
   assign engine_refill = fill_valid && fill_queue == engine_queue;
   assign engine_drop = engine_check_valid && !(engine_next && engine_empty) && !engine_refill;
 
@@ -542,11 +630,18 @@ module rxq_desc_cache
 
   // Look up the queue of the next pointer operation
   // The lookup is registered. At an even edge it takes the queue that the
-  // ring manager chooses there, and at an odd edge the queue of a STATUS
-  // read at edge 5. A fill of the chosen queue at the choosing edge leaves
-  // the head as it was, since the fill moves the oldest line ahead into the
-  // cache, but it takes one line off the count ahead.
-  assign issue_queue = edge_even ? choose_queue : stage4_queue;
+  // scheduler offers, whether or not the ring manager takes the fetch there,
+  // and at an odd edge the queue of a STATUS read at edge 5. The queue
+  // itself comes from a flop loaded with the scheduler's next offer or the
+  // next word's index, so the lookup waits for no select. A fill of the
+  // chosen queue at the choosing edge leaves the head as it was, since the
+  // fill moves the oldest line ahead into the cache, but it takes one line
+  // off the count ahead. A doorbell needs only the enable of its queue,
+  // which has its own lookup.
+  always_ff @(posedge clk) begin
+    issue_queue <= edge_even ? config_queue : fetch_queue_next;
+  end
+
   assign issue_filled = fill_valid && fill_queue == issue_queue;
 
   always_comb begin
@@ -567,6 +662,7 @@ module rxq_desc_cache
     issue_idle <= queue_idle[issue_queue];
     issue_oldest_valid <= |oldest_match;
     issue_oldest_start <= oldest_start;
+    doorbell_active <= queue_bit(queue_active, doorbell_queue);
   end
 
   // Find a free slot
@@ -614,7 +710,7 @@ module rxq_desc_cache
     end
   end
 
-  assign reclaim_ready = reclaim_candidate && queue_reclaimable[reclaim_queue];
+  assign reclaim_ready = reclaim_candidate && queue_bit(queue_reclaimable, reclaim_queue);
   assign reclaim_commit = reclaim_chosen && reclaim_ready;
 
   always_ff @(posedge clk) begin
@@ -659,7 +755,7 @@ module rxq_desc_cache
     end
   end
 
-  assign response_fill = response_before == 6'd0 && (queue_empty[response_queue] || (take && lookup_count == 3'd1 && response_stage));
+  assign response_fill = response_before == 6'd0 && (queue_bit(queue_empty, response_queue) || (take && lookup_count == 3'd1 && response_stage));
 
   // Update the fetch slots
   // A filled slot is freed at the edge that writes its line into the cache,

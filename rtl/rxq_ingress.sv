@@ -19,7 +19,7 @@ module rxq_ingress
   output logic [127:0] word,
   output logic         walk_active,
   output logic [7:0]   walk_address,
-  output logic         edge_even,
+  output logic         walk_last,
   output logic         count_frame,
   output logic         count_bad_word
 );
@@ -32,9 +32,10 @@ module rxq_ingress
   logic       config_accepted;
   logic [7:0] command_credits;
   logic [8:0] free_entries;
-  logic [1:0] entries_returned;
+  logic       discard_returned;
+  logic       release_returned;
   logic [3:0] free_responses;
-  logic       walk_last;
+  logic       edge_even;
   logic       next_even;
   logic       room;
 
@@ -92,9 +93,11 @@ module rxq_ingress
   // holds ready low a cycle longer when the entries run out.
   always_ff @(posedge clk) begin
     if (rst) begin
-      entries_returned <= '0;
+      discard_returned <= 1'b0;
+      release_returned <= 1'b0;
     end else begin
-      entries_returned <= 2'(frame_discarded) + 2'(entry_released);
+      discard_returned <= frame_discarded;
+      release_returned <= entry_released;
     end
   end
 
@@ -108,7 +111,7 @@ module rxq_ingress
       free_responses <= 4'(RESPONSE_SLOTS);
     end else begin
       command_credits <= command_credits + 8'(credit_pulse) - 8'(frame_accepted);
-      free_entries <= free_entries - 9'(frame_accepted) + 9'(entries_returned);
+      free_entries <= free_entries - 9'(frame_accepted) + 9'(discard_returned) + 9'(release_returned);
       free_responses <= free_responses - 4'(config_accepted) + 4'(response_sent);
     end
   end

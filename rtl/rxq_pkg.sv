@@ -250,6 +250,25 @@ package rxq_pkg;
     return hit;
   endfunction
 
+  // Read one queue's bit through the decoded queue number
+  // Each select line then drives 16 gates instead of half the tree.
+  function automatic logic queue_bit(input logic [QUEUES-1:0] bits, input logic [7:0] queue);
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [15:0] group_hit;
+    high = 16'd1 << queue[7:4];
+    low = 16'd1 << queue[3:0];
+    for (int g = 0; g < 16; g++) begin
+      logic any;
+      any = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        any = any | (bits[16*g+i] && low[i]);
+      end
+      group_hit[g] = high[g] && any;
+    end
+    return |group_hit;
+  endfunction
+
   // Decode a function number
   function automatic logic [FUNCTIONS-1:0] function_decode(input logic [5:0] function_number);
     logic [7:0]           high;

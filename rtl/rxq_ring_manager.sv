@@ -5,15 +5,13 @@ module rxq_ring_manager
 (
   input  logic       clk,
   input  logic       rst,
-  input  logic       edge_even,
   input  logic       walk_active,
+  input  logic       walk_last,
   input  logic [7:0] walk_address,
 
   input  logic           stage3_valid,
   input  logic [1:0]     stage3_kind,
   input  logic [77:0]    stage3_payload,
-  input  logic           stage4_valid,
-  input  logic [1:0]     stage4_kind,
   input  logic [77:0]    stage4_payload,
   input  logic           lookup_enabled,
   input  logic           lookup_draining,
@@ -35,12 +33,12 @@ module rxq_ring_manager
   output logic              fetch_taken,
   output logic              credits_available,
   output logic [QUEUES-1:0] pending,
-  output logic [7:0]        choose_queue,
   output logic [7:0]        operation_queue,
   input  logic [2:0]        issue_count,
   input  logic              issue_first,
   input  logic              issue_prefetch,
   input  logic              issue_active,
+  input  logic              doorbell_active,
   input  logic              issue_oldest_valid,
   input  logic [14:0]       issue_oldest_start,
   input  logic [5:0]        free_slot,
@@ -74,8 +72,12 @@ module rxq_ring_manager
   config_payload_t request6;
   // verilator lint_on UNUSEDSIGNAL
 
+  logic         edge_even;
   logic         claim_config;
   logic         claim_pointers;
+  logic         base_low_write;
+  logic         base_high_write;
+  logic         size_write;
   logic         config_slot;
   logic         config_allowed;
   logic         config_write;
@@ -135,34 +137,52 @@ module rxq_ring_manager
   assign request5 = config_payload_t'(stage5_payload);
   assign request6 = config_payload_t'(stage6_payload);
 
+  // Keep the parity of the edges
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_even <= 1'b0;
+    end else begin
+      edge_even <= walk_active ? walk_last : !edge_even;
+    end
+  end
+
   // A queue register word owns the pointer slot that starts at its edge 4
   // and the one that starts at its edge 6, so no fetch, doorbell or reclaim
   // lands on the queue while the word changes or reads it.
   assign claim_config = stage3_valid && stage3_kind != KIND_FRAME && request3.register_table == TABLE_QUEUE && request3.index < 12'd256;
   assign claim_pointers = stage5_valid && stage5_kind != KIND_FRAME && request5.register_table == TABLE_QUEUE && request5.index < 12'd256;
 
+  // Decode a base or size write a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_low_write <= 1'b0;
+      base_high_write <= 1'b0;
+      size_write <= 1'b0;
+    end else begin
+      base_low_write <= stage3_valid && stage3_kind == KIND_WRITE && queue_access(stage3_kind, request3.register_table, request3.index, request3.field, FIELD_BASE_LOW);
+      base_high_write <= stage3_valid && stage3_kind == KIND_WRITE && queue_access(stage3_kind, request3.register_table, request3.index, request3.field, FIELD_BASE_HIGH);
+      size_write <= stage3_valid && stage3_kind == KIND_WRITE && queue_access(stage3_kind, request3.register_table, request3.index, request3.field, FIELD_SIZE);
+    end
+  end
+
   // Merge a base or size write
   // The slot is taken for every base or size write, so the macro address
-  // and enable never wait for the queue state read. Only the write enable
-  // does, and a refused write leaves a plain read behind.
+  // and enable never wait for the queue state, which only gates the write
+  // enable. A refused write leaves a plain read behind.
+  assign config_slot = base_low_write || base_high_write || size_write;
+
   always_comb begin
     config_merged = config_read_data;
-    config_slot = 1'b0;
     config_allowed = !lookup_enabled && !lookup_draining;
-    if (stage4_valid && stage4_kind == KIND_WRITE) begin
-      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_LOW)) begin
-        config_merged.base_line[25:0] = request4.data[31:6];
-        config_slot = 1'b1;
-      end
-      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_BASE_HIGH)) begin
-        config_merged.base_line[57:26] = request4.data;
-        config_slot = 1'b1;
-      end
-      if (queue_access(stage4_kind, request4.register_table, request4.index, request4.field, FIELD_SIZE)) begin
-        config_merged.size = request4.data[3:0];
-        config_slot = 1'b1;
-        config_allowed = !lookup_enabled && !lookup_draining && request4.data[3:0] >= 4'd2;
-      end
+    if (base_low_write) begin
+      config_merged.base_line[25:0] = request4.data[31:6];
+    end
+    if (base_high_write) begin
+      config_merged.base_line[57:26] = request4.data;
+    end
+    if (size_write) begin
+      config_merged.size = request4.data[3:0];
+      config_allowed = !lookup_enabled && !lookup_draining && request4.data[3:0] >= 4'd2;
     end
   end
 
@@ -182,18 +202,6 @@ module rxq_ring_manager
       chosen_queue = reclaim_queue;
     end else if (choose_fetch) begin
       chosen_queue = fetch_queue;
-    end
-  end
-
-  // Name the queue for the state lookup
-  // The lookup ignores the walk and the claims, which stop the operation
-  // itself, so the lookup does not wait for their decode.
-  always_comb begin
-    choose_queue = db_out_data.queue_number;
-    if (reclaim_request) begin
-      choose_queue = reclaim_queue;
-    end else if (fetch_valid && (prefer_fetch || !db_out_valid)) begin
-      choose_queue = fetch_queue;
     end
   end
 
@@ -239,7 +247,7 @@ module rxq_ring_manager
   assign fetch_empty = operation_fetch && !posted;
 
   // Check the doorbell
-  assign doorbell_commit = operation_doorbell && operation_owner && issue_active && (operation_tail & ~ring_mask) == 16'd0;
+  assign doorbell_commit = operation_doorbell && operation_owner && doorbell_active && (operation_tail & ~ring_mask) == 16'd0;
   assign bad_doorbell = operation_doorbell && !doorbell_commit;
 
   // Write the pointers back

@@ -18,6 +18,7 @@ module rxq_scheduler
 
   output logic       fetch_valid,
   output logic [7:0] fetch_queue,
+  output logic [7:0] fetch_queue_next,
   input  logic       fetch_taken,
   output logic       first_fetch_waiting,
   output logic       prefetch_waiting
@@ -198,6 +199,8 @@ module rxq_scheduler
     end
   end
 
+  assign fetch_queue_next = output_free ? {chosen_function, best_queue} : fetch_queue;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
@@ -212,9 +215,7 @@ module rxq_scheduler
         recent_age <= recent_age - 3'd1;
       end
     end
-    if (output_free) begin
-      fetch_queue <= {chosen_function, best_queue};
-    end
+    fetch_queue <= fetch_queue_next;
     if (fetch_taken) begin
       recent_queue <= fetch_queue;
     end

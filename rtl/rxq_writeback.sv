@@ -5,7 +5,8 @@ module rxq_writeback
 (
   input  logic clk,
   input  logic rst,
-  input  logic edge_even,
+  input  logic walk_active,
+  input  logic walk_last,
 
   input  logic              queue_enable,
   input  logic              deliver,
@@ -39,6 +40,8 @@ module rxq_writeback
   input  logic [57:0] line_base
 );
 
+  logic edge_even;
+
   // Pointers
   logic [8:0] allocate_pointer;
   logic [8:0] write_pointer;
@@ -59,7 +62,7 @@ module rxq_writeback
   logic [RELEASE_WINDOW-1:0]              window_valid;
   logic [RELEASE_WINDOW-1:0]              window_acked;
   logic [RELEASE_WINDOW-1:0]              window_same;
-  logic [RELEASE_WINDOW-1:0][57:0]        window_address;
+  logic [RELEASE_WINDOW-1:0][57:0]        window_base;
   logic [RELEASE_WINDOW-1:0]              window_address_valid;
   logic                                   last_valid;
   logic [7:0]                             last_queue;
@@ -71,8 +74,6 @@ module rxq_writeback
   logic [1:0]  address_slot;
   logic        address_pending;
   logic [1:0]  address_pending_slot;
-  logic [13:0] address_line;
-  logic [57:0] address_sum;
 
   // Acknowledgements
   logic                          ack_valid;
@@ -93,22 +94,25 @@ module rxq_writeback
   logic              head_address_ready;
   logic              release_head;
   logic              line_open;
+  logic              line_closed;
   logic [7:0]        line_age;
-  logic [2:0]        line_entries;
   logic [3:0]        mask_after;
   logic              open_after;
   logic [7:0]        age_after;
-  logic [8:0]        next_number;
-  logic [1:0]        next_slot;
-  logic              next_written;
-  logic              next_present;
-  logic              next_continues;
-  logic              hold;
+  logic [7:0]        age_next;
+  logic [3:0]        mask_released;
+  logic [7:0]        age_released;
+  logic [1:0]        later_slot;
+  logic              later_written;
+  logic              later_continues;
+  logic              hold_released;
+  logic              send_released;
+  logic              head_written;
+  logic              hold_kept;
+  logic              send_kept;
   logic              send;
   logic              credit_pulse;
   logic [7:0]        credits;
-  logic [7:0]        credits_kept;
-  logic [7:0]        credits_spent;
   completion_t       head_completion;
 
   // Counted deliveries and releases
@@ -122,6 +126,15 @@ module rxq_writeback
   logic [FUNCTIONS-1:0][8:0] function_entries;
   logic [FUNCTIONS-1:0]      deliver_hit;
   logic [FUNCTIONS-1:0]      head_hit;
+
+  // Keep the parity of the edges
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_even <= 1'b0;
+    end else begin
+      edge_even <= walk_active ? walk_last : !edge_even;
+    end
+  end
 
   // Capture the acknowledgement and credit
   always_ff @(posedge clk) begin
@@ -235,14 +248,13 @@ module rxq_writeback
       address_pending <= line_request && line_grant;
     end
     address_pending_slot <= address_slot;
-    address_line <= window_entry[address_slot].ring_index[15:2];
   end
-
-  assign address_sum = line_address(line_base, address_line);
 
   // Fill the window
   // An arrival clears the address of its slot after a late address return,
   // which can name an entry that has already left through an open line.
+  // The ring base goes from the macro straight into the window, and the
+  // line is added at the release.
   always_ff @(posedge clk) begin
     for (int i = 0; i < RELEASE_WINDOW; i++) begin
       if (rst) begin
@@ -262,7 +274,7 @@ module rxq_writeback
       end
 
       if (address_pending && address_pending_slot == 2'(i)) begin
-        window_address[i] <= address_sum;
+        window_base[i] <= line_base;
       end
       if (read_pending && read_slot == 2'(i)) begin
         window_entry[i] <= macro_read_data;
@@ -300,31 +312,44 @@ module rxq_writeback
   assign release_head = window_valid[head_slot] && head_acked && (line_open ? head_continues : head_address_ready);
 
   // Decide whether the line leaves
+  // The decision is worked out both for a release of the head and for none,
+  // and the late release only picks one, so the credit count does not wait
+  // for the release and the window reads behind it in series.
   always_comb begin
-    mask_after = host_wb_mask;
-    age_after = line_age;
-    if (release_head) begin
-      mask_after = line_open ? host_wb_mask | (4'd1 << head_lane) : 4'd1 << head_lane;
+    age_next = line_age;
+    if (line_open && line_age != 8'hff) begin
+      age_next = line_age + 8'd1;
     end
-    if (release_head && !line_open) begin
-      age_after = '0;
-    end else if (line_open && line_age != 8'hff) begin
-      age_after = line_age + 8'd1;
-    end
+    mask_released = line_open ? host_wb_mask | (4'd1 << head_lane) : 4'd1 << head_lane;
+    age_released = line_open ? age_next : 8'd0;
+    mask_after = release_head ? mask_released : host_wb_mask;
+    age_after = release_head ? age_released : age_next;
   end
 
   assign open_after = line_open || release_head;
-  assign next_number = release_head ? release_pointer + 9'd1 : release_pointer;
-  assign next_slot = next_number[1:0];
-  assign next_written = next_number != write_pointer;
-  assign next_present = window_valid[next_slot];
-  assign next_continues = window_same[next_slot] && !mask_after[window_entry[next_slot].ring_index[1:0]];
-  assign hold = next_written && (!next_present || next_continues) && age_after < merge_limit;
-  assign send = open_after && !hold && credits != 8'd0;
 
-  // Count the credits both ways ahead of the late send decision
-  assign credits_kept = credits + 8'(credit_pulse);
-  assign credits_spent = credits_kept - 8'd1;
+  assign later_slot = head_slot + 2'd1;
+  assign later_written = release_pointer + 9'd1 != write_pointer;
+  assign later_continues = window_same[later_slot] && !mask_released[window_entry[later_slot].ring_index[1:0]];
+  assign hold_released = later_written && (!window_valid[later_slot] || later_continues) && age_released < merge_limit;
+  assign send_released = !hold_released;
+
+  assign head_written = release_pointer != write_pointer;
+  assign hold_kept = head_written && (!window_valid[head_slot] || head_continues) && age_next < merge_limit;
+  assign send_kept = line_open && !hold_kept;
+
+  assign send = (release_head ? send_released : send_kept) && credits != 8'(host_wb_valid);
+
+  // Count the credits
+  // The count leaves out the line sent at the last edge until this edge, so
+  // it never waits for the late send decision.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= '0;
+    end else begin
+      credits <= credits + 8'(credit_pulse) - 8'(host_wb_valid);
+    end
+  end
 
   // Assemble and send the line
   always_comb begin
@@ -336,26 +361,26 @@ module rxq_writeback
   always_ff @(posedge clk) begin
     if (rst) begin
       line_open <= 1'b0;
+      line_closed <= 1'b1;
       host_wb_valid <= 1'b0;
       host_wb_mask <= '0;
       line_age <= '0;
-      credits <= '0;
     end else begin
       host_wb_valid <= send;
       line_open <= open_after && !send;
+      line_closed <= !open_after || send;
       host_wb_mask <= mask_after;
       line_age <= age_after;
-      credits <= send ? credits_spent : credits_kept;
     end
 
-    if (release_head && !line_open && !window_same[head_slot]) begin
-      host_wb_addr <= window_address[head_slot];
+    if (release_head && line_closed && !window_same[head_slot]) begin
+      host_wb_addr <= line_address(window_base[head_slot], head.ring_index[15:2]);
     end
 
     for (int k = 0; k < 4; k++) begin
       if (release_head && head_lane == 2'(k)) begin
         host_wb_data[128*k +: 128] <= head_completion;
-      end else if (release_head && !line_open) begin
+      end else if (release_head && line_closed) begin
         host_wb_data[128*k +: 128] <= '0;
       end
     end
@@ -388,23 +413,22 @@ module rxq_writeback
   assign entry_released = release_head;
 
   // Count entries not yet written back
-  // The count of a sent line is registered before it is used, so both the
-  // count here and the drains in the configuration unit run one cycle late.
+  // The count of a sent line is taken from the output registers, so both
+  // the count here and the drains in the configuration unit run one cycle
+  // late.
   always_comb begin
-    line_entries = '0;
-    if (send) begin
+    sent_entries = '0;
+    if (host_wb_valid) begin
       for (int k = 0; k < 4; k++) begin
-        line_entries = line_entries + 3'(mask_after[k]);
+        sent_entries = sent_entries + 3'(host_wb_mask[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_entries <= '0;
       unsent_entries <= '0;
     end else begin
-      sent_entries <= line_entries;
       unsent_entries <= unsent_entries + 9'(delivered) - 9'(sent_entries);
     end
   end
