@@ -24,8 +24,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$scan_enable getName]] -buffer_name scan_en_buffer
 
-# Place for timing at both corners
-global_placement -timing_driven -density 0.60
+# Place for timing at both corners and for routing. Without the routability
+# mode, the channels between the macros overflowed M2 and M4 at global route.
+global_placement -timing_driven -routability_driven -density 0.60
 
 write_db $flow_build/6_global_place.odb
 

@@ -6,11 +6,11 @@ set stage_input $flow_build/9_cts.odb
 source flow/load.tcl
 source flow/reports.tcl
 
-# Keep a quarter of each layer's tracks free for the detailed router, and
-# more on M2 and M3, where pin access and the rails' vias crowd the tracks
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.25
+# Keep tracks free for the detailed router, most on M2 and M3, where pin
+# access and the rails' vias crowd them
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route
 pin_access
