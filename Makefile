@@ -28,7 +28,7 @@ signoff: views
 	@status=0; \
 	  $(MAKE) --no-print-directory -k own-checks own-checks-fails || status=1; \
 	  $(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/final.odb || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) || status=1; \
 	  exit $$status
 
 test: signoff-bench

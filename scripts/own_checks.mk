@@ -2,10 +2,10 @@
 
 SHELL := /bin/bash
 
-CHECK_NETLIST ?= build/flow/final.v
-CHECK_ODB ?= build/flow/final.odb
-CHECK_GDS ?= build/flow/final.gds
-CHECK_SPEF ?= build/flow/final.spef
+CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+CHECK_ODB ?= $(FLOW_BUILD)/final.odb
+CHECK_GDS ?= $(FLOW_BUILD)/final.gds
+CHECK_SPEF ?= $(FLOW_BUILD)/final.spef
 CHECKS_BUILD ?= build/checks
 CHECK_THREADS ?= 2
 PLATFORM_BUILD ?= build/platform/asap7_7m

@@ -2,10 +2,14 @@ include = "signoff/kingklip_rxq.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder, as FLOW_BUILD gives it to make
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/final.odb"
+gds = "$flow_build/final.gds"
 
 # Seven-metal platform derived from the kit by platform/derive_stack.py
 [platform]
