@@ -47,10 +47,31 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      -
      - 15,984 (synthesis)
+   * - `first_route_attempt`_
+     - global route (stopped)
+     - 16
+     - +1.1 (clock tree)
+     - 0.0
+     - +5.6 (clock tree)
+     - 154,391
+     -
+     - 15,792 (synthesis)
+   * - `placement_timing`_
+     - detailed placement; clock tree
+     - 16
+     - -49.9; +8.1 (clock tree, run 4)
+     - -1.16; 0.0
+     - -15.9; +5.9 (clock tree, run 4)
+     - 114,916 (run 4, placed)
+     -
+     - 16,314 (synthesis)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
+.. _first_route_attempt: first_route_attempt.rst
+.. _placement_timing: placement_timing.rst
 
-Hold is before the clock tree, at the fast corner. Overflow and DRC counts
-start with global and detailed routing, which no run has reached yet.
+Hold is at the fast corner, before the clock tree unless marked. Overflow is
+the gcell overflow of a global route with no extra iterations. No run has
+reached detailed routing yet, so there is no DRC count.
