@@ -929,17 +929,20 @@ the host's fetch round trip, from ``host_fetch_req_valid`` to
 (allocation to request, and response to fill), plus any time that the line
 waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 4`` can prefetch,
 the sustained rate holds while the mean hold time stays within
-``8 * (S - 4)`` cycles. The host round trip that the block supports is
-therefore ``8 * (S - 4) - 16`` cycles: 80 cycles at the default of 16 slots.
-Set ``DEMAND_WINDOW`` to your round trip plus 16 cycles. Its reset value,
-``8 * (S - 4)``, suits the longest supported round trip.
+``8 * (S - 4)`` cycles. A queue also waits up to 16 cycles, in 93% of the
+fetches measured, from qualifying for a prefetch to its request. The host
+round trip that the block supports is therefore ``8 * (S - 4) - 32`` cycles:
+64 cycles at the default of 16 slots. Set ``DEMAND_WINDOW`` to your round
+trip plus 16 cycles. Its reset value, ``8 * (S - 4)``, covers the supported
+round trip.
 
 A queue qualifies for its next prefetch only when a frame takes a
 descriptor, and the time from qualifying to the request is not part of the
 window. Lines of a busy queue can therefore come late, and lines of queues
 that share the rate wait staged for part of a frame interval. At 16 slots
-and a 72-cycle round trip the testbench measured no loss for one queue alone
-and for the four queues of one function, but 7 of about 3,000 frames lost
-with 16 queues that share the sustained rate, 45 of about 1,000 with 32
-queues, and 21 of about 2,000 for one busy queue beside 16 slow ones (see
-the Plan, Margin of the demand rule).
+and a 72-cycle round trip, beyond the supported one, the testbench measured
+no loss for one queue alone and for the four queues of one function, but 7
+of about 3,000 frames lost with 16 queues that share the sustained rate, 45
+of about 1,000 with 32 queues, and 21 of about 2,000 for one busy queue
+beside 16 slow ones (see the Plan, Margin of the demand rule). At 64 cycles
+and below the 16 shared queues lost none in the sustained window.

@@ -303,10 +303,13 @@ mean slot hold of ``H`` cycles (the round trip plus the time staged), fetches
 supply ``4 * P / H`` descriptors a cycle, so the rate holds while ``H`` stays
 within ``8 * P`` cycles. ``H`` holds the host's round trip, the block's own 16
 cycles (scheduler, pointer read-modify-write and request register on the way
-out, response register and fill on the way back) and the time staged. The
-host round trip supported by the chosen slot count is therefore
-``8 * (FETCH_SLOTS - 4) - 16`` cycles, and the workloads of the testbench run at
-90% of it.
+out, response register and fill on the way back), the time from a queue
+qualifying for a prefetch to its request, and the time staged. That time to
+the request is under 16 cycles for 93% of the fetches of the ``workload`` run
+(see the margin of the demand rule below), so 16 cycles are set aside for it.
+The host round trip supported by the chosen slot count is therefore
+``8 * (FETCH_SLOTS - 4) - 32`` cycles, and the workloads of the testbench run
+at 90% of it.
 
 .. list-table::
    :header-rows: 1
@@ -317,16 +320,21 @@ host round trip supported by the chosen slot count is therefore
      - workload round trip (cycles)
    * - 16 (chosen)
      - 96
-     - 80
-     - 72
+     - 64
+     - 57
    * - 32
      - 224
-     - 208
-     - 187
+     - 192
+     - 172
    * - 48
      - 352
-     - 336
-     - 302
+     - 320
+     - 288
+
+An earlier version of this plan left the time to the request out and supported
+80 cycles at 16 slots. At 72 cycles the ``workload`` run lost 7 of about
+3,000 frames in its sustained window, while at 64 cycles and below it lost
+none.
 
 That budget leaves no time for a line to wait staged, so a queue must fetch
 just ahead of its use. A prefetch is therefore allowed only while the
@@ -520,7 +528,11 @@ grid's share of M6 and M7 tracks starts near 20% and is recorded in the runs.
 
 ``core_clk`` enters at the middle of the south edge and drives the core
 registers and the core-side clock pins of ten macros through one tree. The
-macro clock pins hang on the register tree. Each fetch slot's slice has its
+macro clock pins hang on the register tree: the flow takes them off the clock
+nets before the tree is built and connects each to the leaf net of the
+nearest flop that the tree reaches through buffers alone. Left to the tree
+builder, the macros get a tree of their own that arrives well ahead of the
+flops. Each fetch slot's slice has its
 own clock gate in each lane, built from the kit's ICG cell with its test
 enable tied to ``scan_en``. LVT is the base flavour. SLVT is used only where
 timing repair needs it, and at most 25% of instances.
@@ -529,7 +541,12 @@ There are 16 scan chains, 15 on ``core_clk`` balanced within 5% and one on
 ``pcie_clk``. ASAP7's scan flop has no asynchronous reset and only an inverted
 output, so the chains invert. The flow swaps flops for scan flops after the
 floorplan and stitches the chains by placement after global placement. No
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. Once the tree is built, each
+chain is reordered so that flops on one leaf net follow each other, because
+a shift path between two leaves can see up to 45 ps of skew at the fast
+corner and then needs hold buffers. ``scan_en`` reaches every scan flop and
+clock gate through a buffer tree of its own, built at detailed placement,
+since timing repair leaves a net under case analysis alone.
 
 Seven-metal stack
 -----------------

@@ -9,33 +9,36 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![placed layout](runs/placement_16_slots.png)
+![placed layout](runs/placement_timing.png)
 
 ## Targets and results
 
-Figures come from the runs named, on the commit named. Slack is at the slow
+Figures come from the runs named, on the commits named. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
+The RTL of commit 5367451 is the current RTL.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 7 discards, so sign-off does not take the figure | bench `+test=workload`, 3eb9441 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 7 discards at a 72-cycle round trip, so sign-off does not take the figure | bench `+test=workload`, 3eb9441 |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 3eb9441 |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 115,382 at 16 | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| supported host fetch round trip | 80 cycles at 16 slots (`8 * (16 - 4) - 16`); workloads at 72 | plan, Throughput against the fetch round trip |
-| outline 4:1 at 52% utilization | 473.0 x 118.3 um core, 52.0% at the floorplan, 53.0% after placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| core_clk 850 MHz, placed setup slack no worse than about -59 ps | -254.8 ps (3,809 failing endpoints) | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| pcie_clk 500 MHz | +792.6 ps at placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| grid on M6 and M7 only, about 20% of their tracks | M6 13.7%, M7 19.1% | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,271 flops (0% spread), 80 on pcie_clk | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| SLVT at most 25% of instances | 7.8% after placement | [placement at 16 slots](runs/placement_16_slots.rst), 9a2fc48 |
-| static IR drop at most 3% per rail | not yet run | |
-| nothing above M7 | not yet checked on a GDS (no routing yet) | |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst), RTL of 5367451 |
+| supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); see Open below for the workloads | plan, Throughput against the fetch round trip |
+| outline 4:1 at 52% utilization | 476.3 x 119.1 um core, 51.9% at the floorplan, 55.0% after the clock tree | [placement timing](runs/placement_timing.rst) run 4, RTL of 5367451, flow of 679e2ae |
+| core_clk 850 MHz, placed setup slack no worse than about -59 ps | -49.9 ps placed (78 failing endpoints); +8.1 ps after the clock tree and repair, with placement parasitics | [placement timing](runs/placement_timing.rst) runs 3 and 4 |
+| hold at the fast corner | +5.9 ps after the clock tree and repair (4,074 hold buffers) | [placement timing](runs/placement_timing.rst) run 4 |
+| pcie_clk 500 MHz | +804.6 ps after the clock tree | [placement timing](runs/placement_timing.rst) run 4 |
+| grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, read M6 28.9%, M7 24.1% on an earlier placement | [placement timing](runs/placement_timing.rst) run 4 |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | [placement timing](runs/placement_timing.rst) run 4 |
+| SLVT at most 25% of instances | 7.0% after the clock tree | [placement timing](runs/placement_timing.rst) run 4 |
+| static IR drop at most 3% per rail | not yet run (no routed design) | |
+| nothing above M7 | not yet checked on the design's GDS (no routed design) | |
 
 ## Status
 
-The design is not signed off. This commit holds the specification, the
-protocol models, the whole RTL at full size, its testbench, the seven-metal
-platform script and the flow through detailed placement.
+The design is not signed off, and no run has routed it yet. This commit
+holds the specification, the protocol models, the whole RTL at full size,
+its testbench, the seven-metal platform script, the flow through the GDS
+and hand-off views, and the project's own sign-off checks.
 
 Closed:
 
@@ -43,32 +46,38 @@ Closed:
 - Murphi models of the messages and of the pipeline (`make model`): four runs
   pass, three fail and stay in as the listed misses of `doc/models.rst`.
 - RTL of every unit at `FETCH_SLOTS` = 16, lint-clean, read by Verilator and
-  Yosys `read_slang`.
-- `signoff run --only lock,design,bench`: lock and design pass, 9 of 12 bench
-  runs pass (commit 3eb9441).
+  Yosys `read_slang`. Placed setup slack is within the goal (-49.9 ps).
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` on the placed database; the floorplan and scan
-  check.
+  check; the crossings of the doorbell FIFO and both resets, listed in
+  `signoff/kingklip_rxq.toml`, which pass signoff's crossings check on a
+  placed database.
+- Clock tree with the macro clock pins on the register tree, scan chains
+  reordered by leaf net and a buffer tree on `scan_en`; setup and hold meet
+  after repair with placement parasitics.
+- Own checks with a failing case each (`scripts/own_checks.mk`): scan shift
+  through every chain of a netlist, four-state reset of the control
+  outputs, clock skew and insertion delay, SLVT share, grid share and GDS
+  layers. They have run on placed and clock-tree databases only.
 
 Open:
 
-- Bench runs `workload`, `slots` and `queues` lose frames to late prefetches
-  (`signoff/pending`): a demand of one to three frames a window triggers the
-  next fetch too late for the slot hold time, so the prefetch rule needs a
-  margin. The frame interval figure is therefore not yet taken.
-- The placement figures in the table come from the RTL of 9a2fc48; the RTL of
-  3eb9441 has been timed only before placement (935 ps worst path).
-- Placed setup slack is -255 ps on core_clk, against about -59 ps wanted at
-  placement. The causes and fixes are in `runs/first_placement.rst` and
-  `runs/placement_16_slots.rst`.
-- The scan stitch may end chain 15 on a synchronizer's first stage (see
-  `runs/placement_16_slots.rst`).
-- Mutants and coverage are not yet in CI, because two bench runs fail.
-- Clock tree, routing, GDS, power, IR drop, equivalence, crossings and the
-  whole sign-off run have not been run.
+- Global route overflows on the horizontal layers (M2, M4, M6) in the
+  channels between the tag, function pool and descriptor macros: 154,391
+  gcell overflows at first, 114,916 with routability-driven placement (see
+  `runs/first_route_attempt.rst`). Detailed routing, fill, the GDS, the
+  views, power, IR drop and the whole sign-off run have therefore not run.
+- Bench runs `workload` and `slots` fail (`signoff/pending`). The plan now
+  supports a 64-cycle round trip, at which the `workload` run loses no frame
+  in its sustained window; the testbench still runs it at 72 cycles. The
+  `slots` run loses frames of a busy queue beside slow queues and of new
+  queues after a traffic shift at every round trip tried, which needs more
+  prefetch slots than 16 gives or a change to the reclaim rule.
+- Coverage and mutants can't be judged while a bench run fails, since both
+  checks need every run to pass first.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
-CI takes about an hour, most of it in synthesis and global placement of
+CI takes over an hour, most of it in synthesis and global placement of
 about 130,000 cells; the specification's aim is 20 minutes.
 
 ## Building
@@ -76,15 +85,19 @@ about 130,000 cells; the specification's aim is 20 minutes.
 The flow needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), the ASAP7 platform under `$FLOW_HOME/platforms/asap7`,
-Verilator, Python 3 and, outside CI, Rumur (`apt-get install rumur`) for the
+Verilator, Icarus Verilog, KLayout, Python 3 and, outside CI, Rumur (`apt-get install rumur`) for the
 protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the stack check and its failing case, the flow through global placement with its checks and their failing case, the floorplan check and its failing case, and early sign-off on the placed database |
+| `make ci` | the test command: lock, design and bench checks, the reset check and its failing case, the stack check and its failing case, the flow through global placement with its checks and their failing cases, the floorplan check and its failing case, and early sign-off on the placed database |
 | `make platform` | derives the seven-metal platform into `build/platform/asap7_7m` |
 | `make synth` | synthesis through ORFS on the derived platform |
 | `make place` | floorplan, taps, power grid, scan swap, global placement, scan stitch and detailed placement |
+| `make layout` | the clock tree, global and detailed route, the ECO stage, fill, the final database, netlist and SPEF, and the GDS |
+| `make views` | the hand-off views: GDS, LEF abstract, a Liberty timing model per corner, netlist, SPEF and SDC |
+| `make signoff` | the layout and views, the own checks and their failing cases, the floorplan check and every sign-off check |
+| `make own-checks` | the own checks alone, on `$(FLOW_BUILD)/final.*` |
 | `make model` | the two Murphi models (outside CI, about nine minutes) |
 | `make signoff-bench` | `signoff run signoff/kingklip_rxq.toml --only lock,design,bench` |
 
