@@ -79,5 +79,49 @@ The scan enable also drove all 19,258 scan enables through one buffer,
 because repair skips a net that case analysis holds. Detailed placement now
 builds a three-level buffer tree on it.
 
-Not checked: detailed routing, extraction and everything after, since the
-run stopped in global route.
+Later probes
+------------
+
+The same global route with no extra iterations was repeated on the placed
+databases of the RTL of 5367451 (flow of 679e2ae, routability-driven
+placement, lighter layer adjustments, nets of over 1,000 pins left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - M2
+     - M4
+     - M6
+     - total overflow
+     - placed WNS (ps)
+   * - density 0.60 (run 4 of placement timing)
+     - 40,249
+     - 63,916
+     - 10,730
+     - 114,916
+     - -127.6
+   * - density 0.56, a trial
+     - 38,822
+     - 67,540
+     - 9,845
+     - 116,333
+     - -175.8
+
+Spreading the cells further does not help, so the target density stays at
+0.60. The full global route of run 4 with 50 extra iterations had done only
+3 of them after 20 minutes and was stopped, as was the same route of this
+run. OpenROAD's other global router (``-use_cugr``) crashed while saving
+its guides (signal 11 in ``GlobalRouter::saveGuides``).
+
+The nets named in the congestion report are mostly the outputs of timing
+repair buffers with 40 to 72 loads each, driving the unnamed gates of the
+descriptor cache's per-queue selection, and one net of 295 loads that
+reaches all four lanes. The per-queue state of 256 queues is held in flops
+and read through wide multiplexers selected by the queue number, and their
+select and data wires are what crowd the channels. Moving that state into
+macros, or splitting the multiplexers by lane, is the change that the next
+RTL round should judge at global route.
+
+Not checked: detailed routing, extraction and everything after, since no
+run got past global route.
