@@ -944,5 +944,7 @@ and a 72-cycle round trip, beyond the supported one, the testbench measured
 no loss for one queue alone and for the four queues of one function, but 7
 of about 3,000 frames lost with 16 queues that share the sustained rate, 45
 of about 1,000 with 32 queues, and 21 of about 2,000 for one busy queue
-beside 16 slow ones (see the Plan, Margin of the demand rule). At 64 cycles
-and below the 16 shared queues lost none in the sustained window.
+beside 16 slow ones (see the Plan, Margin of the demand rule). At the
+testbench's workload round trip of 57 cycles the 16 shared queues lost 2
+frames, and at 48, 51, 54, 56 and 64 cycles none. The losses come and go
+with the phase of the traffic, because the rule keeps no margin.

@@ -333,8 +333,9 @@ at 90% of it.
 
 An earlier version of this plan left the time to the request out and supported
 80 cycles at 16 slots. At 72 cycles the ``workload`` run lost 7 of about
-3,000 frames in its sustained window, while at 64 cycles and below it lost
-none.
+3,000 frames in its sustained window. At 57 cycles it loses 2, and at 48 to
+56 and at 64 cycles none, so the shorter round trip lowers the losses
+without removing them.
 
 That budget leaves no time for a line to wait staged, so a queue must fetch
 just ahead of its use. A prefetch is therefore allowed only while the

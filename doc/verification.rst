@@ -31,7 +31,8 @@ Bench structure
        rings and their doorbells
    * - ``tb/rxq_fetch_responder.sv``
      - fetch credits, line returns after a set round trip, in or out of order,
-       and a separate round trip for the lines of one ring
+       a separate round trip for the lines of one ring, held lines returned
+       at a chosen cycle, and credits held back and granted one at a time
    * - ``tb/rxq_ack_generator.sv``
      - acknowledgements after a set delay with jitter, pauses, delay spikes
        and stray acknowledgements
@@ -75,6 +76,16 @@ the workloads at ``P`` percent of the supported round trip instead of 90, and
 ``+demand_margin=N`` sets ``DEMAND_WINDOW`` ``N`` cycles above the round trip
 plus 16.
 
+The sign-off command runs every test in turn::
+
+   signoff run signoff/kingklip_rxq.toml --only lock,design,bench -j 2
+   signoff run signoff/kingklip_rxq.toml --only coverage -j 4
+   signoff run signoff/kingklip_rxq.toml --only mutants -j 4
+
+The first takes about two minutes, coverage about two more and the mutants
+about 12 on four cores. Coverage and mutants need every run to pass, and fail
+at once otherwise.
+
 Checks
 ------
 
@@ -93,11 +104,17 @@ block takes them. It checks the following.
   the frame is in the pipeline. Reason 1 is allowed except in the case below,
   and the runs that need zero discards count it.
 - A frame accepted 8 or more cycles after a line returned to its empty queue
-  gets a descriptor, because such a line is filled within six cycles. The
-  model knows that the queue was empty from an earlier frame that got a
-  reason 1 discard or took the last lane of a line, and that the line was the
-  queue's next one when it was the only fetch outstanding and no other line
-  of the queue returned since shortly before that frame.
+  gets a descriptor, because such a line is filled within six cycles. Each
+  piece of work that can take the even edge of that fill first adds two
+  cycles, as the Interface document states (Where requests meet). The model
+  counts as such work every other returned line, every frame that took the
+  last fetched descriptor of a line or found its queue empty, and every queue
+  register word, from 8 cycles before the response to the fill, and extends
+  the bound until no further work falls inside it. The model knows that the
+  queue was empty from its enable, from an earlier frame that got a reason 1
+  discard, or from a frame that took the last lane of a line. It knows that
+  the line was the queue's next one when it was the only fetch outstanding
+  and no other line of the queue returned since shortly before that frame.
 - A deliver command takes exactly the next posted descriptor of its queue,
   with its address, flags and ring index, and a completion entry that is not
   outstanding.
@@ -130,11 +147,11 @@ block takes them. It checks the following.
 Runs
 ----
 
-The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 16``
-cycles, from the Interface document's Rates section: 80 cycles at 16 slots.
-The workloads run at 90% of it, 72 cycles. Every run except the reclaim sweep
+The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 32``
+cycles, from the Interface document's Rates section: 64 cycles at 16 slots.
+The workloads run at 90% of it, 57 cycles. Every run except the reclaim sweep
 sets ``DEMAND_WINDOW`` to its own mean round trip plus 16 cycles, as that
-section asks of the host (88 cycles for the workloads). A run that needs zero
+section asks of the host (73 cycles for the workloads). A run that needs zero
 discards starts counting after a warm-up of four 256-cycle periods and twice
 ``8 * (FETCH_SLOTS - 4)`` cycles. The traffic shift counts from two demand windows and one round trip
 after the shift, because the first complete window ends at most two windows
@@ -160,8 +177,14 @@ after it.
        for the single queue. Then a queue with nothing posted receives a frame
        every two cycles, all discarded, and must prefetch more than one line
        as soon as its doorbell arrives, because discarded frames count
-       toward its demand.
-     - R3, R4, R12
+       toward its demand. With the acknowledgements held, the four queues
+       then fill the completion queue past the share limit, and one frame to
+       each of the other two functions, which hold no entry, must not get
+       reason 4 after their traffic at line rate. Last, the four queues are
+       emptied while the block holds no fetch credit, and credits granted one
+       at a time must fetch for them in queue order, while every queue of
+       function 33 keeps a line cached.
+     - R3, R4, R12, share rule, queue choice
    * - ``+test=latency``
      - Single frames with nothing else in flight: deliveries, a closed queue,
        a filter miss. Then six times one descriptor posted to an empty queue,
@@ -185,12 +208,17 @@ after it.
    * - ``+test=slots``
      - Full traffic on 32 queues moved to 32 others, then one busy queue
        beside 16 queues that get a frame every 2,000 cycles. Zero discards on
-       the new queues and on the busy queue after warm-up. A queue parked
-       with lines ahead must keep them while a queue posted one descriptor
-       at a time asks for fetches and enough slots stay free, and a busy
-       queue beside it must then lose no frame. Last, lines returned to idle
-       queues while busy queues hold every prefetch slot, swept over eight
-       return times, and each must be fetched once and filled.
+       the new queues and on the busy queue after warm-up. Those queues are
+       then disabled, which frees their staged lines. A queue parked with
+       lines ahead must keep them while another queue, posted one descriptor
+       only after the last is taken, asks for a first fetch into its empty
+       cache and slots stay free, and a busy queue beside it must then lose
+       no frame. The parked queue then builds its lines again, and first
+       fetches held 2,000 cycles take every other slot, so that no slot is
+       free and no fetch waits. Its lines must stay. Last, lines returned to
+       idle queues while busy queues hold every prefetch slot, swept over
+       eight return times. Each must be fetched once and all four of its
+       descriptors delivered, with any discard judged against the fill time.
      - R1, R15
    * - ``+test=doorbells``
      - A storm of 512 single-descriptor doorbells beside full traffic, every
@@ -206,7 +234,12 @@ after it.
        written again under traffic, which must change nothing. Four drains at
        once and a fifth disable answered busy. A disable that must wait for
        another queue's completion, and one that must wait for its own fetch
-       held 1,200 cycles.
+       held 1,200 cycles. A held first line returned at ten offsets, from the
+       cycle that takes the disable word to nine cycles after it, so that
+       one return meets the disable's state cycle, and then the first line
+       of a new ring delivered. A queue disabled with lines staged and
+       enabled on a new ring, with frames before and after its first line
+       returns, which must take only the new ring's descriptors.
      - R6, R14
    * - ``+test=acks``
      - Stray acknowledgements of free entries, of a discard's zero tag and a
@@ -226,20 +259,32 @@ after it.
        weight, base registers with all bits set), values out of range for
        ``DEMAND_WINDOW``, ``IDLE_PERIODS``, ``SIZE`` and ``WEIGHT``, bad
        addresses, counters cleared on read, words of kind 3, classification
-       by ways, VLAN and pools, miss handling, queue ``TAIL``, ``FETCH``,
+       by ways (the lowest of two matching ways, and way 3 alone), VLAN and
+       pools, miss handling, queue ``TAIL``, ``FETCH``,
        ``HEAD`` and ``STATUS`` with the idle bit, and a filter entry rewritten
        ten times under traffic.
      - R11
    * - ``+test=queues``
-     - All 256 queues of 64 functions enabled. Every queue's ``STATUS`` after
-       its first line (4 cached, nothing ahead) and after one frame (3
-       cached, nothing ahead). Traffic over eight queues at a time through
-       all 256 at a 40-cycle round trip, zero discards after 250 cycles of
-       each group. Every queue's idle bit set, then cleared by a frame. Even
-       and then odd queues disabled, every queue's ``CONTROL`` read, frames
-       to every queue, the disabled ones enabled on new rings, and five
-       frames to every queue, which must all get descriptors.
-     - per-queue state, R2, R6
+     - All 256 queues of 64 functions enabled. One line posted to one queue
+       at a time, in queue order, and each must fetch it within 300 cycles,
+       although the pointer update of every other queue has just found its
+       ring fetched. Every queue's ``STATUS`` after its first line (4 cached,
+       nothing ahead) and after one frame (3 cached, nothing ahead). Traffic
+       over eight queues at a time through all 256 at a 40-cycle round trip,
+       zero discards after 250 cycles of each group. A second pass over the
+       same groups reads every queue's ``STATUS`` after 250 cycles, and each
+       must hold at most its demand plus one line and at most
+       ``FETCH_SLOTS - 4`` lines ahead (the demand taken as the most frames
+       in any window over the last three). Every queue's idle bit set, then
+       cleared by a frame. With every weight at 1 and the
+       acknowledgements held, half of the functions fill the completion queue
+       past the share limit, and one frame to each function of the other
+       half, which holds no entry, must not get reason 4. Every queue must
+       then deliver a frame, so that a descriptor lost to a reason 4 discard
+       shows. Even and then odd queues disabled, every queue's ``CONTROL`` read, frames to every queue,
+       the disabled ones enabled on new rings, and five frames to every
+       queue, which must all get descriptors.
+     - per-queue state, R2, R6, share rule
 
 Model scenarios
 ---------------
@@ -270,8 +315,10 @@ testbench. The table gives the run and phase that drives each one.
      - Busy queues hold every prefetch slot with a 400-cycle demand window
        and a 20-cycle round trip.
        An idle queue gets four descriptors, its line returns 20 to 27 cycles
-       after the request, and four frames offered from 8 cycles after the
-       return must all get descriptors, with one fetch of the line.
+       after the request, and four frames are offered from 8 cycles after
+       the return. The line must be fetched once and its four descriptors
+       delivered, and a discard is allowed only while the model's fill bound,
+       extended by the busy queues' work, has not passed.
    * - partly posted line
      - ``doorbells``, partly posted line
      - Tail 0 to 2, then 2 to 4, on a ring of 16.
@@ -295,13 +342,12 @@ testbench. The table gives the run and phase that drives each one.
 Results on the RTL
 ------------------
 
-The table gives the results on the RTL of the work tree at commit ``dd4eeea``
-with the changes in progress on ``rxq_desc_cache.sv``, ``rxq_ingress.sv``,
-``rxq_ring_manager.sv`` and ``rxq_writeback.sv`` (the SHA-256 of ``rtl/*.sv``,
-concatenated in name order, begins ``9dd15947a1b4``), with
-``+period_ns=1.176``. The twelve runs simulate about 155,000 core cycles and
-take 13 s together. The sign-off configuration lists the first eleven, and
-``+test=queues`` is run by hand until it is added there.
+The table gives the results on the RTL of commit ``2889866`` (the SHA-256 of
+``rtl/*.sv``, concatenated in name order, begins ``20a0400210f7``), from
+``signoff run signoff/kingklip_rxq.toml --only lock,design,bench`` with
+``+period_ns=1.176`` and the workloads at a 57-cycle round trip. The twelve
+runs simulate about 176,000 core cycles and take 17 s of processor time
+together, on a machine shared with other work.
 
 .. list-table::
    :header-rows: 1
@@ -314,111 +360,105 @@ take 13 s together. The sign-off configuration lists the first eleven, and
      - notes
    * - ``workload``
      - fail
-     - 8,137
-     - 0.9
-     - frame interval 2.000, 30 discards (reason 1) in the 6,000-cycle
-       window
+     - 8,127
+     - 0.7
+     - frame interval 2.000, 2 discards (reason 1, queues 14 and 15) in the
+       6,000-cycle window
    * - ``single``
      - pass
-     - 11,030
-     - 1.3
-     - 631 line turns without a discard, 5 fetches before the first line of
-       the queue with discarded frames returned
+     - 14,198
+     - 2.1
+     - 633 line turns without a discard, 4 fetches before the first line of
+       the queue with discarded frames returned, first fetches in the order
+       48, 49, 50
    * - ``latency``
      - pass
      - 2,250
-     - 0.3
+     - 0.2
      - command latency 8 cycles, all six frames after a returned line
        delivered
    * - ``resets``
      - pass
-     - 9,794
-     - 0.9
+     - 9,782
+     - 1.3
      - first word taken 258 cycles after the release
    * - ``backpressure``
      - pass
-     - 4,116
-     - 0.5
+     - 4,110
+     - 0.4
      - eight responses held with ``rsp_ready`` low
    * - ``slots``
      - fail
-     - 27,806
-     - 1.9
-     - 41 discards on the new queues after the shift, 34 on the busy queue
-       beside slow queues; parked lines kept, reclaim sweep passes
+     - 30,450
+     - 2.8
+     - 18 discards on the new queues after the shift, 11 on the busy queue
+       beside slow queues. Parked lines kept (4 lines beside 12 held first
+       fetches), reclaim sweep passes
    * - ``doorbells``
      - pass
-     - 10,848
-     - 1.2
-     - ``db_ready`` low in 661 ``pcie_clk`` cycles of the storm
+     - 10,472
+     - 0.7
+     - ``db_ready`` low in 454 ``pcie_clk`` cycles of the storm
    * - ``reassign``
      - pass
-     - 10,684
-     - 0.7
+     - 12,690
+     - 1.5
      -
    * - ``acks``
      - pass
      - 4,732
-     - 0.3
+     - 0.6
      -
    * - ``writeback``
      - pass
-     - 13,352
-     - 1.3
-     - backlogs drained in 319 and 616 cycles, 8 lines cut at ``MERGE_LIMIT``
+     - 13,314
+     - 1.0
+     - backlogs drained in 311 and 618 cycles, 8 lines cut at ``MERGE_LIMIT``
    * - ``config``
      - pass
-     - 5,974
-     - 0.7
+     - 6,020
+     - 0.6
      -
    * - ``queues``
-     - fail
-     - 47,102
-     - 3.7
-     - 51 discards over the 32 groups, 18 queues got 4 of their 5 probe
-       frames
+     - pass
+     - 59,716
+     - 4.6
+     - no discard in the 32 groups, held descriptors at most 3 above the
+       demand bound, each first line fetched 17 cycles after its doorbell on
+       average
 
-The misses fall into two kinds. The first is a late prefetch at a queue's
-line turn. In ``workload``, queue 240 receives a frame every 32 cycles, so
-its demand over the 88-cycle window is 2 or 3. With a demand of 2 the queue
-asks for its next line only when it holds 2 descriptors, which last 64
-cycles, less than the 88-cycle hold. The trace shows the frame that left 2
-descriptors at cycle 1947, the request at 1970, the line back at 2042 and a
-frame accepted at 2038, which is discarded. The same pattern gives the
-discards in ``slots`` and in the groups of ``queues``. The demand rule has no
-margin for the rounding of frames to a window, and the 23 cycles from the
-decision to the request come on top. The specification must either give the
-rule a margin (for example one line above the demand) or bound the time from
-the decision to the request.
-
-The second kind is a queue that is empty, has posted descriptors and does not
-fetch until its next frame arrives. In the last probes of ``queues`` a frame
-reaches each queue every 536 cycles. Queue 7 takes its last cached
-descriptor (index 43) at cycle 39,168, and its next fetch goes out at 39,708,
-four cycles after the next frame was accepted, so that frame is discarded.
-The Interface document lets such a fetch take any free slot, and slots were
-free the whole time.
-
-The runs were also built on the RTL as Yosys reads it, which is what the
-sign-off mutant check simulates. There ``config`` and ``slots`` fail, because
-the ``ACTION`` of filter ways 1 to 3 reads as 0 and frames that hit those
-ways go to function 0. The cause is in the tools, not in the RTL or the bench.
-Yosys writes the merge ``action_merged[8*stage3_way +: 8] = commit_action``
-(``rxq_classifier.sv`` line 238) as a part-select of ``commit_action`` at the
-offset ``-8 * stage3_way``, and Verilator reads such a select as if the offset
-were 0. Writing the merge with constant indices (a loop over the four ways)
-avoids it.
+The two failures are design misses, not bench faults. The block keeps no
+margin in its demand rule (Plan, Margin of the demand rule), so a queue that
+qualifies for a prefetch late in a frame interval gets its line after the
+frame that needs it. The Interface document sets 16 cycles aside for that
+wait and supports a 64-cycle round trip, and states that the 16 shared queues
+of ``workload`` lose no frame at 64 cycles and below. At 57 cycles, 90% of
+it, they lose 2. The loss does not fall with the round trip: with
+``+round_trip_percent`` at 100, 88, 85, 80 and 75 (64 to 48 cycles) the
+sustained window has no discard, and at 90 it has two. The traffic shift and
+the busy queue of ``slots`` lose 18 and 11 frames at 57 cycles, against 45
+and 21 at 72. The groups of ``queues`` lose frames the same way at a 40-cycle
+round trip when the timing moves a little: with the ``STATUS`` reads placed
+after each group instead of in a second pass, the same RTL lost 4 frames in
+three groups, and earlier versions of the RTL and bench lost 5 and 18. You
+should therefore not read a pass of that run, or of ``workload`` at another
+round trip, as a margin. Every traced miss is a reason 1 discard of a frame
+that arrives before its queue's next line is filled. In that variant of
+``queues``, queue 150 asks for line 5 while the frame for descriptor 17 is in
+flight, the line returns 40 cycles later, and the frame for descriptor 20 is
+accepted 4 cycles after that.
 
 Mutants
 -------
 
-The mutant check needs every run to pass, so it cannot run on the work tree
-yet. The score below comes from a copy of the sources outside the repository
-in which the merge above is written with constant indices and the checks that
-fail on the RTL (the zero-discard counts of ``workload``, ``slots`` and
-``queues``, and the probe count of ``queues``) print their counts instead of
-failing, with ``+test=queues`` added to the runs. It is therefore a lower
-bound for a design that meets those checks.
+The mutant check needs every run to pass, so ``signoff run --only mutants``
+cannot run on the work tree yet and fails there. The score below comes from
+a copy of the sources under ``build/`` in which the three zero-discard checks
+that the RTL misses (``workload``, and the traffic shift and the busy queue
+of ``slots``) print their counts instead of failing. Every other check is as
+in the work tree. A mutant that one of those three checks would catch counts
+as a survivor here, so the score is a lower bound for a design that meets
+them.
 
 .. list-table::
    :header-rows: 1
@@ -427,45 +467,85 @@ bound for a design that meets those checks.
      - caught
      - bar
    * - all modules
-     - 23 of 30 (one more proved equivalent)
+     - 29 of 30 (one more proved equivalent)
      - 26
    * - control logic
-     - 11 of 20
+     - 19 of 20
      - 14
 
-.. list-table:: Survivors
+The copy was run with ``signoff run --only mutants -j 4`` and took 11
+minutes. Before the tests below were added, the same draw on the same RTL
+gave 26 of 30 and 16 of 20. The table gives each survivor of that run and the
+test that now catches it, or why none does. Five more mutants of the
+scheduler and of the demand count (``rxq_scheduler.sv`` 90 and 220,
+``rxq_desc_cache.sv`` 503, 507 and 515) only change when lines arrive. The
+zero-discard check of the ``queues`` groups catches each of them (4 to 23
+discards against none), so they survive whenever that check is relaxed.
+
+.. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 64
 
    * - mutant
-     - why it survives
-   * - ``rxq_scheduler.sv`` 88, first fetch wanted without a free slot;
-       ``rxq_desc_cache.sv`` 254, bit 2 of a queue's held count
-     - They raise the discards of ``queues`` from 51 to 231 and of
-       ``workload`` from 30 to 53, so the zero-discard checks catch them once
-       the RTL meets those checks.
-   * - ``rxq_desc_cache.sv`` 423 and 435, a queue's demand count and window
-       end; 591, reclaim wanted whenever a first fetch waits; ``rxq_pkg.sv``
-       248, bit 13 of the enable decode
-     - They move the discards of ``queues`` between 35 and 58 against 51, and
-       its failed probes between 15 and 20 against 18. They are seen only
-       through the checks that the RTL still fails, and whether those checks
-       catch them on an RTL that passes is open.
-   * - ``rxq_scheduler.sv`` 83, 84, 164 and 216, the waiting flags, the
-       choice within function 33 and the last queue chosen
-     - They change only the order and time of fetches. The one at line 216
-       lowers the discards of ``workload`` from 30 to 5 and of ``queues``
-       from 51 to 18, which points at the last-queue rule as one cause of the
-       late prefetches.
-   * - ``rxq_desc_cache.sv`` 432, bit 4 of a queue's demand count;
-       ``rxq_ring_manager.sv`` 286, queue 247's pending bit set by other
-       queues; ``rxq_writeback.sv`` 423 and 424, one function's entry count
-     - No run shows an effect. The counts of discards, probes and reason 4
-       discards are the same as without them, so a sharper test per queue
-       and per function is still needed.
-   * - ``rxq_classifier.sv`` 297, the function carried by a configuration
-       word
-     - No later stage reads it for a configuration word.
+     - test and result
+   * - ``rxq_desc_cache.sv`` 266, bit 2 of a queue's held count in the
+       prefetch rule
+     - The second pass of ``queues`` reads every queue's ``STATUS`` and finds
+       queue 197 holding 1 cached and 2 lines ahead against a demand of at
+       most 4. Caught.
+   * - ``rxq_desc_cache.sv`` 339, a frame of function 58 or 59 over its share
+       still taking a descriptor
+     - ``queues`` has every queue deliver once after the share phase, and the
+       delivered descriptor is 6 or 7 past the expected one. Caught.
+   * - ``rxq_scheduler.sv`` 166, the cached count of a queue of function 33
+       added to the queue choice of every function
+     - ``single`` empties the four queues of function 12 with no fetch
+       credit and grants credits one at a time, while every queue of
+       function 33 holds a line. The fetches go to queues 48, 50 and 51
+       instead of 48, 49 and 50. Caught.
+   * - ``rxq_writeback.sv`` 447, function 13's entry count rising when one
+       of its entries is released in the cycle of its delivery
+     - The share phase of ``queues`` offers a frame to every function that
+       holds no entry, and function 13 gets reason 4. Caught.
+   * - ``rxq_desc_cache.sv`` 495, bit 1 of queue 75's lines ahead lost when
+       the count falls from 3
+     - The second pass of ``queues`` finds queue 75 with 60 lines ahead.
+       Caught.
+   * - ``rxq_scheduler.sv`` 86, no reclaim for a prefetch that waits
+     - Not reachable by a test. The Interface document says that an allowed
+       prefetch that finds four or fewer slots free may reclaim a line, so a
+       block that never does so still meets it.
+   * - ``rxq_desc_cache.sv`` 512, bit 4 of one queue's frame count in the
+       demand window
+     - Not reached. The mutated queue must receive 16 or more frames in one
+       window, which only queues 132 and 176 of ``single`` do. A run that
+       drives each of the 256 queues that hard would take about 77,000 cycles
+       (6 s) on its own.
+
+Coverage
+--------
+
+The coverage check needs every run to pass as well, so its figures come from
+the same copy. All runs together reach 99.8% of the RTL's lines (1,227 of
+1,230) and 99.6% of its branches (470 of 472), against a bar of 90%, with no
+exclusion. These are not reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - why
+   * - ``rxq_config.sv`` 255, ``default`` of the global register write
+     - A global write reaches this case only with status 0, and the address
+       check gives status 0 to writes of fields 1 to 4 alone, which have
+       their own items.
+   * - ``rxq_desc_cache.sv`` 801 and 802, the fill engine dropping the fill
+       request of a staged slot
+     - No stimulus was found. A slot asks for a fill only when it returns as
+       its queue's next line to an empty queue, and every path that fills
+       the queue first (a frame's fill, a disable) frees the slot at the same
+       edge. This has not been proved.
 
 Not covered
 -----------
@@ -479,12 +559,22 @@ Not covered
   enable or disable, are left out because their outcome is free.
 - ``FETCH`` and ``HEAD`` are read back only in quiet states where the
   Interface document fixes their values.
-- The prefetch and reclaim rules are checked only through their effects:
-  zero discards where the Interface document promises them, the fill of a
-  returned line, and one fetch for each line in the reclaim sweep. The bench
-  does not predict which queue a slot goes to, nor which line is reclaimed.
+- The prefetch and reclaim rules are checked through their effects (zero
+  discards where the Interface document promises them, the fill of a
+  returned line, one fetch for each line in the reclaim sweep, parked lines
+  kept while no fetch needs a slot) and through the upper bound on the
+  descriptors held in ``queues``. The bench does not predict which queue a
+  slot goes to beyond the queue order of ``single``, nor which line is
+  reclaimed.
 - Whether the reclaim sweep hits the edge where a reclaim and a fill meet is
   not observed, since neither shows at the ports.
 - The fill check covers only lines that return while the queue is known to be
-  empty, after a reason 1 discard or after the last lane of a line.
+  empty, from its enable, after a reason 1 discard or after the last lane of
+  a line. Under load the work ahead of a fill pushes its bound out, so fewer
+  frames are checked at line rate (101 in ``workload``).
+- A queue's demand count reaches 16 frames a window only on queues 132 and
+  176 of ``single``, so a fault in its upper bits on another queue can pass
+  (see Mutants).
+- ``host_cmd_data`` and the other data outputs are not checked while their
+  valid is low, because the Interface document gives them no value there.
 - Scan ports are held at zero.

@@ -8,8 +8,10 @@ module kingklip_rxq_tb;
   localparam int FETCH_SLOTS = rxq_pkg::FETCH_SLOTS_DEFAULT;
   localparam int HOLD_BUDGET = 8 * (FETCH_SLOTS - 4);
   localparam int BLOCK_HOLD = 16;
-  localparam int SUPPORTED_ROUND_TRIP = HOLD_BUDGET - BLOCK_HOLD;
+  localparam int REQUEST_WAIT = 16;
+  localparam int SUPPORTED_ROUND_TRIP = HOLD_BUDGET - BLOCK_HOLD - REQUEST_WAIT;
   localparam int WARM_UP_CYCLES = 4 * 256 + 2 * HOLD_BUDGET;
+  localparam int DEMAND_LIMIT = 4 * (FETCH_SLOTS - 4) + 4;
   localparam real PCIE_PERIOD = 2.0;
   localparam longint WATCHDOG_CYCLES = 60000;
 
@@ -281,11 +283,14 @@ module kingklip_rxq_tb;
   int measure_frames = 0;
   int words_in_window = 0;
   logic counting_words = 1'b0;
+  longint tag_accepted [256] = '{default: -1};
 
   always @(posedge core_clk)
     if (core_rst_n && meta_valid && meta_ready) begin
       if (counting_words)
         words_in_window++;
+      if (meta_data[127:126] == KIND_WRITE || meta_data[127:126] == KIND_READ)
+        tag_accepted[meta_data[125:118]] = cycle;
       if (measuring && meta_data[127:126] == KIND_FRAME) begin
         if (measure_frames == 0)
           measure_first = cycle;
@@ -312,6 +317,7 @@ module kingklip_rxq_tb;
     tag_busy[tag] = 1'b1;
     tags_in_use++;
     tag_status[tag] = status;
+    tag_accepted[tag] = -1;
     responses.delete(tag);
     meta.send(config_word(kind, tag, table_number, index, field, data));
     return tag;
@@ -602,6 +608,37 @@ module kingklip_rxq_tb;
     note($sformatf("%s: %0d discards in %0d cycles", label, discards, cycles));
   endtask
 
+  // Fill the completion queue from some queues, then offer one frame to each of others
+  // The probed functions hold no entry, so none of their frames may get reason 4, whatever
+  // their traffic before.
+  task automatic probe_shares(input int loaders[$], input int probes[$]);
+    int over_share_before;
+    int waited;
+    quiesce();
+    wait_released(0);
+    acks.paused = 1'b1;
+    start_traffic(loaders, 1000);
+    waited = 0;
+    while (model.outstanding_entries() <= 192 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    quiesce();
+    note($sformatf("%0d completions outstanding, %0d reason 4 discards", model.outstanding_entries(),
+                   model.discards[REASON_OVER_SHARE]));
+    if (model.outstanding_entries() <= 192)
+      fail("the completion queue did not pass the share limit");
+    over_share_before = model.discards[REASON_OVER_SHARE];
+    foreach (probes[i])
+      send_frame(probes[i]);
+    quiesce();
+    if (model.discards[REASON_OVER_SHARE] != over_share_before)
+      fail($sformatf("%0d reason 4 discards for functions that hold no entry",
+                     model.discards[REASON_OVER_SHARE] - over_share_before));
+    acks.paused = 1'b0;
+    wait_released(0);
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Sustained workload
   task automatic run_workload();
@@ -723,8 +760,109 @@ module kingklip_rxq_tb;
     if (model.queue_requests[176] - requests_before < 2)
       fail("no prefetch for a queue whose demand came from discarded frames");
 
+    phase("shares after line rate");
+    probe_shares(function_queues, '{132, 176});
+
+    phase("queue order within a function");
+    queue_order(function_queues);
+
     phase("drain");
     check_counters();
+  endtask
+
+  function automatic string queue_list(int queues[$]);
+    string text;
+    text = "";
+    foreach (queues[i])
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", queues[i])};
+    return text;
+  endfunction
+
+  // Read the cached count and lines ahead of a queue
+  task automatic read_cache(input int queue, output int cached, output int ahead);
+    logic [7:0] tag;
+    tag = post_config(KIND_READ, TABLE_QUEUE, queue, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+    wait_response(tag);
+    cached = int'(responses[tag][2:0]);
+    ahead = int'(responses[tag][13:8]);
+  endtask
+
+  // Empty the queues of one function while no fetch credit is left, then grant one at a time
+  // All four then want a first fetch with nothing held, so they must fetch in queue order. The
+  // queues of function 33 keep a line cached meanwhile, which no other function may count.
+  task automatic queue_order(int queues[$]);
+    int cached;
+    int ahead;
+    int neighbours [$];
+    int requests_before [4];
+    int order [$];
+    int waited;
+    int stalled;
+    int last;
+
+    // Give every queue of function 33 a cached line
+    neighbours = '{133, 134, 135};
+    setup_queues(neighbours, 5, 4, 31, 1'b0);
+    foreach (neighbours[i])
+      dma.post(neighbours[i], 4);
+    wait_doorbells();
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      read_cache(132, cached, ahead);
+      if (cached == 4)
+        break;
+      send_frame(132);
+      quiesce();
+      run_cycles(200);
+    end
+    note($sformatf("queue 132 holds %0d cached", cached));
+
+    // Use up the fetch credits on queue 176
+    fetch.credit_delay = 100000;
+    dma.post(176, 64);
+    wait_doorbells();
+    start_traffic('{176}, 500);
+    stalled = 0;
+    while (stalled < 300) begin
+      last = model.queue_requests[176];
+      @(posedge core_clk);
+      stalled = (model.queue_requests[176] == last) ? stalled + 1 : 0;
+    end
+    quiesce();
+
+    // Empty the function's queues, which then wait for a fetch
+    foreach (queues[k])
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        read_cache(queues[k], cached, ahead);
+        if (cached == 0 && ahead == 0)
+          break;
+        send_frame(queues[k]);
+        quiesce();
+      end
+    foreach (requests_before[k])
+      requests_before[k] = model.queue_requests[queues[k]];
+    run_cycles(100);
+
+    // Grant credits one at a time and note the order of the function's fetches
+    for (int grant = 0; grant < 12 && order.size() < 3; grant++) begin
+      fetch.grant_credits(1);
+      waited = 0;
+      last = order.size();
+      while (order.size() == last && waited < 60) begin
+        @(posedge core_clk);
+        waited++;
+        foreach (requests_before[k])
+          if (model.queue_requests[queues[k]] != requests_before[k]) begin
+            order.push_back(queues[k]);
+            requests_before[k] = model.queue_requests[queues[k]];
+          end
+      end
+    end
+    note($sformatf("the first three fetches went to queues %s", queue_list(order)));
+    if (order.size() < 3 || order[0] != queues[0] || order[1] != queues[1] || order[2] != queues[2])
+      fail($sformatf("queues holding nothing fetched in the order %s, not in queue order", queue_list(order)));
+    fetch.credit_delay = 2;
+    fetch.return_credits();
+    run_cycles(300);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1052,6 +1190,8 @@ module kingklip_rxq_tb;
     int trickle [$];
     int crowd [$];
     int idle_queues [$];
+    int finished [$];
+    int filler [$];
     int discards;
     int lines_ahead;
     int parked_lines;
@@ -1109,6 +1249,11 @@ module kingklip_rxq_tb;
     meta.set_slow_targets(slow_targets, 2000);
     check_counters();
 
+    // Free the slots that these queues keep staged
+    finished = slow;
+    finished.push_back(80);
+    disable_queues(finished, finished);
+
     phase("parked lines beside a busy queue");
     post_write(TABLE_GLOBAL, 0, FIELD_IDLE_PERIODS, 32'd1);
     add_function(52, 0, 1'b0, 12'h0);
@@ -1119,7 +1264,7 @@ module kingklip_rxq_tb;
     trickle.push_back(240);
     setup_queues(parked, 9, 4, 192, 1'b1);
     setup_queues(second_busy, 9, 4, 192, 1'b1);
-    setup_queues(trickle, 5, 1, 2, 1'b1);
+    setup_queues(trickle, 5, 1, 1, 1'b1);
     wait_doorbells();
     start_traffic(parked, 250);
     run_cycles(1000);
@@ -1143,6 +1288,47 @@ module kingklip_rxq_tb;
     wait_response(status_tag);
     note($sformatf("queue 208 holds %0d lines ahead after the busy phase", responses[status_tag][13:8]));
     quiesce();
+
+    phase("full slots with no fetch waiting");
+    finished = set_a;
+    finished = {finished, set_b, second_busy, trickle};
+    disable_queues(finished, finished);
+    start_traffic(parked, 250);
+    run_cycles(1000);
+    meta.traffic = 1'b0;
+    run_cycles(800);
+    status_tag = post_config(KIND_READ, TABLE_QUEUE, 208, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+    wait_response(status_tag);
+    parked_lines = int'(responses[status_tag][13:8]);
+    note($sformatf("queue 208 holds %0d lines ahead, idle bit %0d", parked_lines, responses[status_tag][16]));
+    if (parked_lines == 0)
+      fail("queue 208 holds no line ahead to keep");
+
+    // Take every other slot by a first fetch that stays outstanding
+    fetch.round_trip = 2000;
+    for (int function_number = 28; function_number < 32; function_number++) begin
+      add_function(function_number, 2, 1'b0, 12'h0);
+      add_queues(filler, function_number, 2);
+    end
+    filler = filler[0:FETCH_SLOTS-1-parked_lines];
+    setup_queues(filler, 5, 4, 31, 1'b0);
+    foreach (filler[i])
+      dma.post(filler[i], 4);
+    wait_doorbells();
+    run_cycles(200);
+    foreach (filler[i])
+      if (model.queue_fetches[filler[i]] != 1)
+        fail($sformatf("queue %0d has %0d first fetches outstanding, expected 1", filler[i],
+                       model.queue_fetches[filler[i]]));
+    note($sformatf("%0d first fetches outstanding beside the parked lines", model.fetches_in_flight));
+
+    // No fetch waits, so no staged line may be reclaimed
+    run_cycles(300);
+    read_expect(TABLE_QUEUE, 208, FIELD_STATUS, 32'(parked_lines) << 8, 32'h0000_3F00);
+    wait_config();
+    fetch.round_trip = workload_round_trip;
+    void'(fetch.release_all(fetch.cycle + 1));
+    run_cycles(200);
 
     phase("reclaim against a fill");
     set_round_trip(20, 0);
@@ -1191,9 +1377,16 @@ module kingklip_rxq_tb;
         @(posedge core_clk);
       repeat (4)
         send_frame(queue);
-      run_cycles(300);
+      quiesce();
+
+      // Take the rest of the line, since work ahead of the fill may delay it, which the model judges
+      for (int extra = 0; extra < 4 && model.queue_deliveries[queue] < delivered + 4; extra++) begin
+        send_frame(queue);
+        quiesce();
+      end
+      run_cycles(200);
       if (model.queue_deliveries[queue] != delivered + 4)
-        fail($sformatf("queue %0d: %0d of 4 frames after its line returned got descriptors", queue,
+        fail($sformatf("queue %0d: %0d of the 4 descriptors of its returned line delivered", queue,
                        model.queue_deliveries[queue] - delivered));
       if (model.queue_requests[queue] != requests_before + 1)
         fail($sformatf("queue %0d fetched its line %0d times", queue, model.queue_requests[queue] - requests_before));
@@ -1358,6 +1551,9 @@ module kingklip_rxq_tb;
     logic [7:0] drain_tags [$];
     int delivered;
     int held [$];
+    int swept [$];
+    int staged [$];
+    logic [7:0] status_tag;
     int requests_before;
     int waited;
     longint resumed;
@@ -1490,6 +1686,78 @@ module kingklip_rxq_tb;
     run_cycles(800);
     if (model.queue_deliveries[117] == delivered)
       fail("no deliveries on queue 117 after it was enabled again");
+
+    phase("disable as a fetch returns");
+    quiesce();
+    fetch.reorder = 1'b0;
+    swept.push_back(119);
+    for (int offset = 0; offset < 10; offset++) begin
+      setup_queues(swept, 5, 4, 31, 1'b0);
+      fetch.set_special_ring(ring_base(119, generation[119]), 5, 100000);
+      requests_before = model.queue_requests[119];
+      dma.post(119, 4);
+      waited = 0;
+      while (model.queue_requests[119] == requests_before && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail("queue 119 fetched nothing after its doorbell");
+      tag = post_config(KIND_WRITE, TABLE_QUEUE, 119, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+      dma.stop_ring(119);
+      while (tag_accepted[tag] < 0)
+        @(posedge core_clk);
+
+      // Return the line from the cycle that takes the disable word to nine cycles after it
+      if (fetch.release_special_ring(tag_accepted[tag] + longint'(offset)) != 1)
+        fail("queue 119 has no held fetch to return");
+      wait_response(tag);
+    end
+    note("line returned at ten offsets from a disable");
+
+    // Hand out the first line of a new ring
+    delivered = model.queue_deliveries[119];
+    setup_queues(swept, 5, 4, 24, 1'b1);
+    wait_doorbells();
+    run_cycles(700);
+    repeat (4)
+      send_frame(119);
+    quiesce();
+    if (model.queue_deliveries[119] != delivered + 4)
+      fail($sformatf("queue 119 on its new ring delivered %0d of 4 frames", model.queue_deliveries[119] - delivered));
+
+    phase("disable with lines staged");
+    staged.push_back(118);
+    set_round_trip(40, 0);
+    start_traffic(staged, 1000);
+    run_cycles(400);
+    meta.traffic = 1'b0;
+    run_cycles(200);
+    status_tag = post_config(KIND_READ, TABLE_QUEUE, 118, FIELD_STATUS, 32'h0, int'(STATUS_DONE));
+    wait_response(status_tag);
+    note($sformatf("queue 118 holds %0d cached and %0d lines ahead", responses[status_tag][2:0],
+                   responses[status_tag][13:8]));
+    if (responses[status_tag][13:8] == 0)
+      fail("queue 118 has no line staged before its disable");
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, 118, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    dma.stop_ring(118);
+    wait_response(tag);
+
+    // Offer frames before and after the first line of the new ring returns
+    delivered = model.queue_deliveries[118];
+    setup_queues(staged, 5, 4, 24, 1'b1);
+    send_frame(118);
+    send_frame(118);
+    quiesce();
+    run_cycles(300);
+    for (int i = 0; i < 12; i++) begin
+      send_frame(118);
+      run_cycles(20);
+    end
+    quiesce();
+    note($sformatf("queue 118 on its new ring: %0d deliveries", model.queue_deliveries[118] - delivered));
+    if (model.queue_deliveries[118] - delivered < 8)
+      fail("queue 118 delivered fewer than 8 frames on its new ring");
     check_counters();
   endtask
 
@@ -1889,6 +2157,13 @@ module kingklip_rxq_tb;
     meta.send(frame_word(mac_old, 1'b0, 12'h0, 14'd100, 32'h1, 19'h14));
     meta.send(frame_word(48'h0200_3333_4444, 1'b0, 12'h0, 14'd100, 32'h1, 19'h15));
     quiesce();
+
+    // Move way 2 to another MAC of the set, so that only way 3 matches
+    post_filter(index + 2, mac_old ^ 48'h0000_0000_0303, 1'b0, 12'h0, 10, 0);
+    wait_config();
+    meta.send(frame_word(mac_old, 1'b0, 12'h0, 14'd100, 32'h2, 19'h16));
+    meta.send(frame_word(mac_old ^ 48'h0000_0000_0303, 1'b0, 12'h0, 14'd100, 32'h3, 19'h17));
+    quiesce();
     set_default_function(12, 1);
     status_queue = '{48};
     setup_queues(status_queue, 5, 4, 16, 1'b1);
@@ -1996,6 +2271,54 @@ module kingklip_rxq_tb;
   endtask
 
   // Send frames round the queues, which must deliver unless their queue is closed
+  // Read the queues' cache state under traffic and hold it to the demand rule
+  // A prefetch is allowed only while the descriptors held do not exceed the demand, so no queue
+  // holds more than its demand plus one line, and none has more than FETCH_SLOTS - 4 lines ahead.
+  task automatic check_prefetch_bound(input int queues[$], inout int most_above);
+    logic [7:0] tags [$];
+    foreach (queues[i])
+      tags.push_back(post_config(KIND_READ, TABLE_QUEUE, queues[i], FIELD_STATUS, 32'h0, int'(STATUS_DONE)));
+    foreach (tags[i]) begin
+      int cached;
+      int ahead;
+      int demand;
+      wait_response(tags[i]);
+      cached = int'(responses[tags[i]][2:0]);
+      ahead = int'(responses[tags[i]][13:8]);
+      demand = model.demand_bound(queues[i], tag_accepted[tags[i]], demand_window);
+      if (demand > DEMAND_LIMIT)
+        demand = DEMAND_LIMIT;
+      if (cached + 4 * ahead - demand > most_above)
+        most_above = cached + 4 * ahead - demand;
+      if (cached + 4 * ahead > demand + 4 || ahead > FETCH_SLOTS - 4)
+        fail($sformatf("queue %0d holds %0d cached and %0d lines ahead with a demand of at most %0d", queues[i],
+                       cached, ahead, demand));
+    end
+  endtask
+
+  // Offer frames until every queue has delivered once
+  task automatic deliver_once(int queues[$]);
+    int delivered_before [256];
+    int missing;
+    foreach (queues[i])
+      delivered_before[queues[i]] = model.queue_deliveries[queues[i]];
+    for (int round = 0; round < 4; round++) begin
+      missing = 0;
+      foreach (queues[i])
+        if (model.queue_deliveries[queues[i]] == delivered_before[queues[i]]) begin
+          send_frame(queues[i]);
+          missing++;
+        end
+      if (missing == 0)
+        break;
+      quiesce();
+      run_cycles(150);
+    end
+    foreach (queues[i])
+      if (model.queue_deliveries[queues[i]] == delivered_before[queues[i]])
+        fail($sformatf("queue %0d delivered nothing in four frames", queues[i]));
+  endtask
+
   task automatic probe_queues(int queues[$], int closed[$], int rounds);
     int delivered_before [256];
     logic queue_open [256];
@@ -2026,6 +2349,9 @@ module kingklip_rxq_tb;
     int total;
     int over_share_before;
     int waited;
+    int requests_before;
+    int fetch_waits;
+    int most_above;
     logic settled;
     longint enabled_cycle;
     bring_up();
@@ -2045,9 +2371,31 @@ module kingklip_rxq_tb;
         odds.push_back(queues[i]);
     acks.delay = 8;
     acks.jitter = 8;
-    setup_queues(queues, 6, 16, 32, 1'b1);
+    setup_queues(queues, 6, 16, 32, 1'b0);
 
-    // Let the DMA engine post two chunks on every ring, one ring a cycle
+    // Post one line at a time, so that every other queue's pointer update clears its pending flag
+    phase("one doorbell at a time");
+    fetch_waits = 0;
+    foreach (queues[i]) begin
+      requests_before = model.queue_requests[queues[i]];
+      dma.post(queues[i], 4);
+      waited = 0;
+      while (model.queue_requests[queues[i]] == requests_before && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 300)
+        fail($sformatf("queue %0d fetched nothing within 300 cycles of its doorbell", queues[i]));
+      fetch_waits += waited;
+    end
+    note($sformatf("each queue fetched its line %0d cycles after the doorbell was posted, on average",
+                   fetch_waits / queues.size()));
+
+    // Complete the first chunk and let the DMA engine post a second one on every ring
+    foreach (queues[i]) begin
+      dma.post(queues[i], 12);
+      dma.set_automatic(queues[i], 1'b1);
+    end
     run_cycles(600);
     wait_doorbells();
 
@@ -2073,6 +2421,7 @@ module kingklip_rxq_tb;
 
     phase("traffic over every queue, eight at a time");
     total = 0;
+    most_above = -1000;
     for (int start = 0; start < 32; start++) begin
       group.delete();
       for (int k = 0; k < 8; k++)
@@ -2084,6 +2433,18 @@ module kingklip_rxq_tb;
     end
     if (total != 0)
       fail($sformatf("%0d discards over the groups of eight queues", total));
+
+    // Read the cache state in a second pass, so that the reads leave the first one as it was
+    phase("demand bound of every queue");
+    for (int start = 0; start < 32; start++) begin
+      group.delete();
+      for (int k = 0; k < 8; k++)
+        group.push_back(start + 32 * k);
+      start_traffic(group, 1000);
+      run_cycles(250);
+      check_prefetch_bound(group, most_above);
+    end
+    note($sformatf("held descriptors at most %0d above the demand bound", most_above));
     quiesce();
 
     phase("every queue idle, then busy");
@@ -2120,12 +2481,25 @@ module kingklip_rxq_tb;
                      model.discards[REASON_OVER_SHARE] - over_share_before, model.outstanding_entries()));
       if (model.discards[REASON_OVER_SHARE] == over_share_before)
         fail("no reason 4 discards with every function at weight 1 and the entries held");
+
+      // Offer one frame to every function of the other half, which holds no entry
+      over_share_before = model.discards[REASON_OVER_SHARE];
+      for (int function_number = 1 - half; function_number < 64; function_number += 2)
+        send_frame(function_number * 4 + 1);
+      quiesce();
+      if (model.discards[REASON_OVER_SHARE] != over_share_before)
+        fail($sformatf("%0d reason 4 discards for functions that hold no entry",
+                       model.discards[REASON_OVER_SHARE] - over_share_before));
       acks.paused = 1'b0;
       wait_released(0);
     end
     for (int function_number = 0; function_number < 64; function_number++)
       post_write(TABLE_FUNCTION, function_number, FIELD_WEIGHT, 32'd4);
     wait_config();
+
+    // A frame discarded for its function's share must leave its queue's descriptors alone
+    phase("one delivery from every queue");
+    deliver_once(queues);
 
     phase("even queues disabled");
     disable_queues(evens, queues);

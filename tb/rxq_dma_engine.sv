@@ -144,6 +144,10 @@ module rxq_dma_engine
     ring_ahead[queue] = ahead;
   endfunction
 
+  function automatic void set_automatic(int queue, logic automatic_posting);
+    ring_automatic[queue] = automatic_posting;
+  endfunction
+
   function automatic void stop_ring(int queue);
     ring_active[queue] = 1'b0;
     ring_automatic[queue] = 1'b0;

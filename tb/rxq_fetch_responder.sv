@@ -132,6 +132,33 @@ module rxq_fetch_responder
     special_round_trip = -1;
   endfunction
 
+  // Return the held lines of that ring at one cycle
+  function automatic int release_special_ring(longint due);
+    int count;
+    count = 0;
+    foreach (pending[i])
+      if (pending[i].line_address >= special_first && pending[i].line_address <= special_last) begin
+        pending[i].due = due;
+        count++;
+      end
+    special_round_trip = -1;
+    return count;
+  endfunction
+
+  // Return every held line from one cycle on
+  function automatic int release_all(longint due);
+    foreach (pending[i])
+      if (pending[i].due > due)
+        pending[i].due = due;
+    return pending.size();
+  endfunction
+
+  // Return every credit still held back
+  function automatic void return_credits();
+    foreach (credit_due[i])
+      credit_due[i] = cycle;
+  endfunction
+
   function automatic void grant_credits(int count);
     credits_to_grant += count;
   endfunction

@@ -140,6 +140,30 @@ module rxq_ref_model
   int response_count [256] = '{default: 0};
   int fill_checks = 0;
 
+  // Frames that reached each queue, for the demand it may count
+  localparam int FRAME_DEPTH = 256;
+  longint queue_frame_cycle [256][FRAME_DEPTH];
+  int queue_frame_count [256] = '{default: 0};
+
+  // Work that can go ahead of a fill
+  // A frame that decides a fill, another returned line and a queue register word in its state
+  // cycle each delay a returned line's fill by two cycles. Keep the cycles at which each can
+  // claim the fill's edge: the state cycle of a frame that may take its queue's last cached
+  // descriptor or finds the queue empty, the return of a line, and the state cycle of a queue word.
+  typedef struct packed {
+    longint at;
+    logic [7:0] queue;
+  } competitor_t;
+
+  localparam int PARTIAL_DEPTH = 8;
+  localparam int TAIL_DEPTH = 8;
+  competitor_t fill_competitors[$];
+  int partial_end [256][PARTIAL_DEPTH];
+  int partial_count [256] = '{default: 0};
+  int unsigned tail_seen [256][TAIL_DEPTH];
+  longint tail_seen_cycle [256][TAIL_DEPTH];
+  int tail_count [256] = '{default: 0};
+
   // Write-back timing
   // A line that nothing lets the block hold must leave within RELEASE_SLACK cycles, plus one for
   // an entry written as the line became ready, of the moment that its last entry, its turn and a
@@ -242,6 +266,10 @@ module rxq_ref_model
     answered_disable_sequence = 0;
     streak_count = '{default: 0};
     response_count = '{default: 0};
+    partial_count = '{default: 0};
+    tail_count = '{default: 0};
+    queue_frame_count = '{default: 0};
+    fill_competitors.delete();
     previous_wb_cycle = 0;
     wb_credit_empty_cycle = 0;
     for (int function_number = 0; function_number < 64; function_number++) begin
@@ -462,6 +490,8 @@ module rxq_ref_model
     expected = '0;
     if (expected_by_tag.exists(word.tag))
       fail($sformatf("testbench reused tag %0d while its response is pending", word.tag));
+    if (int'(word.table_number) == TABLE_QUEUE)
+      add_competitor(cycle + 5, int'(word.index[7:0]));
     case (int'(word.table_number))
       TABLE_GLOBAL: begin
         if (index != 0)
@@ -561,8 +591,11 @@ module rxq_ref_model
                 queue_enabled[index] = 1'b1;
                 queue_head[index] = 0;
                 queue_tail[index] = 0;
-                streak_count[index] = 0;
+                streak_accept[index][0] = cycle;
+                streak_count[index] = 1;
                 response_count[index] = 0;
+                partial_count[index] = 0;
+                tail_count[index] = 0;
               end else if (!word.data[0] && queue_enabled[index]) begin
                 streak_count[index] = 0;
                 if (drains_active >= 4)
@@ -761,6 +794,8 @@ module rxq_ref_model
         take_discard(command, route);
       return;
     end
+    queue_frame_cycle[route.queue][queue_frame_count[route.queue] % FRAME_DEPTH] = frame.accept_cycle;
+    queue_frame_count[route.queue]++;
     if (command.function_number != route.function_number || command.queue != route.queue) begin
       fail($sformatf("frame %h goes to function %0d queue %0d, command names function %0d queue %0d (%h)",
                      frame.word, route.function_number, route.queue, command.function_number, command.queue,
@@ -788,6 +823,8 @@ module rxq_ref_model
         streak_accept[route.queue][0] = frame.accept_cycle;
         streak_count[route.queue] = 1;
       end
+      if (command.ring_index[1:0] == 2'd3 || partial_last(route.queue, int'(command.ring_index)))
+        add_competitor(frame.accept_cycle + 5, route.queue);
       take_deliver(command, frame, route);
       return;
     end
@@ -800,10 +837,11 @@ module rxq_ref_model
         if (over_share(route.function_number, -share_slack()))
           fail($sformatf("reason 1 for function %0d that is over its share", route.function_number));
         if (fill_expected(route.queue, frame.accept_cycle))
-          fail($sformatf("queue %0d: reason 1 for a frame accepted %0d or more cycles after a line returned to the empty queue",
-                         route.queue, FILL_DELAY));
+          fail($sformatf("queue %0d: reason 1 for a frame accepted after a line returned to the empty queue had to be filled",
+                         route.queue));
         streak_accept[route.queue][streak_count[route.queue] % STREAK_DEPTH] = frame.accept_cycle;
         streak_count[route.queue]++;
+        add_competitor(frame.accept_cycle + 5, route.queue);
       end
       default:
         fail($sformatf("frame to open queue %0d got discard reason %0d", route.queue, command.reason));
@@ -824,7 +862,7 @@ module rxq_ref_model
       longint discarded;
       longint previous;
       returned = response_cycle[queue][r % RESPONSE_DEPTH];
-      if (!response_only[queue][r % RESPONSE_DEPTH] || returned > accept_cycle - FILL_DELAY)
+      if (!response_only[queue][r % RESPONSE_DEPTH] || accept_cycle < fill_deadline(queue, returned))
         continue;
       if (r > 0 && r == oldest)
         continue;
@@ -836,6 +874,44 @@ module rxq_ref_model
       if (discarded >= 0 && previous < discarded - 3)
         return 1'b1;
     end
+    return 1'b0;
+  endfunction
+
+  // Record work that can claim a fill's edge
+  function automatic void add_competitor(longint at, int queue);
+    competitor_t competitor;
+    competitor.at = at;
+    competitor.queue = 8'(queue);
+    fill_competitors.push_back(competitor);
+    while (fill_competitors.size() > 0 && fill_competitors[0].at < cycle - 1000)
+      void'(fill_competitors.pop_front());
+  endfunction
+
+  // Find the earliest accept cycle at which a frame must see a returned line
+  // Each competitor that can claim the fill's edge between shortly before the response and the
+  // fill moves the fill by two cycles, which may bring in further competitors.
+  function automatic longint fill_deadline(int queue, longint returned);
+    int ahead;
+    int count;
+    ahead = 0;
+    forever begin
+      count = 0;
+      foreach (fill_competitors[i])
+        if (fill_competitors[i].at >= returned - 8 && fill_competitors[i].at <= returned + 6 + 2 * ahead &&
+            !(fill_competitors[i].at == returned && int'(fill_competitors[i].queue) == queue))
+          count++;
+      if (count <= ahead)
+        break;
+      ahead = count;
+    end
+    return returned + longint'(FILL_DELAY + 2 * ahead);
+  endfunction
+
+  // Tell whether a descriptor ends a line fetched only up to the tail
+  function automatic logic partial_last(int queue, int ring_index);
+    for (int i = 0; i < PARTIAL_DEPTH && i < partial_count[queue]; i++)
+      if (partial_end[queue][(partial_count[queue] - 1 - i) % PARTIAL_DEPTH] == ring_index)
+        return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1051,6 +1127,7 @@ module rxq_ref_model
       fail($sformatf("fetch of line %h, which no enabled ring holds", address));
       return;
     end
+    record_partial(found, int'(address - queue_base[found][63:6]));
     fetch_outstanding[tag] = 1'b1;
     fetch_queue[tag] = 8'(found);
     queue_fetches[found]++;
@@ -1059,6 +1136,24 @@ module rxq_ref_model
     trace(found, $sformatf("fetch tag %0d line %0d, %0d outstanding, head %0d tail %0d", tag,
                            address - queue_base[found][63:6], queue_fetches[found], queue_head[found],
                            queue_tail[found]));
+  endfunction
+
+  // Keep the last descriptor of a line that the tail cuts short
+  // The block sees a doorbell later than the port, so every tail of the last few hundred cycles
+  // may be the one that the fetch stopped at.
+  function automatic void record_partial(int queue, int line);
+    int unsigned ring_size;
+    ring_size = 1 << queue_size[queue];
+    for (int i = 0; i < TAIL_DEPTH && i < tail_count[queue]; i++) begin
+      int slot;
+      int unsigned tail;
+      slot = (tail_count[queue] - 1 - i) % TAIL_DEPTH;
+      tail = tail_seen[queue][slot] % ring_size;
+      if (tail_seen_cycle[queue][slot] >= cycle - 400 && int'(tail / 4) == line && tail % 4 != 0) begin
+        partial_end[queue][partial_count[queue] % PARTIAL_DEPTH] = int'(tail) - 1;
+        partial_count[queue]++;
+      end
+    end
   endfunction
 
   // Fetch only lines that hold posted descriptors
@@ -1082,6 +1177,7 @@ module rxq_ref_model
     if (!fetch_outstanding[tag])
       return;
     queue = int'(fetch_queue[tag]);
+    add_competitor(cycle, queue);
     slot = response_count[queue] % RESPONSE_DEPTH;
     response_cycle[queue][slot] = cycle;
     response_only[queue][slot] = queue_fetches[queue] == 1;
@@ -1126,7 +1222,32 @@ module rxq_ref_model
       return;
     end
     queue_tail[queue] = queue_head[queue] + ((int'(doorbell.tail) + ring_size - queue_head[queue] % ring_size) % ring_size);
+    tail_seen[queue][tail_count[queue] % TAIL_DEPTH] = int'(doorbell.tail);
+    tail_seen_cycle[queue][tail_count[queue] % TAIL_DEPTH] = cycle;
+    tail_count[queue]++;
     trace(queue, $sformatf("doorbell tail %0d", doorbell.tail));
+  endfunction
+
+  // Bound the demand that a queue may count at a cycle
+  // A prefetch issued up to one window and a few cycles earlier used the frames of a complete
+  // window that ended then, so take the most frames in any span of one window, plus a cycle at
+  // each end, over the last three windows.
+  function automatic int demand_bound(int queue, longint now, int window);
+    longint times [$];
+    int most;
+    int first;
+    for (int i = queue_frame_count[queue] - 1; i >= 0 && i >= queue_frame_count[queue] - FRAME_DEPTH; i--)
+      if (queue_frame_cycle[queue][i % FRAME_DEPTH] >= now - 3 * longint'(window) - 20)
+        times.push_front(queue_frame_cycle[queue][i % FRAME_DEPTH]);
+    most = 0;
+    first = 0;
+    foreach (times[i]) begin
+      while (times[i] - times[first] > longint'(window) + 1)
+        first++;
+      if (i - first + 1 > most)
+        most = i - first + 1;
+    end
+    return most;
   endfunction
 
   // Test interface
