@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/own_checks.mk
 -include model/model.mk
 
-.PHONY: all ci signoff-bench signoff test picture
+.PHONY: all ci signoff-bench signoff-mutants signoff-coverage signoff test picture
 
 CI_STEPS ?= signoff-bench check-reset-x check-reset-x-fails check-stack check-stack-fails ci-flow ci-flow-fails \
   check-floorplan check-floorplan-fails signoff-early
@@ -30,6 +30,14 @@ signoff: views
 	  $(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/final.odb || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) || status=1; \
 	  exit $$status
+
+# Catch the drawn mutants with the bench, and measure line and branch
+# coverage over every run. Both need every bench run to pass.
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out build/signoff_mutants
+
+signoff-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out build/signoff_coverage
 
 test: signoff-bench
 

@@ -19,10 +19,10 @@ The RTL of commit 5367451 is the current RTL.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 7 discards at a 72-cycle round trip, so sign-off does not take the figure | bench `+test=workload`, 3eb9441 |
-| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 3eb9441 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 2 discards at the 57-cycle workload round trip, so sign-off does not take the figure | bench `+test=workload`, 55d1df1 |
+| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 55d1df1 |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst), RTL of 5367451 |
-| supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); see Open below for the workloads | plan, Throughput against the fetch round trip |
+| supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); workloads at 57 | plan, Throughput against the fetch round trip |
 | outline 4:1 at 52% utilization | 476.3 x 119.1 um core, 51.9% at the floorplan, 55.0% after the clock tree | [placement timing](runs/placement_timing.rst) run 4, RTL of 5367451, flow of 679e2ae |
 | core_clk 850 MHz, placed setup slack no worse than about -59 ps | -49.9 ps placed (78 failing endpoints); +8.1 ps after the clock tree and repair, with placement parasitics | [placement timing](runs/placement_timing.rst) runs 3 and 4 |
 | hold at the fast corner | +5.9 ps after the clock tree and repair (4,074 hold buffers) | [placement timing](runs/placement_timing.rst) run 4 |
@@ -67,14 +67,22 @@ Open:
   gcell overflows at first, 114,916 with routability-driven placement (see
   `runs/first_route_attempt.rst`). Detailed routing, fill, the GDS, the
   views, power, IR drop and the whole sign-off run have therefore not run.
-- Bench runs `workload` and `slots` fail (`signoff/pending`). The plan now
-  supports a 64-cycle round trip, at which the `workload` run loses no frame
-  in its sustained window; the testbench still runs it at 72 cycles. The
-  `slots` run loses frames of a busy queue beside slow queues and of new
-  queues after a traffic shift at every round trip tried, which needs more
-  prefetch slots than 16 gives or a change to the reclaim rule.
-- Coverage and mutants can't be judged while a bench run fails, since both
-  checks need every run to pass first.
+- Bench runs `workload` and `slots` fail (`signoff/pending`); the other ten
+  pass (`signoff run --only lock,design,bench` on 55d1df1). The plan now
+  supports a 64-cycle round trip and the workloads run at 57 cycles, where
+  `workload` loses 2 frames in its sustained window and `slots` loses 18
+  frames of new queues after a traffic shift and 11 of a busy queue beside
+  slow queues. The demand rule keeps no margin, so late prefetches lose
+  frames (Plan, Margin of the demand rule). More prefetch slots than 16
+  give, or a change to the rule, is needed.
+- Coverage and mutants can't be judged by signoff while a bench run fails,
+  since both checks need every run to pass first, so they are not in CI yet
+  (`make signoff-mutants`, `make signoff-coverage`). On a copy in which the
+  three failing zero-discard checks only print, the bench catches 29 of 30
+  and 19 of 20 mutants and covers 99.8% of lines and 99.6% of branches.
+  Two survivors stay (`doc/verification.rst`, Mutants): no reclaim for a
+  waiting prefetch, which the Interface document allows, and bit 4 of one
+  queue's frame count, which needs 16 frames a window on that queue.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 CI takes over an hour, most of it in synthesis and global placement of
@@ -100,6 +108,7 @@ protocol models.
 | `make own-checks` | the own checks alone, on `$(FLOW_BUILD)/final.*` |
 | `make model` | the two Murphi models (outside CI, about nine minutes) |
 | `make signoff-bench` | `signoff run signoff/kingklip_rxq.toml --only lock,design,bench` |
+| `make signoff-mutants`, `make signoff-coverage` | the mutant and coverage checks, which need every bench run to pass |
 
 Make `build/` a link to a folder that you keep, because a stage reruns only
 when the content of its inputs changes. CI starts from an empty `build/`.
