@@ -46,7 +46,7 @@ while {[llength [$scan_enable getITerms]] > 25} {
         set count [llength $group]
         insert_buffer -net [get_nets [$scan_enable getName]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
             -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-            -buffer_name scan_en_tree_${level}_$index -net_name scan_en_tree_${level}_$index
+            -buffer_name scan_en_buffer_${level}_$index -net_name scan_en_net_${level}_$index
         incr index
     }
     puts "detail_place: scan_en tree level $level, [llength $items] loads in [llength $groups] groups"

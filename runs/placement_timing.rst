@@ -95,6 +95,42 @@ after the clock tree closes it:
    cts: pcie_clk worst setup slack 804.6 ps at the slow corner
    cts: worst hold slack 5.9 ps at the fast corner
 
+Early sign-off on the placed database of run 4 (``signoff run --early``)
+passes lock, placement (taps), exceptions, constrained and sdc:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 35 s
+   PASS  exceptions   3 of 3 items passed, 226 s
+   PASS  constrained  19 of 19 items passed, 228 s
+   PASS  sdc          23 of 23 items passed, 230 s
+   figures: timed_endpoints=81798 exceptions=6 excepted_endpoints=68 max_delays_ns=1.176
+
+The own checks ran on the clock-tree database of run 4 (placement
+parasitics, slow corner):
+
+.. code-block:: text
+
+   clock     sinks      count       min       max      skew
+   core_clk  register   19436     163.0     253.1      90.1
+   core_clk  macro         11     214.3     253.1      38.8
+   pcie_clk  register      80      54.2      71.9      17.7
+   slvt-share: PASS, SLVT is 7.5% of 140694 logic cells (10503), limit 25%
+   grid-share: PASS, M6 29.5%, M7 24.1% of the track length taken by the grid
+
+The grid-share check counts the via landings on M6 as well, so it reads
+higher than the 18.3% and 19.1% of the power grid stage. The scan shift
+check could not compile that database's netlist: the ``scan_en`` buffers and
+their nets had been given one name each, and OpenROAD's numbering made some
+buffer and net names equal, which Verilog does not allow. The tree's
+buffers and nets now have names of their own. With that fix, a detailed
+placement of the same netlist shifts 64 bits through each of the 16 chains
+(19,516 flops):
+
+.. code-block:: text
+
+   scan-shift: PASS, 64 bits through each of 16 chains, 19516 flops (153 s)
+
 These slacks use placement parasitics. Routed figures are not available
 yet, since global route of run 4 still overflows (see
 `first_route_attempt.rst`).
