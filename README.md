@@ -27,9 +27,9 @@ The RTL of commit 5367451 is the current RTL.
 | core_clk 850 MHz, placed setup slack no worse than about -59 ps | -49.9 ps placed (78 failing endpoints); +8.1 ps after the clock tree and repair, with placement parasitics | [placement timing](runs/placement_timing.rst) runs 3 and 4 |
 | hold at the fast corner | +5.9 ps after the clock tree and repair (4,074 hold buffers) | [placement timing](runs/placement_timing.rst) run 4 |
 | pcie_clk 500 MHz | +804.6 ps after the clock tree | [placement timing](runs/placement_timing.rst) run 4 |
-| grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, read M6 28.9%, M7 24.1% on an earlier placement | [placement timing](runs/placement_timing.rst) run 4 |
+| grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, reads M6 29.5%, M7 24.1% | [placement timing](runs/placement_timing.rst) run 4 |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | [placement timing](runs/placement_timing.rst) run 4 |
-| SLVT at most 25% of instances | 7.0% after the clock tree | [placement timing](runs/placement_timing.rst) run 4 |
+| SLVT at most 25% of instances | 7.0% of all cells after the clock tree; 7.5% of logic cells by the own check | [placement timing](runs/placement_timing.rst) run 4 |
 | static IR drop at most 3% per rail | not yet run (no routed design) | |
 | nothing above M7 | not yet checked on the design's GDS (no routed design) | |
 
@@ -58,7 +58,11 @@ Closed:
 - Own checks with a failing case each (`scripts/own_checks.mk`): scan shift
   through every chain of a netlist, four-state reset of the control
   outputs, clock skew and insertion delay, SLVT share, grid share and GDS
-  layers. They have run on placed and clock-tree databases only.
+  layers. They have run on placed and clock-tree databases only: on the
+  current RTL the scan shift passes through all 16 chains (e6a63d8), and
+  the clock tree reads 90.1 ps of skew on core_clk and 17.7 ps on pcie_clk
+  with placement parasitics ([placement timing](runs/placement_timing.rst)).
+  The GDS check has run only on a GDS streamed from a placed database.
 
 Open:
 
