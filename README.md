@@ -89,8 +89,12 @@ Open:
   queue's frame count, which needs 16 frames a window on that queue.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
-CI takes over an hour, most of it in synthesis and global placement of
-about 130,000 cells; the specification's aim is 20 minutes.
+`.ci/run` on a fresh clone of 92ab200 passed all 10 steps in 69 minutes, most
+of it in synthesis and global placement of about 140,000 cells (38 minutes
+for the flow check alone); the specification's aim is 20 minutes. Later
+commits change the testbench, the documents, the pending rows and the names
+of the `scan_en` buffers; `make signoff-bench` on 55d1df1 ends SIGNOFF
+PARTIAL with only the two listed bench runs open.
 
 ## Building
 
