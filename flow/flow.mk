@@ -19,7 +19,7 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(TECH_LEF)
 
 .PHONY: platform check-stack check-stack-fails synth floorplan taps pdn scan-swap \
         global-place scan-stitch place check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
-        signoff-early cts global-route detail-route eco fill final gds layout views
+        signoff-early route-probe cts global-route detail-route eco fill final gds layout views
 
 # Seven-metal platform
 platform:
@@ -78,6 +78,11 @@ scan-stitch: global-place
 
 place: scan-stitch
 	$(call openroad_stage,detail_place,$(FLOW_BUILD)/7_scan_stitch.odb flow/reports.tcl,$(FLOW_BUILD)/8_placed.odb)
+
+# Judge a placement by one global route without repair
+route-probe: place
+	$(call openroad_stage,route_probe,$(FLOW_BUILD)/8_placed.odb,$(FLOW_BUILD)/reports/route_probe_congestion.rpt)
+	$(PYTHON) scripts/congestion_map.py $(FLOW_BUILD)/reports/route_probe_congestion.rpt
 
 # Clock tree, routing and fill
 cts: place
