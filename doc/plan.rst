@@ -519,6 +519,22 @@ edge right above its lane. Signals that cross a macro run on M5, M6 or M7.
 Macros keep a halo of at least 2 um, and the band above the row is at least
 14 um tall so that its rows get taps.
 
+Channel widths follow the placed cell area of each unit. The descriptor
+cache's control holds the per-queue state of all 256 queues in registers
+(demand, lines ahead, cached count, idle age, read position and the queue
+flags) with their read multiplexers, and the scheduler's and ring manager's
+per-queue flags sit beside it; together they are about two thirds of the cell
+area, and they get one contiguous channel of about 195 um. Each lane is about
+3% of the cell area (its staging and pair registers), so the lane channels
+are about 20 um wide, and the macros' pins face into them. An east-to-west
+signal can cross a macro's column only on M6 over the macro or in the band
+above the row, and M6 shares its tracks with the grid: channels sized by
+weight alone left the descriptor control spread over five channels, and its
+own nets then crowded the horizontal layers at every macro column. The
+weights stand in ``flow/settings.tcl``, and the run record
+*Floorplan channels* gives the areas and the global-route overflow of each
+variant.
+
 Power, clock and scan
 ---------------------
 

@@ -448,6 +448,52 @@ that arrives before its queue's next line is filled. In that variant of
 flight, the line returns 40 cycles later, and the frame for descriptor 20 is
 accepted 4 cycles after that.
 
+Demand window sweep
+~~~~~~~~~~~~~~~~~~~
+
+The demand window is a register, so a driver could add a margin to it. A
+sweep on the RTL of commit 5367451 (bench of commit 05d8e7f, the binary that
+``signoff run ... --only lock,design,bench`` built, with ``+demand_margin=M``
+added) ran all twelve runs at the 57-cycle round trip for margins of -8, 0,
+4, 8, 12, 16, 24, 32, 56, 128 and 256 cycles, and ``workload`` and
+``slots`` alone for every margin from 0 to 72. No margin passes both:
+
+.. code-block:: text
+
+   margin (window)   workload   slots: new queues / busy queue   queues
+   0 (73)            2          18 / 11                          0
+   8 (81)            2          29 / 8                           0
+   16 (89)           0          45 / 1                           0
+   24 (97)           0          35 / 2                           1
+   32 (105)          7          25 / 3                           8
+   56 (129)          47         7 / 2                            25
+
+``workload`` passes at 16 of the 73 margins from 0 to 72, and its count
+moves between 0 and 3 discards when the margin moves by one cycle, so a
+clean point is the traffic's phase, not a setting. The new queues of
+``slots`` lose at least 7 frames at every margin. The ``IDLE_PERIODS``
+register (1, 2, 4, 8 and 15) changes nothing but the phase of the traffic.
+
+The traces give the causes. After the shift, the 32 new queues each start
+with one line and a frame every 64 cycles, so all of them reach one cached
+descriptor within the same 64 cycles and qualify for a prefetch together.
+Only 12 slots may prefetch, each held about 73 cycles (57 plus the block's
+16); 15 queues got their line by prefetch and 17 ran empty first, and a
+fetch after running empty cannot return within the 64 cycles to the next
+frame. The busy queue beside slow queues finds on average 3.1 slots holding
+staged lines (1.3 in ``workload``), 2 to 4 of them of slow queues; those
+lines can be reclaimed only once four or fewer slots are free, and 5 to 6
+were free at each loss. So no register setting closes either run: that
+needs more prefetch slots, a shorter supported round trip, or a prefetch
+rule for many queues that turn a line together, which is an RTL change.
+
+The same sweep found one more failure, not yet traced: at margins of 12 and
+128 cycles ``single`` stops on the reference model's write-back check ("write-back
+line of queue 132 index 488 held 10 cycles with no continuing entry behind
+it") with no discard. That is a release case that only this traffic phase
+reaches, and it stays a listed weakness until a run with the default window
+reproduces it or a trace explains it.
+
 Mutants
 -------
 

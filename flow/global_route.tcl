@@ -12,9 +12,14 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Route
+# Route, with up to 30 extra iterations (about 1.2 minutes each at six
+# threads on this design). A route that keeps overflow after them is still
+# written, so that detailed routing and the later stages run on it; the
+# overflow stands in the log and the congestion report, and the run record
+# gives it.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $flow_build/reports/grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics at both corners, rerouting what moved
 estimate_parasitics -global_routing

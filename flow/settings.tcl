@@ -21,25 +21,25 @@ set band_min_height 14.0
 # pin side of east means the macro is mirrored so that its pin edge faces east.
 # A channel entry gives the share of the free width that goes to logic there.
 set macro_row {
-    {channel pcie_write          0.6}
+    {channel pcie_write          0.2}
     {macro   doorbell            fakeregfile_32x46 {.}               west}
     {channel doorbell_ring       0}
     {macro   ring_pointers       fakeram_256x64    {pointer}         east}
-    {channel ring_manager        1.5}
+    {channel ring_manager        0.3}
     {macro   tag0                fakeram_256x128   {tag\D*0}         east}
-    {channel classifier          1.5}
+    {channel classifier          0.8}
     {macro   tag1                fakeram_256x128   {tag\D*1}         west}
-    {channel function_pool       0.5}
+    {channel function_pool       0.2}
     {macro   function_pool       fakeram7_256x32   {.}               west}
     {channel pool_lane           0}
     {macro   descriptor0         fakeram_256x128   {lane\W*0\W}      east}
-    {channel lanes01             2.0}
+    {channel lanes01             0.6}
     {macro   descriptor1         fakeram_256x128   {lane\W*1\W}      west}
-    {channel descriptor_control  2.0}
+    {channel descriptor_control  5.95}
     {macro   descriptor2         fakeram_256x128   {lane\W*2\W}      east}
-    {channel lanes23             2.0}
+    {channel lanes23             0.6}
     {macro   descriptor3         fakeram_256x128   {lane\W*3\W}      west}
-    {channel writeback           1.5}
+    {channel writeback           0.9}
     {macro   completion          fakeram_256x128   {writeback|completion} west}
     {channel east_edge           0}
 }

@@ -6,8 +6,13 @@ import struct
 import sys
 import zlib
 
+import os
+
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from unit_labels import label_cells  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -16,21 +21,21 @@ parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--tile", type=int, default=4)
 arguments = parser.parse_args()
 
-# Colours of the units, by instance name prefix
-GROUPS = [
-    ("u_desc_cache.u_lane0", (230, 120, 40)),
-    ("u_desc_cache.u_lane1", (240, 170, 60)),
-    ("u_desc_cache.u_lane2", (230, 120, 40)),
-    ("u_desc_cache.u_lane3", (240, 170, 60)),
-    ("u_desc_cache", (220, 60, 60)),
-    ("u_writeback", (60, 160, 220)),
-    ("u_classifier", (90, 190, 90)),
-    ("u_config", (150, 210, 110)),
-    ("u_ingress", (120, 200, 160)),
-    ("u_ring_manager", (170, 110, 210)),
-    ("u_scheduler", (200, 140, 230)),
-    ("u_doorbell", (240, 220, 80)),
-]
+# Colours of the units, as scripts/unit_labels.py labels the cells
+COLOURS = {
+    "descriptor lane 0": (230, 120, 40),
+    "descriptor lane 1": (240, 170, 60),
+    "descriptor lane 2": (230, 120, 40),
+    "descriptor lane 3": (240, 170, 60),
+    "descriptor control": (220, 60, 60),
+    "writeback": (60, 160, 220),
+    "classifier": (90, 190, 90),
+    "config": (150, 210, 110),
+    "ingress": (120, 200, 160),
+    "ring manager": (170, 110, 210),
+    "scheduler": (200, 140, 230),
+    "doorbell": (240, 220, 80),
+}
 OTHER = (170, 170, 170)
 MACRO = (70, 70, 80)
 STRAP = (235, 235, 235)
@@ -48,6 +53,10 @@ scale = arguments.width / die.dx()
 width = arguments.width
 height = max(1, int(die.dy() * scale))
 print(f"layout_picture: die {die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um, picture {width} x {height}")
+try:
+    label = label_cells(block)
+except ValueError as error:
+    sys.exit(f"layout_picture: {error}")
 
 # Accumulate cell area and colour in each pixel
 area = [[0.0] * width for _ in range(height)]
@@ -61,8 +70,7 @@ for inst in block.getInsts():
         continue
     if master.isFiller() or not inst.isPlaced():
         continue
-    name = inst.getName()
-    tint = next((rgb for prefix, rgb in GROUPS if name.startswith(prefix)), OTHER)
+    tint = COLOURS.get(label.get(inst.getId()), OTHER)
     x = min(width - 1, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale))
     y = min(height - 1, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
     weight = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin())
