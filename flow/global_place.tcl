@@ -26,6 +26,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$scan_enable getNam
 
 # Place for timing at both corners and for routing. Without the routability
 # mode, the channels between the macros overflowed M2 and M4 at global route.
+# The routability mode reads the router's capacity, so it gets the same layer
+# adjustments as global routing.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 global_placement -timing_driven -routability_driven -density 0.60
 
 write_db $flow_build/6_global_place.odb

@@ -66,11 +66,22 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 16,314 (synthesis)
 
+   * - `floorplan_channels`_
+     - detailed placement; route probe
+     - 16
+     - -65.4 (D); -73.6 (F)
+     - -1.42 (D); -3.74 (F)
+     - -13.7 (D); -13.8 (F)
+     - 16,890 (D); 9,767 (F)
+     -
+     - 16,314 (synthesis)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
 .. _first_route_attempt: first_route_attempt.rst
 .. _placement_timing: placement_timing.rst
+.. _floorplan_channels: floorplan_channels.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations. No run has
