@@ -491,24 +491,21 @@ edge, on M4, and blocks M1 to M4. Each macro faces the logic that uses it.
    * - doorbell and ring
      - doorbell FIFO facing west, ring configuration and ring pointers facing
        east
-     - ``pcie_clk`` write side at the west edge, ring manager and scheduler
+     - ``pcie_clk`` write side at the west edge, ring manager
      - ``db_*`` west, ``host_fetch_req_*`` north
    * - classifier
      - tag 0 facing east, tag 1 and function-pool facing west
      - ingress, hash, compare, configuration
      - ``meta_*``, ``rsp_*`` south
-   * - lanes 0 and 1
-     - descriptor 0 facing east, descriptor 1 facing west
-     - both slices, pair mux
-     - fetch data bits 255:0 north
    * - descriptor control
      -
-     - per-queue state, slot table, final mux, command
+     - per-queue state, slot table, scheduler, final mux, command
      - ``host_cmd_*``, fetch response tag north, ``core_clk`` south
-   * - lanes 2 and 3
-     - descriptor 2 facing east, descriptor 3 facing west
-     - both slices, pair mux
-     - fetch data bits 511:256 north
+   * - lanes 0 to 3
+     - descriptor 0 facing east, descriptor 1 facing west, descriptor 2
+       facing east, descriptor 3 facing west
+     - each lane pair's slices and pair mux between its two macros
+     - fetch data north, each quarter over its lane's macro
    * - write-back
      - completion macro facing west
      - acknowledgement bitmap, release, merge
@@ -524,14 +521,19 @@ cache's control holds the per-queue state of all 256 queues in registers
 (demand, lines ahead, cached count, idle age, read position and the queue
 flags) with their read multiplexers, and the scheduler's and ring manager's
 per-queue flags sit beside it; together they are about two thirds of the cell
-area, and they get one contiguous channel of about 195 um. Each lane is about
+area, and they get one contiguous channel of about 195 um. It stands west
+of the four descriptor macros, beside the classifier and the ring manager
+that feed it, and the lane pairs follow it to the east. Each lane is about
 3% of the cell area (its staging and pair registers), so the lane channels
-are about 20 um wide, and the macros' pins face into them. An east-to-west
-signal can cross a macro's column only on M6 over the macro or in the band
-above the row, and M6 shares its tracks with the grid: channels sized by
-weight alone left the descriptor control spread over five channels, and its
-own nets then crowded the horizontal layers at every macro column. The
-weights stand in ``flow/settings.tcl``, and the run record
+are about 20 um wide, and the macros' pins face into them; descriptors 1 and
+2 stand back to back. An east-to-west signal can cross a macro's column
+only on M6 over the macro or in the band above the row, and M6 shares its
+tracks with the grid: channels sized by weight alone left the descriptor
+control spread over five channels, and its own nets then crowded the
+horizontal layers at every macro column. With the control between the lane
+pairs instead, it spilled into the channel of lanes 0 and 1 and pushed
+their logic west of descriptor 0. The weights stand in
+``flow/settings.tcl``, and the run record
 *Floorplan channels* gives the areas and the global-route overflow of each
 variant.
 

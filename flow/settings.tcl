@@ -31,11 +31,11 @@ set macro_row {
     {macro   tag1                fakeram_256x128   {tag\D*1}         west}
     {channel function_pool       0.2}
     {macro   function_pool       fakeram7_256x32   {.}               west}
-    {channel pool_lane           0}
+    {channel descriptor_control  5.95}
     {macro   descriptor0         fakeram_256x128   {lane\W*0\W}      east}
     {channel lanes01             0.6}
     {macro   descriptor1         fakeram_256x128   {lane\W*1\W}      west}
-    {channel descriptor_control  5.95}
+    {channel lanes12             0}
     {macro   descriptor2         fakeram_256x128   {lane\W*2\W}      east}
     {channel lanes23             0.6}
     {macro   descriptor3         fakeram_256x128   {lane\W*3\W}      west}

@@ -12,7 +12,7 @@ density and the placer's view of the routing capacity change.
 .. image:: floorplan_channels.png
    :width: 100%
 
-The picture is variant D at 0.60. Cells are shaded by unit as
+The picture is variant EF, which the flow now uses. Cells are shaded by unit as
 ``scripts/unit_labels.py`` labels them: descriptor control red, lanes
 orange and yellow, write-back blue, classifier dark green, configuration
 light green, scheduler and ring manager purple, doorbell yellow; darker
@@ -83,6 +83,12 @@ Variants
      - -73.6
      - 1,620 / 6,448 / 1,699
      - 9,767
+   * - EF: E, placer sees the router's layer adjustments
+     - as E
+     - 0.60
+     - -87.3
+     - 419 / 541 / 516
+     - 1,531
 
 Variant D gives the control one channel of 196.7 um (x 177.7 to 374.4) and
 each lane pair a channel of 19.8 um. Its overflow sits in the control's
@@ -113,6 +119,30 @@ placer pushes lane 1's logic west of descriptor 0 (its cells' median at
 x 88 um in D and 57 um in F, against the macro at 161 to 178 um), so lane
 1's nets cross two macro columns.
 
+Variant EF combines both changes, and the flow uses it from the commit
+that adds this paragraph on. The control's channel runs from x 120.3 to
+317.1 um, and every lane's cells lie beside its macro (medians at x 342, 369,
+396 and 434 um). The probe overflow falls to 1,531, spread thinly (1,200
+gcells, at most 3 tracks over in one gcell), for 1,620,252 um of wire:
+
+.. code-block:: text
+
+   unit                      cells   area um2  share    x 10%    x 50%    x 90%
+   descriptor control        88122      11124  60.4%    108.4    202.1    294.7
+   writeback                 12872       1815   9.9%    321.1    427.3    454.5
+   descriptor lane 0          2668        610   3.3%    314.1    342.1    353.2
+   descriptor lane 1          2528        599   3.3%    350.5    369.2    395.1
+   descriptor lane 2          2236        570   3.1%    380.9    395.7    402.7
+   descriptor lane 3          2727        618   3.4%    406.1    433.8    443.3
+
+   y\x         0      50     100     150     200     250     300
+    100        0       0       0      59      58       1       0
+     50        6       0       2     396     530      17       3
+      0        0       0      46     143     268       2       0
+
+Its placed setup slack, -87.3 ps (TNS -2.42 ns, 105 endpoints), is left to
+the repair after the clock tree.
+
 Earlier runs of the same netlist, whose databases were not kept, gave
 these probe figures (same probe, same RTL):
 
@@ -127,3 +157,14 @@ these probe figures (same probe, same RTL):
 
 A lower density moves little: the control's channel is already at its
 share of the area, and its congestion is local.
+
+Variant G tried placement regions on variant D: the control and the
+scheduler held to the control's channel, and each lane pair to the columns
+of its two macros, over the core's full height, with the cells labelled as
+above (``dbRegion`` of type inclusive, one group each). The global placer
+gives each region its own bin grid and keeps every other cell out of the
+regions, so the write-back, configuration and ring manager logic lost the
+space beside the control: after global placement the worst setup slack was
+-285.6 ps and the TNS -42.65 ns, against -92.3 ps and -3.62 ns for D at the
+same point. Detailed placement, which runs on one thread, had not ended
+after 42 minutes and was stopped. Regions are therefore not in the flow.
