@@ -188,3 +188,10 @@ reason = "asynchronous PCIe-side reset, asserted at once and released through a 
 
 [power]
 workload = "test=workload"
+
+# Outline fixed at RTL freeze (RTL of commit 5367451): die 480.60 x 123.39 um,
+# core 476.28 x 119.07 um, 51.9% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 59301
+max = 59302
