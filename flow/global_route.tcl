@@ -12,13 +12,14 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Route, with up to 30 extra iterations (about 1.2 minutes each at six
-# threads on this design). A route that keeps overflow after them is still
-# written, so that detailed routing and the later stages run on it; the
-# overflow stands in the log and the congestion report, and the run record
-# gives it.
+# Route, with up to 5 extra iterations. Each takes 1.5 to 2.5 minutes on
+# this design, on one thread; five left 344 gcell overflows, and a run with
+# 30 was still iterating after 24 (First full pass). A route that keeps
+# overflow is still written, so that detailed routing removes the rest and
+# the later stages run on it; the overflow stands in the log, the congestion
+# report and the run record.
 pin_access
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $flow_build/reports/grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics at both corners, rerouting what moved
@@ -29,7 +30,10 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/reports/grt_congestion_repaired.rpt
+# The router takes its options afresh at each call, so the incremental
+# route gets the same iteration limit and keeps its overflow too
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $flow_build/reports/grt_congestion_repaired.rpt
 check_placement -verbose
 
 write_db $flow_build/10_global_route.odb

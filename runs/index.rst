@@ -76,13 +76,25 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 16,314 (synthesis)
 
+   * - `first_full_pass`_
+     - global route and repair (incremental route stopped)
+     - 16
+     - -87.3 placed; +7.8 (clock tree); +2.8 (global route, repaired)
+     - -2.42; 0.0; 0.0
+     - +5.4 (clock tree); +10.0 (global route, repaired)
+     - 1,531 (probe); 344 (global route)
+     -
+     - 16,314 (synthesis)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
 .. _first_route_attempt: first_route_attempt.rst
 .. _placement_timing: placement_timing.rst
 .. _floorplan_channels: floorplan_channels.rst
+.. _first_full_pass: first_full_pass.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
-the gcell overflow of a global route with no extra iterations. No run has
-reached detailed routing yet, so there is no DRC count.
+the gcell overflow of a global route with no extra iterations (the route
+probe) unless marked. No run has reached detailed routing yet, so there is
+no DRC count.

@@ -15,30 +15,32 @@ that the project derives from the installed platform.
 
 Figures come from the runs named, on the commits named. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
-The RTL of commit 5367451 is the current RTL.
+The RTL of commit 5367451 is the current RTL, frozen by the
+[first full pass](runs/first_full_pass.rst).
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 2 discards at the 57-cycle workload round trip, so sign-off does not take the figure | bench `+test=workload`, 55d1df1 |
-| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 55d1df1 |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst), RTL of 5367451 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | the run prints 2.000, but it fails on 2 discards at the 57-cycle workload round trip, so sign-off does not take the figure | bench `+test=workload`, 6a426c3 |
+| accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 6a426c3 |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes: 129,690 cells in all against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check on 6a426c3 |
 | supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); workloads at 57 | plan, Throughput against the fetch round trip |
-| outline 4:1 at 52% utilization | 476.3 x 119.1 um core, 51.9% at the floorplan, 55.0% after the clock tree | [placement timing](runs/placement_timing.rst) run 4, RTL of 5367451, flow of 679e2ae |
-| core_clk 850 MHz, placed setup slack no worse than about -59 ps | -49.9 ps placed (78 failing endpoints); +8.1 ps after the clock tree and repair, with placement parasitics | [placement timing](runs/placement_timing.rst) runs 3 and 4 |
-| hold at the fast corner | +5.9 ps after the clock tree and repair (4,074 hold buffers) | [placement timing](runs/placement_timing.rst) run 4 |
-| pcie_clk 500 MHz | +804.6 ps after the clock tree | [placement timing](runs/placement_timing.rst) run 4 |
-| grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, reads M6 29.5%, M7 24.1% | [placement timing](runs/placement_timing.rst) run 4 |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | [placement timing](runs/placement_timing.rst) run 4 |
-| SLVT at most 25% of instances | 7.0% of all cells after the clock tree; 7.5% of logic cells by the own check | [placement timing](runs/placement_timing.rst) run 4 |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um, 51.9% at the floorplan, 55.1% after the clock tree; a goal on `die_area_um2` in `signoff/kingklip_rxq.toml` | [first full pass](runs/first_full_pass.rst) |
+| core_clk 850 MHz | placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of setup repair there | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
+| hold at the fast corner | +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers | [first full pass](runs/first_full_pass.rst) |
+| pcie_clk 500 MHz | +791.7 ps after the clock tree | [first full pass](runs/first_full_pass.rst) |
+| global route without overflow | 344 gcell overflows after 5 extra iterations (M2 106, M4 132, M6 104, M5 2), against 114,916 on the first floorplan | [first full pass](runs/first_full_pass.rst) |
+| grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, reads M6 29.5%, M7 24.1% | [placement timing](runs/placement_timing.rst) run 4 (the grid has not changed since) |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | floorplan check on the placed database of variant EF |
+| SLVT at most 25% of instances | 7.0% of all cells after the clock tree | [first full pass](runs/first_full_pass.rst) |
 | static IR drop at most 3% per rail | not yet run (no routed design) | |
 | nothing above M7 | not yet checked on the design's GDS (no routed design) | |
 
 ## Status
 
-The design is not signed off, and no run has routed it yet. This commit
-holds the specification, the protocol models, the whole RTL at full size,
-its testbench, the seven-metal platform script, the flow through the GDS
-and hand-off views, and the project's own sign-off checks.
+The design is not signed off, and no run has completed detailed routing.
+This commit holds the specification, the protocol models, the whole RTL at
+full size, its testbench, the seven-metal platform script, the flow through
+the GDS and hand-off views, and the project's own sign-off checks.
 
 Closed:
 
@@ -46,39 +48,48 @@ Closed:
 - Murphi models of the messages and of the pipeline (`make model`): four runs
   pass, three fail and stay in as the listed misses of `doc/models.rst`.
 - RTL of every unit at `FETCH_SLOTS` = 16, lint-clean, read by Verilator and
-  Yosys `read_slang`. Placed setup slack is within the goal (-49.9 ps).
+  Yosys `read_slang`. RTL freeze: the RTL of commit 5367451, with the outline
+  above; a later RTL change needs a reason from a report, a review or a
+  failing test.
 - The seven-metal platform and its subset check; constraints by mode, which
-  pass `signoff run --early` on the placed database; the floorplan and scan
-  check; the crossings of the doorbell FIFO and both resets, listed in
-  `signoff/kingklip_rxq.toml`, which pass signoff's crossings check on a
-  placed database.
-- Clock tree with the macro clock pins on the register tree, scan chains
-  reordered by leaf net and a buffer tree on `scan_en`; setup and hold meet
-  after repair with placement parasitics.
+  passed `signoff run --early` on a placed database
+  ([placement timing](runs/placement_timing.rst)); the floorplan and scan
+  check, which passes on the placed database of the current floorplan.
+- Floorplan channels sized by the units' placed area, with the descriptor
+  cache's control in one channel west of the four descriptor macros
+  ([floorplan channels](runs/floorplan_channels.rst)): the route probe's
+  overflow fell from 114,916 to 1,531.
+- Clock tree with the macro clock pins on the register tree; setup and hold
+  meet after repair with placement parasitics, and setup again after repair
+  with global-route parasitics.
+- On a clock-tree netlist of the current RTL, signoff's size, structure,
+  equiv, rtl and crossings checks pass, and gatesim fails only on the two
+  bench runs that fail on the RTL ([first full pass](runs/first_full_pass.rst)).
 - Own checks with a failing case each (`scripts/own_checks.mk`): scan shift
   through every chain of a netlist, four-state reset of the control
   outputs, clock skew and insertion delay, SLVT share, grid share and GDS
-  layers. They have run on placed and clock-tree databases only: on the
-  current RTL the scan shift passes through all 16 chains (e6a63d8), and
-  the clock tree reads 90.1 ps of skew on core_clk and 17.7 ps on pcie_clk
-  with placement parasitics ([placement timing](runs/placement_timing.rst)).
-  The GDS check has run only on a GDS streamed from a placed database.
+  layers. They have run on placed and clock-tree databases only
+  ([placement timing](runs/placement_timing.rst)).
 
 Open:
 
-- Global route overflows on the horizontal layers (M2, M4, M6) in the
-  channels between the tag, function pool and descriptor macros: 154,391
-  gcell overflows at first, 114,916 with routability-driven placement (see
-  `runs/first_route_attempt.rst`). Detailed routing, fill, the GDS, the
-  views, power, IR drop and the whole sign-off run have therefore not run.
+- Global route keeps 344 overflows after its 5 extra iterations, and the
+  first run with repair was stopped in its incremental route, whose options
+  the flow had left at their defaults (fixed in `flow/global_route.tcl`), so
+  no repaired global-route database has been written yet. Detailed routing,
+  the ECO stage, fill, the GDS, the views, power, IR drop and the whole
+  sign-off run in both modes have not run on the design.
 - Bench runs `workload` and `slots` fail (`signoff/pending`); the other ten
-  pass (`signoff run --only lock,design,bench` on 55d1df1). The plan now
-  supports a 64-cycle round trip and the workloads run at 57 cycles, where
-  `workload` loses 2 frames in its sustained window and `slots` loses 18
-  frames of new queues after a traffic shift and 11 of a busy queue beside
-  slow queues. The demand rule keeps no margin, so late prefetches lose
-  frames (Plan, Margin of the demand rule). More prefetch slots than 16
-  give, or a change to the rule, is needed.
+  pass (`make signoff-bench` on 6a426c3). The workloads run at 57 cycles,
+  90% of the supported 64, where `workload` loses 2 frames in its sustained
+  window and `slots` loses 18 frames of new queues after a traffic shift and
+  11 of a busy queue beside slow queues. No demand window setting closes
+  either run (Verification, Demand window sweep): that needs more prefetch
+  slots than 16, a shorter supported round trip, or an RTL change to the
+  prefetch rule.
+- The same sweep found a write-back check failure of `single` at two
+  demand window margins that the bench does not use, not yet traced
+  (Verification, Demand window sweep).
 - Coverage and mutants can't be judged by signoff while a bench run fails,
   since both checks need every run to pass first, so they are not in CI yet
   (`make signoff-mutants`, `make signoff-coverage`). On a copy in which the
@@ -87,14 +98,11 @@ Open:
   Two survivors stay (`doc/verification.rst`, Mutants): no reclaim for a
   waiting prefetch, which the Interface document allows, and bit 4 of one
   queue's frame count, which needs 16 frames a window on that queue.
+- `.ci/run` has not been run on the commits of this floorplan; it last
+  passed all 10 steps on a fresh clone of 92ab200 (69 minutes, against the
+  specification's aim of 20).
 
 The block is flat, so there is no flat timing across a hierarchy to check.
-`.ci/run` on a fresh clone of 92ab200 passed all 10 steps in 69 minutes, most
-of it in synthesis and global placement of about 140,000 cells (38 minutes
-for the flow check alone); the specification's aim is 20 minutes. Later
-commits change the testbench, the documents, the pending rows and the names
-of the `scan_en` buffers; `make signoff-bench` on 55d1df1 ends SIGNOFF
-PARTIAL with only the two listed bench runs open.
 
 ## Building
 
