@@ -54,7 +54,6 @@ proc find_macro {master pattern} {
 }
 
 set macro_width 0.0
-set channel_weight 0.0
 set placed {}
 foreach entry $macro_row {
     lassign $entry kind role
@@ -63,8 +62,6 @@ foreach entry $macro_row {
         set macro_inst($role) $inst
         set macro_width [expr {$macro_width + [[$inst getMaster] getWidth] / double($dbu)}]
         lappend placed [$inst getName]
-    } else {
-        set channel_weight [expr {$channel_weight + [lindex $entry 2]}]
     }
 }
 foreach entry $macro_stacked {
@@ -87,8 +84,13 @@ foreach role [array names macro_inst] {
     }
 }
 
-# Share the free width among the channels, each at least two halos wide
+# Share the free width among the channels. A channel without a share is two
+# halos and one site wide and holds no rows. A channel with a share holds
+# rows, so it is at least two halos, one strap pitch and one strap width wide,
+# which puts a VDD and a VSS strap across its rails; a channel whose share
+# would be narrower gets that width, and the others share the rest.
 set minimum_channel [expr {ceil(2 * $macro_halo / $site_width + 1) * $site_width}]
+set row_channel [expr {ceil((2 * $macro_halo + $strap_pitch + $strap_width) / $site_width) * $site_width}]
 set minimum_count 0
 foreach entry $macro_row {
     if {[lindex $entry 0] eq "channel" && [lindex $entry 2] == 0} { incr minimum_count }
@@ -96,6 +98,29 @@ foreach entry $macro_row {
 set free_width [expr {$core_width - $macro_width - $minimum_count * $minimum_channel}]
 if {$free_width <= 0} {
     error "floorplan: the macro row is wider than the core"
+}
+set narrow {}
+while 1 {
+    set shared_width [expr {$free_width - [llength $narrow] * $row_channel}]
+    set shared_weight 0.0
+    foreach entry $macro_row {
+        lassign $entry kind role weight
+        if {$kind eq "channel" && $weight > 0 && $role ni $narrow} {
+            set shared_weight [expr {$shared_weight + $weight}]
+        }
+    }
+    set added 0
+    foreach entry $macro_row {
+        lassign $entry kind role weight
+        if {$kind eq "channel" && $weight > 0 && $role ni $narrow && $shared_width * $weight / $shared_weight < $row_channel} {
+            lappend narrow $role
+            set added 1
+        }
+    }
+    if {!$added} break
+}
+if {$shared_width <= 0} {
+    error "floorplan: the channels with rows need more than the free width"
 }
 
 # Place the row from west to east, flush with the core's south edge
@@ -106,7 +131,13 @@ foreach entry $macro_row {
     lassign $entry kind role
     if {$kind eq "channel"} {
         set weight [lindex $entry 2]
-        set width [expr {$weight == 0 ? $minimum_channel : floor($free_width * $weight / $channel_weight / $site_width) * $site_width}]
+        if {$weight == 0} {
+            set width $minimum_channel
+        } elseif {$role in $narrow} {
+            set width $row_channel
+        } else {
+            set width [expr {floor($shared_width * $weight / $shared_weight / $site_width) * $site_width}]
+        }
         set region($role) [list $x [expr {$x + $width}]]
         puts $report [format "channel %-20s x %8.3f to %8.3f  width %7.3f" $role $x [expr {$x + $width}] $width]
         set x [expr {$x + $width}]

@@ -15,7 +15,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 6.40 -offset 1.60
+add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.60
 
 # Drop the rails straight to M7 by via stacks, so M3 to M5 carry only vias.
 # V6 cuts stand 78 nm apart, since pdngen's default 34 nm breaks the deck's
@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns
 # stack lands under it.
 define_pdn_grid -name mesh
 add_pdn_stripe -grid mesh -layer M6 -width 0.16 -spacing 0.65 -pitch 1.62 -offset 0.055
-add_pdn_stripe -grid mesh -layer M7 -width 0.544 -spacing 2.656 -pitch 6.40 -offset 1.60
+add_pdn_stripe -grid mesh -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.60
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Reach each macro's M4 supply pins from the M7 straps above it

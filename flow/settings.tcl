@@ -16,10 +16,19 @@ set core_margin 2.16
 set macro_halo 2.0
 set band_min_height 14.0
 
+# M7 straps, which carry the rails' via stacks: width and pitch of each
+# supply's straps, VDD and VSS half a pitch apart. A channel that holds rows
+# beside a macro must be wide enough for a strap of each supply to cross its
+# rails, or those rails are cut off from the grid.
+set strap_width 0.544
+set strap_pitch 6.40
+
 # Macro row, west to east. A macro entry gives its role, master, a regular
 # expression that picks its instance among that master's, and its pin side; a
 # pin side of east means the macro is mirrored so that its pin edge faces east.
-# A channel entry gives the share of the free width that goes to logic there.
+# A channel entry gives the share of the free width that goes to logic there;
+# a channel with a share holds rows, and is at least two halos plus one strap
+# pitch and one strap width wide.
 set macro_row {
     {channel pcie_write          0.2}
     {macro   doorbell            fakeregfile_32x46 {.}               west}

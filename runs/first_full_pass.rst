@@ -114,6 +114,36 @@ remaining overflow without writing the database. The flow now gives the
 incremental call both, and the stage runs again from the clock-tree
 database at fourteen threads.
 
+Unpowered rows found by CI
+--------------------------
+
+``.ci/run`` on a fresh clone of bc7d2dc (the flow of this run) passed 8 of
+its 10 steps and failed ``ci-flow``: the grid check (``check_power_grid``
+in ``flow/ci_layout.tcl``) found VDD cut in two, PSM-0069, with 35 M1 and 35
+M2 rail pieces unconnected at x 2.16 to 6.70 um, y 2.4 to 20.8 um. That is
+the channel west of the doorbell macro, which variant EF's weight of 0.2
+had made 6.6 um wide: beside the macro its rails are 4.5 um long, and the
+nearest VDD strap on M7 (x 6.688 to 7.232 um) overlaps them by 8 to 18 nm,
+too little for a via. So the rows beside the doorbell macro, where the
+``pcie_clk`` write side sits, had no VDD, and this run's databases from the
+floorplan on cannot be signed off.
+
+The floorplan now gives every channel that holds rows at least two halos,
+one strap pitch and one strap width (10.96 um), so that a VDD and a VSS
+strap cross its rails, and shares the rest of the free width by weight as
+before (``flow/floorplan.tcl``; the strap width and pitch now stand in
+``flow/settings.tcl`` for both the floorplan and the grid). The channels
+west of the doorbell macro, of the ring manager and of the function pool
+grow from 6.6 and 9.9 um to 10.96 um, and the control's channel shrinks from
+196.7 to 190.1 um. On the new floorplan the same grid check passes.
+
+The same CI run also failed ``ci-flow-fails``: its broken case slid tag 1
+20 um west, which overlapped tag 0 in the first floorplan but not in
+variant EF, so the macro check was not shown to fail. The case now moves
+tag 1 onto the middle of tag 0 whatever the channel between them, and on
+the new floorplan both the macro check (DPL-0033) and the VDD check
+(PSM-0069) fail on it.
+
 Not yet run on this design: detailed routing, the ECO stage, fill, the final
 database, the GDS, the views, the own checks on a routed database, power, IR
 drop and the whole sign-off run in both modes.

@@ -5,18 +5,26 @@ read_db $::env(FLOW_BUILD)/4_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slide the second tag macro 20 um west, onto the first, away from the vias
-# that join its supply pins to the grid
+# Slide the second tag macro west until it covers half of the first, away
+# from the vias that join its supply pins to the grid. The distance follows
+# the floorplan, so the macros overlap whatever the channel between them.
+set tags {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {tag\D*1} [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x - 20 * $dbu}] $y
-        $inst setPlacementStatus FIRM
-        puts "layout_broken: moved [$inst getName] 20 um west"
-        set moved $inst
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {tag\D*([01])} [$inst getName]]} {
+        lappend tags $inst
     }
 }
+foreach inst $tags {
+    if {[regexp {tag\D*0} [$inst getName]]} { set first $inst } else { set moved $inst }
+}
+if {![info exists first] || ![info exists moved]} { error "layout_broken: tag macros not found" }
+set first_box [$first getBBox]
+lassign [$moved getLocation] x y
+set target [expr {[$first_box xMin] + [$first_box getDX] / 2}]
+$moved setPlacementStatus PLACED
+$moved setLocation $target $y
+$moved setPlacementStatus FIRM
+puts [format "layout_broken: moved %s %.1f um west, onto %s" [$moved getName] [expr {($x - $target) / double($dbu)}] [$first getName]]
 
 # Take away the VDD vias that land on it
 set box [$moved getBBox]

@@ -98,9 +98,14 @@ Open:
   Two survivors stay (`doc/verification.rst`, Mutants): no reclaim for a
   waiting prefetch, which the Interface document allows, and bit 4 of one
   queue's frame count, which needs 16 frames a window on that queue.
-- `.ci/run` has not been run on the commits of this floorplan; it last
-  passed all 10 steps on a fresh clone of 92ab200 (69 minutes, against the
-  specification's aim of 20).
+- `.ci/run` on a fresh clone of bc7d2dc passed 8 of 10 steps in about 50
+  minutes at four threads (the specification's aim is 20): `ci-flow` found
+  the VDD rails beside the doorbell macro cut off from the grid, and
+  `ci-flow-fails` no longer made its macros overlap. Both are fixed in the
+  flow and the failing case of the next commit, where the grid check and
+  the broken case were run by hand on the new floorplan; `.ci/run` has not
+  run again since ([first full pass](runs/first_full_pass.rst)). The
+  databases of the first full pass come from the flawed floorplan.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
