@@ -6,6 +6,13 @@ this record) through the flow of commit b9b17f1 and its successors,
 floorplan variant EF of *Floorplan channels*, at eight to fourteen threads.
 It is the first run to reach global routing with its repair.
 
+.. image:: first_full_pass.png
+   :width: 100%
+
+The picture is the placed database of the corrected floorplan (see
+*Unpowered rows found by CI* below), shaded by unit as in *Floorplan
+channels*.
+
 Clock tree
 ----------
 
@@ -114,6 +121,31 @@ remaining overflow without writing the database. The flow now gives the
 incremental call both, and the stage runs again from the clock-tree
 database at fourteen threads.
 
+The rerun wrote the repaired global-route database, whose own report reads:
+
+.. code-block:: text
+
+   grt: 152398 standard cells, SLVT 7.3%
+   grt: utilization 55.6% (cells, taps and macros over the core)
+   grt: core_clk worst setup slack -194.4 ps at the slow corner
+   grt: setup TNS -6006.9 ps at the slow corner, 139 core_clk endpoints failing
+   grt: worst hold slack -30.6 ps at the fast corner
+   congestion_map: 494 congested gcells, overflow 563
+
+    worst ps endpoints  start -> end
+     -194.4         1  u_writeback.line_open/QN -> u_writeback.host_wb_valid/D
+     -132.0         2  u_scheduler.fetch_valid/QN -> u_desc_cache.issue_queue[*]/D
+     -114.2         2  u_classifier.stage3_payload[*]/QN -> u_config.data4[*]/D
+     -113.1        16  u_desc_cache.engine_retry_slot[*]/QN -> u_desc_cache.slot_fill_request[*]/D
+
+So the incremental route after repair, with detailed placement's moves and
+five iterations of its own, undid most of the repair: setup fell from
++2.8 ps at the end of repair to -194.4 ps, and the overflow rose from 344 to
+563. The worst path spends 225 ps on one wire between two placement
+buffers of ``line_open``'s net (675 ps of slew at the far end), a net that
+repair had left within its limits on the first route. Repair at global route
+is therefore not yet a reliable estimate of the routed design.
+
 Unpowered rows found by CI
 --------------------------
 
@@ -135,7 +167,21 @@ before (``flow/floorplan.tcl``; the strap width and pitch now stand in
 ``flow/settings.tcl`` for both the floorplan and the grid). The channels
 west of the doorbell macro, of the ring manager and of the function pool
 grow from 6.6 and 9.9 um to 10.96 um, and the control's channel shrinks from
-196.7 to 190.1 um. On the new floorplan the same grid check passes.
+196.7 to 190.1 um. On the new floorplan the same grid check passes, and so
+does the floorplan and scan check on its placed database. Its placement
+(the picture above) and route probe:
+
+.. code-block:: text
+
+   place: 141107 standard cells, SLVT 7.1%
+   place: utilization 53.3% (cells, taps and macros over the core)
+   place: core_clk worst setup slack -132.1 ps at the slow corner
+   place: setup TNS -3299.9 ps at the slow corner, 72 core_clk endpoints failing
+   place: worst hold slack -12.8 ps at the fast corner
+   probe: overflow M2 789, M4 839, M6 724, 2,355 in all (1,707 gcells)
+
+The narrower control channel costs 45 ps of placed slack and 824 more probe
+overflows against variant EF.
 
 The same CI run also failed ``ci-flow-fails``: its broken case slid tag 1
 20 um west, which overlapped tag 0 in the first floorplan but not in

@@ -77,12 +77,12 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 16,314 (synthesis)
 
    * - `first_full_pass`_
-     - global route and repair (incremental route stopped)
+     - global route with repair (variant EF, unpowered rows); detailed placement (corrected floorplan)
      - 16
-     - -87.3 placed; +7.8 (clock tree); +2.8 (global route, repaired)
-     - -2.42; 0.0; 0.0
-     - +5.4 (clock tree); +10.0 (global route, repaired)
-     - 1,531 (probe); 344 (global route)
+     - EF: -87.3 placed; +7.8 (clock tree); -194.4 (global route). Corrected: -132.1 placed
+     - EF: -2.42; 0.0; -6.01. Corrected: -3.30
+     - EF: +5.4 (clock tree); -30.6 (global route). Corrected: -12.8
+     - EF: 1,531 (probe); 563 (global route). Corrected: 2,355 (probe)
      -
      - 16,314 (synthesis)
 

@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![placed layout](runs/placement_timing.png)
+![placed layout](runs/first_full_pass.png)
 
 ## Targets and results
 
@@ -24,13 +24,13 @@ The RTL of commit 5367451 is the current RTL, frozen by the
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, 6a426c3 |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes: 129,690 cells in all against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check on 6a426c3 |
 | supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); workloads at 57 | plan, Throughput against the fetch round trip |
-| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um, 51.9% at the floorplan, 55.1% after the clock tree; a goal on `die_area_um2` in `signoff/kingklip_rxq.toml` | [first full pass](runs/first_full_pass.rst) |
-| core_clk 850 MHz | placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of setup repair there | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
-| hold at the fast corner | +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers | [first full pass](runs/first_full_pass.rst) |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um, 51.9% at the floorplan, 53.3% placed, 55.1% after the clock tree (variant EF); a goal on `die_area_um2` in `signoff/kingklip_rxq.toml` | [first full pass](runs/first_full_pass.rst) |
+| core_clk 850 MHz | current floorplan: placed -132.1 ps (72 failing endpoints). Variant EF: placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of repair there, and -194.4 ps (139 endpoints) after the incremental route that follows repair | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
+| hold at the fast corner | variant EF: +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers, and -30.6 ps after the incremental route | [first full pass](runs/first_full_pass.rst) |
 | pcie_clk 500 MHz | +791.7 ps after the clock tree | [first full pass](runs/first_full_pass.rst) |
-| global route without overflow | 344 gcell overflows after 5 extra iterations (M2 106, M4 132, M6 104, M5 2), against 114,916 on the first floorplan | [first full pass](runs/first_full_pass.rst) |
+| global route without overflow | variant EF: 344 gcell overflows after 5 extra iterations (M2 106, M4 132, M6 104, M5 2), 563 after repair and the incremental route, against 114,916 on the first floorplan; the current floorplan's route probe reads 2,355 against EF's 1,531 | [first full pass](runs/first_full_pass.rst) |
 | grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, reads M6 29.5%, M7 24.1% | [placement timing](runs/placement_timing.rst) run 4 (the grid has not changed since) |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | floorplan check on the placed database of variant EF |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops (0.08% spread), 80 on pcie_clk | floorplan check on the placed databases of variant EF and of the current floorplan |
 | SLVT at most 25% of instances | 7.0% of all cells after the clock tree | [first full pass](runs/first_full_pass.rst) |
 | static IR drop at most 3% per rail | not yet run (no routed design) | |
 | nothing above M7 | not yet checked on the design's GDS (no routed design) | |
@@ -58,10 +58,12 @@ Closed:
 - Floorplan channels sized by the units' placed area, with the descriptor
   cache's control in one channel west of the four descriptor macros
   ([floorplan channels](runs/floorplan_channels.rst)): the route probe's
-  overflow fell from 114,916 to 1,531.
+  overflow fell from 114,916 to 1,531. Every channel that holds rows now
+  also holds a strap of each supply, after CI found rows beside the
+  doorbell macro without VDD; that floorplan passes the grid check and the
+  floorplan and scan check, and its probe reads 2,355.
 - Clock tree with the macro clock pins on the register tree; setup and hold
-  meet after repair with placement parasitics, and setup again after repair
-  with global-route parasitics.
+  meet after repair with placement parasitics (variant EF).
 - On a clock-tree netlist of the current RTL, signoff's size, structure,
   equiv, rtl and crossings checks pass, and gatesim fails only on the two
   bench runs that fail on the RTL ([first full pass](runs/first_full_pass.rst)).
@@ -73,12 +75,13 @@ Closed:
 
 Open:
 
-- Global route keeps 344 overflows after its 5 extra iterations, and the
-  first run with repair was stopped in its incremental route, whose options
-  the flow had left at their defaults (fixed in `flow/global_route.tcl`), so
-  no repaired global-route database has been written yet. Detailed routing,
-  the ECO stage, fill, the GDS, the views, power, IR drop and the whole
-  sign-off run in both modes have not run on the design.
+- Global route on variant EF keeps 563 overflows after repair and its
+  incremental route, and its setup slack there is -194.4 ps: the incremental
+  route after repair undoes most of the repair. That database also has the
+  unpowered rows, and the corrected floorplan has been placed but not yet
+  taken through the clock tree and global route. Detailed routing, the ECO
+  stage, fill, the GDS, the views, power, IR drop and the whole sign-off run
+  in both modes have not run on the design.
 - Bench runs `workload` and `slots` fail (`signoff/pending`); the other ten
   pass (`make signoff-bench` on 6a426c3). The workloads run at 57 cycles,
   90% of the supported 64, where `workload` loses 2 frames in its sustained
@@ -102,7 +105,7 @@ Open:
   minutes at four threads (the specification's aim is 20): `ci-flow` found
   the VDD rails beside the doorbell macro cut off from the grid, and
   `ci-flow-fails` no longer made its macros overlap. Both are fixed in the
-  flow and the failing case of the next commit, where the grid check and
+  flow and the failing case since 7c15b08, where the grid check and
   the broken case were run by hand on the new floorplan; `.ci/run` has not
   run again since ([first full pass](runs/first_full_pass.rst)). The
   databases of the first full pass come from the flawed floorplan.
