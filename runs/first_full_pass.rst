@@ -181,7 +181,22 @@ does the floorplan and scan check on its placed database. Its placement
    probe: overflow M2 789, M4 839, M6 724, 2,355 in all (1,707 gcells)
 
 The narrower control channel costs 45 ps of placed slack and 824 more probe
-overflows against variant EF.
+overflows against variant EF. Its clock tree and repair, with placement
+parasitics:
+
+.. code-block:: text
+
+   cts_before_repair: core_clk worst setup slack -357.0 ps at the slow corner
+   cts_before_repair: worst hold slack -43.7 ps at the fast corner
+   [INFO RSZ-0046] Found 2708 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6017 hold buffers.
+   cts: 151384 standard cells, SLVT 7.1%
+   cts: utilization 55.4% (cells, taps and macros over the core)
+   cts: core_clk worst setup slack -19.1 ps at the slow corner
+   cts: setup TNS -21.1 ps at the slow corner, 3 core_clk endpoints failing
+   cts: worst hold slack 5.4 ps at the fast corner
+
+Its global route had not ended when this record was written.
 
 The same CI run also failed ``ci-flow-fails``: its broken case slid tag 1
 20 um west, which overlapped tag 0 in the first floorplan but not in

@@ -25,8 +25,8 @@ The RTL of commit 5367451 is the current RTL, frozen by the
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes: 129,690 cells in all against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check on 6a426c3 |
 | supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); workloads at 57 | plan, Throughput against the fetch round trip |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um, 51.9% at the floorplan, 53.3% placed, 55.1% after the clock tree (variant EF); a goal on `die_area_um2` in `signoff/kingklip_rxq.toml` | [first full pass](runs/first_full_pass.rst) |
-| core_clk 850 MHz | current floorplan: placed -132.1 ps (72 failing endpoints). Variant EF: placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of repair there, and -194.4 ps (139 endpoints) after the incremental route that follows repair | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
-| hold at the fast corner | variant EF: +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers, and -30.6 ps after the incremental route | [first full pass](runs/first_full_pass.rst) |
+| core_clk 850 MHz | current floorplan: placed -132.1 ps (72 failing endpoints); -19.1 ps after the clock tree and repair (3 endpoints, placement parasitics). Variant EF: placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of repair there, and -194.4 ps (139 endpoints) after the incremental route that follows repair | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
+| hold at the fast corner | current floorplan: +5.4 ps after the clock tree (6,017 hold buffers). Variant EF: +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers, and -30.6 ps after the incremental route | [first full pass](runs/first_full_pass.rst) |
 | pcie_clk 500 MHz | +791.7 ps after the clock tree | [first full pass](runs/first_full_pass.rst) |
 | global route without overflow | variant EF: 344 gcell overflows after 5 extra iterations (M2 106, M4 132, M6 104, M5 2), 563 after repair and the incremental route, against 114,916 on the first floorplan; the current floorplan's route probe reads 2,355 against EF's 1,531 | [first full pass](runs/first_full_pass.rst) |
 | grid on M6 and M7 only, about 20% of their tracks | M6 18.3%, M7 19.1% (strap and spacing width over the core, flow/pdn.tcl); the own check, which also counts the via landings, reads M6 29.5%, M7 24.1% | [placement timing](runs/placement_timing.rst) run 4 (the grid has not changed since) |
@@ -78,8 +78,9 @@ Open:
 - Global route on variant EF keeps 563 overflows after repair and its
   incremental route, and its setup slack there is -194.4 ps: the incremental
   route after repair undoes most of the repair. That database also has the
-  unpowered rows, and the corrected floorplan has been placed but not yet
-  taken through the clock tree and global route. Detailed routing, the ECO
+  unpowered rows, and the corrected floorplan has been taken through the
+  clock tree (-19.1 ps setup, +5.4 ps hold) but not yet through global
+  route. Detailed routing, the ECO
   stage, fill, the GDS, the views, power, IR drop and the whole sign-off run
   in both modes have not run on the design.
 - Bench runs `workload` and `slots` fail (`signoff/pending`); the other ten
