@@ -196,7 +196,26 @@ parasitics:
    cts: setup TNS -21.1 ps at the slow corner, 3 core_clk endpoints failing
    cts: worst hold slack 5.4 ps at the fast corner
 
-Its global route had not ended when this record was written.
+Its global route, with 5 extra iterations, left 946 overflows, and its
+parasitics cost far more slack than variant EF's did (from the stage's log,
+before repair; the stage had not ended when this record was written):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1018932        597003           58.59%             2 /  0 / 258
+   M4             1417019        768458           54.23%             2 /  0 / 410
+   M6             1044913        391810           37.50%             2 /  0 / 276
+   Total          7635738       3168458           41.50%             8 /  0 / 946
+   grt_before_repair: core_clk worst setup slack -331.4 ps at the slow corner
+   grt_before_repair: setup TNS -87097.2 ps at the slow corner, 1104 core_clk endpoints failing
+   grt_before_repair: worst hold slack -70.6 ps at the fast corner
+
+Placement parasitics thus read 300 ps more slack than global-route ones on
+this design, and repair at the clock tree does not see the difference. The
+next runs should judge the placement at global route, find which nets carry
+the loss (long nets across the control's channel, as ``line_open`` above),
+and repair where the estimate holds.
 
 The same CI run also failed ``ci-flow-fails``: its broken case slid tag 1
 20 um west, which overlapped tag 0 in the first floorplan but not in
