@@ -25,7 +25,7 @@ The RTL of commit 5367451 is the current RTL, frozen by the
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes: 129,690 cells in all against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check on 6a426c3 |
 | supported host fetch round trip | 64 cycles at 16 slots (`8 * (16 - 4) - 32`); workloads at 57 | plan, Throughput against the fetch round trip |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um, 51.9% at the floorplan, 53.3% placed, 55.1% after the clock tree (variant EF); a goal on `die_area_um2` in `signoff/kingklip_rxq.toml` | [first full pass](runs/first_full_pass.rst) |
-| core_clk 850 MHz | current floorplan: placed -132.1 ps (72 failing endpoints); -19.1 ps after the clock tree and repair (3 endpoints, placement parasitics). Variant EF: placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of repair there, and -194.4 ps (139 endpoints) after the incremental route that follows repair | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
+| core_clk 850 MHz | current floorplan: placed -132.1 ps (72 failing endpoints); -19.1 ps after the clock tree and repair (3 endpoints, placement parasitics); -331.4 ps (1,104 endpoints) with global-route parasitics before repair, with 946 overflows. Variant EF: placed -87.3 ps; +7.8 ps after the clock tree and repair (placement parasitics); -250.0 ps with global-route parasitics, +2.8 ps at the end of repair there, and -194.4 ps (139 endpoints) after the incremental route that follows repair | [floorplan channels](runs/floorplan_channels.rst) variant EF; [first full pass](runs/first_full_pass.rst) |
 | hold at the fast corner | current floorplan: +5.4 ps after the clock tree (6,017 hold buffers). Variant EF: +5.4 ps after the clock tree (5,253 hold buffers); -78.9 ps with global-route parasitics, closed to its 10 ps margin by 517 more buffers, and -30.6 ps after the incremental route | [first full pass](runs/first_full_pass.rst) |
 | pcie_clk 500 MHz | +791.7 ps after the clock tree | [first full pass](runs/first_full_pass.rst) |
 | global route without overflow | variant EF: 344 gcell overflows after 5 extra iterations (M2 106, M4 132, M6 104, M5 2), 563 after repair and the incremental route, against 114,916 on the first floorplan; the current floorplan's route probe reads 2,355 against EF's 1,531 | [first full pass](runs/first_full_pass.rst) |
