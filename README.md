@@ -102,14 +102,14 @@ Open:
   Two survivors stay (`doc/verification.rst`, Mutants): no reclaim for a
   waiting prefetch, which the Interface document allows, and bit 4 of one
   queue's frame count, which needs 16 frames a window on that queue.
-- `.ci/run` on a fresh clone of bc7d2dc passed 8 of 10 steps in about 50
-  minutes at four threads (the specification's aim is 20): `ci-flow` found
-  the VDD rails beside the doorbell macro cut off from the grid, and
-  `ci-flow-fails` no longer made its macros overlap. Both are fixed in the
-  flow and the failing case since 7c15b08, where the grid check and
-  the broken case were run by hand on the new floorplan; `.ci/run` has not
-  run again since ([first full pass](runs/first_full_pass.rst)). The
-  databases of the first full pass come from the flawed floorplan.
+- CI: `.ci/run` on a fresh clone of 6a446d8, with an empty HOME and four
+  threads, passed all 10 steps in about 56 minutes, most of it in
+  synthesis and global placement (the specification's aim is 20 minutes).
+  The run before it, on bc7d2dc, had failed `ci-flow` on VDD rails beside
+  the doorbell macro cut off from the grid, and `ci-flow-fails` on a broken
+  case that no longer made its macros overlap; 7c15b08 fixed both
+  ([first full pass](runs/first_full_pass.rst)). The databases of variant
+  EF in that record come from the flawed floorplan.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
