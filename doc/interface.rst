@@ -858,6 +858,13 @@ The block settles every meeting of requests on one resource as follows.
        time, and a queue register word in its state cycle holds a returned
        line back, so each of these ahead of a line delays its fill by two
        cycles. A frame that arrives before that fill gets a discard command.
+   * - write-back line address and a ring base or size write
+     - The first entry of a write-back line reads its ring's base from the
+       ring configuration on an odd edge. A ``BASE_LOW``, ``BASE_HIGH`` or
+       ``SIZE`` write to any queue, accepted or refused, takes that edge
+       first, five cycles after the edge that accepts its word. Each such
+       write delays a line that waits for its base by two cycles, and
+       back-to-back writes hold the line for as long as they last.
    * - acknowledgement and release on one entry
      - An acknowledgement in the cycle before the entry would be released
        is seen by the release. An acknowledgement of an entry that is being

@@ -133,7 +133,10 @@ block takes them. It checks the following.
   held for such an entry leaves within 8 cycles of ``MERGE_LIMIT`` after its
   first entry was ready. The 8 cycles allow for the release's read-ahead,
   which reads one entry on each edge without an entry write, so a full line
-  can take 8 cycles at the full frame rate.
+  can take 8 cycles at the full frame rate. Both bounds grow by two cycles
+  for each queue base or size write that takes the ring configuration edge
+  from 8 cycles before that moment to the end of the wait, because the line's
+  base is read on that edge.
 - Fetches use free tags below ``FETCH_SLOTS`` and read only ring lines that
   hold posted descriptors.
 - No link sends more transfers than it has credits.
@@ -249,7 +252,8 @@ after it.
    * - ``+test=writeback``
      - Merging of one queue's runs at two and four cycles, ``MERGE_LIMIT`` 0,
        255 with frames twenty cycles apart (no line may be held) and 6 with
-       acknowledgements out of order (lines cut at the limit), a 200-cycle
+       acknowledgements out of order (lines cut at the limit), a line whose
+       base read waits behind 12 refused base writes, a 200-cycle
        credit gap and an acknowledgement delay spike at line rate (0.35
        frames a cycle) with the backlog drained, and reason 4 for two
        functions with weights 4 and 12.
@@ -487,12 +491,16 @@ were free at each loss. So no register setting closes either run: that
 needs more prefetch slots, a shorter supported round trip, or a prefetch
 rule for many queues that turn a line together, which is an RTL change.
 
-The same sweep found one more failure, not yet traced: at margins of 12 and
-128 cycles ``single`` stops on the reference model's write-back check ("write-back
-line of queue 132 index 488 held 10 cycles with no continuing entry behind
-it") with no discard. That is a release case that only this traffic phase
-reaches, and it stays a listed weakness until a run with the default window
-reproduces it or a trace explains it.
+The same sweep found one more failure: at margins of 12 and 128 cycles
+``single`` stopped on the reference model's write-back check ("write-back line
+of queue 132 index 488 held 10 cycles with no continuing entry behind it")
+with no discard. A trace showed three ring base and size writes of queue 176
+taking the ring configuration edge on which that line reads its base, as the
+Plan's macro port schedule gives them precedence, so the line waited 6 cycles
+longer. The check had allowed no time for this. It now adds two cycles for
+each such write, the Interface document states the delay, and ``writeback``
+has a phase that holds a line behind 12 refused base writes. With that check,
+``single`` passes at both margins.
 
 Mutants
 -------

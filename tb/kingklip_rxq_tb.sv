@@ -1862,6 +1862,7 @@ module kingklip_rxq_tb;
     int baseline;
     int waited;
     int held_before;
+    int behind_before;
     int over_share_before;
     bring_up();
 
@@ -1906,6 +1907,26 @@ module kingklip_rxq_tb;
     if (model.held_lines == held_before)
       fail("no write-back line was held for a continuing entry");
     post_write(TABLE_GLOBAL, 0, FIELD_MERGE_LIMIT, 32'd16);
+
+    phase("line address behind ring writes");
+    run_cycles(200);
+    behind_before = model.lines_behind_ring_writes;
+    // Hold back the acknowledgements
+    acks.paused = 1'b1;
+    run_cycles(24);
+    // Release them behind refused base writes
+    // A refused write still takes the odd edge of the ring configuration macro on which the
+    // next line reads its base, so that line waits until the writes end.
+    for (int i = 0; i < 12; i++)
+      write_status(TABLE_QUEUE, 136, FIELD_BASE_LOW, 32'h0, STATUS_REFUSED);
+    while (meta.backlog() > 10)
+      @(posedge core_clk);
+    acks.paused = 1'b0;
+    run_cycles(200);
+    // Check that a line waited
+    note($sformatf("%0d lines waited behind ring writes", model.lines_behind_ring_writes - behind_before));
+    if (model.lines_behind_ring_writes == behind_before)
+      fail("no write-back line waited for its address behind a ring base write");
     quiesce();
 
     phase("credit gap at line rate");

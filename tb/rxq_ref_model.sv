@@ -176,6 +176,14 @@ module rxq_ref_model
   int max_closed_wait = 0;
   int max_held_excess = -1000;
 
+  // Ring configuration writes
+  // A base or size write to a queue, taken or refused, owns the odd edge of the ring
+  // configuration macro at its edge 5. That edge otherwise reads the line address of the next
+  // write-back line, so each such write while a line waits for its address delays it by two
+  // cycles. Keep the edges that these writes claim.
+  longint ring_write_edges[$];
+  int lines_behind_ring_writes = 0;
+
   // Functions
   logic [3:0] weight [64] = '{default: 4'd4};
 
@@ -272,6 +280,7 @@ module rxq_ref_model
     fill_competitors.delete();
     previous_wb_cycle = 0;
     wb_credit_empty_cycle = 0;
+    ring_write_edges.delete();
     for (int function_number = 0; function_number < 64; function_number++) begin
       weight[function_number] = 4'd4;
       held_by_function[function_number] = 0;
@@ -492,6 +501,9 @@ module rxq_ref_model
       fail($sformatf("testbench reused tag %0d while its response is pending", word.tag));
     if (int'(word.table_number) == TABLE_QUEUE)
       add_competitor(cycle + 5, int'(word.index[7:0]));
+    if (write && int'(word.table_number) == TABLE_QUEUE && index < 256 &&
+        (field == FIELD_BASE_LOW || field == FIELD_BASE_HIGH || field == FIELD_SIZE))
+      add_ring_write(cycle + 5);
     case (int'(word.table_number))
       TABLE_GLOBAL: begin
         if (index != 0)
@@ -1057,10 +1069,36 @@ module rxq_ref_model
       full_lines_seen++;
   endfunction
 
+  // Record the edge that a base or size write takes
+  function automatic void add_ring_write(longint at);
+    while (ring_write_edges.size() > 0 && ring_write_edges[0] < cycle - 256)
+      void'(ring_write_edges.pop_front());
+    ring_write_edges.push_back(at);
+  endfunction
+
+  // Delay a line by the ring writes around the moment it could leave
+  // Count the writes from 8 cycles before that moment up to the end of the allowed wait, and
+  // widen the wait by two cycles for each until no further write falls within it.
+  function automatic int ring_write_delay(longint ready);
+    int count;
+    int found;
+    count = 0;
+    forever begin
+      found = 0;
+      foreach (ring_write_edges[i])
+        if (ring_write_edges[i] >= ready - 8 && ring_write_edges[i] <= ready + RELEASE_SLACK + 1 + 2 * count)
+          found++;
+      if (found <= count)
+        break;
+      count = found;
+    end
+    return 2 * count;
+  endfunction
+
   // Check when a write-back line leaves
   // The line may be held open only while the next entry in command order was written in time
   // and continues the run, and never beyond MERGE_LIMIT. An entry is written one cycle before
-  // its command is seen.
+  // its command is seen. Ring writes that take the line address edge add to both bounds.
   function automatic void check_release_time(int count, longint last_ack);
     entry_t first;
     entry_t last;
@@ -1071,6 +1109,8 @@ module rxq_ref_model
     longint limit_end;
     logic continues;
     logic hold_allowed;
+    int held_delay;
+    int closed_delay;
     first = entries[0];
     last = entries[count - 1];
     turn = previous_wb_cycle + 1;
@@ -1085,6 +1125,10 @@ module rxq_ref_model
                   next.ring_index[15:2] == last.ring_index[15:2];
     end
     hold_allowed = merge_limit != 0 && continues && next.command_cycle - 1 <= all_ready + RELEASE_SLACK;
+    closed_delay = ring_write_delay(all_ready);
+    held_delay = ring_write_delay(first_ready);
+    if (closed_delay > held_delay)
+      held_delay = closed_delay;
     limit_end = first_ready + longint'(merge_limit);
     if (all_ready > limit_end)
       limit_end = all_ready;
@@ -1092,16 +1136,20 @@ module rxq_ref_model
       held_lines++;
       if (int'(cycle - limit_end) > max_held_excess)
         max_held_excess = int'(cycle - limit_end);
-      if (cycle > limit_end + RELEASE_SLACK)
-        fail($sformatf("write-back line of queue %0d index %0d held %0d cycles past MERGE_LIMIT %0d", first.queue,
-                       first.ring_index, cycle - limit_end, merge_limit));
+      if (cycle > limit_end + RELEASE_SLACK && held_delay > 0)
+        lines_behind_ring_writes++;
+      if (cycle > limit_end + RELEASE_SLACK + longint'(held_delay))
+        fail($sformatf("write-back line of queue %0d index %0d held %0d cycles past MERGE_LIMIT %0d, %0d allowed for ring writes",
+                       first.queue, first.ring_index, cycle - limit_end, merge_limit, held_delay));
     end else begin
       closed_lines++;
       if (int'(cycle - all_ready) > max_closed_wait)
         max_closed_wait = int'(cycle - all_ready);
-      if (cycle > all_ready + RELEASE_SLACK + 1)
-        fail($sformatf("write-back line of queue %0d index %0d held %0d cycles with no continuing entry behind it",
-                       first.queue, first.ring_index, cycle - all_ready));
+      if (cycle > all_ready + RELEASE_SLACK + 1 && closed_delay > 0)
+        lines_behind_ring_writes++;
+      if (cycle > all_ready + RELEASE_SLACK + 1 + longint'(closed_delay))
+        fail($sformatf("write-back line of queue %0d index %0d held %0d cycles with no continuing entry behind it, %0d allowed for ring writes",
+                       first.queue, first.ring_index, cycle - all_ready, closed_delay));
     end
     previous_wb_cycle = cycle;
   endfunction
