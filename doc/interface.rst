@@ -954,4 +954,9 @@ of about 1,000 with 32 queues, and 21 of about 2,000 for one busy queue
 beside 16 slow ones (see the Plan, Margin of the demand rule). At the
 testbench's workload round trip of 57 cycles the 16 shared queues lost 2
 frames, and at 48, 51, 54, 56 and 64 cycles none. The losses come and go
-with the phase of the traffic, because the rule keeps no margin.
+with the phase of the traffic, because the rule keeps no margin. Moved
+against the window counter, the same traffic loses frames at some phase at
+most round trips up to 64 cycles, and 32 queues that turn a line together
+lose frames at every round trip from 18 cycles up. At 16 slots the block
+therefore does not hold the sustained rate robustly at the round trip
+stated above (see the Verification document, Round trip and phase sweep).

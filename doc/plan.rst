@@ -335,7 +335,10 @@ An earlier version of this plan left the time to the request out and supported
 80 cycles at 16 slots. At 72 cycles the ``workload`` run lost 7 of about
 3,000 frames in its sustained window. At 57 cycles it loses 2, and at 48 to
 56 and at 64 cycles none, so the shorter round trip lowers the losses
-without removing them.
+without removing them. A later sweep that also moved the traffic's phase
+found no round trip at which every workload holds (Verification, Round trip
+and phase sweep). Queues that turn a line together need their fetches within
+one frame interval, and with 12 prefetch slots the late ones miss it.
 
 That budget leaves no time for a line to wait staged, so a queue must fetch
 just ahead of its use. A prefetch is therefore allowed only while the

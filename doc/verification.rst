@@ -502,6 +502,65 @@ each such write, the Interface document states the delay, and ``writeback``
 has a phase that holds a line behind 12 refused base writes. With that check,
 ``single`` passes at both margins.
 
+Round trip and phase sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second sweep looked for a round trip that the block does sustain, so that
+the Interface document could state it. It ran every run on the bench of
+commit df8d6d4 at each round trip from 24 to 64 cycles with
+``+round_trip_percent``, and ``workload``, ``single`` and ``slots`` from 4 to
+23, with the window rule of the Interface document (round trip plus 16).
+Seeds 2 to 4 gave exactly the results of seed 1, because the seed sets only
+the start values and the traffic streams are fixed. The phase of the traffic
+against the block's free-running window counter was moved instead, by a copy
+of the bench that waits 1 to 15 more cycles after each doorbell wait.
+
+No round trip passes every run at every phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phases passed (of 16)
+   * - ``slots``
+     - 8 at most, at round trips of 4 to 17 cycles, and none from 18 to 64
+   * - ``workload``
+     - all at 4 to 9, 12, 16 to 22, 24, 32, 48 to 51 and 64 cycles, 5 at 57
+   * - ``single``
+     - all at 12, 16 to 20, 22, 27, 29 to 32, 34, 40 to 43, 49, 52, 53, 55 to 57,
+       59 and 64 cycles, none at 47
+   * - ``queues`` (its own 40-cycle round trip)
+     - 6
+   * - the other eight runs
+     - 16
+
+The ``queues`` run passes in sign-off only at the bench's own phase. It loses
+1 to 32 frames in "traffic over every queue, eight at a time" at 10 of the 16
+phases; that loss was not traced.
+
+The traces of ``slots`` explain its new queues. A fetch issued after a cache
+runs dry delivered the next frame in time in 1,687 of 1,688 cases with
+``t_e + L + 9 <= 64``, where ``t_e`` is the wait from the frame that took the
+last descriptor to the request, and never otherwise (742 cases). The 32 new
+queues turn a line within one 64-cycle interval, their fetches leave one every
+4.6 to 5.0 cycles, and only 12 slots may prefetch, so the queues that miss a
+prefetch wait up to 44 cycles for their request. That bounds the round trip
+for this pattern to ``64 - 9 - 44 = 11`` cycles, and only with a window of at
+least 64 cycles, which the window rule gives from 48 cycles up. A window
+shorter than a queue's frame interval can count none of its frames, so the
+queue cannot prefetch and a line that it has staged can be reclaimed.
+
+With the window held at 64 cycles or more, which the Interface document's
+rule does not allow, all twelve runs pass at the bench's own phase at 10 and
+at 13 to 25 cycles, but ``slots`` still fails at some phases from 12 cycles
+up, and ``single`` and ``queues`` at a few. The block at 16 slots therefore
+sustains none of the specified workloads robustly, at any round trip. The
+supported round trip that the Interface document states (64 cycles) is not
+met, and the pending rows of ``workload`` and ``slots`` name this sweep.
+Closing it needs an RTL change: a cache that holds a second line for each
+queue, so that a prefetched line leaves its slot when it arrives, or more
+prefetch slots than the cell-count rule allows.
+
 Mutants
 -------
 
