@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns
 # rails and never cross them. Each strap lies midway between two rails, so no
 # stack lands under it.
 define_pdn_grid -name mesh
-add_pdn_stripe -grid mesh -layer M6 -width 0.16 -spacing 0.65 -pitch 1.62 -offset 0.055
+add_pdn_stripe -grid mesh -layer M6 -width 0.16 -spacing 3.08 -pitch 6.48 -offset 0.055
 add_pdn_stripe -grid mesh -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.60
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
 
