@@ -10,7 +10,7 @@ if {![grt::have_routes]} { error "detail_route: the database holds no global rou
 # At most 30 search-and-repair iterations: on this design each later one
 # takes many minutes, and the violations that remain stand in the DRC report
 # and the run record.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -droute_end_iter 30 \
     -output_drc $flow_build/reports/drt_drc.rpt \
     -drc_report_iter_step 5 \

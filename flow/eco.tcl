@@ -52,7 +52,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $flow_build/reports/eco_drc.rpt \
     -verbose 1
 
