@@ -29,9 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold first and then setup, with the routed parasitics
+# Setup repair only resizes, swaps Vt and swaps pins: buffer moves build their
+# trees from global routes, which a routed database does not hold (RSZ-0074).
 global_route -start_incremental
 if {$hold < 0} { repair_timing -hold -hold_margin 10 -allow_setup_violations }
-if {$setup < 0} { repair_timing -setup -repair_tns 100 }
+if {$setup < 0} { repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning }
 detailed_placement
 
 # Destroy the wires of every net on a new, moved or resized cell, so that
@@ -51,7 +53,8 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_build/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $flow_build/reports/eco_congestion.rpt
 detailed_route \
     -output_drc $flow_build/reports/eco_drc.rpt \
     -verbose 1
