@@ -55,7 +55,10 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $flow_build/reports/eco_congestion.rpt
+# Stop after 10 iterations: in the first route, each iteration after the
+# thirteenth took two minutes for one or two violations
 detailed_route \
+    -droute_end_iter 10 \
     -output_drc $flow_build/reports/eco_drc.rpt \
     -verbose 1
 
