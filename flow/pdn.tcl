@@ -26,9 +26,10 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns
 # Add the M6 straps in a grid of their own. Within the rails' grid, pdngen
 # would route the rails' stacks through M6 straps, which run parallel to the
 # rails and never cross them. Each strap lies midway between two rails, so no
-# stack lands under it.
+# stack's M6 landing touches it: at an offset of 0.055 the VDD straps lay on
+# VSS rails' landings and shorted the supplies.
 define_pdn_grid -name mesh
-add_pdn_stripe -grid mesh -layer M6 -width 0.16 -spacing 3.08 -pitch 6.48 -offset 0.055
+add_pdn_stripe -grid mesh -layer M6 -width 0.16 -spacing 3.08 -pitch 6.48 -offset 0.135
 add_pdn_stripe -grid mesh -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset 1.60
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.078 0.078}
 
