@@ -426,6 +426,7 @@ def main():
     if low and high and (low != 2 or high != TOP_LAYER):
         fail(f"block routing layers {low} to {high}, expected M2 to M7")
     routed = 0
+    pin_access = 0
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
@@ -437,15 +438,23 @@ def main():
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
         routed += 1
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(wire)
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getType() == "ROUTING" and not 2 <= layer.getRoutingLevel() <= TOP_LAYER:
+        # Count M1 apart: the router reaches the cells' M1 pins there
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            if layer.getRoutingLevel() > TOP_LAYER:
                 fail(f"signal {net.getName()} has a wire on {layer.getName()}")
                 break
-    note(f"supply wires checked, {routed} routed signal nets checked for layers")
+            if layer.getRoutingLevel() == 1:
+                pin_access += 1
+    note(f"supply wires checked, {routed} routed signal nets checked for layers, "
+         f"{pin_access} wire steps on M1 for pin access")
 
     if failures:
         note(f"FAIL ({len(failures)} finding(s))")
