@@ -86,6 +86,16 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 16,314 (synthesis)
 
+   * - `first_route`_
+     - detailed route, fill, GDS, views, whole sign-off run
+     - 16
+     - -82.6 placed; +7.5 (clock tree); -155.3 (global route); -249.2 (routed, extracted)
+     - -4.41; 0.0; -17.82; -42.57
+     - -11.7 placed; +5.0 (clock tree); -25.3 (global route); -23.1 (routed)
+     - 128 (global route, 5 extra iterations); 125 after repair
+     - 1 (router); signoff: 2,150 markers on M6 and V6, 1 LVS short
+     - 16,314 (synthesis)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
@@ -93,8 +103,9 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _placement_timing: placement_timing.rst
 .. _floorplan_channels: floorplan_channels.rst
 .. _first_full_pass: first_full_pass.rst
+.. _first_route: first_route.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
-probe) unless marked. No run has reached detailed routing yet, so there is
-no DRC count.
+probe) unless marked. The DRC count is the detailed router's, with
+signoff's deck results after it where a GDS was judged.
