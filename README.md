@@ -61,8 +61,9 @@ Closed:
   failing.
 - In the whole sign-off run, size, design, structure, equiv, rtl,
   crossings and placement pass; gatesim fails only where the RTL bench fails.
-- CI (`.ci/run`, empty HOME, four threads) passed all 10 steps on a fresh
-  clone of 687db1b.
+- CI (`.ci/run`, empty HOME, four threads) passed all 10 steps on fresh
+  clones of 687db1b and of c65e275 (the grid with the straps moved clear of
+  the rails' landings).
 
 Open:
 
