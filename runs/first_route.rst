@@ -243,6 +243,27 @@ modes (func and shift) at SS, TT and FF. The tool's lines:
            fail hold/func/FF: -0.023057 ns ... 98 of 40093 endpoints miss, by 0.5086 ns in all
    PASS  corners      11 of 11 items passed, 2860 s
    PASS  crossings    6 of 6 items passed, 2892 s
+   PASS  exceptions   3 of 3 items passed, 5028 s
+   PASS  constrained  19 of 19 items passed, 5029 s
+   FAIL  clocks       14 of 16 items passed, 5029 s
+           fail slew/func/TT: 153.72 ps (at most 60), u_writeback.function_entries[26]$_SDFF_PP0_/CLK; 287 of 19516 pins over
+   PASS  sdc          23 of 23 items passed, 5030 s
+   PASS  macros       19 of 19 items passed, 5166 s
+   FAIL  routing      5 of 7 items passed, 5865 s
+           fail rules/Metal_Spacing/M4: 1 ... config_read_data[0] and inst:u_ring_manager.u_ring_pointers.u_macro at 40.014 44.184 um
+           fail shorts: 1 shorts: VDD to VSS on M6 at 10.160 24.841 um
+   ERROR goals        3 of 4 items passed, 0 s
+           error bench_frame_interval_cycles: this run measured no figure bench_frame_interval_cycles
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_command_latency_cycles=8 synth_cells=1.2969e+05 die_area_um2=59301 core_area_um2=56711
+            cell_area_um2=19714 wire_length_um=1.8119e+06 period_ns=1.176 setup_slack_ns=-0.24922
+            hold_slack_ns=-0.023057 timed_endpoints=81798 exceptions=6 excepted_endpoints=68 max_delays_ns=1.176
+   SIGNOFF FAIL kingklip_rxq (not signed off): 15 passed; failed: routing, power, ir, drc, lvs, slack,
+            clocks, electrical, goals; open: bench, coverage, mutants, gatesim; not applicable: frozen,
+            antenna, rebuilt, levels, faults, record
+
+The run took 98 minutes at six cores. ``runs/signoff.csv`` holds its
+figures for the record check of later runs.
 
 Each failure stands in ``signoff/pending`` with its figure. The causes:
 
@@ -260,3 +281,6 @@ Each failure stands in ``signoff/pending`` with its figure. The causes:
 - The worst slew is one TIELOx1 net that holds 296 macro data inputs low
   across the die. The flow does not split tie fanout yet.
 - Setup and hold are those of the routed database before the ECO.
+- Clock slew misses the 60 ps limit at TT on 287 clock pins, at leaves of
+  the tree's clustering (24 sinks, 40 um); not yet traced further.
+- The frame interval goal has no figure, since the workload run fails.

@@ -33,6 +33,7 @@ The RTL of commit 5367451 is the current RTL, frozen by the
 | grid on M6 and M7 only, sized against 3% IR | M6 4.5%, M7 19.1% (strap and spacing width over the core, `flow/pdn.tcl`); the own check, which also counts the via landings, reads M6 9.3%, M7 24.1% | `check-grid-share` on the first routed database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through every chain of the routed netlist | floorplan check and `check-scan-shift` on the first routed database |
 | SLVT at most 25% of instances | 7.4% of logic cells | `check-slvt-share` on the first routed database |
+| clock slew at most 60 ps at TT (signoff's clocks check) | 153.7 ps on 287 of 19,516 clock pins | signoff run of [first route](runs/first_route.rst) |
 | skew and insertion delay (own report) | core_clk 285.7 to 448.6 ps at the registers (162.9 ps spread), macros 321.6 to 421.6 ps; pcie_clk 60.3 to 85.5 ps | `check-clock-tree` on the first routed database |
 | static IR drop at most 3% per rail, power | not measured: signoff's power and IR checks need the `workload` run to pass on the final netlist, and it fails there as on the RTL | signoff run of [first route](runs/first_route.rst) |
 | nothing above M7 | no shape above M7 in the first routed GDS | `check-gds-layers` |
@@ -59,8 +60,10 @@ Closed:
   route reached a GDS, its three timing models and the other views were
   written from it, and every own check passes on it with its failing case
   failing.
-- In the whole sign-off run, size, design, structure, equiv, rtl,
-  crossings and placement pass; gatesim fails only where the RTL bench fails.
+- In the whole sign-off run (SIGNOFF FAIL, 15 checks passed), size,
+  design, structure, equiv, rtl, crossings, placement, grid, parasitics,
+  corners, exceptions, constrained, sdc and macros pass; gatesim fails only
+  where the RTL bench fails.
 - CI (`.ci/run`, empty HOME, four threads) passed all 10 steps on fresh
   clones of 687db1b and of c65e275 (the grid with the straps moved clear of
   the rails' landings).
