@@ -260,4 +260,10 @@ close $report
 puts [format "floorplan: utilization %.1f%%, band above the row %.2f um" [expr {100 * $utilization}] \
     [expr {$core_height - 84.0}]]
 
+# Give each tied input its own tie cell. Synthesis ties every constant input
+# to one cell, and one TIELOx1 net held 296 macro inputs across the die at a
+# slew of 6 ns.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 write_db $flow_build/2_floorplan.odb

@@ -34,6 +34,19 @@ detailed_placement
 # route gets the same iteration limit and keeps its overflow too
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $flow_build/reports/grt_congestion_repaired.rpt
+
+# Repair again on the rerouted nets, since legalizing the repaired cells and
+# routing their nets again around the congested channel undoes much of the
+# first round
+estimate_parasitics -global_routing
+report_stage_timing grt_first_round
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $flow_build/reports/grt_congestion_second_round.rpt
 check_placement -verbose
 
 write_db $flow_build/10_global_route.odb

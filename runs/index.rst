@@ -96,6 +96,16 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 1 (router); signoff: 2,150 markers on M6 and V6, 1 LVS short
      - 16,314 (synthesis)
 
+   * - `second_grid_run`_
+     - global route with two repair rounds
+     - 16
+     - -11.8 placed; +7.2 (clock tree); -167.7 (global route, before repair); -98.8 (end of stage, 1 endpoint)
+     - -0.04; 0.0; -15.37; -0.10
+     - -11.7 placed; +4.6 (clock tree); +4.2 (end of stage)
+     - 201 (global route, 5 extra iterations); 507 at the end of the stage
+     -
+     - 16,314 (synthesis)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
@@ -104,6 +114,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _floorplan_channels: floorplan_channels.rst
 .. _first_full_pass: first_full_pass.rst
 .. _first_route: first_route.rst
+.. _second_grid_run: second_grid_run.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

@@ -25,7 +25,7 @@ The RTL of commit 5367451 is the current RTL, frozen by the
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check in [first route](runs/first_route.rst) |
 | supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), workloads at 57; not held: no round trip from 4 to 64 cycles passes every workload at every traffic phase | Verification document, Round trip and phase sweep (bench of df8d6d4) |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um; 51.9% at the floorplan, 53.2% placed, 55.8% routed; a goal on `die_area_um2` | [first route](runs/first_route.rst) |
-| core_clk 850 MHz | routed, extracted: -249.2 ps, TNS -42.6 ns, 782 failing endpoints (before the ECO). Placed -82.6 ps; +7.5 ps after the clock tree and repair (placement parasitics); -101.7 ps at global route before repair, -155.3 ps after it | [first route](runs/first_route.rst), flow of 2e46cc3 |
+| core_clk 850 MHz | routed, extracted: -249.2 ps, TNS -42.6 ns, 782 failing endpoints (before the ECO). Placed -82.6 ps; +7.5 ps after the clock tree and repair (placement parasitics); -101.7 ps at global route before repair, -155.3 ps after it. With the corrected grid, tie cells and a second repair round: placed -11.8 ps, -98.8 ps on one endpoint at the end of global route (TNS -0.10 ns, hold +4.2 ps), not yet routed | [first route](runs/first_route.rst), flow of 2e46cc3; [corrected grid to global route](runs/second_grid_run.rst), flow of the commit that adds it |
 | hold at the fast corner | routed, extracted: -23.1 ps (before the ECO; the ECO's hold repair closed it to its 10 ps margin before its reroute, which did not finish) | [first route](runs/first_route.rst) |
 | pcie_clk 500 MHz | +803.1 ps routed | [first route](runs/first_route.rst) |
 | global route without overflow | 128 gcell overflows after 5 extra iterations, 125 after repair, in the middle of the descriptor cache's channel (946 and 1,145 with the denser M6 straps of df8d6d4) | [first route](runs/first_route.rst) |
@@ -71,15 +71,18 @@ Closed:
 Open:
 
 - Timing: the routed design misses setup by 249.2 ps and hold by 23.1 ps
-  before the ECO. Repair at global route loses its gains in the incremental
-  route that follows it; a second repair round took one database from
-  -340.6 ps to -121.9 ps and is not yet in the flow. The ECO stage's hold
-  repair and its sizing ran (estimate -16.6 ps), but its reroute was stopped
-  to free the machine once the grid short was found.
+  before the ECO. The ECO stage's hold repair and its sizing ran (estimate
+  -16.6 ps), but its reroute was stopped to free the machine once the grid
+  short was found. The flow now repairs twice at global route, which left
+  one endpoint at -98.8 ps and hold at +4.2 ps there
+  ([corrected grid to global route](runs/second_grid_run.rst)); that run
+  has not been routed, and CI has not yet run on the commit that adds the
+  second round and the tie cells.
 - The grid: the M6 straps of the routed run lay over the rails' via
   landings, which shorted VDD to VSS and broke DRC on M6 and V6. The fix
   (c65e275) has run through the grid stage only.
-- Global route keeps 125 overflows in the descriptor cache's channel.
+- Global route keeps overflow in the descriptor cache's channel: 125 at
+  the end of the first route's stage, 507 after the two repair rounds.
 - Bench runs `workload` and `slots` fail (`signoff/pending`), and the round
   trip and phase sweep shows that no round trip holds every workload at 16
   slots; `queues` passes in sign-off only at the bench's own traffic phase.
@@ -89,7 +92,8 @@ Open:
   CI. On a copy in which the three failing zero-discard checks only print,
   the bench catches 29 of 30 and 19 of 20 mutants and covers 99.8% of lines
   and 99.6% of branches (`doc/verification.rst`, Mutants).
-- Placed slack on this floorplan (-82.6 ps) misses the aim of about -59 ps.
+- Placed slack: -82.6 ps in the first route, against the aim of about
+  -59 ps; -11.8 ps with the corrected grid and tie cells, in one run only.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
