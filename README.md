@@ -64,9 +64,9 @@ Closed:
   design, structure, equiv, rtl, crossings, placement, grid, parasitics,
   corners, exceptions, constrained, sdc and macros pass; gatesim fails only
   where the RTL bench fails.
-- CI (`.ci/run`, empty HOME, four threads) passed all 10 steps on fresh
-  clones of 687db1b and of c65e275 (the grid with the straps moved clear of
-  the rails' landings).
+- CI (`.ci/run`, empty HOME) passed all 10 steps on fresh clones of
+  687db1b, c65e275 (the grid with the straps moved clear of the rails'
+  landings) and 4a181ba (tie cells and the second repair round).
 
 Open:
 
@@ -76,8 +76,7 @@ Open:
   short was found. The flow now repairs twice at global route, which left
   one endpoint at -98.8 ps and hold at +4.2 ps there
   ([corrected grid to global route](runs/second_grid_run.rst)); that run
-  has not been routed, and CI has not yet run on the commit that adds the
-  second round and the tie cells.
+  has not been routed.
 - The grid: the M6 straps of the routed run lay over the rails' via
   landings, which shorted VDD to VSS and broke DRC on M6 and V6. The fix
   (c65e275) has run through the grid stage only.
