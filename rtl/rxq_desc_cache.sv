@@ -190,6 +190,10 @@ module rxq_desc_cache
   logic             engine_empty;
   logic             engine_refill;
   logic [SLOTS-1:0] engine_retry_slot;
+  logic             engine_retry_held;
+  logic [7:0]       engine_pick_queue;
+  logic [7:0]       engine_slot_queue;
+  logic [7:0]       engine_retry_queue;
   logic             engine_filled;
   logic             engine_retry;
   logic [SLOTS-1:0] engine_check;
@@ -218,11 +222,19 @@ module rxq_desc_cache
 
   // Reclaim
   logic [5:0] reclaim_slot;
-  logic [5:0] sweep_next;
+  logic [5:0] sweep_slot;
   logic [7:0] sweep_queue;
+  logic [5:0] sweep_next;
+  logic [7:0] sweep_next_queue;
+  logic       sweep_spare;
+  logic       sweep_written;
+  logic       reclaim_written;
+  logic       queue_state_all;
+  logic [3:0] idle_periods_last;
   logic       reclaim_candidate;
   logic [8:0] reclaim_held;
   logic       reclaim_spare;
+  logic       reclaim_advance;
   logic       reclaim_wanted;
   logic       reclaim_commit;
   logic [5:0] reclaim_before;
@@ -581,16 +593,23 @@ module rxq_desc_cache
   // A frame's fill goes first, so a slot whose try was passed over is checked
   // again at the next even edge in place of the new pick. Each fill decided
   // by a frame then delays a returned line by two cycles.
-  assign engine_retry = engine_retry_slot != '0 && !engine_filled;
+  //
+  // The queue of the picked or retried slot is registered with the slot. A
+  // slot's queue changes only when it is allocated, and a slot with a fill
+  // request is staged, so the registered queue is the slot's own whenever
+  // the slot is still staged at the check or the fill. A slot that is no
+  // longer staged is neither ready nor filled, whatever queue it shows.
+  assign engine_retry = engine_retry_held && !engine_filled;
   assign engine_check = engine_retry ? engine_retry_slot : engine_slot;
   assign engine_check_valid = engine_retry || engine_valid;
+  assign engine_queue = engine_retry ? engine_retry_queue : engine_slot_queue;
 
   always_comb begin
-    engine_queue = '0;
     engine_next = 1'b0;
+    engine_pick_queue = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      engine_queue = engine_queue | (slot_queue[s] & {8{engine_check[s]}});
       engine_next = engine_next | (engine_check[s] && slot_state[s] == SLOT_STAGED && slot_before[s] == 6'd0);
+      engine_pick_queue = engine_pick_queue | (slot_queue[s] & {8{engine_pick[s]}});
     end
   end
 
@@ -607,18 +626,30 @@ module rxq_desc_cache
       engine_ready <= 1'b0;
       engine_slot <= '0;
       engine_retry_slot <= '0;
+      engine_retry_held <= 1'b0;
       engine_filled <= 1'b0;
     end else if (edge_even) begin
       engine_valid <= engine_check_valid;
       engine_slot <= engine_check;
       engine_ready <= engine_check_valid && engine_next && engine_empty && !engine_refill;
       engine_retry_slot <= '0;
+      engine_retry_held <= 1'b0;
     end else begin
       engine_valid <= engine_pick != '0;
       engine_slot <= engine_pick;
       engine_ready <= 1'b0;
       engine_retry_slot <= engine_slot & {SLOTS{engine_ready}};
+      engine_retry_held <= engine_ready;
       engine_filled <= return_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_even) begin
+      engine_slot_queue <= engine_queue;
+    end else begin
+      engine_slot_queue <= engine_pick_queue;
+      engine_retry_queue <= engine_slot_queue;
     end
   end
 
@@ -715,17 +746,20 @@ module rxq_desc_cache
   assign reclaim_wanted = (first_fetch_waiting && free_count == 7'd0) || (prefetch_waiting && free_count <= 7'd4);
 
   // Sweep the slots for the newest staged line of a spare queue
-  // The candidate is checked again in the cycle of the pointer read, so the
-  // rule holds at the moment of reclaim even though the sweep is slow. A line
+  // The sweep is two stages deep. The first holds the next slot and the
+  // queue it held when the sweep reached it, and reads that queue's state.
+  // The second holds the slot under check with the registered result. The
+  // candidate is checked again in the cycle of the pointer read, so the rule
+  // holds at the moment of reclaim even though the sweep is slow. A line
   // waiting for the fill engine or being filled is never taken, so a fill
   // wins over a reclaim.
-  assign sweep_next = reclaim_slot == 6'(SLOTS - 1) ? 6'd0 : reclaim_slot + 6'd1;
+  assign sweep_next = sweep_slot == 6'(SLOTS - 1) ? 6'd0 : sweep_slot + 6'd1;
 
   always_comb begin
     reclaim_start = '0;
     reclaim_before = '0;
     reclaim_candidate = 1'b0;
-    sweep_queue = '0;
+    sweep_next_queue = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (reclaim_slot == 6'(s)) begin
         reclaim_start = slot_start[s];
@@ -733,34 +767,67 @@ module rxq_desc_cache
         reclaim_candidate = slot_state[s] == SLOT_STAGED && slot_newest[s] && !slot_fill_request[s] && !(fill_valid && fill_select[s]) && slot_queue[s] == reclaim_queue;
       end
       if (sweep_next == 6'(s)) begin
-        sweep_queue = slot_queue[s];
+        sweep_next_queue = slot_queue[s];
       end
     end
   end
 
-  // Check the candidate's queue
+  // Check the next candidate's queue a cycle ahead
   // Its state is read out and compared once rather than in every queue.
   // Reclaim reads the last count, one frame above the demand in use while a
-  // rise is held back.
+  // rise is held back. The result is registered, and it stands for the
+  // state at the check only if nothing wrote that queue's count, lines ahead,
+  // idle flag or demand in the cycle of the read. Any such write, or a
+  // reclaim of the queue in that cycle, clears the result instead, so the
+  // slot is passed over until the sweep comes back. While the second stage
+  // waits for the pointer port, a write to its queue clears it the same way.
+  // A write delays a reclaim and never allows a wrong one. An idle period
+  // end only turns queues idle, which can only add spare lines, so it needs
+  // no clear.
   always_comb begin
-    reclaim_held = {1'b0, lines_ahead[reclaim_queue], 2'd0} + 9'(cached_count[reclaim_queue]);
-    reclaim_spare = queue_bit(queue_idle, reclaim_queue) ||
-                    reclaim_held > 9'(demand[reclaim_queue]) + 9'({2'b10, queue_bit(rise_held, reclaim_queue)});
+    reclaim_held = {1'b0, lines_ahead[sweep_queue], 2'd0} + 9'(cached_count[sweep_queue]);
+    sweep_spare = queue_bit(queue_idle, sweep_queue) ||
+                  reclaim_held > 9'(demand[sweep_queue]) + 9'({2'b10, queue_bit(rise_held, sweep_queue)});
   end
+
+  assign queue_state_all = window_end || idle_periods != idle_periods_last;
+
+  assign sweep_written = queue_state_all ||
+                         (allocate && operation_queue == sweep_queue) ||
+                         (fill_valid && fill_queue == sweep_queue) ||
+                         (reclaim_pending && reclaim_pending_queue == sweep_queue) ||
+                         (reclaim_commit && reclaim_queue == sweep_queue) ||
+                         (stage4_queue == sweep_queue && (stage4_queued || enable_queue || disable_queue));
+
+  assign reclaim_written = queue_state_all ||
+                           (allocate && operation_queue == reclaim_queue) ||
+                           (fill_valid && fill_queue == reclaim_queue) ||
+                           (reclaim_pending && reclaim_pending_queue == reclaim_queue) ||
+                           (stage4_queue == reclaim_queue && (stage4_queued || enable_queue || disable_queue));
 
   assign reclaim_ready = reclaim_candidate && reclaim_spare;
   assign reclaim_commit = reclaim_chosen && reclaim_ready;
+  assign reclaim_advance = reclaim_commit || !(reclaim_ready && reclaim_wanted);
 
   always_ff @(posedge clk) begin
+    idle_periods_last <= idle_periods;
     if (rst) begin
+      sweep_slot <= 6'd1;
+      sweep_queue <= '0;
       reclaim_slot <= '0;
       reclaim_queue <= '0;
+      reclaim_spare <= 1'b0;
       reclaim_request <= 1'b0;
     end else begin
       reclaim_request <= reclaim_ready && reclaim_wanted && !reclaim_commit;
-      if (reclaim_commit || !(reclaim_ready && reclaim_wanted)) begin
-        reclaim_slot <= sweep_next;
+      if (reclaim_advance) begin
+        sweep_slot <= sweep_next;
+        sweep_queue <= sweep_next_queue;
+        reclaim_slot <= sweep_slot;
         reclaim_queue <= sweep_queue;
+        reclaim_spare <= sweep_spare && !sweep_written;
+      end else begin
+        reclaim_spare <= reclaim_spare && !reclaim_written;
       end
     end
   end
