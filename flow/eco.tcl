@@ -71,11 +71,49 @@ puts "eco: $swapped cells swapped to another Vt in place, [dict size $touched] n
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $flow_build/reports/eco_congestion.rpt
 # Stop after 10 iterations: in the first route, each iteration after the
-# thirteenth took two minutes for one or two violations
-detailed_route \
-    -droute_end_iter 10 \
-    -output_drc $flow_build/reports/eco_drc.rpt \
-    -verbose 1
+# thirteenth took two minutes for one or two violations.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that no edit touched, when the routed wires around that pin leave no way
+# in. Such a net's wires are destroyed as well and the route is run again,
+# at most three times; any other error, or a fourth stop, ends the stage.
+proc eco_detailed_route {drc_report} {
+    detailed_route \
+        -droute_end_iter 10 \
+        -output_drc $drc_report \
+        -verbose 1
+}
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+    # The error that reaches Tcl holds only its code, so the router's log is
+    # kept to find the pins that it names
+    set route_log $flow_build/logs/eco_route_$attempt.log
+    if {![catch {tee -file $route_log [list eco_detailed_route $flow_build/reports/eco_drc.rpt]} code]} break
+    if {$attempt > 3 || $code ne "DRT-1231"} {
+        puts "eco: detailed route failed on attempt $attempt with $code"
+        exit 1
+    }
+    set channel [open $route_log]
+    set message [join [lsearch -all -inline [split [read $channel] \n] *DRT-1231*] \n]
+    close $channel
+    set cleared 0
+    foreach pin [regexp -all -inline {[^\s'"]+/[A-Za-z0-9_]+} $message] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+        puts "eco: DRT-1231 at $pin, net [$net getName] to route again"
+    }
+    if {$cleared == 0} {
+        puts "eco: DRT-1231 named no routed net that could be cleared: $message"
+        exit 1
+    }
+}
 
 write_db $flow_build/12_eco.odb
 

@@ -226,8 +226,17 @@ module rxq_desc_cache
   logic [7:0] sweep_queue;
   logic [5:0] sweep_next;
   logic [7:0] sweep_next_queue;
-  logic       sweep_spare;
   logic       sweep_written;
+  logic [5:0] spare_slot;
+  logic [7:0] spare_queue;
+  logic       spare_valid;
+  logic [5:0] spare_ahead;
+  logic [2:0] spare_count;
+  logic [DEMAND_WIDTH-1:0] spare_demand;
+  logic       spare_idle;
+  logic       spare_rise;
+  logic       spare_result;
+  logic       spare_written;
   logic       reclaim_written;
   logic       queue_state_all;
   logic [3:0] idle_periods_last;
@@ -746,13 +755,14 @@ module rxq_desc_cache
   assign reclaim_wanted = (first_fetch_waiting && free_count == 7'd0) || (prefetch_waiting && free_count <= 7'd4);
 
   // Sweep the slots for the newest staged line of a spare queue
-  // The sweep is two stages deep. The first holds the next slot and the
-  // queue it held when the sweep reached it, and reads that queue's state.
-  // The second holds the slot under check with the registered result. The
-  // candidate is checked again in the cycle of the pointer read, so the rule
-  // holds at the moment of reclaim even though the sweep is slow. A line
-  // waiting for the fill engine or being filled is never taken, so a fill
-  // wins over a reclaim.
+  // The sweep is three stages deep, and the stages move together. The
+  // first holds the next slot and the queue it held when the sweep reached
+  // it, and reads that queue's state. The second compares the registered
+  // state, and the third holds the slot under check with the registered
+  // result. The candidate is checked again in the cycle of the pointer read,
+  // so the rule holds at the moment of reclaim even though the sweep is
+  // slow. A line waiting for the fill engine or being filled is never taken,
+  // so a fill wins over a reclaim.
   assign sweep_next = sweep_slot == 6'(SLOTS - 1) ? 6'd0 : sweep_slot + 6'd1;
 
   always_comb begin
@@ -772,22 +782,20 @@ module rxq_desc_cache
     end
   end
 
-  // Check the next candidate's queue a cycle ahead
-  // Its state is read out and compared once rather than in every queue.
-  // Reclaim reads the last count, one frame above the demand in use while a
-  // rise is held back. The result is registered, and it stands for the
-  // state at the check only if nothing wrote that queue's count, lines ahead,
-  // idle flag or demand in the cycle of the read. Any such write, or a
-  // reclaim of the queue in that cycle, clears the result instead, so the
-  // slot is passed over until the sweep comes back. While the second stage
-  // waits for the pointer port, a write to its queue clears it the same way.
-  // A write delays a reclaim and never allows a wrong one. An idle period
-  // end only turns queues idle, which can only add spare lines, so it needs
-  // no clear.
+  // Check the candidate's queue two cycles ahead
+  // Its state is read out once rather than compared in every queue. Reclaim
+  // reads the last count, one frame above the demand in use while a rise is
+  // held back. The registered state stands for the state at the check only
+  // if nothing wrote that queue's count, lines ahead, idle flag or demand
+  // since the read. Any such write, or a reclaim of the queue, clears the
+  // result instead, so the slot is passed over until the sweep comes back.
+  // While the stages wait for the pointer port, a write clears them the same
+  // way. A write delays a reclaim and never allows a wrong one. An idle
+  // period end only turns queues idle, which can only add spare lines, so
+  // it needs no clear.
   always_comb begin
-    reclaim_held = {1'b0, lines_ahead[sweep_queue], 2'd0} + 9'(cached_count[sweep_queue]);
-    sweep_spare = queue_bit(queue_idle, sweep_queue) ||
-                  reclaim_held > 9'(demand[sweep_queue]) + 9'({2'b10, queue_bit(rise_held, sweep_queue)});
+    reclaim_held = {1'b0, spare_ahead, 2'd0} + 9'(spare_count);
+    spare_result = spare_idle || reclaim_held > 9'(spare_demand) + 9'({2'b10, spare_rise});
   end
 
   assign queue_state_all = window_end || idle_periods != idle_periods_last;
@@ -798,6 +806,13 @@ module rxq_desc_cache
                          (reclaim_pending && reclaim_pending_queue == sweep_queue) ||
                          (reclaim_commit && reclaim_queue == sweep_queue) ||
                          (stage4_queue == sweep_queue && (stage4_queued || enable_queue || disable_queue));
+
+  assign spare_written = queue_state_all ||
+                         (allocate && operation_queue == spare_queue) ||
+                         (fill_valid && fill_queue == spare_queue) ||
+                         (reclaim_pending && reclaim_pending_queue == spare_queue) ||
+                         (reclaim_commit && reclaim_queue == spare_queue) ||
+                         (stage4_queue == spare_queue && (stage4_queued || enable_queue || disable_queue));
 
   assign reclaim_written = queue_state_all ||
                            (allocate && operation_queue == reclaim_queue) ||
@@ -811,9 +826,19 @@ module rxq_desc_cache
 
   always_ff @(posedge clk) begin
     idle_periods_last <= idle_periods;
+    if (reclaim_advance) begin
+      spare_ahead <= lines_ahead[sweep_queue];
+      spare_count <= cached_count[sweep_queue];
+      spare_demand <= demand[sweep_queue];
+      spare_idle <= queue_bit(queue_idle, sweep_queue);
+      spare_rise <= queue_bit(rise_held, sweep_queue);
+    end
     if (rst) begin
-      sweep_slot <= 6'd1;
+      sweep_slot <= 6'd2;
       sweep_queue <= '0;
+      spare_slot <= 6'd1;
+      spare_queue <= '0;
+      spare_valid <= 1'b0;
       reclaim_slot <= '0;
       reclaim_queue <= '0;
       reclaim_spare <= 1'b0;
@@ -823,10 +848,14 @@ module rxq_desc_cache
       if (reclaim_advance) begin
         sweep_slot <= sweep_next;
         sweep_queue <= sweep_next_queue;
-        reclaim_slot <= sweep_slot;
-        reclaim_queue <= sweep_queue;
-        reclaim_spare <= sweep_spare && !sweep_written;
+        spare_slot <= sweep_slot;
+        spare_queue <= sweep_queue;
+        spare_valid <= !sweep_written;
+        reclaim_slot <= spare_slot;
+        reclaim_queue <= spare_queue;
+        reclaim_spare <= spare_valid && !spare_written && spare_result;
       end else begin
+        spare_valid <= spare_valid && !spare_written;
         reclaim_spare <= reclaim_spare && !reclaim_written;
       end
     end
