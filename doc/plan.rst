@@ -272,16 +272,18 @@ holding the slots that busy queues need. Of the ``FETCH_SLOTS`` slots, four are
 kept for queues that have nothing, and one queue alone can use all of the
 others.
 
-Reclaim sweeps the slots one a cycle in two stages. The first stage holds the
-next slot and the queue that it held when the sweep reached it, reads that
-queue's count, lines ahead, demand and idle flag through one 256:1 read, and
-registers whether the queue has a spare line. The second stage checks the
-slot itself (staged, newest of its queue, no fill pending) and offers the
-reclaim to the ring pointer port. A fill, frame, pointer operation, enable or
-reclaim on the queue in the cycle of the read, or a window end, clears the
-registered result, so the slot is passed over until the sweep returns: a
-reclaim can come later than the state allows, never earlier. The single-cycle
-form missed placed timing by 362 ps (Run records, Demand hold placement).
+Reclaim sweeps the slots one a cycle in three stages. The first stage holds
+the next slot and the queue that it held when the sweep reached it, and
+registers that queue's count, lines ahead, demand and idle flag through one
+256:1 read. The second compares them and registers whether the queue has a
+spare line. The third checks the slot itself (staged, newest of its queue, no
+fill pending) and offers the reclaim to the ring pointer port. A fill, frame,
+pointer operation, enable or reclaim on the queue in the cycle of the read or
+of the compare, or a window end, clears the registered result, so the slot
+is passed over until the sweep returns: a reclaim can come later than the
+state allows, never earlier. The single-cycle form missed placed timing by
+362 ps, and the read and compare in one cycle by 126 ps (Run records, Demand
+hold placement and Reclaim pipeline).
 
 The scheduler gives each free slot to a function in weighted round-robin
 order, then to that function's queue with the fewest cached descriptors plus

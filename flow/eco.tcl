@@ -98,8 +98,17 @@ for {set attempt 1} {1} {incr attempt} {
     close $channel
     set cleared 0
     foreach pin [regexp -all -inline {[^\s'"]+/[A-Za-z0-9_]+} $message] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} continue
+        # The router prints the database's name, whose brackets may or may
+        # not carry a backslash
+        set iterm NULL
+        foreach name [list $pin [string map {\\ ""} $pin] [string map {\[ \\\[ \] \\\]} [string map {\\ ""} $pin]]] {
+            set iterm [$block findITerm $name]
+            if {$iterm ne "NULL"} break
+        }
+        if {$iterm eq "NULL"} {
+            puts "eco: DRT-1231 names $pin, which the database does not hold"
+            continue
+        }
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         set wire [$net getWire]

@@ -124,6 +124,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      -
      - 16,766 (synthesis)
+   * - `reclaim_pipeline`_
+     - detailed placement
+     - 16
+     - -126.3 (one stage); -28.8 (two stages)
+     - -0.19; -0.22
+     - -12.3; -11.6
+     -
+     -
+     - 16,817 (synthesis)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -136,6 +145,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _second_grid_run: second_grid_run.rst
 .. _corrected_grid_route: corrected_grid_route.rst
 .. _demand_hold_placement: demand_hold_placement.rst
+.. _reclaim_pipeline: reclaim_pipeline.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

@@ -79,11 +79,11 @@ Closed:
 
 Open:
 
-- Placed timing of the current RTL: -362.3 ps on core_clk, 107 endpoints
-  ([demand hold, placed](runs/demand_hold_placement.rst), 4d5b301 with the
-  flow of 9e25401), against -11.8 ps for the RTL of 5367451. The demand
-  hold's single reclaim check, from `reclaim_queue` into the slot choice and
-  slot state in one cycle, needs a pipeline stage before the clock tree.
+- Placed timing of the current RTL (73731e6, the reclaim check in three
+  stages): -28.8 ps on core_clk, 17 endpoints, within the aim of -59 ps
+  ([reclaim pipeline, placed](runs/reclaim_pipeline.rst)); the demand hold
+  with a single-cycle reclaim check placed at -362.3 ps. Not yet through
+  the clock tree and route.
 - Timing: the corrected-grid route misses setup by 107.5 ps (225
   endpoints) and hold by 0.7 ps (1 endpoint). The ECO stage's detailed
   route stops on DRT-1231 at one scan input, whichever repair it makes, so
