@@ -133,6 +133,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      -
      - 16,817 (synthesis)
+   * - `reclaim_pipeline_route`_
+     - global route; detailed route started
+     - 16
+     - +8.9 (clock tree); -149.5 (global route, before repair); -5.0 (end of stage, 1 endpoint)
+     - 0.0; -8.83; -0.005
+     - +3.4 (clock tree); +9.7 (end of stage)
+     - 737 (global route, 5 extra iterations); 956 at the end of the stage
+     -
+     - 16,817 (synthesis)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -146,6 +155,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _corrected_grid_route: corrected_grid_route.rst
 .. _demand_hold_placement: demand_hold_placement.rst
 .. _reclaim_pipeline: reclaim_pipeline.rst
+.. _reclaim_pipeline_route: reclaim_pipeline_route.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
