@@ -78,8 +78,9 @@ Detailed route
 
 Detailed routing started at twelve threads from ``10_global_route.odb``.
 Its first iteration took 29 minutes and left 117,219 violations (the
-corrected-grid route: 98,838), the second 22 minutes and 44,799. It was
-still running, in its third iteration, when this record was written, and
+corrected-grid route: 98,838), the second 22 minutes and 44,799, the third
+about 25 minutes and 41,957. It was still running, in its fourth iteration,
+when this record was written, and
 no routed timing, ECO, GDS or sign-off run on this RTL exists yet.
 
 What it decided
