@@ -9,11 +9,12 @@ if {![grt::have_routes]} { error "detail_route: the database holds no global rou
 
 # At most 30 search-and-repair iterations: on this design each later one
 # takes many minutes, and the violations that remain stand in the DRC report
-# and the run record.
+# and the run record. A report after every iteration shows which kinds of
+# violation stay and where, while the router still runs.
 detailed_route \
     -droute_end_iter 30 \
     -output_drc $flow_build/reports/drt_drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 check_antennas -report_file $flow_build/reports/drt_antennas.txt
