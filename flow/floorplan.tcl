@@ -75,10 +75,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Check that the band above the row leaves room for tapped rows
+# Check that the band above the row leaves room for tapped rows, with a
+# stacked macro on top of its base
 set row_top [expr {$core_height - $band_min_height - $macro_halo}]
+foreach entry $macro_stacked {
+    lassign $entry role master pattern side base
+    set stacked_height($base) [expr {([[$macro_inst($role) getMaster] getHeight] + [[$macro_inst($base) getMaster] getHeight]) / double($dbu) + $macro_stack_gap}]
+}
 foreach role [array names macro_inst] {
     set height [expr {[[$macro_inst($role) getMaster] getHeight] / double($dbu)}]
+    if {[info exists stacked_height($role)]} { set height $stacked_height($role) }
     if {$height > $row_top} {
         error "floorplan: $role is $height um tall, the band above it would be under $band_min_height um"
     }
@@ -157,7 +163,8 @@ foreach entry $macro_stacked {
     set inst $macro_inst($role)
     set orient [expr {$side eq "east" ? "MY" : "R0"}]
     set below [$macro_inst($base) getBBox]
-    place_macro -macro_name [$inst getName] -location [list [expr {[$below xMin] / double($dbu)}] [expr {[$below yMax] / double($dbu)}]] -orientation $orient
+    set stack_y [expr {[$below yMax] / double($dbu) + $macro_stack_gap}]
+    place_macro -macro_name [$inst getName] -location [list [expr {[$below xMin] / double($dbu)}] $stack_y] -orientation $orient
     set region($role) $region($base)
     puts $report [format "macro   %-20s x %8.3f to %8.3f  %s, pins face %s, on %s, %s" $role {*}$region($role) $orient $side $base [$inst getName]]
 }

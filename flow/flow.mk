@@ -65,7 +65,7 @@ taps: floorplan
 	$(call openroad_stage,taps,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_BUILD)/3_taps.odb)
 
 pdn: taps
-	$(call openroad_stage,pdn,$(FLOW_BUILD)/3_taps.odb,$(FLOW_BUILD)/4_pdn.odb)
+	$(call openroad_stage,pdn,$(FLOW_BUILD)/3_taps.odb flow/pdn_stagger.tcl,$(FLOW_BUILD)/4_pdn.odb)
 
 scan-swap: pdn
 	$(call openroad_stage,scan_swap,$(FLOW_BUILD)/4_pdn.odb,$(FLOW_BUILD)/5_scan_swap.odb)

@@ -24,6 +24,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 
 # Add the M6 straps in a grid of their own. Within the rails' grid, pdngen
+
+# Keep a rail's stack at every second strap of its supply only
+source flow/pdn_stagger.tcl
+stagger_rail_stacks $strap_pitch 0.27
 # would route the rails' stacks through M6 straps, which run parallel to the
 # rails and never cross them. Each strap lies midway between two rails, so no
 # stack's M6 landing touches it: at an offset of 0.055 the VDD straps lay on

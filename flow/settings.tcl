@@ -57,6 +57,12 @@ set macro_row {
 set macro_stacked {
     {ring_config fakeram_256x64 {config} east ring_pointers}
 }
+# Gap between a stacked macro and its base. The upper macro's lowest pin
+# (rd_out[0]) sits 48 nm above its edge, and abutted that left it 48 nm from
+# the lower macro's M4 blockage, a wide shape that needs 72 nm (M4 spacing
+# table); the router left that one M4 spacing violation in both routed runs
+# (First route, Corrected grid, routed). Two M4 pitches clear it with margin.
+set macro_stack_gap 0.096
 
 # Scan
 set core_chains 15
