@@ -24,10 +24,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 
 # Add the M6 straps in a grid of their own. Within the rails' grid, pdngen
-
-# Keep a rail's stack at every second strap of its supply only
-source flow/pdn_stagger.tcl
-stagger_rail_stacks $strap_pitch 0.27
 # would route the rails' stacks through M6 straps, which run parallel to the
 # rails and never cross them. Each strap lies midway between two rails, so no
 # stack's M6 landing touches it: at an offset of 0.055 the VDD straps lay on
@@ -48,6 +44,10 @@ define_pdn_grid -name macros -macro -cells $macro_masters -halo [list $macro_hal
 add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# Keep a rail's stack at every second strap of its supply only
+source flow/pdn_stagger.tcl
+stagger_rail_stacks $strap_pitch 0.27
 
 # Measure the share of M6 and M7 track length that the straps and their
 # spacing take over the core
