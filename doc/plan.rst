@@ -555,6 +555,11 @@ edge, on M4, and blocks M1 to M4. Each macro faces the logic that uses it.
      - acknowledgement bitmap, release, merge
      - ``host_ack_*``, ``host_wb_*`` north, ``scan_*`` east
 
+The ring configuration macro stands on the ring pointer macro with a gap of
+96 nm. Its lowest pin lies 48 nm above its edge, and the M4 blockage of the
+macro below is a wide shape that asks 72 nm of M4 spacing; abutted, the two
+left one M4 spacing violation that the router could not remove.
+
 The fetch response is bit-sliced, so each 128-bit quarter enters the north
 edge right above its lane. Signals that cross a macro run on M5, M6 or M7.
 Macros keep a halo of at least 2 um, and the band above the row is at least
@@ -594,6 +599,20 @@ midway between two rails stands 28 nm from the pads. The M6 straps are
 therefore 32 nm wide, midway between two rails (92 nm from the pads), at a
 3.24 um pitch, and only tie the M7 straps together across the rows. The
 grid's share of M6 and M7 tracks is recorded in the runs.
+
+Each via stack also lands on M4 with a pad 46 nm tall, which closes 3 of the
+11 M4 tracks in 0.54 um of height, and its 54 nm M6 pad closes 2 of the 8 M6
+tracks. With a stack at every crossing of a rail and a strap of its supply,
+every 3.2 um of east-west routing crossed a column with about a quarter of
+M4 and M6 closed, and almost all of the global route's horizontal overflow
+lay on those columns. A rail therefore keeps its stack at every second strap
+of its supply only, and neighbouring rails of one supply alternate, which
+halves the pads in each column; a rail segment keeps its first and last
+stacks. Between two stacks a rail then runs 12.8 um instead of 6.4 um. With
+M1 and M2 in parallel at about 28 ohm/um (the platform's RC settings) and
+1.3 uA per um of rail (200 mW over the core at 0.7 V), the drop midway rises
+from 0.2 mV to 0.7 mV, against the 21 mV budget. The run record *Stack
+stagger* gives the overflow with and without it.
 
 ``core_clk`` enters at the middle of the south edge and drives the core
 registers and the core-side clock pins of ten macros through one tree. The

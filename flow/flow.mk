@@ -125,14 +125,16 @@ CHECK_FLOORPLAN = $(OPENROAD_PYTHON) scripts/check_floorplan.py
 check-floorplan: place
 	$(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/8_placed.odb
 
-# Show that the floorplan check catches a turned macro and a moved pin
+# Show that the floorplan check catches a turned macro, a lifted stacked macro
+# and a moved pin
 check-floorplan-fails: place
 	mkdir -p $(FLOW_BUILD)/tests
 	$(OPENROAD) tests/cases/floorplan_misplaced.tcl > $(FLOW_BUILD)/tests/floorplan_misplaced_build.log
 	$(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/tests/floorplan_misplaced.odb > $(FLOW_BUILD)/tests/floorplan_misplaced.log; status=$$?; \
 	  cat $(FLOW_BUILD)/tests/floorplan_misplaced.log; \
 	  if [ $$status -eq 1 ] && grep -q "tag0 .* pins face west" $(FLOW_BUILD)/tests/floorplan_misplaced.log \
-	     && grep -q "port scan_en is on the north edge" $(FLOW_BUILD)/tests/floorplan_misplaced.log; then \
+	     && grep -q "port scan_en is on the north edge" $(FLOW_BUILD)/tests/floorplan_misplaced.log \
+	     && grep -q "ring_config does not stand on ring_pointers" $(FLOW_BUILD)/tests/floorplan_misplaced.log; then \
 	    echo "check-floorplan-fails: the misplaced floorplan was caught as expected"; \
 	  else echo "check-floorplan-fails: FAIL, the misplaced floorplan was not caught (status $$status)"; exit 1; fi
 

@@ -11,10 +11,12 @@
 #
 # So each rail keeps a stack at every second strap of its supply, and
 # neighbouring rails of one supply alternate, which halves the pads in every
-# strap column. A rail segment keeps all its stacks if it has fewer than
-# three. The longest rail run to a stack doubles to one strap pitch, which
-# adds well under a millivolt of drop to the M1 and M2 rails at the plan's
-# current density.
+# strap column. A rail segment keeps its first and last stacks, so that no
+# rail end hangs further from a stack than before. Between two stacks a rail
+# now runs two strap pitches (12.8 um) instead of one; with the rails' M1
+# and M2 in parallel at about 28 ohm/um (the platform's RC settings) and
+# 1.3 uA per um of rail (200 mW over the core at 0.7 V), the drop midway
+# rises from 0.2 mV to 0.7 mV, against the 21 mV budget.
 
 proc stagger_rail_stacks {strap_pitch row_height} {
     set block [ord::get_db_block]
@@ -79,9 +81,11 @@ proc stagger_rail_stacks {strap_pitch row_height} {
                 continue
             }
             set rail_index [expr {(([lindex $rail 2] - [$core yMin]) / $row) / 2}]
+            set first [lindex $keys 0]
+            set last [lindex $keys end]
             foreach key $keys {
                 set strap_index [expr {round(double([lindex $key 0]) / $pitch)}]
-                if {($strap_index + $rail_index) % 2 == 0} {
+                if {($strap_index + $rail_index) % 2 == 0 || $key eq $first || $key eq $last} {
                     incr kept
                     continue
                 }

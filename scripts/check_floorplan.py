@@ -14,6 +14,8 @@ ASPECT_RATIO = 4.0
 ASPECT_TOLERANCE = 0.02
 MINIMUM_HALO = 2.0
 MINIMUM_BAND = 14.0
+# A stacked macro stands on its base, at most this far above it (um)
+MAXIMUM_STACK_GAP = 1.0
 CORE_CHAINS = 15
 PCIE_CHAINS = 1
 CHAIN_BALANCE = 0.05
@@ -215,8 +217,12 @@ def main():
         stacked = [r for r in MACRO_STACKED if r[0] == role]
         if stacked:
             base = role_of.get(stacked[0][3])
-            if base and (box.yMin() != base.getBBox().yMax() or box.xMin() != base.getBBox().xMin()):
-                fail(f"{role} does not stand on {stacked[0][3]}")
+            if base:
+                gap = microns(box.yMin() - base.getBBox().yMax(), dbu)
+                if gap < 0 or gap > MAXIMUM_STACK_GAP or box.xMin() != base.getBBox().xMin():
+                    fail(f"{role} does not stand on {stacked[0][3]} (gap {gap:.3f} um)")
+                else:
+                    note(f"{role} stands {gap:.3f} um above {stacked[0][3]}")
         else:
             if box.yMin() != core.yMin():
                 fail(f"{role} is not flush with the core's south edge")

@@ -14,6 +14,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Lift the ring configuration macro 5 um off the ring pointer macro
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [regexp {config} [$inst getName]]} {
+        set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [$box xMin] [expr {[$box yMin] + 5000}]
+    }
+}
+
 # Move scan_en to the north edge
 set pin [lindex [[$block findBTerm scan_en] getBPins] 0]
 set die [$block getDieArea]
