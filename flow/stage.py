@@ -80,9 +80,13 @@ def main():
         os.makedirs(os.path.dirname(args.log), exist_ok=True)
         with open(args.log, "w") as log:
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            # Write each line through at once, so that a long stage's log
+            # shows its progress while it runs
             for line in process.stdout:
                 sys.stdout.write(line)
+                sys.stdout.flush()
                 log.write(line)
+                log.flush()
             status = process.wait()
     else:
         status = subprocess.call(command)
