@@ -605,14 +605,17 @@ Each via stack also lands on M4 with a pad 46 nm tall, which closes 3 of the
 tracks. With a stack at every crossing of a rail and a strap of its supply,
 every 3.2 um of east-west routing crossed a column with about a quarter of
 M4 and M6 closed, and almost all of the global route's horizontal overflow
-lay on those columns. A rail therefore keeps its stack at every second strap
-of its supply only, and neighbouring rails of one supply alternate, which
-halves the pads in each column; a rail segment keeps its first and last
-stacks. Between two stacks a rail then runs 12.8 um instead of 6.4 um. With
-M1 and M2 in parallel at about 28 ohm/um (the platform's RC settings) and
-1.3 uA per um of rail (200 mW over the core at 0.7 V), the drop midway rises
-from 0.2 mV to 0.7 mV, against the 21 mV budget. The run record *Stack
-stagger* gives the overflow with and without it.
+lay on those columns. A rail therefore keeps its stack at one in three
+straps of its supply (``rail_stack_every`` in ``flow/settings.tcl``), and
+neighbouring rails of one supply step on by one strap, which leaves a third
+of the pads in each column; a rail segment keeps its first and last stacks.
+Between two stacks a rail then runs 19.2 um instead of 6.4 um. With M1 and
+M2 in parallel at about 28 ohm/um (the platform's RC settings) and 2.6 uA
+per um of VDD rail (131 mW of standard cells at 0.63 V over 42,700 um2 of
+rows, from ``report_power`` at an input activity of 0.2 on a clock tree
+database), the drop midway rises from 0.4 mV to 3.4 mV, against the 21 mV
+budget. The run record *Stack stagger* gives the overflow for one stack in
+1, 2, 3 and 4.
 
 ``core_clk`` enters at the middle of the south edge and drives the core
 registers and the core-side clock pins of ten macros through one tree. The

@@ -45,9 +45,9 @@ add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
-# Keep a rail's stack at every second strap of its supply only
+# Keep a rail's stack at every n-th strap of its supply only
 source flow/pdn_stagger.tcl
-stagger_rail_stacks $strap_pitch 0.27
+stagger_rail_stacks $strap_pitch 0.27 $rail_stack_every
 
 # Measure the share of M6 and M7 track length that the straps and their
 # spacing take over the core

@@ -9,16 +9,20 @@
 # descriptor control channel 790 of 843 overflowed gcells of global route lay
 # on those columns (Reclaim pipeline, routed).
 #
-# So each rail keeps a stack at every second strap of its supply, and
-# neighbouring rails of one supply alternate, which halves the pads in every
-# strap column. A rail segment keeps its first and last stacks, so that no
-# rail end hangs further from a stack than before. Between two stacks a rail
-# now runs two strap pitches (12.8 um) instead of one; with the rails' M1
-# and M2 in parallel at about 28 ohm/um (the platform's RC settings) and
-# 1.3 uA per um of rail (200 mW over the core at 0.7 V), the drop midway
-# rises from 0.2 mV to 0.7 mV, against the 21 mV budget.
+# So each rail keeps a stack at every n-th strap of its supply only, and
+# neighbouring rails of one supply step on by one strap, which leaves 1/n of
+# the pads in every strap column. A rail segment keeps its first and last
+# stacks, so that no rail end hangs further from a stack than before. Between
+# two stacks a rail then runs n strap pitches. The rails' M1 and M2 in
+# parallel give about 28 ohm/um (the platform's RC settings). Each VDD rail
+# feeds 0.54 um of rows, which draw about 4.9 uA/um2 (report_power with an
+# input activity of 0.2 on the clock tree database: 131 mW of standard cells
+# at 0.63 V over 42,700 um2 of rows), so 2.6 uA per um of rail. The drop
+# midway is 2.6 uA/um * 28 ohm/um * (n * 6.4 um)^2 / 8: 0.4 mV with every
+# stack, 1.5 mV at n = 2, 3.4 mV at n = 3 and 6.0 mV at n = 4, against the
+# 21 mV budget.
 
-proc stagger_rail_stacks {strap_pitch row_height} {
+proc stagger_rail_stacks {strap_pitch row_height every} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -85,7 +89,7 @@ proc stagger_rail_stacks {strap_pitch row_height} {
             set last [lindex $keys end]
             foreach key $keys {
                 set strap_index [expr {round(double([lindex $key 0]) / $pitch)}]
-                if {($strap_index + $rail_index) % 2 == 0 || $key eq $first || $key eq $last} {
+                if {($strap_index + $rail_index) % $every == 0 || $key eq $first || $key eq $last} {
                     incr kept
                     continue
                 }
@@ -97,7 +101,7 @@ proc stagger_rail_stacks {strap_pitch row_height} {
             }
         }
     }
-    puts "pdn_stagger: $kept rail stacks kept, $removed removed"
+    puts "pdn_stagger: $kept rail stacks kept, $removed removed, one in $every straps"
     if {$removed == 0} { error "pdn_stagger: no stack removed, the grid was not read as expected" }
     return $removed
 }

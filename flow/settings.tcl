@@ -23,6 +23,13 @@ set band_min_height 14.0
 set strap_width 0.544
 set strap_pitch 6.40
 
+# A rail keeps its via stack to the M7 straps at one in this many straps of
+# its supply (flow/pdn_stagger.tcl). On one clock tree database, keeping one
+# in 1, 2, 3 and 4 left 813, 134, 71 and 51 overflowed gcells after the
+# global route's first pass (Stack stagger); the rails' own drop midway
+# between stacks grows from 0.4 mV to 1.5, 3.4 and 6.0 mV.
+set rail_stack_every 3
+
 # Macro row, west to east. A macro entry gives its role, master, a regular
 # expression that picks its instance among that master's, and its pin side; a
 # pin side of east means the macro is mirrored so that its pin edge faces east.
