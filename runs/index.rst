@@ -134,13 +134,23 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 16,817 (synthesis)
    * - `reclaim_pipeline_route`_
-     - global route; detailed route started
+     - global route; detailed route stopped in its fourth iteration
      - 16
      - +8.9 (clock tree); -149.5 (global route, before repair); -5.0 (end of stage, 1 endpoint)
      - 0.0; -8.83; -0.005
      - +3.4 (clock tree); +9.7 (end of stage)
      - 737 (global route, 5 extra iterations); 956 at the end of the stage
      -
+     - 16,817 (synthesis)
+
+   * - `stack_stagger`_
+     - one stack in 2: global route, detailed route started; one in 3: clock tree and a route probe
+     - 16
+     - one in 2: -52.9 (placed); +23.0 (clock tree); -28.0 (end of global route, 23 endpoints); one in 3: -53.3 (placed); +7.7 (clock tree)
+     - -1.39; 0.0; -0.37; -1.10; 0.0
+     - one in 2: +5.5 (end of global route); one in 3: +2.9 (clock tree)
+     - probes of one database: 813 (every stack), 134, 71, 51 (one in 2, 3, 4); one in 2: 393 (first route), 185 (end of stage); one in 3: 51 (first route), 65 (probe)
+     - one in 2: 100,865, 30,616, 28,556 after three iterations (stopped)
      - 16,817 (synthesis)
 
 .. _trial_synthesis: trial_synthesis.rst
@@ -156,6 +166,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _demand_hold_placement: demand_hold_placement.rst
 .. _reclaim_pipeline: reclaim_pipeline.rst
 .. _reclaim_pipeline_route: reclaim_pipeline_route.rst
+.. _stack_stagger: stack_stagger.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

@@ -79,9 +79,27 @@ Detailed route
 Detailed routing started at twelve threads from ``10_global_route.odb``.
 Its first iteration took 29 minutes and left 117,219 violations (the
 corrected-grid route: 98,838), the second 22 minutes and 44,799, the third
-about 25 minutes and 41,957. It was still running, in its fourth iteration,
-when this record was written, and
-no routed timing, ECO, GDS or sign-off run on this RTL exists yet.
+about 25 minutes and 41,957. That run ended with the build machine's
+session in its fourth iteration.
+
+The same database was routed again from the start with a violation report
+after every iteration (flow of 19a53de, twelve threads). It followed the
+same course: the reports after the second and third iterations list 39,888
+and 38,086 markers (the report lists at most 10,000 of one kind, and both
+list 10,000 EOL keep-out markers). In the third iteration's report:
+
+.. code-block:: text
+
+   10000 Lef58EolKeepOut (M2 most)       9411 Corner Spacing (M3 most)
+    7160 Short (M3, M2, M4)              5788 Metal Spacing (M6, M3, M2)
+    3216 Lef58SpacingEndOfLine           1233 Lef58CutSpacingTable
+    1125 Recheck                          153 Cut Short
+
+Nearly all markers lie between x = 150 and 300 um, the descriptor control's
+channel. The route was stopped there, after 1 h 42 min, since at that rate
+it could not reach an ECO and a sign-off run within the session, and the
+overflow it was fighting had been traced to the grid (*Stack stagger*).
+No routed timing, ECO, GDS or sign-off run on this RTL exists yet.
 
 What it decided
 ---------------

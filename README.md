@@ -20,8 +20,11 @@ The routed figures come from the RTL of commit 5367451. The current RTL
 bench run `workload`, and the pipelined reclaim check that its placed timing
 called for. It has passed the bench and been through global route
 ([reclaim pipeline, routed](runs/reclaim_pipeline_route.rst), flow of
-ecd6c41); its detailed route had not finished when these figures were
-written. The design is not signed off.
+ecd6c41), and again, with the rails' via stacks thinned to one in 2, through
+global route into detailed route ([stack stagger](runs/stack_stagger.rst),
+flow of a882f84). No detailed route of it has finished yet. The flow at
+1c01636 and later keeps one stack in 3 and has run to its first global
+route. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -30,12 +33,12 @@ written. The design is not signed off.
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check in [first route](runs/first_route.rst) |
 | supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), workloads at 57; at 57 cycles `workload` and `queues` pass at all 16 traffic phases, but 32 queues that turn a line together (`slots`) lose frames at every phase | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um, core 476.28 x 119.07 um; 51.9% at the floorplan, 53.2% placed, 55.8% routed; a goal on `die_area_um2` | [first route](runs/first_route.rst) |
-| core_clk 850 MHz | current RTL: placed -28.8 ps (17 endpoints), clock tree +8.9 ps, global route -5.0 ps on one endpoint at the end of the stage; not yet detail-routed ([reclaim pipeline, placed](runs/reclaim_pipeline.rst), [routed](runs/reclaim_pipeline_route.rst)). RTL of 5367451 routed on the corrected grid, extracted: -107.5 ps, TNS -7.43 ns, 225 failing endpoints, without the ECO (its reroute stops on DRT-1231). First route: -249.2 ps, 782 endpoints. Global route: -98.8 ps on one endpoint | [corrected grid, routed](runs/corrected_grid_route.rst), flow of b4b06dd; [first route](runs/first_route.rst) |
+| core_clk 850 MHz | current RTL with one stack in 2: placed -52.9 ps (71 endpoints), clock tree +23.0 ps, end of global route -28.0 ps (23 endpoints, TNS -0.37 ns), hold +5.5 ps; not yet detail-routed ([stack stagger](runs/stack_stagger.rst), flow of a882f84). With every stack: placed -28.8 ps, clock tree +8.9 ps, global route -5.0 ps on one endpoint ([reclaim pipeline, placed](runs/reclaim_pipeline.rst), [routed](runs/reclaim_pipeline_route.rst)). RTL of 5367451 routed on the corrected grid, extracted: -107.5 ps, TNS -7.43 ns, 225 failing endpoints, without the ECO (its reroute stops on DRT-1231). First route: -249.2 ps, 782 endpoints. Global route: -98.8 ps on one endpoint | [corrected grid, routed](runs/corrected_grid_route.rst), flow of b4b06dd; [first route](runs/first_route.rst) |
 | hold at the fast corner | routed, extracted: -0.7 ps on one endpoint (first route: -23.1 ps) | [corrected grid, routed](runs/corrected_grid_route.rst) |
 | pcie_clk 500 MHz | +803.1 ps routed | [first route](runs/first_route.rst) |
-| global route without overflow | current RTL: 737 gcell overflows after 5 extra iterations, 956 at the end of the stage, in the middle of the descriptor control's channel on M2, M4 and M6 ([reclaim pipeline, routed](runs/reclaim_pipeline_route.rst)); earlier: 128 gcell overflows after 5 extra iterations, 125 after repair, in the middle of the descriptor cache's channel (946 and 1,145 with the denser M6 straps of df8d6d4) | [first route](runs/first_route.rst) |
-| clean DRC and LVS | LVS clean on the corrected grid (the short is gone); DRC: the M6.AUX.3, V6.S.1-2-3 and V6.W.1 markers are gone, 2,006 M6.S.1 markers remain (not yet traced); router: 1 M4 spacing violation at a ring pointer macro pin | [corrected grid, routed](runs/corrected_grid_route.rst) |
-| grid on M6 and M7 only, sized against 3% IR | M6 4.5%, M7 19.1% (strap and spacing width over the core, `flow/pdn.tcl`); the own check, which also counts the via landings, reads M6 9.3%, M7 24.1% | `check-grid-share` on the first routed database |
+| global route without overflow | current RTL: with every rail stack, 737 gcell overflows after 5 extra iterations and 956 at the end of the stage, in the middle of the descriptor control's channel on M2, M4 and M6, 790 of 843 gcells on the M7 strap columns, whose stack pads close about a quarter of M4 and M6 ([reclaim pipeline, routed](runs/reclaim_pipeline_route.rst)). With one stack in 2: 393 and 185; a probe of one placement with every stack and with one in 2, 3 and 4 reads 813, 134, 71 and 51; one in 3 on its own placement, 51 at the first route ([stack stagger](runs/stack_stagger.rst)); earlier: 128 gcell overflows after 5 extra iterations, 125 after repair, in the middle of the descriptor cache's channel (946 and 1,145 with the denser M6 straps of df8d6d4) | [first route](runs/first_route.rst) |
+| clean DRC and LVS | LVS clean on the corrected grid (the short is gone); DRC: the M6.AUX.3, V6.S.1-2-3 and V6.W.1 markers are gone, 2,006 M6.S.1 markers remain (not yet traced); router: 1 M4 spacing violation at a ring pointer macro pin, where the abutted ring configuration macro's lowest pin stood 48 nm from the lower macro's wide M4 blockage (72 nm needed); the flow lifts that macro 96 nm since 2c799d4, not yet through a finished detailed route | [corrected grid, routed](runs/corrected_grid_route.rst) |
+| grid on M6 and M7 only, sized against 3% IR | M6 3.9%, M7 19.1% with 32 nm M6 straps (grid stage of the stack stagger runs); M6 4.5% on the first route (strap and spacing width over the core, `flow/pdn.tcl`); the rails keep one via stack in 3 straps of their supply, which the plan estimates at 3.4 mV of rail drop midway between stacks (not a sign-off figure); the own check, which also counts the via landings, reads M6 9.3%, M7 24.1% | `check-grid-share` on the first routed database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,295 to 1,296 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through every chain of the routed netlist | floorplan check and `check-scan-shift` on the first routed database |
 | SLVT at most 25% of instances | 7.4% of logic cells | `check-slvt-share` on the first routed database |
 | clock slew at most 60 ps at TT (signoff's clocks check) | 122.3 ps on 141 of 19,516 clock pins (first route: 153.7 ps, 287). The clock tree of `flow/cts.tcl` now reads 0 pins over at its stage estimate, not yet routed | [corrected grid, routed](runs/corrected_grid_route.rst) |
@@ -78,17 +81,24 @@ Closed:
   where the RTL bench fails.
 - CI (`.ci/run`, empty HOME) passed all 10 steps on fresh clones of
   687db1b, c65e275 (the grid with the straps moved clear of the rails'
-  landings), 4a181ba (tie cells and the second repair round) and ecd6c41
-  (the pipelined reclaim check; run with `NUM_CORES=6`).
+  landings), 4a181ba (tie cells and the second repair round), ecd6c41
+  (the pipelined reclaim check; run with `NUM_CORES=6`), a882f84 (one
+  rail stack in 2 and the lifted ring configuration macro; `NUM_CORES=6`)
+  and 1c01636 (one rail stack in 3; `NUM_CORES=3`).
 
 Open:
 
-- The current RTL (73731e6, the reclaim check in three stages) places at
-  -28.8 ps and ends global route at -5.0 ps on one endpoint, hold +9.7 ps
-  ([reclaim pipeline, routed](runs/reclaim_pipeline_route.rst)). Its
-  detailed route started at 00:55 UTC on the build machine and had left
-  44,799 violations after two iterations when this was written; routed
-  timing, the ECO, GDS and a whole sign-off run on it are still to come.
+- The current RTL (73731e6, the reclaim check in three stages) has no
+  finished detailed route. With every rail stack, the router still had
+  about 40,000 violations after three iterations and was stopped
+  ([reclaim pipeline, routed](runs/reclaim_pipeline_route.rst)). With one
+  stack in 2 it ends global route at -28.0 ps (23 endpoints), hold +5.5 ps,
+  185 overflowed gcells, and its detailed route left 100,865, 30,616 and
+  28,556 violations after its first three iterations, when it was stopped
+  for the session's end ([stack stagger](runs/stack_stagger.rst)). The
+  flow now keeps one stack in 3, which has run to the clock tree (+7.7 ps,
+  hold +2.9 ps) and a first global route (51 overflowed gcells). Routed timing, the ECO, GDS and a whole
+  sign-off run on this RTL are still to come.
 - Timing: the corrected-grid route misses setup by 107.5 ps (225
   endpoints) and hold by 0.7 ps (1 endpoint). The ECO stage's detailed
   route stops on DRT-1231 at one scan input, whichever repair it makes, so
@@ -109,10 +119,13 @@ Open:
 - Clock slew at TT: 122.3 ps routed. `flow/cts.tcl` now gives every macro
   clock pin its own leaf buffer and splits leaves wider than 30 um; judged
   at the clock tree stage and global route only.
-- Global route keeps overflow in the descriptor control's channel: 956 at
-  the end of the stage on the current RTL (507 on the RTL of 5367451), on
-  the horizontal layers M2, M4 and M6 only, at most 2 tracks over in one
-  gcell, while M7 carries 4% of its capacity. Not yet acted on.
+- Global route overflow in the descriptor control's channel: 956 at the
+  end of the stage with every rail stack, traced to the stacks' M4 and M6
+  pads at the M7 strap columns. One stack in 2 left 185 at the end of the
+  stage; one in 3 (the flow now) left 51 after its first route, not yet
+  through the rest of the global route stage. None of the staggered grids has been
+  through signoff's IR check; the plan's estimate of the rails' drop
+  midway between stacks is 3.4 mV at one in 3.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
   within one frame interval lose 30 frames, since 12 prefetch slots cannot
   fetch their lines in time. Closing it needs a cache that holds a second
