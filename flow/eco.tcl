@@ -23,6 +23,22 @@ if {$setup >= 0 && $hold >= 0} {
     exit
 }
 
+# An ECO repairs a nearly clean route. Its detailed route works on every
+# marker left in the database, not only on the edited nets, and on this
+# design an iteration over tens of thousands of markers takes about
+# 25 minutes at twelve threads (Stack stagger). Above this many violations
+# the database is left as routed, and the route itself must be improved.
+set eco_violation_limit 1000
+set report [open $flow_build/reports/drt_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+puts "eco: the detailed route left $violations violations"
+if {$violations > $eco_violation_limit} {
+    puts "eco: not run, since the route holds more than $eco_violation_limit violations; the database stays as routed"
+    file copy -force $flow_build/11_route.odb $flow_build/12_eco.odb
+    exit
+}
+
 # Note each cell's place and master, to find the nets that an edit touches
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
