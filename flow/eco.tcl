@@ -7,6 +7,16 @@ source flow/load.tcl
 source flow/reports.tcl
 source flow/extract.tcl
 
+# On request the routed database stays as it is: the ECO's detailed route
+# starts over the whole die, and on the one-stack-in-3 route it was at
+# 13,660 violations after 60 minutes and three DRT-1231 restarts (One stack
+# in 3, routed)
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
+    puts "eco: skipped (ECO_SKIP=1); the database stays as routed"
+    file copy -force $flow_build/11_route.odb $flow_build/12_eco.odb
+    exit
+}
+
 set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/11_route.spef

@@ -94,8 +94,11 @@ global-route: cts
 detail-route: global-route
 	$(call openroad_stage,detail_route,$(FLOW_BUILD)/10_global_route.odb flow/extract.tcl,$(FLOW_BUILD)/11_route.odb $(FLOW_BUILD)/11_route.spef)
 
+# ECO_SKIP=1 leaves the routed database as it is, and counts as an input
 eco: detail-route
-	$(call openroad_stage,eco,$(FLOW_BUILD)/11_route.odb flow/reports.tcl flow/extract.tcl,$(FLOW_BUILD)/12_eco.odb)
+	@ECO_SKIP=$(ECO_SKIP) $(STAGE) eco --inputs flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/11_route.odb flow/reports.tcl \
+	  flow/extract.tcl --env ECO_SKIP --outputs $(FLOW_BUILD)/12_eco.odb --log $(FLOW_BUILD)/logs/eco.log \
+	  -- $(OPENROAD) flow/eco.tcl
 
 fill: eco
 	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco.odb,$(FLOW_BUILD)/13_fill.odb)
