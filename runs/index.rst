@@ -152,6 +152,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - probes of one database: 813 (every stack), 134, 71, 51 (one in 2, 3, 4); one in 2: 393 (first route), 185 (end of stage); one in 3: 51 (first route), 65 (probe)
      - one in 2: 100,865, 30,616, 28,556 after three iterations (stopped)
      - 16,817 (synthesis)
+   * - `stagger_three_route`_
+     - detailed route, fill, GDS, views, whole sign-off run (ECO skipped)
+     - 16
+     - -4.9 (global route, end of stage, 1 endpoint); -101.9 (routed, extracted, 103 endpoints)
+     - -0.005; -3.85
+     - +7.6 (global route); +0.7 (routed)
+     - 51 (first route); 79 at the end of the stage
+     - 101 (router, after six iterations)
+     - 16,817 (synthesis)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -167,6 +176,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _reclaim_pipeline: reclaim_pipeline.rst
 .. _reclaim_pipeline_route: reclaim_pipeline_route.rst
 .. _stack_stagger: stack_stagger.rst
+.. _stagger_three_route: stagger_three_route.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
