@@ -155,3 +155,10 @@ database all pass, and each failing case fails for its reason: scan shift
 pcie_clk 60.2 to 75.7 ps at SS), SLVT 7.8% of 144,469 logic cells, grid
 M6 7.1% and M7 24.1% of the track length, no shape above M7. The floorplan
 check passes on ``final.odb``.
+
+Later in the same run: exceptions, constrained, sdc and clocks passed
+(clocks failed only on its pending row for clock slew, now removed), and
+power passed 4 of 5 items, failing only on its pending row, with the
+workload activity of the final netlist. The run was stopped after 2 h 38 min
+in its routing check, at the session's end, so ir, routing and the goals
+did not report and ``runs/signoff.csv`` was not rewritten.

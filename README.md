@@ -39,9 +39,9 @@ their own run. The design is not signed off.
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.1%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database of [one stack in 3, routed](runs/stagger_three_route.rst) |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,351 to 1,352 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,353 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database of [one stack in 3, routed](runs/stagger_three_route.rst) |
 | SLVT at most 25% of instances | 7.8% of 144,469 logic cells | `check-slvt-share`, same database |
-| clock slew at most 60 ps at TT (signoff's clocks check) | 122.3 ps on 141 of 19,516 clock pins (first route: 153.7 ps, 287). The clock tree of `flow/cts.tcl` now reads 0 pins over at its stage estimate, not yet routed | [corrected grid, routed](runs/corrected_grid_route.rst) |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passes: every clock pin within the limit in both modes (the corrected-grid route had 122.3 ps on 141 pins) | sign-off clocks check of [one stack in 3, routed](runs/stagger_three_route.rst) |
 | skew and insertion delay (own report) | core_clk 288.3 to 422.7 ps at the registers (134.4 ps spread), macros 292.0 to 367.5 ps; pcie_clk 60.2 to 75.7 ps | `check-clock-tree`, same database |
-| static IR drop at most 3% per rail, power | not measured: signoff's power and IR checks need the `workload` run to pass on the final netlist, and it fails there as on the RTL | signoff run of [first route](runs/first_route.rst) |
+| static IR drop at most 3% per rail, power | power: the check's items pass on the workload activity of the final netlist (figure not read); IR: not measured, the run was stopped before its ir check | sign-off run of [one stack in 3, routed](runs/stagger_three_route.rst) |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, same run |
 
 ## Status
@@ -49,7 +49,7 @@ their own run. The design is not signed off.
 The design is not signed off. The latest whole sign-off run ran on the
 routed database of the current RTL ([one stack in 3,
 routed](runs/stagger_three_route.rst), RTL of 73731e6, flow of d47c874,
-started on d47c874): the run had not ended when this was written; of its checks, lock, size, design, structure, equiv, grid, placement, rtl, crossings, parasitics and corners passed, bench, coverage, mutants and electrical stand open on their pending rows, and gatesim, drc, lvs and slack failed only on rows that since changed (below). Every check that fails
+started on d47c874): the run had not ended when this was written; of its checks, lock, size, design, structure, equiv, grid, placement, rtl, crossings, parasitics, corners, exceptions, constrained, clocks, sdc and power passed (the run was stopped in its routing check at the session's end, before ir, routing and the goals), bench, coverage, mutants and electrical stand open on their pending rows, and gatesim, drc, lvs and slack failed only on rows that since changed (below). Every check that fails
 there stands in `signoff/pending` with its figure; rows that passed there
 were removed.
 
@@ -101,7 +101,7 @@ Open:
   specification's none.
 - Electrical slew: 71 pins over 320 ps at SS (41 at TT, 42 at FF), worst
   0.53 ns at a placement buffer's input.
-- Clock slew, power, static IR on the staggered grid, routing rules and the frame-interval goal on the final netlist: their checks had not reported when this was written; their pending rows still describe the corrected-grid route.
+- Static IR on the staggered grid, routing rules and the frame-interval goal on the final netlist: the run was stopped in its routing check at the session's end, so these have not reported on this route; their pending rows still describe the earlier route. The power check's items passed with the workload activity of the final netlist; its figure was not read.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
   within one frame interval lose 30 frames, since 12 prefetch slots cannot
   fetch their lines in time; the gate-level runs of both netlists lose the
