@@ -5,24 +5,32 @@ set stage_input $flow_build/7_scan_stitch.odb
 source flow/load.tcl
 source flow/reports.tcl
 
-# Split loads into groups of at most size, halving along x and y in turn
-proc partition {items size {axis 0}} {
-    if {[llength $items] <= $size} { return [list $items] }
+# Split loads into groups of at most size loads and at most max_span um
+# across, halving along x and y in turn
+proc partition {items size max_span {axis 0}} {
+    if {[llength $items] <= 1 || ([llength $items] <= $size && [span $items] <= $max_span)} {
+        return [list $items]
+    }
     set sorted [lsort -real -index $axis $items]
     set half [expr {[llength $sorted] / 2}]
     set other [expr {1 - $axis}]
-    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size $other] \
-        [partition [lrange $sorted $half end] $size $other]]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size $max_span $other] \
+        [partition [lrange $sorted $half end] $size $max_span $other]]
 }
 
 # Build a buffer tree on scan_en. Repair leaves a net under case analysis
 # alone, and a fanout limit on the whole design costs the data paths
-# 170 ps, so the tree is built here, level by level from the leaves. Once a
-# level has few loads but they lie far apart, it goes on in pairs, so that
-# no net of the tree spans more than about half a quadrant of the die; a
-# group wider than 50 um gets a BUFx12f. A BUFx4 driving four buffers
-# across the die read 0.91 ns of slew at SS after routing (Corrected grid,
-# routed).
+# 170 ps, so the tree is built here, level by level from the leaves. Every
+# net of the tree holds at most 24 loads within 50 um; where the loads of a
+# level lie so far apart that those groups would not halve the level's
+# loads, the level pairs them instead, and a group wider than 50 um gets a
+# BUFx12f. A BUFx4
+# driving four buffers across the die read 0.91 ns of slew at SS after
+# routing (Corrected grid, routed), and with groups bounded by count alone a
+# BUFx12f driving 16 buffers over a quarter of the die read 0.32 to 0.44 ns
+# on 443 um of routed wire (Margin, twenty iterations and the Vt ECO).
+# scan_en is a constant under case analysis in both modes, so the tree's
+# depth costs no timing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm scan_en] getNet]
@@ -46,18 +54,17 @@ proc span {items} {
     return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
 }
 
+set tree_max_loads 24
+set tree_max_span 50.0
 set level 0
 while {1} {
     set items [load_items [$scan_enable getName]]
-    if {[llength $items] > 25} {
-        set size 24
-    } elseif {[llength $items] > 1 && [span $items] > 100.0} {
-        set size [expr {max(2, ([llength $items] + 1) / 2)}]
-    } else {
-        break
+    if {[llength $items] <= 1} { break }
+    set groups [partition $items $tree_max_loads $tree_max_span]
+    if {2 * [llength $groups] > [llength $items]} {
+        set groups [partition $items 2 1e9]
     }
     incr level
-    set groups [partition $items $size]
     set index 0
     foreach group $groups {
         set x 0.0
@@ -70,7 +77,7 @@ while {1} {
         }
         set count [llength $group]
         set cell BUFx4_ASAP7_75t_L
-        if {[span $group] > 50.0} { set cell BUFx12f_ASAP7_75t_L }
+        if {[span $group] > $tree_max_span} { set cell BUFx12f_ASAP7_75t_L }
         insert_buffer -net [get_nets [$scan_enable getName]] -load_pins $pins -buffer_cell $cell \
             -location [list [expr {$x / $count}] [expr {$y / $count}]] \
             -buffer_name scan_en_buffer_${level}_$index -net_name scan_en_net_${level}_$index

@@ -25,10 +25,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core at the target utilization and aspect ratio, on the row grid
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+# Take the outline fixed at RTL freeze, or size the core at the target
+# utilization and aspect ratio when none is fixed, on the row grid
+if {[llength $core_outline] == 2} {
+    lassign $core_outline core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+        abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+        error "floorplan: core outline $core_width x $core_height um is off the site and row grid"
+    }
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+    set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+}
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $max_utilization} {
+    error [format "floorplan: utilization %.1f%% in a core of %.2f x %.2f um is above the %.0f%% maximum" \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height \
+        [expr {100 * $max_utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -11,6 +11,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Floorplan
 set target_utilization 0.52
+# Core outline fixed at RTL freeze (the RTL of commit 5367451): die 480.60 x
+# 123.39 um, core 476.28 x 119.07 um, 51.9% utilization then. The floorplan
+# keeps this outline, and the target utilization only sizes a core when the
+# outline is empty. Later reasoned RTL changes raise the utilization instead
+# of the die; the floorplan stops above the maximum.
+set core_outline {476.28 119.07}
+set max_utilization 0.55
 set aspect_ratio 4.0
 set core_margin 2.16
 set macro_halo 2.0
