@@ -12,8 +12,8 @@ include scripts/own_checks.mk
 
 .PHONY: all ci signoff-bench signoff-mutants signoff-coverage signoff test picture
 
-CI_STEPS ?= signoff-bench check-reset-x check-reset-x-fails check-stack check-stack-fails ci-flow ci-flow-fails \
-  check-floorplan check-floorplan-fails signoff-early
+CI_STEPS ?= signoff-bench signoff-coverage signoff-mutants check-reset-x check-reset-x-fails check-stack check-stack-fails \
+  ci-flow ci-flow-fails check-floorplan check-floorplan-fails signoff-early
 
 all: place
 
@@ -32,7 +32,9 @@ signoff: views
 	  exit $$status
 
 # Catch the drawn mutants with the bench, and measure line and branch
-# coverage over every run. Both need every bench run to pass.
+# coverage over every run. Both need every bench run to pass; while a run
+# fails, signoff reports them open on their pending rows and judges
+# neither.
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out build/signoff_mutants
 
