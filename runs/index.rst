@@ -162,7 +162,7 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 101 (router, after six iterations)
      - 16,817 (synthesis)
    * - `margin_route`_
-     - detailed route, Vt ECO, fill, GDS, views, sign-off by groups (slack, DRC, LVS pass)
+     - detailed route, Vt ECO, fill, GDS, views, sign-off by groups, then one whole sign-off run (22 checks pass; open: the slots run and what it blocks, slew, outline goal)
      - 16
      - +23.0 (global route); -67.4 (routed, 44 endpoints); -0.7 (Vt round, 1 endpoint); +0.5 (after the ECO)
      - 0.0; -1.14; 0.0

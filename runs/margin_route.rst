@@ -300,3 +300,71 @@ pcie_clk 60.2 to 75.7 ps at SS), SLVT 7.8% of 146,129 logic cells (11,456 with t
 M6 7.1% and M7 24.1% of the track length, no shape above M7. The
 floorplan check passes on ``final.odb`` (chains of 1,351 and 1,352 flops,
 80 on pcie_clk).
+
+Whole sign-off run
+------------------
+
+A whole run then ran on the same final database (flow of 3cd9764, build
+folder kept from the session before, nothing rebuilt): ``signoff run
+signoff/kingklip_rxq.toml -D flow_build=build/flow -j 11 --record --out
+build/signoff/whole12``, from the work tree at 7b3fa81. It took 85.9
+minutes, every check ran in both modes at SS, TT and FF, and it rewrote
+``runs/signoff.csv``. Its lines, with each pending reason and the notes
+cut short:
+
+.. code-block:: text
+
+   signoff 1.6d: kingklip_rxq (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 74 s
+   OPEN  coverage     1 of 2 items passed, 82 s
+           error run: run test=slots of kingklip_rxq_tb does not pass: BENCH FAIL 8586.564 ns, cycle 7301, traffic shift between two sets of 32 queues: 30 discards ... [open: ...]
+   OPEN  bench        15 of 16 items passed, 100 s
+           fail run/test=slots: BENCH FAIL 8586.564 ns, cycle 7301, ... [open: ...]
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 202 s
+   OPEN  mutants      0 of 1 items passed, 282 s
+           error run: with no mutant on, run test=slots of kingklip_rxq_tb does not pass on the RTL as Yosys reads it ... [open: ...]
+   OPEN  gatesim      22 of 24 items passed, 367 s
+           fail synth/test=slots: fails from seed1, seed2, seed3, ones ... [open: ...]
+           fail final/test=slots: fails from seed1, seed2, seed3, ones ... [open: ...]
+   PASS  drc          3 of 3 items passed, 934 s
+   PASS  rtl          6 of 6 items passed, 1137 s
+   PASS  grid         7 of 7 items passed, 1488 s
+   PASS  lvs          7 of 7 items passed, 1566 s
+   PASS  placement    4 of 4 items passed, 1632 s
+   PASS  crossings    6 of 6 items passed, 1674 s
+   OPEN  electrical   7 of 13 items passed, 2148 s
+           fail slew/func/SS: 20 pins over; worst scan_en_buffer_2_1525612/A 0.4443 ns (at most 0.32), scan_en_buffer_2_1425611/A 0.4237 ns (at most 0.32) [open: ...]
+           fail slew/func/TT: 6 pins over; worst scan_en_buffer_2_1525612/A 0.4332 ns ... [open: ...]
+           fail slew/func/FF: 5 pins over; worst scan_en_buffer_2_1525612/A 0.4337 ns ... [open: ...]
+           (the same three in mode shift)
+   PASS  parasitics   3 of 3 items passed, 2153 s
+   PASS  slack        36 of 36 items passed, 2156 s
+   PASS  corners      11 of 11 items passed, 2156 s
+   PASS  power        4 of 4 items passed, 3343 s
+   PASS  exceptions   3 of 3 items passed, 4191 s
+   PASS  constrained  19 of 19 items passed, 4192 s
+   PASS  clocks       16 of 16 items passed, 4192 s
+   PASS  sdc          23 of 23 items passed, 4201 s
+   PASS  macros       19 of 19 items passed, 4440 s
+   PASS  ir           2 of 2 items passed, 4576 s
+   PASS  routing      7 of 7 items passed, 5126 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail die_area_um2/max: 60358 (at most 59302) [open: ...]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_interval_cycles=2 bench_command_latency_cycles=8 synth_cells=1.3234e+05 die_area_um2=60358 core_area_um2=57744 cell_area_um2=20138 wire_length_um=1.7136e+06 power_mw=86.337 period_ns=1.176 setup_slack_ns=0.000492 hold_slack_ns=0.003635 timed_endpoints=85146 exceptions=6 excepted_endpoints=68 max_delays_ns=1.176
+   SIGNOFF OPEN kingklip_rxq (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check ran, and every item that fails is open on its row of
+``signoff/pending``: the ``slots`` run (bench, both gate-level netlists,
+and coverage and mutants, which stop on it), the 20 slew pins, and the
+outline goal, whose corrected key now matches its item. Nothing failed
+outside a pending row and no row stood without a failing item. The
+picture at the top of this record is this database.

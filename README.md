@@ -20,17 +20,11 @@ merge 4d5b301 and the pipelined reclaim check), rebuilt from an empty build
 folder and routed clean with a 40 ps setup margin at global route, twenty
 detailed-route iterations and a Vt-swap ECO ([margin, twenty iterations and
 the Vt ECO](runs/margin_route.rst); flow of f1b0c0c to the detailed route,
-3cd9764 for the ECO and after it). Sign-off on that database ran as
-`signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only ...`
-runs side by side (timing; decks; layout and goals; gatesim, logic and
-lock; and lock, design, bench, coverage and mutants on f1b0c0c, whose RTL
-and bench are the same), and not as one whole run: a whole run takes longer
-than the session had left. On the 3cd9764 database, timing's clocks, sdc,
-constrained and exceptions had not reported when this was written; they
-passed on the 426ac54 database, which differs from it only by one
-register's Vt. `--only` runs are no
-sign-off, and `runs/signoff.csv` was not rewritten. Earlier figures, where
-given, name their own run. The design is not signed off.
+3cd9764 for the ECO and after it). One whole sign-off run ran on that
+database (`signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow
+-j 11 --record`, from the work tree at 7b3fa81, 86 minutes; its lines are
+in the record, under Whole sign-off run) and wrote `runs/signoff.csv`.
+Earlier figures, where given, name their own run. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -54,22 +48,23 @@ given, name their own run. The design is not signed off.
 
 ## Status
 
-The design is not signed off. The latest sign-off of the routed database
-ran by groups ([margin, twenty iterations and the Vt
-ECO](runs/margin_route.rst), RTL of 73731e6, flow of 3cd9764): no whole run
-has run on it. On the 3cd9764 database: lock, size, structure, equiv, rtl,
-crossings, placement, grid, power, ir, macros, parasitics, corners, drc,
-lvs, routing and slack pass (slack failed only on its old pending row, now
-removed); gatesim and electrical stand open on their pending rows. On the
-426ac54 database (the same but for one register's Vt): clocks, sdc,
-constrained and exceptions passed. On f1b0c0c (the same RTL and bench): design
-passed, and bench, coverage and mutants stand open on the `slots` run.
-Goals: the frame interval (2.0) and the command latency (8) are the bench
-run's; `die_area_um2` fails (60,358 um2, at most 59,302); its pending row,
-added in this pass under the key `goals:die_area_um2`, did not match the
-item `die_area_um2/max` and is corrected to it. Every check that fails stands in
-`signoff/pending` with its figure; rows under which nothing failed were
-removed.
+The design is not signed off. The whole sign-off run on the routed
+database ([margin, twenty iterations and the Vt
+ECO](runs/margin_route.rst), RTL of 73731e6, flow of 3cd9764) ended
+`SIGNOFF OPEN`: 22 checks pass (lock, size, structure, design, equiv, drc,
+rtl, grid, lvs, placement, crossings, parasitics, slack, corners, power,
+exceptions, constrained, clocks, sdc, macros, ir, routing), and bench,
+coverage, mutants, gatesim, electrical and goals stand open. Every item
+that fails is open on its row of `signoff/pending` with its figure: the
+`slots` run (bench, both gate-level netlists, and coverage and mutants,
+which stop on it), 20 slew pins at SS (6 at TT, 5 at FF), and the outline
+goal (`die_area_um2` 60,358 um2, at most 59,302). Goals: the frame
+interval (2.0) and the command latency (8) are met.
+
+A flow change for the last two (da241bf: the floorplan keeps the outline
+fixed at RTL freeze, the scan enable tree bounds each net's loads and
+span, and global route splits wires over 80 um) is being built; no figure
+in this file comes from it yet.
 
 Closed:
 
@@ -123,16 +118,14 @@ Open:
   same 30. Closing it needs a cache that holds a second line for each
   queue, or more prefetch slots. `workload` passes on the RTL and on both
   netlists.
-- Because `slots` fails, signoff cannot judge coverage and mutants, and
-  neither is in CI. On a copy in which the three failing zero-discard
+- Because `slots` fails, signoff cannot judge coverage and mutants. CI
+  runs both (`signoff-coverage`, `signoff-mutants`, from 35b6fb7), and
+  both report open on their pending rows until `slots` passes. On a copy in which the three failing zero-discard
   checks only print, the bench catches 29 of 30 and 19 of 20 mutants and
   covers 99.8% of lines and 99.6% of branches (`doc/verification.rst`,
   Mutants); that copy predates the demand hold.
 - signoff's DRC deck ran on 128 of the die's 637 windows (its own sample);
   the other windows were not checked in this pass.
-- No whole sign-off run (`signoff run signoff/kingklip_rxq.toml` without
-  `--only`) has run on this database; `runs/signoff.csv` holds the figures
-  of an earlier whole run.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
