@@ -29,10 +29,6 @@ report_stage_timing grt_before_repair
 # SS against 320 ps where global route had read them within it (Corrected
 # grid, routed), and 71 pins still ran over it with 80% (One stack in 3,
 # routed).
-# Split wires longer than 80 um: the 12 routed pins over the limit outside
-# the scan enable tree (at most 15 ps over at SS) all sat on nets of 99 to
-# 150 um half perimeter that crossed the descriptor control's channel and
-# routed at 172 to 197 um (Margin, twenty iterations and the Vt ECO).
 # Repair setup to 40 ps above the period: the routed and extracted database
 # of One stack in 3 lost 80 to 97 ps against this stage's estimate on the
 # paths that cross the descriptor control's channel (the classifier's queue
@@ -41,7 +37,7 @@ report_stage_timing grt_before_repair
 # for the detailed route; it is a repair target only, and no constraint
 # changes.
 set grt_setup_margin 40
-repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 80
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
@@ -56,7 +52,7 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion \
 # first round
 estimate_parasitics -global_routing
 report_stage_timing grt_first_round
-repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 80
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
