@@ -62,9 +62,11 @@ goal (`die_area_um2` 60,358 um2, at most 59,302). Goals: the frame
 interval (2.0) and the command latency (8) are met.
 
 A flow change for the last two (da241bf: the floorplan keeps the outline
-fixed at RTL freeze, the scan enable tree bounds each net's loads and
-span, and global route splits wires over 80 um) is being built; no figure
-in this file comes from it yet.
+fixed at RTL freeze, and the scan enable tree bounds each net to 24 loads
+within 50 um) is being built; no figure in this file comes from it yet.
+Its global route first tried splitting wires over 80 um as well, which
+made the repair reroute after every repeater and stall; a685542 removes
+that.
 
 Closed:
 
@@ -95,9 +97,11 @@ Closed:
   passes on it.
 - CI (`.ci/run`, empty HOME) passed all 10 steps on fresh clones of
   687db1b, c65e275, 4a181ba, ecd6c41, a882f84, 1c01636, 9da22a1 and
-  f1b0c0c (`NUM_CORES=3`, 40 minutes, beside the global route). Later
-  commits change the ECO, `signoff/pending`, `runs/` and this file, none of
-  which CI runs.
+  f1b0c0c, and all 12 steps (coverage and mutants added) on 35b6fb7
+  (`NUM_CORES=3`, 46 minutes, beside the global route). Later commits
+  change the global route stage, `signoff/pending`, `runs/` and this
+  file; CI runs none of them, and lock passes on the pending list as it
+  stands.
 
 Open:
 
