@@ -52,11 +52,6 @@ report_stage_timing route
 set setup [worst_slack max slow]
 set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
 puts "eco: routed worst setup slack $setup ps, worst hold slack $hold ps"
-if {$setup eq "none" || $setup >= 0} {
-    puts "eco: no setup miss to repair"
-    write_swaps $swaps_file {}
-    exit
-}
 
 proc cell_footprints {block} {
     set result {}
@@ -69,8 +64,12 @@ proc base_master {name} { regsub {_ASAP7_75t_\w+$} $name "" }
 
 set before [cell_footprints $block]
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+if {$setup ne "none" && $setup < 0} {
+    repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+} else {
+    puts "eco: no setup miss to repair"
+}
 
 # The resizer's Vt move leaves registers alone. Where an endpoint still
 # fails, swap the register that launches its worst path to SLVT, for a
@@ -101,6 +100,69 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
         puts "eco: launch register [$inst getName] kept as $was (setup $setup_now ps, hold $hold_now ps with SLVT)"
     }
 }
+
+# Slew round. The routed wires of a few long nets run their far pins a few
+# picoseconds over Liberty's 320 ps limit at the slow corner, where global
+# route had read them within it (Margin, twenty iterations and the Vt ECO: 12
+# data pins at most 15 ps over). An SLVT driver has the same footprint and a
+# stronger output, so each such net's driver is swapped to SLVT, and the swap
+# is kept only if the pin's slew falls and hold stays met at both corners.
+# Pins that stay over the limit are listed; the stage does not fail on them,
+# since signoff's electrical check judges them.
+proc slew_violators {corner} {
+    set listing [file join $::flow_build reports eco_slew_check_$corner.txt]
+    sta::redirect_file_begin $listing
+    report_check_types -max_slew -corner $corner -violators
+    sta::redirect_file_end
+    set pins {}
+    set handle [open $listing]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            dict set pins $pin [list $limit $slew]
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "eco: unparsed slew check line: $line"
+        }
+    }
+    close $handle
+    return $pins
+}
+proc pin_slew {pin} {
+    set sta_pin [get_pins $pin]
+    return [expr {max([get_property $sta_pin slew_max_rise], [get_property $sta_pin slew_max_fall])}]
+}
+set slew_swaps 0
+set slew_kept_over {}
+set violators [slew_violators slow]
+puts "eco: [dict size $violators] pins over the slew limit at the slow corner before the slew round"
+dict for {pin figures} $violators {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} { lappend slew_kept_over "$pin (port)"; continue }
+    set net [get_nets -of_objects $sta_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { lappend slew_kept_over "$pin (no single driver)"; continue }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} { lappend slew_kept_over "$pin (driver is a port)"; continue }
+    set was [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $was {_ASAP7_75t_SL} fast_name] || [set fast [$db findMaster $fast_name]] eq "NULL"} {
+        lappend slew_kept_over "$pin (driver $was)"
+        continue
+    }
+    set slew_was [pin_slew $pin]
+    set hold_was [expr {min([worst_slack min fast], [worst_slack min slow])}]
+    $inst swapMaster $fast
+    set slew_now [pin_slew $pin]
+    set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
+    if {$slew_now < $slew_was && ($hold_now >= 0 || $hold_now >= $hold_was)} {
+        incr slew_swaps
+        puts "eco: slew driver [$inst getName] to $fast_name: $pin slew $slew_was -> $slew_now ps, hold $hold_was -> $hold_now ps"
+    } else {
+        $inst swapMaster [$db findMaster $was]
+        lappend slew_kept_over "$pin (SLVT driver read $slew_now ps, hold $hold_now ps)"
+    }
+}
+set violators [slew_violators slow]
+puts "eco: slew round swapped $slew_swaps drivers; [dict size $violators] pins over the limit at the slow corner after it"
+foreach line $slew_kept_over { puts "eco: slew not repaired by a swap: $line" }
 
 # Every edit must be an in-place swap to another Vt of the same cell
 set swaps {}
