@@ -12,14 +12,18 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Route, with up to 5 extra iterations. Each takes 1.5 to 2.5 minutes on
-# this design, on one thread; five left 344 gcell overflows, and a run with
-# 30 was still iterating after 24 (First full pass). A route that keeps
-# overflow is still written, so that detailed routing removes the rest and
-# the later stages run on it; the overflow stands in the log, the congestion
-# report and the run record.
+# Route, with up to 30 extra iterations; the router stops at the first with
+# no overflow. Each takes about 1.5 minutes on this design. Five left 64
+# overflowed gcells on the outline of the margin route, and 146 on the
+# outline fixed at RTL freeze, all in the descriptor control's channel; on
+# that outline's placed database the route probe's first pass left 1,173,
+# and the same route with 40 allowed iterations ended with none after its
+# third, in 3.5 minutes (Fixed outline). A route that keeps overflow is
+# still written, so that the later stages run on it; the overflow stands in
+# the log, the congestion report and the run record.
+set congestion_iterations 30
 pin_access
-global_route -congestion_iterations 5 -allow_congestion \
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $flow_build/reports/grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics at both corners, rerouting what moved
@@ -44,7 +48,7 @@ global_route -start_incremental
 detailed_placement
 # The router takes its options afresh at each call, so the incremental
 # route gets the same iteration limit and keeps its overflow too
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $flow_build/reports/grt_congestion_repaired.rpt
 
 # Repair again on the rerouted nets, since legalizing the repaired cells and
@@ -57,7 +61,7 @@ repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+global_route -end_incremental -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $flow_build/reports/grt_congestion_second_round.rpt
 check_placement -verbose
 
