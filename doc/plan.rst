@@ -470,9 +470,13 @@ Area and utilization
      -
      - 11,689
 
-The core is sized at 52% utilization, counted as standard cells and macros
-over the core area, with a 4:1 aspect. The first synthesis gives the cell area
-and the outline, and the README and the run records carry the figures.
+The core was sized at 52% utilization, counted as standard cells and macros
+over the core area, with a 4:1 aspect. RTL freeze (the RTL of commit
+5367451) fixed the outline at a core of 476.28 x 119.07 um (die 480.60 x
+123.39 um, 51.9% then), and the floorplan keeps it (``core_outline`` in
+``flow/settings.tcl``): a later reasoned RTL change raises the utilization,
+not the die, and the floorplan stops above 55%. The README and the run
+records carry the figures.
 
 Pins and tracks
 ~~~~~~~~~~~~~~~
