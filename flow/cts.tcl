@@ -178,8 +178,8 @@ while {[llength $queue]} {
 }
 puts "cts: $splits leaf nets split"
 
-# Order each scan chain by leaf net. The chain keeps its flops, its first
-# and its last, but flops that share a leaf net now follow each other, so
+# Order each scan chain by leaf net. The chain keeps its flops and its last,
+# but flops that share a leaf net now follow each other, so
 # that few shift paths cross between leaves whose arrivals differ by up to
 # 45 ps at the fast corner. Each such crossing needs hold buffers.
 set listing [open $flow_build/scan_chains.txt w]
@@ -216,15 +216,60 @@ for {set chain 0} {$chain < $core_chains + $pcie_chains} {incr chain} {
         lappend members($leaf) [list $index $inst]
         incr index
     }
-    set groups {}
-    foreach leaf [array names members] {
-        set sum 0
-        foreach member $members($leaf) { incr sum [lindex $member 0] }
-        lappend groups [list [expr {double($sum) / [llength $members($leaf)]}] $leaf]
+    # Visit the leaf groups nearest first, from the chain's scan input, and
+    # the flops of each group nearest first. Ordered by their mean place in
+    # the placed chain instead, consecutive groups often lay far apart: the
+    # shift wires between groups grew the signals' horizontal wire length by
+    # 52,700 um and brought 120,000 um of repair repeaters, and the global
+    # route's first pass overflowed 26,490 gcells with the tree against 1,173
+    # at placement (Fixed outline).
+    set here [[$block findInst scan_in_buffer_$chain] getLocation]
+    set left {}
+    foreach leaf [lsort [array names members]] {
+        set centre_x 0
+        set centre_y 0
+        foreach member $members($leaf) {
+            lassign [[lindex $member 1] getLocation] x y
+            incr centre_x $x
+            incr centre_y $y
+        }
+        set count [llength $members($leaf)]
+        dict set left $leaf [list [expr {$centre_x / $count}] [expr {$centre_y / $count}]]
     }
     set new_order {}
-    foreach group [lsort -real -index 0 $groups] {
-        foreach member [lsort -integer -index 0 $members([lindex $group 1])] { lappend new_order [lindex $member 1] }
+    while {[dict size $left]} {
+        lassign $here here_x here_y
+        set best ""
+        set best_distance 0
+        dict for {leaf centre} $left {
+            set distance [expr {abs([lindex $centre 0] - $here_x) + abs([lindex $centre 1] - $here_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        dict unset left $best
+        set flops {}
+        foreach member $members($best) { lappend flops [lindex $member 1] }
+        while {[llength $flops]} {
+            lassign $here here_x here_y
+            set best_index 0
+            set best_distance -1
+            set index 0
+            foreach inst $flops {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best_index $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set inst [lindex $flops $best_index]
+            lappend new_order $inst
+            set here [$inst getLocation]
+            set flops [lreplace $flops $best_index $best_index]
+        }
     }
     lappend new_order [lindex $order end]
     array unset members
@@ -240,7 +285,18 @@ for {set chain 0} {$chain < $core_chains + $pcie_chains} {incr chain} {
             incr crossings
         }
     }
-    puts "cts: scan chain $chain of [llength $new_order] flops now crosses leaf nets $crossings times"
+    set hops {}
+    foreach sequence [list $order $new_order] {
+        set length 0
+        for {set i 1} {$i < [llength $sequence]} {incr i} {
+            lassign [[lindex $sequence $i-1] getLocation] x0 y0
+            lassign [[lindex $sequence $i] getLocation] x1 y1
+            incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        lappend hops [expr {$length / double([$block getDbUnitsPerMicron])}]
+    }
+    puts [format "cts: scan chain %d of %d flops now crosses leaf nets %d times; flop to flop %.0f um, %.0f um before" \
+        $chain [llength $new_order] $crossings [lindex $hops 1] [lindex $hops 0]]
     foreach inst $new_order { puts $listing "$chain [$inst getName]" }
 }
 close $listing
