@@ -170,6 +170,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 64 (first route); 94 at the end of the stage
      - 0 (router, after ten iterations); signoff drc and lvs clean
      - 20,138 (final)
+   * - `fixed_outline`_
+     - global route (detailed route running); outline of RTL freeze, scan order along the tree's leaves, 30 route iterations
+     - 16
+     - -9.5 (placed, 8 endpoints); +9.3 (clock tree); -138.9 (global route, before repair); +36.0 (global route)
+     - -0.04 (placed); 0.0 (clock tree and global route)
+     - -11.7 (placed); +5.2 (clock tree); +9.7 (global route)
+     - 0 (first route, after 9 iterations; no congestion warning in the incremental routes)
+     -
+     - utilization 56.0% of the 476.28 x 119.07 um core (global route)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -187,6 +196,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _stack_stagger: stack_stagger.rst
 .. _stagger_three_route: stagger_three_route.rst
 .. _margin_route: margin_route.rst
+.. _fixed_outline: fixed_outline.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

@@ -36,7 +36,7 @@ Earlier figures, where given, name their own run. The design is not signed off.
 | core_clk 850 MHz | met: routed and extracted, after the ECO, +0.5 ps at SS, no endpoint failing, by the flow; signoff's slack check passes every item in both modes at SS, TT and FF. -0.7 ps on one endpoint after the Vt round alone, -67.4 ps on 44 endpoints as routed, +23.0 ps at the end of global route, +7.7 ps after the clock tree | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off slack check on 3cd9764 |
 | hold at the fast corner | routed, extracted: +3.6 ps (flow report); signoff's hold items pass in both modes at every corner | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
 | pcie_clk 500 MHz | +800.9 ps routed | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
-| global route without overflow | not met: 64 overflowed gcells after the first route (M2 33, M4 14, M6 17) and 94 in the congestion report at the end of the stage, all at x = 150 to 250 um in the descriptor control's channel; the detailed route still ends clean | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
+| global route without overflow | met on the flow of 2023a8a: the first route ends with no overflow after 9 of 30 extra iterations, and neither incremental route after the repair rounds raises the congestion warning (GRT-0115) or writes a congestion report; the routed figures below predate this flow (64 gcells after the first route and 94 at the end of the stage on the margin route) | [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | clean DRC and LVS | the detailed router ends with no violation after ten iterations; signoff's drc finds nothing on the 128 of 637 windows that its deck ran on, lvs finds no open or short, and the routing check finds no rule violation | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off drc, lvs and routing |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.1%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database of [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,351 to 1,352 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,353 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, same run |
@@ -61,12 +61,17 @@ which stop on it), 20 slew pins at SS (6 at TT, 5 at FF), and the outline
 goal (`die_area_um2` 60,358 um2, at most 59,302). Goals: the frame
 interval (2.0) and the command latency (8) are met.
 
-A flow change for the last two (da241bf: the floorplan keeps the outline
-fixed at RTL freeze, and the scan enable tree bounds each net to 24 loads
-within 50 um) is being built; no figure in this file comes from it yet.
-Its global route first tried splitting wires over 80 um as well, which
-made the repair reroute after every repeater and stall; a685542 removes
-that.
+The flow of 2023a8a is being built from an empty build folder ([fixed
+outline](runs/fixed_outline.rst)): the floorplan keeps the outline fixed
+at RTL freeze (core 476.28 x 119.07 um, die 480.60 x 123.39 um), the scan
+enable tree bounds each net to 24 loads within 50 um, the clock tree stage
+orders each scan chain's leaf groups nearest first from its scan input,
+global route allows 30 congestion iterations, and the ECO has a slew
+round. It has reached the end of global route with no overflow, +36.0 ps
+of setup and +9.7 ps of hold at the fast corner, at 56.0% utilization;
+the detailed route is running. No routed or sign-off figure in this file
+comes from it yet: the table's routed figures are those of the margin
+route.
 
 Closed:
 
@@ -97,11 +102,10 @@ Closed:
   passes on it.
 - CI (`.ci/run`, empty HOME) passed all 10 steps on fresh clones of
   687db1b, c65e275, 4a181ba, ecd6c41, a882f84, 1c01636, 9da22a1 and
-  f1b0c0c, and all 12 steps (coverage and mutants added) on 35b6fb7
-  (`NUM_CORES=3`, 46 minutes, beside the global route). Later commits
-  change the global route stage, `signoff/pending`, `runs/` and this
-  file; CI runs none of them, and lock passes on the pending list as it
-  stands.
+  f1b0c0c, and all 12 steps (coverage and mutants added) on 35b6fb7 and
+  on 2023a8a (`NUM_CORES=3`, beside the flow's rebuild; on 2023a8a, 101
+  minutes). Later commits change `signoff/pending`, `runs/` and this file
+  only.
 
 Open:
 
@@ -111,9 +115,10 @@ Open:
   +23.0 ps at global route); the ECO's Vt swaps recover it only this time.
 - Electrical slew: 20 pins over 320 ps at SS (6 at TT, 5 at FF); 8 of them
   are inputs of the scan enable tree's second level, up to 0.44 ns.
-- Global route keeps 64 overflowed gcells after its first route and 94 at
-  the end of its stage, in the descriptor control's channel, against the
-  specification's none; the detailed route removes them.
+- Global route overflow: on the margin route, 64 overflowed gcells after
+  the first route and 94 at the end of the stage. The flow of 2023a8a ends
+  global route with none (fixed outline); its detailed route and sign-off
+  have not run yet.
 - The outline grew 1.8% past the one recorded at RTL freeze, so the goal
   on `die_area_um2` fails.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
