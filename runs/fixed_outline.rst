@@ -21,14 +21,13 @@ slew misses on the scan enable tree's second level.
 - 83e93db: the ECO stage adds a slew round (SLVT swap in place of each
   driver with a pin over Liberty's slew limit at SS).
 
-``make global-route NUM_CORES=12`` on 2023a8a from an empty build folder;
-the detailed route and the stages after it follow in this record once they
-end.
+``make global-route NUM_CORES=12``, then ``make views NUM_CORES=12``, on
+2023a8a from an empty build folder.
 
 .. image:: fixed_outline.png
    :width: 100%
 
-The picture is the global route database (``10_global_route.odb``), in the
+The picture is the final database (``final.odb``), in the
 units' colours of the earlier records, with the descriptor control in red.
 
 Floorplan and placement
@@ -161,10 +160,108 @@ and 194 hold buffers (margin route: 1,747 and 375 buffers, 377 and 1,139
 hold buffers). Setup at the end of the stage is +36.0 ps, against +23.0
 on the margin route.
 
+Detailed route
+--------------
+
+Violations after each iteration, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations
+     - 70,725
+     - 16,930
+     - 15,885
+     - 831
+     - 42
+     - 12
+     - 3
+     - 3
+     - 0
+
+The router ended clean after its ninth iteration, in 127.9 minutes of its
+own (the margin route: 96,718 violations after the first iteration, clean
+after the tenth). ``check_antennas`` found no net or pin violation. Total
+wire length 1,496,261 um (margin route 1,713,629), 1,813,517 vias
+(2,055,416).
+
+ECO
+---
+
+From the ECO stage's log (routed and extracted at both corners, then after
+the swaps):
+
+.. code-block:: text
+
+   route: core_clk worst setup slack -13.6 ps at the slow corner
+   route: setup TNS -76.9 ps at the slow corner, 16 core_clk endpoints failing
+   route: worst hold slack 2.0 ps at the fast corner
+   eco: 0 pins over the slew limit at the slow corner before the slew round
+   eco: slew round swapped 0 drivers; 0 pins over the limit at the slow corner after it
+   eco: Vt round chose 6 swaps in place
+   eco_swaps: 6 cells swapped in place, 145685 routed nets kept their wires
+   eco: core_clk worst setup slack 0.3 ps at the slow corner
+   eco: setup TNS 0.0 ps at the slow corner, 0 core_clk endpoints failing
+   eco: worst hold slack 2.0 ps at the fast corner
+   eco: worst hold slack 15.4 ps at the slow corner
+   eco: 0 pins over the slew limit at the slow corner after extraction
+   eco: 0 pins over the slew limit at the fast corner after extraction
+
+The routed database lost 49.6 ps of setup against the global route's
+estimate (+36.0 to -13.6 ps), against about 90 ps on the margin route; the
+resizer's Vt swaps (6 cells) recovered it. The slew round had nothing to
+do: by the flow's own reading (OpenROAD's extraction, Liberty's limits)
+no pin is over its slew limit at SS or FF, where the margin route had 20
+at SS by signoff's reading. signoff's electrical check is the judge of
+that; see below.
+
+Own checks and the floorplan check
+----------------------------------
+
+``make -k own-checks NUM_CORES=2`` and ``scripts/check_floorplan.py`` on
+``final.odb``; the failing cases (``own-checks-fails``) were not run again
+on this database. From their output:
+
+.. code-block:: text
+
+   scan-shift: PASS, 64 bits through each of 16 chains, 20353 flops (162 s)
+   reset-x: PASS, all 6 control outputs known after both resets
+   clock-tree: core_clk: 20273 register pins, insertion 276.6 to 398.8 ps, skew 122.1 ps
+   clock-tree: core_clk: 11 macro pins, insertion 298.4 to 384.6 ps, skew 86.2 ps
+   clock-tree: pcie_clk: 80 register pins, insertion 59.8 to 75.8 ps, skew 16.0 ps
+   slvt-share: PASS, SLVT is 7.6% of 144734 logic cells (11065), limit 25%
+   grid-share: PASS, M6 7.0%, M7 24.1% of the track length taken by the grid
+   gds-layers: PASS, no shape above M7 and no unknown layer
+   check_floorplan: PASS
+
+The core_clk registers' arrivals spread over 122.1 ps, against 169.6 ps on
+the margin route.
+
+Sign-off
+--------
+
+``signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only
+goals,electrical,slack -j 11 --out build/signoff/partial15`` was started on
+the final database when the GDS was written; the views were being written
+beside it. Its result is given below if it ended before this record was
+written; otherwise it is not known, and the whole run on this database is
+still to come.
+
 Stage times
 -----------
 
 At twelve threads on this machine: synthesis 10.3 min, floorplan 0.8,
 taps 0.5, power grid 1.4, scan swap 1.2, global placement 26.0, scan
 stitch 1.2, detailed placement 4.6, clock tree 9.7, global route 76.7
-(pin access 8.7, first route 9.3).
+(pin access 8.7, first route 9.3), detailed route 148.0 (127.9 in the
+router, peak 24.5 GB), ECO 14.3, fill 1.9, final 8.0, GDS 0.8.

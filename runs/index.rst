@@ -171,14 +171,14 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (router, after ten iterations); signoff drc and lvs clean
      - 20,138 (final)
    * - `fixed_outline`_
-     - global route (detailed route running); outline of RTL freeze, scan order along the tree's leaves, 30 route iterations
+     - detailed route, ECO (slew round with nothing to do, 6 Vt swaps), fill, GDS, own checks; outline of RTL freeze, scan order along the tree's leaves, 30 route iterations; sign-off only in part
      - 16
-     - -9.5 (placed, 8 endpoints); +9.3 (clock tree); -138.9 (global route, before repair); +36.0 (global route)
-     - -0.04 (placed); 0.0 (clock tree and global route)
-     - -11.7 (placed); +5.2 (clock tree); +9.7 (global route)
+     - -9.5 (placed, 8 endpoints); +9.3 (clock tree); +36.0 (global route); -13.6 (routed, 16 endpoints); +0.3 (after the ECO)
+     - -0.04 (placed); 0.0 (global route); -0.08 (routed); 0.0 (after the ECO)
+     - -11.7 (placed); +5.2 (clock tree); +9.7 (global route); +2.0 (routed and after the ECO)
      - 0 (first route, after 9 iterations; no congestion warning in the incremental routes)
-     -
-     - utilization 56.0% of the 476.28 x 119.07 um core (global route)
+     - 0 (router, after nine iterations)
+     - utilization 56.0% of the 476.28 x 119.07 um core (final)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -24,7 +24,13 @@ the Vt ECO](runs/margin_route.rst); flow of f1b0c0c to the detailed route,
 database (`signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow
 -j 11 --record`, from the work tree at 7b3fa81, 86 minutes; its lines are
 in the record, under Whole sign-off run) and wrote `runs/signoff.csv`.
-Earlier figures, where given, name their own run. The design is not signed off.
+The flow of 2023a8a (outline kept as fixed at RTL freeze, scan order along
+the clock tree's leaves, 30 global-route iterations, a slew round in the
+ECO) was then rebuilt from an empty build folder through GDS ([fixed
+outline](runs/fixed_outline.rst)); rows that name that run give its
+figures, the others still the margin route's. Only part of sign-off has
+run on it (see Status). Earlier figures, where given, name their own run.
+The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -33,18 +39,18 @@ Earlier figures, where given, name their own run. The design is not signed off.
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check in [first route](runs/first_route.rst) |
 | supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), workloads at 57; at 57 cycles `workload` and `queues` pass at all 16 traffic phases, but 32 queues that turn a line together (`slots`) lose frames at every phase | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | recorded at freeze (5367451): die 480.60 x 123.39 um (59,301 um2); now die 484.92 x 124.47 um, core 480.60 x 120.15 um (60,358 um2), since the floorplan sizes the core from the cell area and the reasoned RTL changes after the freeze grew it by 1.8%: the goal on `die_area_um2` fails and stands in `signoff/pending`; 55.5% routed | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off goals |
-| core_clk 850 MHz | met: routed and extracted, after the ECO, +0.5 ps at SS, no endpoint failing, by the flow; signoff's slack check passes every item in both modes at SS, TT and FF. -0.7 ps on one endpoint after the Vt round alone, -67.4 ps on 44 endpoints as routed, +23.0 ps at the end of global route, +7.7 ps after the clock tree | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off slack check on 3cd9764 |
-| hold at the fast corner | routed, extracted: +3.6 ps (flow report); signoff's hold items pass in both modes at every corner | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
-| pcie_clk 500 MHz | +800.9 ps routed | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
+| core_clk 850 MHz | met by the flow: routed and extracted, after the ECO's 6 Vt swaps, +0.3 ps at SS, no endpoint failing; -13.6 ps on 16 endpoints as routed, +36.0 ps at the end of global route, +9.3 ps after the clock tree. signoff's slack check on this database: see Status. On the margin route signoff's slack check passed every item in both modes at SS, TT and FF | [fixed outline](runs/fixed_outline.rst), 2023a8a; sign-off slack on 3cd9764 ([margin route](runs/margin_route.rst)) |
+| hold at the fast corner | routed, extracted: +2.0 ps (flow report); on the margin route signoff's hold items passed in both modes at every corner | [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| pcie_clk 500 MHz | +799.9 ps routed | [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | global route without overflow | met on the flow of 2023a8a: the first route ends with no overflow after 9 of 30 extra iterations, and neither incremental route after the repair rounds raises the congestion warning (GRT-0115) or writes a congestion report; the routed figures below predate this flow (64 gcells after the first route and 94 at the end of the stage on the margin route) | [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| clean DRC and LVS | the detailed router ends with no violation after ten iterations; signoff's drc finds nothing on the 128 of 637 windows that its deck ran on, lvs finds no open or short, and the routing check finds no rule violation | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off drc, lvs and routing |
-| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.1%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database of [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,351 to 1,352 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,353 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, same run |
-| SLVT at most 25% of instances | 7.8% of 146,129 logic cells (11,456, the ECO's 87 swaps included) | `check-slvt-share`, same database |
+| clean DRC and LVS | the detailed router ends with no violation after nine iterations and `check_antennas` finds none; signoff's drc and lvs have not run on this database. On the margin route signoff's drc found nothing on the 128 of 637 windows that its deck ran on and lvs found no open or short | [fixed outline](runs/fixed_outline.rst), 2023a8a; [margin route](runs/margin_route.rst) |
+| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database, [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,351 to 1,352 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,353 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| SLVT at most 25% of instances | 7.6% of 144,734 logic cells (11,065) | `check-slvt-share`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | clock slew at most 60 ps at TT (signoff's clocks check) | passes: every clock item in both modes | sign-off clocks check of [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
-| skew and insertion delay (own report) | core_clk 287.7 to 457.3 ps at the registers (169.6 ps spread), macros 292.8 to 372.3 ps; pcie_clk 60.2 to 75.7 ps | `check-clock-tree`, same database |
+| skew and insertion delay (own report) | core_clk 276.6 to 398.8 ps at the registers (122.1 ps spread), macros 298.4 to 384.6 ps; pcie_clk 59.8 to 75.8 ps | `check-clock-tree`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | static IR drop at most 3% per rail, power | IR 2.63% (18.4 mV), within the limit; power 86.3 mW at the workload (macros 46.7, clock 9.8, leakage 1.8 mW) | sign-off ir and power checks, same database |
-| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, same run |
+| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
 
 ## Status
 
@@ -61,17 +67,22 @@ which stop on it), 20 slew pins at SS (6 at TT, 5 at FF), and the outline
 goal (`die_area_um2` 60,358 um2, at most 59,302). Goals: the frame
 interval (2.0) and the command latency (8) are met.
 
-The flow of 2023a8a is being built from an empty build folder ([fixed
-outline](runs/fixed_outline.rst)): the floorplan keeps the outline fixed
-at RTL freeze (core 476.28 x 119.07 um, die 480.60 x 123.39 um), the scan
-enable tree bounds each net to 24 loads within 50 um, the clock tree stage
-orders each scan chain's leaf groups nearest first from its scan input,
-global route allows 30 congestion iterations, and the ECO has a slew
-round. It has reached the end of global route with no overflow, +36.0 ps
-of setup and +9.7 ps of hold at the fast corner, at 56.0% utilization;
-the detailed route is running. No routed or sign-off figure in this file
-comes from it yet: the table's routed figures are those of the margin
-route.
+The flow of 2023a8a was rebuilt from an empty build folder through GDS
+([fixed outline](runs/fixed_outline.rst)): the floorplan keeps the outline
+fixed at RTL freeze (core 476.28 x 119.07 um, die 480.60 x 123.39 um), the
+scan enable tree bounds each net to 24 loads within 50 um, the clock tree
+stage orders each scan chain's leaf groups nearest first from its scan
+input, global route allows 30 congestion iterations, and the ECO has a
+slew round. Global route ends with no overflow; the detailed route is
+clean after nine iterations; setup is +0.3 ps at SS after the ECO's 6 Vt
+swaps (-13.6 ps as routed), hold +2.0 ps at FF; by the flow's reading no
+pin is over its slew limit at SS or FF. The own checks pass on its final
+database (scan shift, reset-x, clock tree, SLVT share, grid share, GDS
+layers; their failing cases were not run again on it) and so does the
+floorplan check. Of sign-off, only goals, electrical and slack were
+started on it (`--only goals,electrical,slack -j 11`); what they reported
+is in the record. The whole sign-off run on it, which would show whether
+the outline goal and the slew items now pass, has not run.
 
 Closed:
 
@@ -109,10 +120,10 @@ Closed:
 
 Open:
 
-- Timing is met with +0.5 ps at SS, the design's whole margin. Setup still
-  loses about 90 ps from global route to the routed database on the paths
-  that cross the descriptor control's channel (-67.4 ps routed against
-  +23.0 ps at global route); the ECO's Vt swaps recover it only this time.
+- Timing is met with +0.3 ps at SS on the fixed outline (+0.5 on the
+  margin route), the design's whole margin. Setup loses 49.6 ps from global
+  route to the routed database there (+36.0 to -13.6 ps; about 90 on the
+  margin route); the ECO's Vt swaps recover it.
 - Electrical slew: 20 pins over 320 ps at SS (6 at TT, 5 at FF); 8 of them
   are inputs of the scan enable tree's second level, up to 0.44 ns.
 - Global route overflow: on the margin route, 64 overflowed gcells after
