@@ -126,10 +126,10 @@ Open:
   margin route); the ECO's Vt swaps recover it.
 - Electrical slew: 20 pins over 320 ps at SS (6 at TT, 5 at FF); 8 of them
   are inputs of the scan enable tree's second level, up to 0.44 ns.
-- Global route overflow: on the margin route, 64 overflowed gcells after
-  the first route and 94 at the end of the stage. The flow of 2023a8a ends
-  global route with none (fixed outline); its detailed route and sign-off
-  have not run yet.
+- Sign-off of the fixed outline: the flow of 2023a8a ends global route
+  with no overflow (64 and 94 overflowed gcells on the margin route) and
+  routes clean, but the whole sign-off run on its database, which would
+  judge the outline goal and the slew items, has not run.
 - The outline grew 1.8% past the one recorded at RTL freeze, so the goal
   on `die_area_um2` fails.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
