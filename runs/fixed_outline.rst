@@ -253,9 +253,11 @@ Sign-off
 ``signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only
 goals,electrical,slack -j 11 --out build/signoff/partial15`` was started on
 the final database when the GDS was written; the views were being written
-beside it. Its result is given below if it ended before this record was
-written; otherwise it is not known, and the whole run on this database is
-still to come.
+beside it. It had reported no check after 41 minutes (it had extracted
+the three corners and was in the timing of mode shift at SS) and was
+stopped, to end the session between runs. No sign-off figure comes from
+this database yet: the goals (``die_area_um2`` against the outline of RTL
+freeze), electrical (slew) and the rest are still to run on it.
 
 Stage times
 -----------
@@ -264,4 +266,5 @@ At twelve threads on this machine: synthesis 10.3 min, floorplan 0.8,
 taps 0.5, power grid 1.4, scan swap 1.2, global placement 26.0, scan
 stitch 1.2, detailed placement 4.6, clock tree 9.7, global route 76.7
 (pin access 8.7, first route 9.3), detailed route 148.0 (127.9 in the
-router, peak 24.5 GB), ECO 14.3, fill 1.9, final 8.0, GDS 0.8.
+router, peak 24.5 GB), ECO 14.3, fill 1.9, final 8.0, GDS 0.8; the views (GDS, LEF, a Liberty model per corner,
+netlist, SPEF, SDC) were written by 14:11, ten minutes after the GDS.

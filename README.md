@@ -81,7 +81,7 @@ database (scan shift, reset-x, clock tree, SLVT share, grid share, GDS
 layers; their failing cases were not run again on it) and so does the
 floorplan check. Of sign-off, only goals, electrical and slack were
 started on it (`--only goals,electrical,slack -j 11`); what they reported
-is in the record. The whole sign-off run on it, which would show whether
+before any reported. The whole sign-off run on it, which would show whether
 the outline goal and the slew items now pass, has not run.
 
 Closed:
