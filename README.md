@@ -80,8 +80,8 @@ pin is over its slew limit at SS or FF. The own checks pass on its final
 database (scan shift, reset-x, clock tree, SLVT share, grid share, GDS
 layers; their failing cases were not run again on it) and so does the
 floorplan check. Of sign-off, only goals, electrical and slack were
-started on it (`--only goals,electrical,slack -j 11`); what they reported
-before any reported. The whole sign-off run on it, which would show whether
+started on it (`--only goals,electrical,slack -j 11`), and were stopped
+after 41 minutes, before any reported. The whole sign-off run on it, which would show whether
 the outline goal and the slew items now pass, has not run.
 
 Closed:
