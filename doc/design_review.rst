@@ -40,8 +40,8 @@ argument and described in the Verification document.
      - high
      - Lines ahead are limited only by the prefetch share
        (``FETCH_SLOTS - 4``) and by the queue's demand over one round trip.
-       The scheduler favours the queue with the fewest cached and staged
-       descriptors.
+       The scheduler favours the queue with the fewest cached descriptors
+       plus four for each line ahead.
      - ``single`` (one function, then one queue, at one frame every two
        cycles)
    * - R4
@@ -93,7 +93,8 @@ argument and described in the Verification document.
      - Credits granted during the initialization walk are lost and the block
        never accepts a word.
      - medium
-     - Credits and acknowledgements count from the first cycle after reset.
+     - Credits and acknowledgements count from the third rising edge after
+       the reset's release.
      - ``resets``
    * - R11
      - A filter update lets a frame pair the new function with the old tag.

@@ -23,10 +23,14 @@ Resets
 ------
 
 Drive ``core_rst_n`` from the reset that the parser and the DMA engine share.
-The DMA engine must leave reset with the block, and may grant credits from the
-first cycle after the release. ``pcie_rst_n`` belongs to the PCIe core and
-must stay low for at least four ``pcie_clk`` cycles with the clock running.
-Both pins are asynchronous and pass through two-flop synchronizers inside.
+``core_rst_n`` must stay low across at least three rising edges of
+``core_clk`` with the clock running. A shorter pulse may be ignored. The DMA
+engine must leave reset with the block. Credit pulses and acknowledgements are
+counted when sampled at the third rising edge after ``core_rst_n`` rises or
+later, so the DMA engine must not grant earlier. ``pcie_rst_n`` belongs to the
+PCIe core and must stay low for at least four ``pcie_clk`` cycles with the
+clock running. Both pins are asynchronous and pass through two-flop
+synchronizers inside.
 
 After ``core_rst_n`` rises, the block clears its tables for 256 cycles.
 ``meta_ready`` stays low until then. Configure the filter, the queues and the
@@ -95,6 +99,6 @@ Scan
 
 Hold ``scan_en`` low in functional mode. In shift mode both clocks run at
 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``pcie_clk``.
-Every chain inverts, since the kit's scan flop has only an inverted output,
-so a pattern arrives at ``scan_out`` inverted an odd or even number of times
-as the chain's flop count says.
+The kit's scan flop has only an inverted output, so each chain of odd length
+ends in an inverter, and ``scan_out`` equals ``scan_in`` delayed by the
+chain's flop count.

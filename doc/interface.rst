@@ -185,8 +185,8 @@ Credit links
 Fetch requests, DMA commands and write-back lines travel on credit links. The
 receiver grants one credit with each one-cycle pulse on the link's credit
 input. The block sends one transfer per credit, never more, and holds zero
-credits after a core reset. Credit pulses are counted from the first cycle
-after ``core_rst_n`` is released, including the cycles of the initialization
+credits after a core reset. Credit pulses are counted from the edge given in
+`Resets and initialization`_, including the cycles of the initialization
 walk. The receiver must never grant more than 127 credits that the block has
 not yet used on one link.
 
@@ -530,7 +530,9 @@ more than ``2**size - 1`` descriptors ahead of the last completion that it has
 seen written back.
 
 A queue receives frames only while it is enabled. Enabling a queue sets its
-tail, fetch index and head to zero and empties its cache.
+tail, fetch index and head to zero and empties its cache. Queue registers
+reset to 0. Write ``SIZE`` before you enable a queue, since a queue enabled
+with ``SIZE`` 0 takes no descriptor.
 
 Descriptor cache
 ~~~~~~~~~~~~~~~~
@@ -578,8 +580,9 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
   clears its idle age, whatever command it gets.
 
 Functions take free slots in weighted round-robin order by their ``WEIGHT``
-registers. Within a function, the queue with the fewest cached and staged
-descriptors goes first.
+registers. Within a function, the queue
+with the fewest cached descriptors plus four for each line ahead (outstanding
+or staged) goes first, the lowest queue on a tie.
 
 Partly posted lines
 ~~~~~~~~~~~~~~~~~~~
@@ -601,8 +604,10 @@ fill. The response to the disable is sent once every completion taken before
 the disable, of any queue, has been written back and every fetch of the queue
 has returned. Base and size writes are refused (status 1) while the queue is
 enabled or draining, and so is any ``CONTROL`` write while it drains. Writing 1
-to an enabled queue changes nothing and is answered with status 0. At most four disables may drain at once, and a
-fifth disable write is answered with status 3 (busy) and changes nothing.
+to an enabled queue changes nothing and is answered with status 0. Writing 0
+to a disabled queue that is not draining changes nothing and is answered with
+status 0. At most four disables may drain at once, and a fifth disable write
+is answered with status 3 (busy) and changes nothing.
 
 Doorbells
 ~~~~~~~~~
@@ -617,11 +622,12 @@ Write-back
 ~~~~~~~~~~
 
 Every deliver command takes a completion entry, whose number is the command's
-``wb_tag``. Entries are taken and released in command order. ``host_ack``
-marks an entry as acknowledged only if the entry is outstanding and not yet
-acknowledged. Any other acknowledgement (a free entry, a repeated one) is
-counted in ``stray_acks`` and changes nothing. A discard command has no entry
-and must never be acknowledged.
+``wb_tag``. Entries are numbered from 0 after a core reset, one up for each
+deliver command, modulo 256. They are taken and released in command order.
+``host_ack`` marks an entry as acknowledged only if the entry is outstanding
+and not yet acknowledged. Any other acknowledgement (a free entry, a repeated
+one) is counted in ``stray_acks`` and changes nothing. A discard command has
+no entry and must never be acknowledged.
 
 The DMA engine must acknowledge each deliver command exactly once. An 8-bit
 tag cannot tell a late repeat from the acknowledgement of a later command that
@@ -632,11 +638,13 @@ completion before its data write.
 The block releases the oldest outstanding entry once it is acknowledged, so
 completions leave in command order and never before their data write.
 Consecutive entries of one queue whose descriptors lie in one ring line are
-merged into one write-back line. A line is held open while the next entry in
-command order has been written and continues the run, for at most
-``MERGE_LIMIT`` cycles from the line's first entry (default 16). It is sent at
-once when no later entry exists yet or the next one does not continue the
-run.
+merged into one write-back line. An entry continues the run when it belongs to
+the line's queue and ring line and its lane is not yet in the line, so in a
+ring of four, index 0 of the next lap may join index 3. A line is held open
+while the next entry in command order has been written and continues the run,
+for at most ``MERGE_LIMIT`` cycles from the line's first entry (default 16).
+It is sent at once when no later entry exists yet or the next one does not
+continue the run.
 
 When fewer than 64 entries are free, a frame of a function that holds more than
 ``4 * WEIGHT`` entries gets a discard command (reason 4).
@@ -646,9 +654,10 @@ Registers
 
 A configuration word addresses a register by table, index and field. An
 address outside the tables below gets status 2. Reads of write-only fields and
-writes of read-only fields also get status 2. A write of a value outside a
-field's stated range gets status 1 and changes nothing. Write data bits outside
-the register's fields are ignored.
+writes of read-only fields also get status 2. A word that gets status 2
+changes nothing. A write of a value outside a field's stated range gets
+status 1 and changes nothing. Write data bits outside the register's fields
+are ignored.
 
 .. list-table:: Tables
    :header-rows: 1
@@ -697,12 +706,14 @@ the register's fields are ignored.
      - RW
      - 8
      - [3:0] periods of 256 cycles without a frame before a queue is idle
-       (1 to 15)
+       (1 to 15). The idle age restarts only at a core reset and at each frame
+       of the queue, not at an enable.
    * - 4
      - ``MERGE_LIMIT``
      - RW
      - 16
-     - [7:0] cycles that a write-back line is held open (0 sends at once)
+     - [7:0] cycles that a write-back line is held open (0 sends every
+       completion in a line of its own)
    * - 8
      - ``frames``
      - RC
@@ -745,7 +756,10 @@ the register's fields are ignored.
      - metadata words of kind 3
 
 RC counters are 32 bits, saturate at the maximum, and read as their value and
-clear in the same access. A write to them gets status 2.
+clear in the same access. A write to them gets status 2. A counter read counts
+every event of the frames accepted two or more words before it. The discard
+reason of the frame just before it may fall to the next read. Each event is
+counted by exactly one read.
 
 .. list-table:: Filter registers (table 1)
    :header-rows: 1
@@ -787,7 +801,8 @@ to frames: a frame sees the whole old entry or the whole new one.
    * - 0
      - ``CONTROL``
      - RW
-     - [0] enable; reads also give [1] draining
+     - [0] enable, [1] draining (read only). While a queue drains,
+       ``CONTROL`` reads 2.
    * - 1
      - ``BASE_LOW``
      - RW
@@ -818,7 +833,9 @@ to frames: a frame sees the whole old entry or the whole new one.
      - [2:0] cached descriptors, [13:8] lines ahead, [16] idle
 
 ``HEAD`` is written in the same ring pointer access as each fetch issue, so it
-may lag the head that frames have reached by the frames since that fetch.
+may lag the head that frames have reached by the frames since that fetch. A
+disable leaves ``TAIL``, ``FETCH`` and ``HEAD`` as they are until the next
+enable, and ``STATUS`` then reads no cached descriptor and no line ahead.
 
 .. list-table:: Function registers (table 3)
    :header-rows: 1
@@ -851,7 +868,8 @@ The block settles every meeting of requests on one resource as follows.
        its function read. A frame therefore sees the old entry or the new one.
        A frame accepted before the ``COMMIT`` word sees the old entry, and one
        accepted after its response sees the new one. For frames between the
-       two, the order is free.
+       two, the order is free. A read accepted after a ``COMMIT`` returns the
+       committed entry.
    * - doorbell, fetch issue and reclaim on one ring
      - Each is one read-modify-write of the ring pointer macro, and they are
        served one at a time, so each sees the others' results. Their order
@@ -881,7 +899,9 @@ The block settles every meeting of requests on one resource as follows.
      - Frames of the queue already past the state lookup keep their
        descriptors and their completions are written back before the disable
        response. Later frames are discarded. Outstanding fetches return and
-       are freed. The response waits for both.
+       are freed. The response waits for both. A queue register word
+       accepted after the disable response has been taken sees the drain
+       ended. One accepted before may see the queue still draining.
    * - frame and configuration word
      - Both ride one pipeline in the order accepted. A configuration word
        accepted before a frame takes effect for that frame, except for the
@@ -894,12 +914,18 @@ Resets and initialization
 synchronously inside, each through a two-flop synchronizer. The parser, the
 DMA engine and the block share ``core_rst_n``.
 
+``core_rst_n`` must stay low across at least three rising edges of
+``core_clk`` with the clock running. A shorter pulse may be ignored.
+``meta_ready`` and every valid output are low from the third rising edge after
+``core_rst_n`` falls.
+
 A core reset clears every register of the core domain and every table. After
 ``core_rst_n`` is released, the block walks the 256 addresses of the filter,
 ring configuration and ring pointer macros, writing zeros, which takes 256
 cycles. During the walk ``meta_ready`` is low and the block drives no valid
-output. Credit pulses and acknowledgements are counted from the first cycle
-after the release, walk included. The first metadata word can be taken in the
+output. Credit pulses and acknowledgements are counted when sampled at the
+third rising edge after ``core_rst_n`` rises or later, walk included. The DMA
+engine must not grant earlier. The first metadata word can be taken in the
 first even cycle after the walk, and it sees every queue disabled, every
 filter entry invalid and every register at its reset value.
 
@@ -946,10 +972,12 @@ waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 4`` can prefetch,
 the sustained rate holds while the mean hold time stays within
 ``8 * (S - 4)`` cycles. A queue also waits up to 16 cycles, in 93% of the
 fetches measured, from qualifying for a prefetch to its request. The host
-round trip that the block supports is therefore ``8 * (S - 4) - 32`` cycles:
-64 cycles at the default of 16 slots. Set ``DEMAND_WINDOW`` to your round
-trip plus 16 cycles. Its reset value, ``8 * (S - 4)``, covers the supported
-round trip.
+round trip that the block supports is therefore ``8 * (S - 4) - 32`` cycles,
+or 64 cycles at the default of 16 slots. At 64 cycles the 16 queues of the
+testbench's workload lose 1 frame at 8 of the 16 traffic phases, a listed miss
+(the Verification document, Phase sweep of the demand hold). Set
+``DEMAND_WINDOW`` to your round trip plus 16 cycles. Its reset value,
+``8 * (S - 4)``, covers the supported round trip.
 
 A queue qualifies for its next prefetch when a frame takes a descriptor, so
 its line is due one frame interval or less after the window plus the 8

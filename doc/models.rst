@@ -460,7 +460,8 @@ must state each one.
        freed on return without a fill. The Interface document's wait for every
        completion taken before the disable, of any queue, covers this.
    * - credits
-     - Pulses are counted from the first cycle after reset, walk included.
+     - Pulses are counted from the third rising edge after reset, walk
+       included.
        Without this the block holds no credits and deadlocks.
    * - merge
      - Only entries of one queue, in command order, in one ring line, and all

@@ -51,6 +51,12 @@ and the two reset pins, each through a two-flop synchronizer.
 The core clock comes from the receive pipeline's 256-bit bus at 200 Gb/s
 (200 Gb/s over 256 bits is 781 MHz, so 850 MHz leaves 9% of margin).
 
+The SRAM macros have one typical Liberty view and none at SS or FF, so every
+corner times them from that view, with their cell delays derated by 0.90
+early and 1.10 late instead of the 0.95 and 1.05 of the standard cells and
+nets. The setup, hold and power figures in this plan are therefore
+estimates.
+
 Units
 -----
 
@@ -282,8 +288,8 @@ pointer operation, enable or reclaim on the queue in the cycle of the read or
 of the compare, or a window end, clears the registered result, so the slot
 is passed over until the sweep returns: a reclaim can come later than the
 state allows, never earlier. The single-cycle form missed placed timing by
-362 ps, and the read and compare in one cycle by 126 ps (Run records, Demand
-hold placement and Reclaim pipeline).
+an estimated 362 ps, and the read and compare in one cycle by an estimated
+126 ps (Run records, Demand hold placement and Reclaim pipeline).
 
 The scheduler gives each free slot to a function in weighted round-robin
 order, then to that function's queue with the fewest cached descriptors plus
@@ -615,11 +621,11 @@ neighbouring rails of one supply step on by one strap, which leaves a third
 of the pads in each column; a rail segment keeps its first and last stacks.
 Between two stacks a rail then runs 19.2 um instead of 6.4 um. With M1 and
 M2 in parallel at about 28 ohm/um (the platform's RC settings) and 2.6 uA
-per um of VDD rail (131 mW of standard cells at 0.63 V over 42,700 um2 of
-rows, from ``report_power`` at an input activity of 0.2 on a clock tree
-database), the drop midway rises from 0.4 mV to 3.4 mV, against the 21 mV
-budget. The run record *Stack stagger* gives the overflow for one stack in
-1, 2, 3 and 4.
+per um of VDD rail (an estimated 131 mW of standard cells at 0.63 V over
+42,700 um2 of rows, from ``report_power`` at an input activity of 0.2 on a
+clock tree database), the drop midway rises from 0.4 mV to 3.4 mV, against
+the 21 mV budget. The run record *Stack stagger* gives the overflow for one
+stack in 1, 2, 3 and 4.
 
 ``core_clk`` enters at the middle of the south edge and drives the core
 registers and the core-side clock pins of ten macros through one tree. The
@@ -634,18 +640,19 @@ timing repair needs it, and at most 25% of instances.
 
 There are 16 scan chains, 15 on ``core_clk`` balanced within 5% and one on
 ``pcie_clk``. ASAP7's scan flop has no asynchronous reset and only an inverted
-output, so the chains invert. The flow swaps flops for scan flops after the
-floorplan and stitches the chains by placement after global placement. No
-chain ends on a synchronizer's first stage. Once the tree is built, each
-chain is reordered so that flops on one leaf net follow each other, because
-a shift path between two leaves can see up to 45 ps of skew at the fast
-corner and then needs hold buffers. ``scan_en`` reaches every scan flop and
-clock gate through a buffer tree of its own, built at detailed placement,
-since timing repair leaves a net under case analysis alone. Once a level
-of that tree has few loads spread more than 100 um apart, it goes on in
-pairs, a group wider than 50 um gets a BUFx12f, and BUFx12f repeaters at
-most 100 um apart carry the signal from the input buffer at the east edge to
-the top of the tree.
+output. The flow swaps flops for scan flops after the floorplan and stitches
+the chains by placement after global placement. The stitch ends each chain of
+odd length in an inverter, so ``scan_out`` equals ``scan_in`` delayed by the
+chain's flop count. No chain ends on a synchronizer's first stage. Once the
+tree is built, each chain is reordered so that flops on one leaf net follow
+each other, because a shift path between two leaves can see up to 45 ps of
+skew at the fast corner and then needs hold buffers. ``scan_en`` reaches every
+scan flop and clock gate through a buffer tree of its own, built at detailed
+placement, since timing repair leaves a net under case analysis alone. Once a
+level of that tree has few loads spread more than 100 um apart, it goes on in
+pairs, a group wider than 50 um gets a BUFx12f, and BUFx12f repeaters at most
+100 um apart carry the signal from the input buffer at the east edge to the
+top of the tree.
 
 Seven-metal stack
 -----------------

@@ -178,13 +178,13 @@ reason = "level handshake that empties the doorbell FIFO when either side is res
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.first"]
-reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer on core_clk"
+reason = "asynchronous core reset, sampled by a two-flop synchronizer, asserted and released on core_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["pcie_rst_n"]
 to = ["u_doorbell.u_pcie_reset.first"]
-reason = "asynchronous PCIe-side reset, asserted at once and released through a two-flop synchronizer on pcie_clk"
+reason = "asynchronous PCIe-side reset, sampled by a two-flop synchronizer, asserted and released on pcie_clk"
 
 [power]
 workload = "test=workload"

@@ -13,8 +13,12 @@ that the project derives from the installed platform.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty.
+Figures come from the runs named, on the commits named. Slack is at the
+slow corner (SS, 0.63 V, 100 C) for the standard cells, with 5% OCV and
+the specification's uncertainty. The SRAM macros have one typical Liberty
+view and none at SS or FF, so every corner times them from that view with
+their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
+power figures below rest on that view and are therefore estimates.
 The routed figures come from the current RTL (73731e6: the demand hold of
 merge 4d5b301 and the pipelined reclaim check), rebuilt from an empty build
 folder and routed clean with a 40 ps setup margin at global route, twenty
@@ -37,11 +41,11 @@ The design is not signed off.
 | one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; the netlists of the first route predate the demand hold and lose 2 frames | bench `+test=workload`, `signoff run ... --only lock,design,bench` on the current RTL; [first route](runs/first_route.rst), bdcf66b |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check in [first route](runs/first_route.rst) |
-| supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), workloads at 57; at 57 cycles `workload` and `queues` pass at all 16 traffic phases, but 32 queues that turn a line together (`slots`) lose frames at every phase | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold |
+| supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), at which `workload` loses 1 frame at 8 of the 16 traffic phases, a listed miss; workloads at 57; at 57 cycles `workload` and `queues` pass at all 16 traffic phases, but 32 queues that turn a line together (`slots`) lose frames at every phase | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | recorded at freeze (5367451): die 480.60 x 123.39 um (59,301 um2); now die 484.92 x 124.47 um, core 480.60 x 120.15 um (60,358 um2), since the floorplan sizes the core from the cell area and the reasoned RTL changes after the freeze grew it by 1.8%: the goal on `die_area_um2` fails and stands in `signoff/pending`; 55.5% routed | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off goals |
-| core_clk 850 MHz | met by the flow: routed and extracted, after the ECO's 6 Vt swaps, +0.3 ps at SS, no endpoint failing; -13.6 ps on 16 endpoints as routed, +36.0 ps at the end of global route, +9.3 ps after the clock tree. signoff's slack check on this database: see Status. On the margin route signoff's slack check passed every item in both modes at SS, TT and FF | [fixed outline](runs/fixed_outline.rst), 2023a8a; sign-off slack on 3cd9764 ([margin route](runs/margin_route.rst)) |
-| hold at the fast corner | routed, extracted: +2.0 ps (flow report); on the margin route signoff's hold items passed in both modes at every corner | [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| pcie_clk 500 MHz | +799.9 ps routed | [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| core_clk 850 MHz | met by the flow, as an estimate: routed and extracted, after the ECO's 6 Vt swaps, +0.3 ps at SS, no endpoint failing; -13.6 ps on 16 endpoints as routed, +36.0 ps at the end of global route, +9.3 ps after the clock tree. signoff's slack check on this database: see Status. On the margin route signoff's slack check passed every item in both modes at SS, TT and FF | [fixed outline](runs/fixed_outline.rst), 2023a8a; sign-off slack on 3cd9764 ([margin route](runs/margin_route.rst)) |
+| hold at the fast corner | estimated +2.0 ps routed and extracted (flow report); on the margin route signoff's hold items passed in both modes at every corner | [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| pcie_clk 500 MHz | estimated +799.9 ps routed | [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | global route without overflow | met on the flow of 2023a8a: the first route ends with no overflow after 9 of 30 extra iterations, and neither incremental route after the repair rounds raises the congestion warning (GRT-0115) or writes a congestion report; the routed figures below predate this flow (64 gcells after the first route and 94 at the end of the stage on the margin route) | [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | clean DRC and LVS | the detailed router ends with no violation after nine iterations and `check_antennas` finds none; signoff's drc and lvs have not run on this database. On the margin route signoff's drc found nothing on the 128 of 637 windows that its deck ran on and lvs found no open or short | [fixed outline](runs/fixed_outline.rst), 2023a8a; [margin route](runs/margin_route.rst) |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database, [fixed outline](runs/fixed_outline.rst), 2023a8a |
@@ -49,7 +53,7 @@ The design is not signed off.
 | SLVT at most 25% of instances | 7.6% of 144,734 logic cells (11,065) | `check-slvt-share`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
 | clock slew at most 60 ps at TT (signoff's clocks check) | passes: every clock item in both modes | sign-off clocks check of [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
 | skew and insertion delay (own report) | core_clk 276.6 to 398.8 ps at the registers (122.1 ps spread), macros 298.4 to 384.6 ps; pcie_clk 59.8 to 75.8 ps | `check-clock-tree`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| static IR drop at most 3% per rail, power | IR 2.63% (18.4 mV), within the limit; power 86.3 mW at the workload (macros 46.7, clock 9.8, leakage 1.8 mW) | sign-off ir and power checks, same database |
+| static IR drop at most 3% per rail, power | IR 2.63% (18.4 mV), within the limit; estimated power 86.3 mW at the workload (macros 46.7, clock 9.8, leakage 1.8 mW) | sign-off ir and power checks, same database |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
 
 ## Status
@@ -74,9 +78,9 @@ scan enable tree bounds each net to 24 loads within 50 um, the clock tree
 stage orders each scan chain's leaf groups nearest first from its scan
 input, global route allows 30 congestion iterations, and the ECO has a
 slew round. Global route ends with no overflow; the detailed route is
-clean after nine iterations; setup is +0.3 ps at SS after the ECO's 6 Vt
-swaps (-13.6 ps as routed), hold +2.0 ps at FF; by the flow's reading no
-pin is over its slew limit at SS or FF. The own checks pass on its final
+clean after nine iterations; setup is an estimated +0.3 ps at SS after the
+ECO's 6 Vt swaps (-13.6 ps as routed), hold an estimated +2.0 ps at FF; by
+the flow's reading no pin is over its slew limit at SS or FF. The own checks pass on its final
 database (scan shift, reset-x, clock tree, SLVT share, grid share, GDS
 layers; their failing cases were not run again on it) and so does the
 floorplan check. Of sign-off, only goals, electrical and slack were
@@ -106,8 +110,8 @@ Closed:
 - Timing at 850 MHz: the ECO on the routed database swaps Vt alone (87
   cells, one of them the launch register of the last failing path) and
   keeps every wire (checked by its swap step, whose failing case is `make
-  check-eco-swaps-fails`); setup +0.5 ps, hold +3.6 ps, and signoff's slack
-  check passes.
+  check-eco-swaps-fails`); setup +0.5 ps and hold +3.6 ps, both estimates,
+  and signoff's slack check passes.
 - Every own check passes on the final database with its failing case
   failing (`make -k own-checks own-checks-fails`), and the floorplan check
   passes on it.
@@ -120,9 +124,9 @@ Closed:
 
 Open:
 
-- Timing is met with +0.3 ps at SS on the fixed outline (+0.5 on the
-  margin route), the design's whole margin. Setup loses 49.6 ps from global
-  route to the routed database there (+36.0 to -13.6 ps; about 90 on the
+- Timing is met with an estimated +0.3 ps at SS on the fixed outline (+0.5
+  on the margin route), the design's whole margin. Setup loses 49.6 ps from
+  global route to the routed database there (+36.0 to -13.6 ps; about 90 on the
   margin route); the ECO's Vt swaps recover it.
 - Electrical slew: 20 pins over 320 ps at SS (6 at TT, 5 at FF); 8 of them
   are inputs of the scan enable tree's second level, up to 0.44 ns.
