@@ -547,11 +547,13 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
 
 - A fetch for a queue that has no line cached, staged or outstanding may take
   any free slot.
-- Any other fetch is a prefetch. A prefetch is issued only while more than
-  four slots are free, only for a queue that is not idle, only while the queue
-  has fewer than ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and
-  only while the descriptors that it holds, cached plus four for each line
-  ahead, do not exceed its demand.
+- Any other fetch is a prefetch. A prefetch is issued only while a slot is
+  free and prefetched lines hold fewer than ``FETCH_SLOTS - 4`` slots, only
+  for a queue that is not idle, only while the queue has fewer than
+  ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and only while
+  the descriptors that it holds, cached plus four for each line ahead, do not
+  exceed its demand. Four slots are therefore always left to the queues that
+  have nothing, and their fetches never hold back a prefetch.
 - The demand of a queue is the number of frames that it received in the last
   complete demand window. The window lasts ``DEMAND_WINDOW`` cycles plus 8,
   the mean wait from qualifying for a prefetch to the request. Set
@@ -572,15 +574,18 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
   idle, or that would still hold more than its demand without that line, and
   that has no later line outstanding. The line is dropped, and that queue's
   fetch index moves back to the line's first fetched descriptor, so it is
-  fetched again later. An allowed prefetch that finds four or fewer slots free
-  may reclaim such a line in the same way. A fill wins over a reclaim: a line
+  fetched again later. A prefetch that the slot rule alone holds back may
+  reclaim such a line in the same way. A fill wins over a reclaim: a line
   that is filled at the edge where a reclaim would take it is not reclaimed,
   and the fetch that wanted its slot tries again.
 - Every frame that reaches its queue counts toward the queue's demand and
   clears its idle age, whatever command it gets.
 
 Functions take free slots in weighted round-robin order by their ``WEIGHT``
-registers. Within a function, the queue
+registers. A queue is short when it holds at least four descriptors fewer
+than its demand, so it runs dry within a window unless a line comes. While
+any short queue waits for a fetch, the round robin serves only the functions
+and queues that are short, and the others wait. Within a function, the queue
 with the fewest cached descriptors plus four for each line ahead (outstanding
 or staged) goes first, the lowest queue on a tie.
 
@@ -609,6 +614,10 @@ to a disabled queue that is not draining changes nothing and is answered with
 status 0. At most four disables may drain at once, and a fifth disable write
 is answered with status 3 (busy) and changes nothing.
 
+After the disable response you can give the queue a new ring. Doorbells of
+the old ring that are still in the doorbell FIFO never move the new ring's
+tail (see `Doorbells`_).
+
 Doorbells
 ~~~~~~~~~
 
@@ -616,7 +625,18 @@ A doorbell sets the queue's tail. It is dropped, and counted in
 ``bad_doorbells``, when its function does not own the queue
 (``queue[7:2] != function``), when the queue is disabled or draining, when the
 tail lies outside the ring (``tail >= 2**size``), or when ``value_high`` is not
-zero.
+zero. The block judges a doorbell when it leaves the doorbell FIFO, which can
+be many cycles after ``db_ready`` took it.
+
+A doorbell taken before the ``CONTROL`` write that enables its queue belongs
+to the old ring, or to none, and is dropped and counted even though the queue
+is enabled when it leaves the FIFO. This holds for a doorbell taken while the
+queue was disabled or draining and for one taken before the disable. The
+enable records how many doorbells the FIFO has written, as the core side sees
+them through the pointer synchronizer, so the rule needs one bound from you.
+A doorbell taken at least one ``core_clk`` cycle before the enable word is
+accepted is always dropped. A doorbell taken after the enable response has
+been sent always acts on the new ring. One taken in between may do either.
 
 Write-back
 ~~~~~~~~~~
@@ -895,6 +915,13 @@ The block settles every meeting of requests on one resource as follows.
      - An acknowledgement in the cycle before the entry would be released
        is seen by the release. An acknowledgement of an entry that is being
        released, or has been, is a stray acknowledgement.
+   * - doorbell and a queue disable or enable
+     - A doorbell that leaves the FIFO while its queue drains or is disabled
+       is dropped. A doorbell taken at least one ``core_clk`` cycle before
+       the enable word is accepted is dropped after the enable too, so it
+       never acts on the new ring. One taken after the enable response acts
+       on the new ring, and for one taken between the two the outcome is
+       free (see `Doorbells`_).
    * - queue disable with work in flight
      - Frames of the queue already past the state lookup keep their
        descriptors and their completions are written back before the disable
@@ -985,8 +1012,20 @@ cycles that the block adds for the wait to the request. At the testbench's
 workload round trip of 57 cycles, the 16 queues that share the sustained
 rate, the groups of eight queues and one busy queue beside 16 slow ones
 lose no frame at any of the 16 traffic phases of the Verification
-document's sweep. 32 queues that turn a line within one frame interval
-still lose frames, because 12 prefetch slots cannot fetch 32 lines in that
-time. At 16 slots the block therefore does not hold the sustained rate for
-that pattern at the round trip stated above (see the Verification document,
-Round trip and phase sweep).
+document's sweep, which was run on the RTL before the slot rule and the
+short queues of `Descriptor cache`_ and has not been repeated since.
+
+A busy queue that takes three frames in four beside 16 queues whose line
+turns fall within one 128-cycle span needs a line every 11 cycles while
+the 16 queues each fetch a line they have run out of. It loses no frame at
+round trips from 32 to 64 cycles, because the busy queue is short and goes
+first, and the fetches of the queues that have run dry do not block its
+prefetches (see the Verification document, run ``busy_light``).
+
+32 queues that turn a line within one frame interval still lose frames,
+because 12 prefetch slots cannot fetch 32 lines in that time. None of them
+is short, since each receives less than a line in a window, so the slot rule
+and the short queues do not clear this case, and they leave the workload's
+loss at 64 cycles as it was. At 16 slots the block therefore does not hold
+the sustained rate for that pattern at the round trip stated above (see the
+Verification document, Round trip and phase sweep).

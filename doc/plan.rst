@@ -202,6 +202,18 @@ both kinds of edge. The ring pointer macro serves one read-modify-write every
 two cycles, shared by fetch issue (which also writes ``HEAD``), doorbells,
 reclaim and configuration.
 
+Each ring pointer word also holds a 9-bit doorbell fence. The enable of a
+queue writes into it the count of doorbells that the FIFO has written since
+it was last emptied, as the synchronized write pointer shows it at the
+enable's pointer write, and sets the queue's fence flag. A doorbell's
+read-modify-write subtracts the fence from the doorbell's own number and
+drops the doorbell when the result is negative and the flag is set. At most
+34 doorbells wait in the FIFO and its output registers, so a fence is passed
+within 36 doorbells of its enable. The flag is cleared once bit 6 of the
+count of doorbells taken has turned twice since the enable, 64 to 128
+doorbells later, long before the 9-bit numbers can wrap past the fence. The
+flag and its phase cost two flops for each queue.
+
 Per-queue state
 ---------------
 
@@ -293,9 +305,13 @@ an estimated 362 ps, and the read and compare in one cycle by an estimated
 
 The scheduler gives each free slot to a function in weighted round-robin
 order, then to that function's queue with the fewest cached descriptors plus
-four for each line ahead. It is pipelined over two cycles. The pointer
-read-modify-write checks again that there is something to fetch, and cancels
-the fetch otherwise.
+four for each line ahead. While any queue that wants a fetch is short, with
+four or more descriptors fewer than its demand, the round robin runs over the
+short queues alone. Each slot records whether a fetch for an empty queue took
+it, and a prefetch is allowed while a slot is free and the free slots plus
+those held by such fetches number more than four. The scheduler is pipelined
+over two cycles. The pointer read-modify-write checks again that there is
+something to fetch, and cancels the fetch otherwise.
 
 Write-back
 ----------

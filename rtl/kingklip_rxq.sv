@@ -102,6 +102,7 @@ module kingklip_rxq
   logic [QUEUES-1:0]      queue_active;
   logic [QUEUES-1:0]      queue_first;
   logic [QUEUES-1:0]      queue_prefetch;
+  logic [QUEUES-1:0]      queue_short;
   logic [QUEUES-1:0][2:0] cached_count;
   logic [QUEUES-1:0][5:0] lines_ahead;
   logic [2:0]             issue_count;
@@ -115,6 +116,7 @@ module kingklip_rxq
   logic                   doorbell_active;
   logic [5:0]             free_slot;
   logic [6:0]             free_count;
+  logic                   prefetch_room;
   logic                   reclaim_request;
   logic [7:0]             reclaim_queue;
   logic [14:0]            reclaim_start;
@@ -128,6 +130,10 @@ module kingklip_rxq
   logic              db_out_valid;
   logic              db_out_ready;
   doorbell_t         db_out_data;
+  logic              doorbell_fifo_clear;
+  logic [8:0]        doorbell_written;
+  logic [8:0]        doorbell_taken;
+  logic              doorbell_fenced;
   logic              count_bad_doorbell;
   logic              fetch_taken;
   logic              credits_available;
@@ -191,7 +197,10 @@ module kingklip_rxq
     .core_rst(core_rst),
     .db_out_valid(db_out_valid),
     .db_out_ready(db_out_ready),
-    .db_out_data(db_out_data)
+    .db_out_data(db_out_data),
+    .fifo_clear(doorbell_fifo_clear),
+    .written_sequence(doorbell_written),
+    .taken_sequence(doorbell_taken)
   );
 
   // Metadata ingress
@@ -304,6 +313,7 @@ module kingklip_rxq
     .queue_active(queue_active),
     .queue_first(queue_first),
     .queue_prefetch(queue_prefetch),
+    .queue_short(queue_short),
     .cached_count(cached_count),
     .lines_ahead(lines_ahead),
     .first_fetch_waiting(first_fetch_waiting),
@@ -312,6 +322,9 @@ module kingklip_rxq
     .doorbell_queue(db_out_data.queue_number),
     .operation_queue(operation_queue),
     .doorbell_active(doorbell_active),
+    .doorbell_fenced(doorbell_fenced),
+    .doorbell_fifo_clear(doorbell_fifo_clear),
+    .doorbell_phase(doorbell_taken[6]),
     .issue_count(issue_count),
     .issue_ahead(issue_ahead),
     .issue_first(issue_first),
@@ -322,6 +335,7 @@ module kingklip_rxq
     .issue_oldest_start(issue_oldest_start),
     .free_slot(free_slot),
     .free_count(free_count),
+    .prefetch_room(prefetch_room),
     .allocate(allocate),
     .allocate_start(allocate_start),
     .allocate_count(allocate_count),
@@ -363,6 +377,9 @@ module kingklip_rxq
     .db_out_data(db_out_data),
     .db_out_ready(db_out_ready),
     .bad_doorbell(count_bad_doorbell),
+    .doorbell_fenced(doorbell_fenced),
+    .written_sequence(doorbell_written),
+    .taken_sequence(doorbell_taken),
     .fetch_valid(fetch_valid),
     .fetch_queue(fetch_queue),
     .fetch_taken(fetch_taken),
@@ -378,6 +395,7 @@ module kingklip_rxq
     .issue_oldest_start(issue_oldest_start),
     .free_slot(free_slot),
     .free_count(free_count),
+    .prefetch_room(prefetch_room),
     .allocate(allocate),
     .allocate_start(allocate_start),
     .allocate_count(allocate_count),
@@ -404,9 +422,11 @@ module kingklip_rxq
     .queue_active(queue_active),
     .queue_first(queue_first),
     .queue_prefetch(queue_prefetch),
+    .queue_short(queue_short),
     .cached_count(cached_count),
     .lines_ahead(lines_ahead),
     .free_count(free_count),
+    .prefetch_room(prefetch_room),
     .credits_available(credits_available),
     .weights(weights),
     .fetch_valid(fetch_valid),

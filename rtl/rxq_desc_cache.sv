@@ -60,6 +60,7 @@ module rxq_desc_cache
   output logic [QUEUES-1:0]      queue_active,
   output logic [QUEUES-1:0]      queue_first,
   output logic [QUEUES-1:0]      queue_prefetch,
+  output logic [QUEUES-1:0]      queue_short,
   output logic [QUEUES-1:0][2:0] cached_count,
   output logic [QUEUES-1:0][5:0] lines_ahead,
   input  logic                   first_fetch_waiting,
@@ -69,6 +70,9 @@ module rxq_desc_cache
   input  logic [7:0]  doorbell_queue,
   input  logic [7:0]  operation_queue,
   output logic        doorbell_active,
+  output logic        doorbell_fenced,
+  input  logic        doorbell_fifo_clear,
+  input  logic        doorbell_phase,
   output logic [2:0]  issue_count,
   output logic [5:0]  issue_ahead,
   output logic        issue_first,
@@ -79,6 +83,7 @@ module rxq_desc_cache
   output logic [14:0] issue_oldest_start,
   output logic [5:0]  free_slot,
   output logic [6:0]  free_count,
+  output logic        prefetch_room,
   input  logic        allocate,
   input  logic [14:0] allocate_start,
   input  logic [2:0]  allocate_count,
@@ -137,6 +142,12 @@ module rxq_desc_cache
   logic [SLOTS-1:0][7:0]  slot_queue;
   logic [SLOTS-1:0][5:0]  slot_before;
   logic [SLOTS-1:0]       slot_newest;
+  logic [SLOTS-1:0]       slot_first;
+  logic [QUEUES-1:0]      fence_live;
+  logic [QUEUES-1:0]      fence_phase;
+  logic                   fence_phase_last;
+  logic                   fence_turn;
+  logic [SLOTS-1:0]       slot_reserve;
   logic [SLOTS-1:0][14:0] slot_start;
   logic [SLOTS-1:0][2:0]  slot_count;
   logic [SLOTS-1:0]       slot_fill_request;
@@ -282,7 +293,9 @@ module rxq_desc_cache
   end
 
   // Flag each queue
-  // A queue holds its cached descriptors plus four for each line ahead.
+  // A queue holds its cached descriptors plus four for each line ahead. It
+  // is short when it holds a line or more below its demand, so it runs dry
+  // within the window unless a line comes soon.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [8:0] held;
@@ -291,6 +304,7 @@ module rxq_desc_cache
       queue_active[q] = queue_enabled[q] && !queue_draining[q];
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
       queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && held <= 9'(demand[q]);
+      queue_short[q] = held + 9'd4 <= 9'(demand[q]);
     end
   end
 
@@ -411,6 +425,36 @@ module rxq_desc_cache
   end
 
   assign drain_start = disable_queue;
+
+  // Fence each enabled queue against older doorbells
+  // A fence is passed within 40 doorbells of its enable. Its flag is
+  // cleared once the phase, bit 6 of the doorbell count, has turned twice
+  // since the enable, 64 to 128 doorbells later, long before the nine-bit
+  // numbers that the ring manager compares can wrap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_phase_last <= 1'b0;
+    end else begin
+      fence_phase_last <= doorbell_phase;
+    end
+  end
+
+  assign fence_turn = doorbell_phase != fence_phase_last;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst || doorbell_fifo_clear) begin
+        fence_live[q] <= 1'b0;
+      end else if (enable_queue && stage_hit[q]) begin
+        fence_live[q] <= 1'b1;
+      end else if (fence_turn && fence_phase[q] == doorbell_phase) begin
+        fence_live[q] <= 1'b0;
+      end
+      if (enable_queue && stage_hit[q]) begin
+        fence_phase[q] <= doorbell_phase;
+      end
+    end
+  end
 
   // Read the descriptor lane
   always_comb begin
@@ -731,6 +775,7 @@ module rxq_desc_cache
     issue_oldest_valid <= |oldest_match;
     issue_oldest_start <= oldest_start;
     doorbell_active <= queue_bit(queue_active, doorbell_queue);
+    doorbell_fenced <= queue_bit(fence_live, doorbell_queue);
   end
 
   // Find a free slot
@@ -742,17 +787,29 @@ module rxq_desc_cache
     end
   end
 
+  // Keep four slots for fetches of queues that have nothing
+  // The four are counted among the free slots and the slots of such fetches
+  // still under way, so a prefetch waits only while prefetched lines hold
+  // SLOTS - 4 slots, however many queues have just run dry.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_reserve[s] = slot_free[s] || (slot_first[s] && slot_state[s] != SLOT_FREE);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= '0;
+      prefetch_room <= 1'b0;
     end else begin
       free_count <= count_ones(64'(slot_free));
+      prefetch_room <= slot_free != '0 && count_ones(64'(slot_reserve)) > 7'd4;
     end
     free_slot <= encode_onehot(lowest_bit(64'(slot_free)));
   end
 
   // Reclaim when a fetch is held back only by the slot count
-  assign reclaim_wanted = (first_fetch_waiting && free_count == 7'd0) || (prefetch_waiting && free_count <= 7'd4);
+  assign reclaim_wanted = (first_fetch_waiting && free_count == 7'd0) || (prefetch_waiting && !prefetch_room);
 
   // Sweep the slots for the newest staged line of a spare queue
   // The sweep is three stages deep, and the stages move together. The
@@ -946,6 +1003,7 @@ module rxq_desc_cache
 
       // Record a new fetch
       if (allocated) begin
+        slot_first[s] <= issue_first;
         slot_queue[s] <= operation_queue;
         slot_start[s] <= allocate_start;
         slot_count[s] <= allocate_count;

@@ -11,7 +11,10 @@ module rxq_doorbell (
   input  logic        core_rst,
   output logic        db_out_valid,
   input  logic        db_out_ready,
-  output logic [45:0] db_out_data
+  output logic [45:0] db_out_data,
+  output logic        fifo_clear,
+  output logic [8:0]  written_sequence,
+  output logic [8:0]  taken_sequence
 );
 
   localparam int DEPTH = 32;
@@ -208,6 +211,21 @@ module rxq_doorbell (
         read_gray <= to_gray(read_pointer + 6'd1);
       end
       read_pending <= read_enable;
+    end
+  end
+
+  // Number the doorbells
+  // A doorbell's sequence number counts the doorbells ahead of it since the
+  // FIFO was last emptied. The written count is the taken count plus the
+  // doorbells held, as far as the synchronized write pointer shows them.
+  assign fifo_clear = read_clear;
+  assign written_sequence = taken_sequence + 9'(write_pointer_core - taken_sequence[5:0]);
+
+  always_ff @(posedge core_clk) begin
+    if (read_clear) begin
+      taken_sequence <= '0;
+    end else if (pop) begin
+      taken_sequence <= taken_sequence + 9'd1;
     end
   end
 

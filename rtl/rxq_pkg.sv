@@ -221,7 +221,8 @@ package rxq_pkg;
 
   // Ring pointer macro word
   typedef struct packed {
-    logic [15:0] reserved;
+    logic [6:0]  reserved;
+    logic [8:0]  fence;
     logic [15:0] head;
     logic [15:0] fetch;
     logic [15:0] tail;

@@ -27,6 +27,9 @@ module rxq_ring_manager
   input  doorbell_t db_out_data,
   output logic      db_out_ready,
   output logic      bad_doorbell,
+  input  logic       doorbell_fenced,
+  input  logic [8:0] written_sequence,
+  input  logic [8:0] taken_sequence,
 
   input  logic              fetch_valid,
   input  logic [7:0]        fetch_queue,
@@ -43,6 +46,7 @@ module rxq_ring_manager
   input  logic [14:0]       issue_oldest_start,
   input  logic [5:0]        free_slot,
   input  logic [6:0]        free_count,
+  input  logic              prefetch_room,
   output logic              allocate,
   output logic [14:0]       allocate_start,
   output logic [2:0]        allocate_count,
@@ -93,6 +97,11 @@ module rxq_ring_manager
   logic        operation_doorbell;
   logic        operation_reclaim;
   logic        operation_owner;
+  logic [8:0]  operation_sequence;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8:0]  fence_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        operation_stale;
   logic [15:0] operation_tail;
   logic [14:0] operation_start;
 
@@ -221,6 +230,7 @@ module rxq_ring_manager
     end
     operation_queue <= chosen_queue;
     operation_owner <= db_out_data.function_number == db_out_data.queue_number[7:2] && db_out_data.value_high == 16'd0;
+    operation_sequence <= taken_sequence;
     operation_tail <= db_out_data.tail;
     operation_start <= reclaim_start;
   end
@@ -242,12 +252,20 @@ module rxq_ring_manager
   assign head_base = issue_oldest_valid ? {1'b0, issue_oldest_start} : pointer_read_data.fetch;
   assign head_next = (head_base - 16'(issue_count)) & ring_mask;
 
-  assign slot_allowed = issue_first ? free_count != 7'd0 : issue_prefetch && free_count > 7'd4;
+  assign slot_allowed = issue_first ? free_count != 7'd0 : issue_prefetch && prefetch_room;
   assign fetch_commit = operation_fetch && issue_active && posted && credits != 8'd0 && slot_allowed;
   assign fetch_empty = operation_fetch && !posted;
 
+  // Drop a doorbell taken before its queue's enable
+  // The enable writes the FIFO's written count into the pointer word. A
+  // doorbell numbered below that count was already in the FIFO then. The
+  // queue's fence flag is cleared long before the nine-bit numbers can
+  // wrap past the count, so the sign of the distance decides.
+  assign fence_distance = operation_sequence - pointer_read_data.fence;
+  assign operation_stale = doorbell_fenced && fence_distance[8];
+
   // Check the doorbell
-  assign doorbell_commit = operation_doorbell && operation_owner && doorbell_active && (operation_tail & ~ring_mask) == 16'd0;
+  assign doorbell_commit = operation_doorbell && operation_owner && !operation_stale && doorbell_active && (operation_tail & ~ring_mask) == 16'd0;
   assign bad_doorbell = operation_doorbell && !doorbell_commit;
 
   // Write the pointers back
@@ -381,6 +399,7 @@ module rxq_ring_manager
       pointer_write_enable = 1'b1;
       pointer_address = request6.index[7:0];
       pointer_write_data = '0;
+      pointer_write_data.fence = written_sequence;
     end else begin
       pointer_enable = pointer_write;
       pointer_write_enable = pointer_write;

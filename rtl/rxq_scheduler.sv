@@ -10,9 +10,11 @@ module rxq_scheduler
   input  logic [QUEUES-1:0]         queue_active,
   input  logic [QUEUES-1:0]         queue_first,
   input  logic [QUEUES-1:0]         queue_prefetch,
+  input  logic [QUEUES-1:0]         queue_short,
   input  logic [QUEUES-1:0][2:0]    cached_count,
   input  logic [QUEUES-1:0][5:0]    lines_ahead,
   input  logic [6:0]                free_count,
+  input  logic                      prefetch_room,
   input  logic                      credits_available,
   input  logic [FUNCTIONS-1:0][3:0] weights,
 
@@ -25,6 +27,9 @@ module rxq_scheduler
 );
 
   logic [QUEUES-1:0]         queue_wanted;
+  logic [QUEUES-1:0]         queue_pressed;
+  logic                      any_pressed;
+  logic [QUEUES-1:0]         queue_offered;
   logic [FUNCTIONS-1:0]      function_wanted;
   logic [3:0][FUNCTIONS-1:0] member_wanted;
   logic                      first_allowed;
@@ -72,39 +77,53 @@ module rxq_scheduler
 
   // Register the wanted queues
   assign first_allowed = credits_available && free_count != 7'd0;
-  assign prefetch_allowed = credits_available && free_count > 7'd4;
+  assign prefetch_allowed = credits_available && prefetch_room;
 
   always_ff @(posedge clk) begin
     logic any_first;
     logic any_prefetch;
+    logic any_short;
     any_first = 1'b0;
     any_prefetch = 1'b0;
+    any_short = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       logic ready;
+      logic wanted;
       ready = pending[q] && queue_active[q];
+      wanted = ready && ((queue_first[q] && first_allowed) || (queue_prefetch[q] && prefetch_allowed));
       any_first = any_first | (ready && queue_first[q]);
       any_prefetch = any_prefetch | (ready && queue_prefetch[q]);
+      any_short = any_short | (wanted && queue_short[q]);
       if (rst) begin
         queue_wanted[q] <= 1'b0;
+        queue_pressed[q] <= 1'b0;
       end else begin
-        queue_wanted[q] <= ready && ((queue_first[q] && first_allowed) || (queue_prefetch[q] && prefetch_allowed));
+        queue_wanted[q] <= wanted;
+        queue_pressed[q] <= wanted && queue_short[q];
       end
     end
     if (rst) begin
       first_fetch_waiting <= 1'b0;
       prefetch_waiting <= 1'b0;
+      any_pressed <= 1'b0;
     end else begin
       first_fetch_waiting <= any_first;
       prefetch_waiting <= any_prefetch;
+      any_pressed <= any_short;
     end
   end
+
+  // Serve the queues that run short first
+  // Round-robin turns alone let a busy function wait while every other
+  // function takes a line, which a queue at a high rate cannot bridge.
+  assign queue_offered = any_pressed ? queue_pressed : queue_wanted;
 
   always_comb begin
     for (int f = 0; f < FUNCTIONS; f++) begin
       for (int i = 0; i < 4; i++) begin
-        member_wanted[i][f] = queue_wanted[4*f+i];
+        member_wanted[i][f] = queue_offered[4*f+i];
       end
-      function_wanted[f] = |queue_wanted[4*f +: 4];
+      function_wanted[f] = |queue_offered[4*f +: 4];
     end
   end
 
