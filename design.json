@@ -74,7 +74,9 @@
       "+test=acks",
       "+test=writeback",
       "+test=config",
-      "+test=queues"
+      "+test=queues",
+      "+test=stale_doorbells",
+      "+test=busy_light"
     ]
   },
   "spec": "doc/interface.rst",

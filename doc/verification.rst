@@ -146,6 +146,16 @@ block takes them. It checks the following.
   edge of a PCIe reset and from the ninth of a core reset.
 - Counters match the model's counts when the bench reads them with nothing in
   flight.
+- A doorbell is judged at the second core edge after the port takes it,
+  against the queue state that the accepted configuration words have set by
+  then. One taken a cycle or more before the enable word of its queue is
+  accepted is dropped and counted, so it never moves the tail of the new
+  ring. Two kinds of doorbell may be dropped or act, and a read of
+  ``bad_doorbells`` may count each of them or not. The first is a doorbell
+  taken while its queue was open in the 400 cycles before a disable of that
+  queue, since it may still be on its way when the disable takes effect. The
+  second is one taken from a cycle before an enable word is accepted up to
+  its response.
 
 Runs
 ----
@@ -153,9 +163,11 @@ Runs
 The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 32``
 cycles, from the Interface document's Rates section: 64 cycles at 16 slots.
 The workloads run at 90% of it, 57 cycles. Every run except the reclaim sweep
-sets ``DEMAND_WINDOW`` to its own mean round trip plus 16 cycles, as that
-section asks of the host (73 cycles for the workloads). A run that needs zero
-discards starts counting after a warm-up of four 256-cycle periods and twice
+and ``busy_light`` sets ``DEMAND_WINDOW`` to its own mean round trip plus 16
+cycles, as that section asks of the host (73 cycles for the workloads).
+``busy_light`` keeps the reset value of 96 cycles, which the same section
+says covers the supported round trip. A run that needs zero discards starts
+counting after a warm-up of four 256-cycle periods and twice
 ``8 * (FETCH_SLOTS - 4)`` cycles. The traffic shift counts from two demand windows and one round trip
 after the shift, because the first complete window ends at most two windows
 after it.
@@ -289,6 +301,33 @@ after it.
        the disabled ones enabled on new rings, and five frames to every
        queue, which must all get descriptors.
      - per-queue state, R2, R6, share rule
+   * - ``+test=stale_doorbells``
+     - Queue 4 on a ring of 64 with nothing posted and no fetch credit. Forty
+       doorbells of disabled queues 200 to 239 go ahead of a doorbell with
+       tail 37 for queue 4. The queue is disabled as soon as the port takes
+       that doorbell, and once the disable is answered it is enabled on a new
+       ring. In a second case the queue is already disabled, and its new
+       base, size and enable are written as soon as the port takes the
+       doorbell. Each case runs three times. 400 cycles after the enable
+       response ``TAIL`` must read 0 and ``bad_doorbells`` 41. A fetch
+       credit granted then must stay unused for 400 cycles, and a line posted
+       on the new ring afterwards must be delivered from its first
+       descriptor.
+     - R6, doorbells against an enable
+   * - ``+test=busy_light``
+     - Queue 4 and one queue in each of functions 2 to 17 on rings of 1,024,
+       each posted 400 descriptors ahead of its completions, four a doorbell.
+       ``DEMAND_WINDOW`` stays at its reset value, every credit link is
+       granted 100 credits ahead, and each command is acknowledged 10 to 40
+       cycles after it. Frames arrive one every two cycles in a fixed order
+       of 64. Queue 4 takes three of every four and the 16 light queues take
+       the fourth in turn, so each light queue gets a frame every 128 cycles
+       and all of them turn a line within the same 128 cycles of every 512.
+       No frame may be discarded among 5,000 after a warm-up of 4,000, and
+       the discards are printed by queue. The run uses the workload round
+       trip of 57 cycles, and ``+round_trip_percent=100`` runs it at the
+       supported 64.
+     - R12, R15, supported round trip
 
 Model scenarios
 ---------------
@@ -732,8 +771,10 @@ Not covered
   eight.
 - A configuration read of a counter while frames are in flight is not
   checked, because the Interface document leaves open which frames it sees.
-- Acknowledgements in the cycle of a release, and doorbells that race a queue
-  enable or disable, are left out because their outcome is free.
+- Acknowledgements in the cycle of a release are left out because their
+  outcome is free. Doorbells that race a queue disable, or that the port
+  takes around an enable word, are held only to the outcomes that the model
+  allows for them (see Checks).
 - ``FETCH`` and ``HEAD`` are read back only in quiet states where the
   Interface document fixes their values.
 - The prefetch and reclaim rules are checked through their effects (zero

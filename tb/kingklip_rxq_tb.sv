@@ -2546,6 +2546,295 @@ module kingklip_rxq_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Doorbells left over from a queue's previous ring
+  localparam int STALE_QUEUE = 4;
+  localparam int STALE_TAIL = 37;
+  localparam int FILLER_DOORBELLS = 40;
+
+  // Read a register and leave its value to the caller to judge
+  task automatic read_register(input int table_number, input int index, input int field,
+                               output logic [31:0] value);
+    logic [7:0] tag;
+    while (tag_busy[next_tag])
+      next_tag++;
+    model.expect_read(next_tag, 32'h0, 32'h0);
+    tag = post_config(KIND_READ, table_number, index, field, 32'h0, int'(STATUS_DONE));
+    wait_response(tag);
+    value = responses[tag][31:0];
+  endtask
+
+  // Queue the stale doorbell behind doorbells of closed queues and wait until the port takes it
+  // The fillers are bad only because their queues are disabled, so each counts once.
+  task automatic post_behind_fillers(output longint taken_cycle);
+    logic [45:0] stale;
+    int ready_low;
+    int waited;
+    ready_low = doorbells.ready_low_while_valid;
+    for (int i = 0; i < FILLER_DOORBELLS; i++)
+      doorbells.post(doorbell_word((200 + i) / 4, 200 + i, 16'd1, 16'h0));
+    stale = doorbell_word(STALE_QUEUE / 4, STALE_QUEUE, 16'(STALE_TAIL), 16'h0);
+    doorbells.post(stale);
+    waited = 0;
+    do begin
+      @(posedge pcie_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("the doorbell port never took the stale doorbell");
+        finish_run();
+      end
+    end while (!(db_valid && db_ready && db_data == stale));
+    taken_cycle = cycle;
+    note($sformatf("tail %0d of queue %0d taken behind %0d doorbells of closed queues, db_ready low in %0d pcie_clk cycles",
+                   STALE_TAIL, STALE_QUEUE, FILLER_DOORBELLS, doorbells.ready_low_while_valid - ready_low));
+  endtask
+
+  // Hold the re-enabled queue to its new ring
+  task automatic check_new_ring(longint taken_cycle);
+    logic [31:0] tail;
+    logic [31:0] bad;
+    int requests_before;
+    int delivered;
+
+    // Read the tail once every doorbell has reached the block
+    run_cycles(400);
+    read_register(TABLE_QUEUE, STALE_QUEUE, FIELD_TAIL, tail);
+    read_register(TABLE_GLOBAL, 0, FIELD_BAD_DOORBELLS, bad);
+    note($sformatf("TAIL reads %0d, bad_doorbells %0d, %0d cycles after the doorbell was taken", tail[15:0], bad,
+                   cycle - taken_cycle));
+    if (tail[15:0] != 16'd0)
+      fail($sformatf("queue %0d reads TAIL %0d on its new ring, the stale doorbell moved it", STALE_QUEUE,
+                     tail[15:0]));
+    if (bad != 32'(FILLER_DOORBELLS + 1))
+      fail($sformatf("bad_doorbells reads %0d, expected %0d with the stale doorbell dropped", bad,
+                     FILLER_DOORBELLS + 1));
+
+    // Grant one fetch credit, which nothing may use before the host posts
+    requests_before = model.queue_requests[STALE_QUEUE];
+    fetch.grant_credits(1);
+    run_cycles(400);
+    if (model.queue_requests[STALE_QUEUE] != requests_before)
+      fail($sformatf("queue %0d fetched %0d lines of its new ring before the host posted one", STALE_QUEUE,
+                     model.queue_requests[STALE_QUEUE] - requests_before));
+
+    // Post one line and deliver it
+    dma.start_ring(STALE_QUEUE, ring_base(STALE_QUEUE, generation[STALE_QUEUE]), ring_sizes[STALE_QUEUE], 4, 63,
+                   1'b0);
+    dma.post(STALE_QUEUE, 4);
+    wait_doorbells();
+    run_cycles(200);
+    delivered = model.queue_deliveries[STALE_QUEUE];
+    repeat (4)
+      send_frame(STALE_QUEUE);
+    quiesce();
+    note($sformatf("%0d of 4 frames delivered from the new ring", model.queue_deliveries[STALE_QUEUE] - delivered));
+    if (model.queue_deliveries[STALE_QUEUE] != delivered + 4)
+      fail($sformatf("queue %0d delivered %0d of the 4 descriptors posted on its new ring", STALE_QUEUE,
+                     model.queue_deliveries[STALE_QUEUE] - delivered));
+  endtask
+
+  function automatic void write_new_base(int queue);
+    logic [63:0] base;
+    generation[queue]++;
+    base = ring_base(queue, generation[queue]);
+    post_write(TABLE_QUEUE, queue, FIELD_BASE_LOW, base[31:0]);
+    post_write(TABLE_QUEUE, queue, FIELD_BASE_HIGH, base[63:32]);
+  endfunction
+
+  task automatic stale_before_disable();
+    logic [7:0] tag;
+    longint taken_cycle;
+    longint answered;
+
+    // Enable the queue on a ring of 64 with nothing posted
+    post_queue(STALE_QUEUE, 6);
+    wait_config();
+    check_counters();
+
+    // Disable the queue as soon as its doorbell is taken
+    post_behind_fillers(taken_cycle);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    wait_response(tag);
+    answered = cycle;
+
+    // Enable it on a new ring
+    write_new_base(STALE_QUEUE);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h1, int'(STATUS_DONE));
+    wait_response(tag);
+    note($sformatf("disable answered %0d cycles after the doorbell was taken, enable taken after %0d and answered after %0d",
+                   answered - taken_cycle, tag_accepted[tag] - taken_cycle, cycle - taken_cycle));
+    check_new_ring(taken_cycle);
+  endtask
+
+  task automatic stale_while_disabled();
+    logic [7:0] tag;
+    longint taken_cycle;
+    check_counters();
+
+    // Enable the queue on a new ring as soon as its doorbell is taken
+    post_behind_fillers(taken_cycle);
+    write_new_base(STALE_QUEUE);
+    ring_sizes[STALE_QUEUE] = 6;
+    post_write(TABLE_QUEUE, STALE_QUEUE, FIELD_SIZE, 32'd6);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h1, int'(STATUS_DONE));
+    wait_response(tag);
+    note($sformatf("enable taken %0d cycles after the doorbell was taken and answered after %0d",
+                   tag_accepted[tag] - taken_cycle, cycle - taken_cycle));
+    check_new_ring(taken_cycle);
+  endtask
+
+  task automatic disable_stale_queue();
+    post_write(TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h0);
+    dma.stop_ring(STALE_QUEUE);
+    wait_config();
+    run_cycles(100);
+  endtask
+
+  task automatic run_stale_doorbells();
+    // Grant no fetch credit at the release and never return a used one, so that the block holds
+    // a credit only while a test step grants it
+    fetch.initial_credits = 0;
+    fetch.credit_delay = 1000000;
+    bring_up();
+
+    phase("configuration");
+    add_function(STALE_QUEUE / 4, 0, 1'b0, 12'h0);
+    wait_config();
+
+    for (int attempt = 1; attempt <= 3; attempt++) begin
+      phase($sformatf("doorbell taken before a disable, attempt %0d", attempt));
+      stale_before_disable();
+      disable_stale_queue();
+    end
+
+    for (int attempt = 1; attempt <= 3; attempt++) begin
+      phase($sformatf("doorbell taken while disabled, attempt %0d", attempt));
+      stale_while_disabled();
+      disable_stale_queue();
+    end
+    note($sformatf("the reference model left %0d doorbells free to count or not", model.doorbells_undecided));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // One busy queue beside light queues that turn their lines together
+  localparam int WARM_UP_FRAMES = 4000;
+  localparam int MEASURED_FRAMES = 5000;
+
+  // Command monitor
+  // Number the commands from the first frame of the traffic, since each frame gets exactly one
+  // command in the order accepted, and keep the discards of the measured frames.
+  longint command_number = 0;
+  longint measure_from = -1;
+  longint measure_to = -1;
+  int measured_discards [256] = '{default: 0};
+  int measured_reasons [8] = '{default: 0};
+  longint discard_cycles [$];
+
+  always @(posedge core_clk)
+    if (core_rst_n && host_cmd_valid) begin
+      command_t command;
+      command = host_cmd_data;
+      if (command_number >= measure_from && command_number < measure_to && !command.opcode) begin
+        measured_discards[command.queue]++;
+        measured_reasons[command.reason]++;
+        discard_cycles.push_back(cycle);
+      end
+      command_number++;
+    end
+
+  task automatic wait_commands(longint target);
+    longint start;
+    start = cycle;
+    while (command_number < target) begin
+      @(posedge core_clk);
+      if ((cycle - start) % 2000 == 1999)
+        note($sformatf("%0d frames, %0d deliveries, %0d discards", model.frames_accepted, model.deliveries,
+                       model.total_discards()));
+      if (cycle - start > 8 * longint'(WARM_UP_FRAMES + MEASURED_FRAMES)) begin
+        fail("the frames were not taken at the expected rate");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Start a new burst after a gap longer than one round of the frame order
+  task automatic note_bursts();
+    longint starts [$];
+    foreach (discard_cycles[i])
+      if (i == 0 || discard_cycles[i] - discard_cycles[i - 1] > 128)
+        starts.push_back(discard_cycles[i]);
+    if (starts.size() > 1)
+      note($sformatf("%0d bursts of discards, starts %0.1f cycles apart on average, first at cycle %0d",
+                     starts.size(), real'(starts[starts.size() - 1] - starts[0]) / real'(starts.size() - 1),
+                     starts[0]));
+    else if (starts.size() == 1)
+      note($sformatf("one burst of discards at cycle %0d", starts[0]));
+  endtask
+
+  task automatic run_busy_light();
+    int busy [$];
+    int light [$];
+    int order [$];
+    int total;
+
+    // Grant every credit link far ahead of its use
+    fetch.initial_credits = 100;
+    dma.command_initial_credits = 100;
+    dma.wb_initial_credits = 100;
+    bring_up();
+
+    // Leave DEMAND_WINDOW at its reset value
+    phase("configuration");
+    fetch.round_trip = workload_round_trip;
+    fetch.jitter = 0;
+    fetch.reorder = 1'b0;
+    acks.delay = 10;
+    acks.jitter = 30;
+    add_function(1, 0, 1'b0, 12'h0);
+    busy.push_back(4);
+    for (int function_number = 2; function_number <= 17; function_number++) begin
+      add_function(function_number, 0, function_number % 2 == 1, 12'(function_number * 13));
+      light.push_back(function_number * 4);
+    end
+    setup_queues(busy, 10, 4, 400, 1'b1);
+    setup_queues(light, 10, 4, 400, 1'b1);
+    note($sformatf("queue 4 and %0d light queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d",
+                   light.size(), workload_round_trip, HOLD_BUDGET));
+    wait_doorbells();
+    run_cycles(workload_round_trip + 100);
+
+    // Give queue 4 three frames in every four and each light queue one in 64
+    foreach (light[i]) begin
+      repeat (3)
+        order.push_back(4);
+      order.push_back(light[i]);
+    end
+
+    phase("warm-up");
+    measure_from = command_number + WARM_UP_FRAMES;
+    measure_to = measure_from + MEASURED_FRAMES;
+    start_traffic(order, 1000);
+    wait_commands(measure_from);
+
+    phase("measured frames");
+    wait_commands(measure_to);
+    meta.traffic = 1'b0;
+    quiesce();
+    total = 0;
+    for (int queue = 0; queue < 256; queue++)
+      if (measured_discards[queue] != 0) begin
+        note($sformatf("queue %0d: %0d discards", queue, measured_discards[queue]));
+        total += measured_discards[queue];
+      end
+    note($sformatf("%0d of %0d measured frames discarded, reasons 1 to 4: %0d/%0d/%0d/%0d", total, MEASURED_FRAMES,
+                   measured_reasons[1], measured_reasons[2], measured_reasons[3], measured_reasons[4]));
+    note_bursts();
+    if (total != 0)
+      fail($sformatf("%0d discards among the %0d measured frames", total, MEASURED_FRAMES));
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // Run selection
   // Give every test its own process, because Verilator builds all the tests of one process into
   // a single function that takes many minutes to compile.
@@ -2570,7 +2859,7 @@ module kingklip_rxq_tb;
              test_name, FETCH_SLOTS, SUPPORTED_ROUND_TRIP, core_period);
     case (test_name)
       "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
-      "writeback", "config", "queues": ;
+      "writeback", "config", "queues", "stale_doorbells", "busy_light": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2670,6 +2959,22 @@ module kingklip_rxq_tb;
     #0;
     if (selected("queues")) begin
       run_queues();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("stale_doorbells")) begin
+      run_stale_doorbells();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("busy_light")) begin
+      run_busy_light();
       end_run();
     end
   end

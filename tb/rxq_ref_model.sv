@@ -72,6 +72,9 @@ module rxq_ref_model
     logic drain;
     logic [7:0] drain_queue;
     logic commit;
+    logic enable;
+    logic [7:0] enable_queue;
+    logic [15:0] spread;
   } expected_t;
 
   typedef struct packed {
@@ -125,6 +128,26 @@ module rxq_ref_model
   int queue_fetches [256] = '{default: 0};
   int drains_active = 0;
   longint answered_disable_sequence = 0;
+
+  // Doorbells against enables and disables
+  // A doorbell taken while its queue was open may still reach the block after a later disable,
+  // and one taken from a cycle before an enable up to its response may act on the new ring or
+  // not, so a read of bad_doorbells may count each such doorbell or not. Doorbells are applied
+  // at the second core edge after the port takes them, so one taken less than a cycle before
+  // the edge that accepts an enable counts as taken after it.
+  localparam int DOORBELL_SETTLE = 400;
+
+  typedef struct {
+    realtime taken_at;
+    doorbell_t doorbell;
+    logic counted;
+  } taken_doorbell_t;
+
+  taken_doorbell_t doorbells_taken[$];
+  realtime previous_core_edge = 0;
+  longint open_doorbells [256][$];
+  longint undecided_doorbells[$];
+  logic enable_pending [256] = '{default: 1'b0};
 
   // Fill after a response to an empty queue
   // Keep the accept cycles of the frames since the queue's last delivery that found it empty (a
@@ -222,6 +245,7 @@ module rxq_ref_model
   int full_lines_seen = 0;
   int stray_acks_seen = 0;
   int bad_doorbells_seen = 0;
+  int doorbells_undecided = 0;
   int max_latency = 0;
   int max_responses_pending = 0;
   int max_release_wait = 0;
@@ -272,6 +296,11 @@ module rxq_ref_model
     end
     drains_active = 0;
     answered_disable_sequence = 0;
+    doorbells_taken.delete();
+    for (int queue = 0; queue < 256; queue++)
+      open_doorbells[queue].delete();
+    undecided_doorbells.delete();
+    enable_pending = '{default: 1'b0};
     streak_count = '{default: 0};
     response_count = '{default: 0};
     partial_count = '{default: 0};
@@ -320,6 +349,7 @@ module rxq_ref_model
       end else begin
         since_release++;
       end
+      apply_doorbells();
       if (since_release < WALK_CYCLES) begin
         if (cycle - reset_start > 3)
           check_quiet($sformatf("during the initialization walk, %0d cycles after core_rst_n rose", since_release));
@@ -545,6 +575,8 @@ module rxq_ref_model
               else begin
                 data = 32'(counter[field]);
                 counter[field] = 0;
+                if (field == FIELD_BAD_DOORBELLS)
+                  expected.spread = 16'(settle_undecided());
               end
             default:
               status = STATUS_BAD_ADDRESS;
@@ -601,6 +633,10 @@ module rxq_ref_model
                 status = STATUS_REFUSED;
               else if (word.data[0] && !queue_enabled[index]) begin
                 queue_enabled[index] = 1'b1;
+                enable_pending[index] = 1'b1;
+                open_doorbells[index].delete();
+                expected.enable = 1'b1;
+                expected.enable_queue = 8'(index);
                 queue_head[index] = 0;
                 queue_tail[index] = 0;
                 streak_accept[index][0] = cycle;
@@ -616,6 +652,10 @@ module rxq_ref_model
                   queue_enabled[index] = 1'b0;
                   queue_draining[index] = 1'b1;
                   drains_active++;
+                  foreach (open_doorbells[index][i])
+                    if (open_doorbells[index][i] >= cycle - DOORBELL_SETTLE)
+                      undecide_doorbell(open_doorbells[index][i]);
+                  open_doorbells[index].delete();
                   expected.drain = 1'b1;
                   expected.drain_queue = 8'(index);
                 end
@@ -670,6 +710,7 @@ module rxq_ref_model
     if (read_override_mask.exists(word.tag)) begin
       read_override_value.delete(word.tag);
       read_override_mask.delete(word.tag);
+      expected.spread = '0;
     end
     expected.order_number = word_sequence;
     expected.response.tag = word.tag;
@@ -686,6 +727,14 @@ module rxq_ref_model
       max_responses_pending = expected_by_tag.num();
   endfunction
 
+  // Compare read data, allowing the undecided doorbells above a counter's certain count
+  function automatic logic data_matches(logic [31:0] data, expected_t expected);
+    if (((data ^ expected.response.data) & expected.mask) == 0)
+      return 1'b1;
+    return expected.spread != 0 && data >= expected.response.data &&
+           data - expected.response.data <= 32'(expected.spread);
+  endfunction
+
   // Check a response
   function automatic void take_response(response_t response);
     expected_t expected;
@@ -698,12 +747,14 @@ module rxq_ref_model
     expected = expected_by_tag[response.tag];
     if (response.kind != expected.response.kind || response.status != expected.response.status ||
         response.index != expected.response.index || response.field != expected.response.field ||
-        ((response.data ^ expected.response.data) & expected.mask) != 0)
-      fail($sformatf("response tag %0d: got kind %0d status %0d index %0d field %0d data %h, expected kind %0d status %0d index %0d field %0d data %h mask %h",
+        !data_matches(response.data, expected))
+      fail($sformatf("response tag %0d: got kind %0d status %0d index %0d field %0d data %h, expected kind %0d status %0d index %0d field %0d data %h mask %h (up to %0d more)",
                      response.tag, response.kind, response.status, response.index, response.field,
                      response.data, expected.response.kind, expected.response.status,
                      expected.response.index, expected.response.field, expected.response.data,
-                     expected.mask));
+                     expected.mask, expected.spread));
+    if (expected.enable)
+      enable_pending[expected.enable_queue] = 1'b0;
     if (!expected.drain) begin
       if (inorder_sequences.size() == 0 || inorder_sequences[0] != expected.order_number)
         fail($sformatf("response tag %0d passed an earlier configuration word", response.tag));
@@ -1249,9 +1300,38 @@ module rxq_ref_model
       if (core_low_pcie_cycles > 8)
         fail("db_ready high while core_rst_n is low");
     end
-    if (reset_seen && db_valid && db_ready && core_rst_n)
-      take_doorbell(db_data, pcie_rst_n);
+    if (reset_seen && db_valid && db_ready && core_rst_n) begin
+      taken_doorbell_t taken;
+      taken.taken_at = $realtime;
+      taken.doorbell = db_data;
+      taken.counted = pcie_rst_n;
+      doorbells_taken.push_back(taken);
+    end
   end
+
+  // Apply the doorbells taken before the previous core edge
+  function automatic void apply_doorbells();
+    while (doorbells_taken.size() > 0 && doorbells_taken[0].taken_at < previous_core_edge) begin
+      taken_doorbell_t taken;
+      taken = doorbells_taken.pop_front();
+      take_doorbell(taken.doorbell, taken.counted);
+    end
+    previous_core_edge = $realtime;
+  endfunction
+
+  function automatic void undecide_doorbell(longint taken_cycle);
+    undecided_doorbells.push_back(taken_cycle);
+    doorbells_undecided++;
+  endfunction
+
+  // Count the undecided doorbells for a counter read, then forget those that have settled
+  function automatic int settle_undecided();
+    int count;
+    count = undecided_doorbells.size();
+    while (undecided_doorbells.size() > 0 && undecided_doorbells[0] < cycle - DOORBELL_SETTLE)
+      void'(undecided_doorbells.pop_front());
+    return count;
+  endfunction
 
   // Apply a doorbell
   // One taken as pcie_rst_n falls may be lost or kept, so it only raises the tail, which the
@@ -1270,6 +1350,13 @@ module rxq_ref_model
       return;
     end
     queue_tail[queue] = queue_head[queue] + ((int'(doorbell.tail) + ring_size - queue_head[queue] % ring_size) % ring_size);
+    if (enable_pending[queue])
+      undecide_doorbell(cycle);
+    else begin
+      while (open_doorbells[queue].size() > 0 && open_doorbells[queue][0] < cycle - DOORBELL_SETTLE)
+        void'(open_doorbells[queue].pop_front());
+      open_doorbells[queue].push_back(cycle);
+    end
     tail_seen[queue][tail_count[queue] % TAIL_DEPTH] = int'(doorbell.tail);
     tail_seen_cycle[queue][tail_count[queue] % TAIL_DEPTH] = cycle;
     tail_count[queue]++;
