@@ -74,9 +74,7 @@
       "+test=acks",
       "+test=writeback",
       "+test=config",
-      "+test=queues",
-      "+test=stale_doorbells",
-      "+test=busy_light"
+      "+test=queues"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1020,7 +1020,7 @@ turns fall within one 128-cycle span needs a line every 11 cycles while
 the 16 queues each fetch a line they have run out of. It loses no frame at
 round trips from 32 to 64 cycles, because the busy queue is short and goes
 first, and the fetches of the queues that have run dry do not block its
-prefetches (see the Verification document, run ``busy_light``).
+prefetches (see the Verification document, run ``single``).
 
 32 queues that turn a line within one frame interval still lose frames,
 because 12 prefetch slots cannot fetch 32 lines in that time. None of them

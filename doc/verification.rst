@@ -163,10 +163,10 @@ Runs
 The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 32``
 cycles, from the Interface document's Rates section: 64 cycles at 16 slots.
 The workloads run at 90% of it, 57 cycles. Every run except the reclaim sweep
-and ``busy_light`` sets ``DEMAND_WINDOW`` to its own mean round trip plus 16
-cycles, as that section asks of the host (73 cycles for the workloads).
-``busy_light`` keeps the reset value of 96 cycles, which the same section
-says covers the supported round trip. A run that needs zero discards starts
+and the busy queue of ``single`` sets ``DEMAND_WINDOW`` to its own mean round
+trip plus 16 cycles, as that section asks of the host (73 cycles for the
+workloads). The busy queue keeps the reset value of 96 cycles, which the same
+section says covers the supported round trip. A run that needs zero discards starts
 counting after a warm-up of four 256-cycle periods and twice
 ``8 * (FETCH_SLOTS - 4)`` cycles. The traffic shift counts from two demand windows and one round trip
 after the shift, because the first complete window ends at most two windows
@@ -234,14 +234,35 @@ after it.
        idle queues while busy queues hold every prefetch slot, swept over
        eight return times. Each must be fetched once and all four of its
        descriptors delivered, with any discard judged against the fill time.
-     - R1, R15
+       After a reset, queue 4 and one queue in each of functions 2 to 17 run
+       on rings of 1,024, each posted 400 descriptors ahead of its
+       completions, four a doorbell, with ``DEMAND_WINDOW`` at its reset
+       value, every credit link granted 100 credits ahead and each command
+       acknowledged 10 to 40 cycles after it. Frames arrive one every two
+       cycles in a fixed order of 64. Queue 4 takes three of every four and
+       the 16 light queues take the fourth in turn, so each light queue gets
+       a frame every 128 cycles and all of them turn a line within the same
+       128 cycles of every 512. No frame may be discarded among 5,000 after
+       a warm-up of 4,000, and the discards are printed by queue.
+       ``+round_trip_percent=100`` runs it at the supported 64 cycles.
+     - R1, R12, R15, supported round trip
    * - ``+test=doorbells``
      - A storm of 512 single-descriptor doorbells beside full traffic, every
        tail read back and every descriptor delivered exactly once. Five bad
        doorbells (wrong function, tail outside the ring, ``value_high`` set,
        disabled and draining queue). A tail moved from 0 to 2 and then to 4.
-       A ring of 8 posted up to seven ahead of its last completion.
-     - R5, R13
+       A ring of 8 posted up to seven ahead of its last completion. After a
+       reset, queue 4 on a ring of 64 with nothing posted and no fetch
+       credit gets a doorbell with tail 37 behind forty doorbells of
+       disabled queues. The queue is disabled as soon as the port takes that
+       doorbell and, once the disable is answered, enabled on a new ring. In
+       a second case the queue is already disabled, and its new base, size
+       and enable are written as soon as the port takes the doorbell. Each
+       case runs three times. 400 cycles after the enable response ``TAIL``
+       must read 0 and ``bad_doorbells`` 41, a fetch credit granted then must
+       stay unused for 400 cycles, and a line posted on the new ring
+       afterwards must be delivered from its first descriptor.
+     - R5, R6, R13, doorbells against an enable
    * - ``+test=reassign``
      - A queue disabled with fetches (300 to 450 cycle round trip, out of
        order) and completions outstanding, base, size and both enable values
@@ -301,33 +322,6 @@ after it.
        the disabled ones enabled on new rings, and five frames to every
        queue, which must all get descriptors.
      - per-queue state, R2, R6, share rule
-   * - ``+test=stale_doorbells``
-     - Queue 4 on a ring of 64 with nothing posted and no fetch credit. Forty
-       doorbells of disabled queues 200 to 239 go ahead of a doorbell with
-       tail 37 for queue 4. The queue is disabled as soon as the port takes
-       that doorbell, and once the disable is answered it is enabled on a new
-       ring. In a second case the queue is already disabled, and its new
-       base, size and enable are written as soon as the port takes the
-       doorbell. Each case runs three times. 400 cycles after the enable
-       response ``TAIL`` must read 0 and ``bad_doorbells`` 41. A fetch
-       credit granted then must stay unused for 400 cycles, and a line posted
-       on the new ring afterwards must be delivered from its first
-       descriptor.
-     - R6, doorbells against an enable
-   * - ``+test=busy_light``
-     - Queue 4 and one queue in each of functions 2 to 17 on rings of 1,024,
-       each posted 400 descriptors ahead of its completions, four a doorbell.
-       ``DEMAND_WINDOW`` stays at its reset value, every credit link is
-       granted 100 credits ahead, and each command is acknowledged 10 to 40
-       cycles after it. Frames arrive one every two cycles in a fixed order
-       of 64. Queue 4 takes three of every four and the 16 light queues take
-       the fourth in turn, so each light queue gets a frame every 128 cycles
-       and all of them turn a line within the same 128 cycles of every 512.
-       No frame may be discarded among 5,000 after a warm-up of 4,000, and
-       the discards are printed by queue. The run uses the workload round
-       trip of 57 cycles, and ``+round_trip_percent=100`` runs it at the
-       supported 64.
-     - R12, R15, supported round trip
 
 Model scenarios
 ---------------

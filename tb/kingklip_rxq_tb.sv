@@ -2842,6 +2842,14 @@ module kingklip_rxq_tb;
     return test_name == name;
   endfunction
 
+  // Let one part of a run finish before the next one resets the block
+  task automatic settle_run();
+    quiesce();
+    wait_config();
+    if (model.pending_responses() != 0)
+      fail($sformatf("%0d configuration words never answered", model.pending_responses()));
+  endtask
+
   task automatic end_run();
     quiesce();
     wait_config();
@@ -2859,7 +2867,7 @@ module kingklip_rxq_tb;
              test_name, FETCH_SLOTS, SUPPORTED_ROUND_TRIP, core_period);
     case (test_name)
       "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
-      "writeback", "config", "queues", "stale_doorbells", "busy_light": ;
+      "writeback", "config", "queues": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2879,6 +2887,8 @@ module kingklip_rxq_tb;
     #0;
     if (selected("single")) begin
       run_single();
+      settle_run();
+      run_busy_light();
       end_run();
     end
   end
@@ -2919,6 +2929,8 @@ module kingklip_rxq_tb;
     #0;
     if (selected("doorbells")) begin
       run_doorbells();
+      settle_run();
+      run_stale_doorbells();
       end_run();
     end
   end
@@ -2959,22 +2971,6 @@ module kingklip_rxq_tb;
     #0;
     if (selected("queues")) begin
       run_queues();
-      end_run();
-    end
-  end
-
-  initial begin
-    #0;
-    if (selected("stale_doorbells")) begin
-      run_stale_doorbells();
-      end_run();
-    end
-  end
-
-  initial begin
-    #0;
-    if (selected("busy_light")) begin
-      run_busy_light();
       end_run();
     end
   end
