@@ -179,6 +179,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 9 iterations; no congestion warning in the incremental routes)
      - 0 (router, after nine iterations)
      - utilization 56.0% of the 476.28 x 119.07 um core (final)
+   * - `doorbell_fence`_
+     - detailed route, ECO (97 Vt swaps, slew round with nothing to do), fill, GDS, own checks, whole sign-off; RTL of f5ded4e (doorbell fence, short queues), flow of 2023a8a
+     - 16
+     - -213.4 (placed, 41 endpoints); +6.3 (clock tree); +8.8 (global route); -58.0 (routed, 45 endpoints); -33.3 (after the ECO, 16 endpoints)
+     - -3.62 (placed); 0.0 (global route); -0.84 (routed); -0.39 (after the ECO)
+     - -11.3 (placed); +6.5 (clock tree); +10.0 (global route); +5.1 (routed and after the ECO)
+     - 0 (first route, after 6 iterations; no congestion warning in the incremental routes)
+     - 0 (router, after nine iterations)
+     - utilization 58.1% of the 476.28 x 119.07 um core (final)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -197,6 +206,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _stagger_three_route: stagger_three_route.rst
 .. _margin_route: margin_route.rst
 .. _fixed_outline: fixed_outline.rst
+.. _doorbell_fence: doorbell_fence.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![routed layout](runs/margin_route.png)
+![routed layout](runs/doorbell_fence.png)
 
 ## Targets and results
 
@@ -19,74 +19,62 @@ the specification's uncertainty. The SRAM macros have one typical Liberty
 view and none at SS or FF, so every corner times them from that view with
 their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
-The routed figures come from the current RTL (73731e6: the demand hold of
-merge 4d5b301 and the pipelined reclaim check), rebuilt from an empty build
-folder and routed clean with a 40 ps setup margin at global route, twenty
-detailed-route iterations and a Vt-swap ECO ([margin, twenty iterations and
-the Vt ECO](runs/margin_route.rst); flow of f1b0c0c to the detailed route,
-3cd9764 for the ECO and after it). One whole sign-off run ran on that
-database (`signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow
--j 11 --record`, from the work tree at 7b3fa81, 86 minutes; its lines are
-in the record, under Whole sign-off run) and wrote `runs/signoff.csv`.
-The flow of 2023a8a (outline kept as fixed at RTL freeze, scan order along
-the clock tree's leaves, 30 global-route iterations, a slew round in the
-ECO) was then rebuilt from an empty build folder through GDS ([fixed
-outline](runs/fixed_outline.rst)); rows that name that run give its
-figures, the others still the margin route's. Only part of sign-off has
-run on it (see Status). Earlier figures, where given, name their own run.
-The design is not signed off.
+The routed figures come from the current RTL (f5ded4e: the doorbell fence
+and the short-queue and slot rules) laid out by the flow of 2023a8a from an
+empty build folder ([doorbell fence](runs/doorbell_fence.rst)), and the
+whole sign-off run on that database (`signoff run signoff/kingklip_rxq.toml
+-D flow_build=build/flow -j 10 --record`, from the work tree at 8081181),
+which wrote `runs/signoff.csv`. Rows that name an earlier run give its
+figures. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; the netlists of the first route predate the demand hold and lose 2 frames | bench `+test=workload`, `signoff run ... --only lock,design,bench` on the current RTL; [first route](runs/first_route.rst), bdcf66b |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip, on the RTL and on both netlists of the routed database (gatesim passes `workload`) | bench `+test=workload` and gatesim in the whole sign-off run, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 119,342 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; [placement timing](runs/placement_timing.rst); size check in [first route](runs/first_route.rst) |
-| supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), at which `workload` loses 1 frame at 8 of the 16 traffic phases, a listed miss; workloads at 57; at 57 cycles `workload` and `queues` pass at all 16 traffic phases, but 32 queues that turn a line together (`slots`) lose frames at every phase | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold |
-| outline 4:1 at 52% utilization, fixed at RTL freeze | recorded at freeze (5367451): die 480.60 x 123.39 um (59,301 um2); now die 484.92 x 124.47 um, core 480.60 x 120.15 um (60,358 um2), since the floorplan sizes the core from the cell area and the reasoned RTL changes after the freeze grew it by 1.8%: the goal on `die_area_um2` fails and stands in `signoff/pending`; 55.5% routed | [margin, twenty iterations and the Vt ECO](runs/margin_route.rst), sign-off goals |
-| core_clk 850 MHz | met by the flow, as an estimate: routed and extracted, after the ECO's 6 Vt swaps, +0.3 ps at SS, no endpoint failing; -13.6 ps on 16 endpoints as routed, +36.0 ps at the end of global route, +9.3 ps after the clock tree. signoff's slack check on this database: see Status. On the margin route signoff's slack check passed every item in both modes at SS, TT and FF | [fixed outline](runs/fixed_outline.rst), 2023a8a; sign-off slack on 3cd9764 ([margin route](runs/margin_route.rst)) |
-| hold at the fast corner | estimated +2.0 ps routed and extracted (flow report); on the margin route signoff's hold items passed in both modes at every corner | [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| pcie_clk 500 MHz | estimated +799.9 ps routed | [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| global route without overflow | met on the flow of 2023a8a: the first route ends with no overflow after 9 of 30 extra iterations, and neither incremental route after the repair rounds raises the congestion warning (GRT-0115) or writes a congestion report; the routed figures below predate this flow (64 gcells after the first route and 94 at the end of the stage on the margin route) | [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| clean DRC and LVS | the detailed router ends with no violation after nine iterations and `check_antennas` finds none; signoff's drc and lvs have not run on this database. On the margin route signoff's drc found nothing on the 128 of 637 windows that its deck ran on and lvs found no open or short | [fixed outline](runs/fixed_outline.rst), 2023a8a; [margin route](runs/margin_route.rst) |
-| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database, [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,351 to 1,352 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,353 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| SLVT at most 25% of instances | 7.6% of 144,734 logic cells (11,065) | `check-slvt-share`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passes: every clock item in both modes | sign-off clocks check of [margin, twenty iterations and the Vt ECO](runs/margin_route.rst) |
-| skew and insertion delay (own report) | core_clk 276.6 to 398.8 ps at the registers (122.1 ps spread), macros 298.4 to 384.6 ps; pcie_clk 59.8 to 75.8 ps | `check-clock-tree`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
-| static IR drop at most 3% per rail, power | IR 2.63% (18.4 mV), within the limit; estimated power 86.3 mW at the workload (macros 46.7, clock 9.8, leakage 1.8 mW) | sign-off ir and power checks, same database |
-| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, [fixed outline](runs/fixed_outline.rst), 2023a8a |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 130,808 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, f5ded4e |
+| supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), at which `workload` loses 1 frame at 8 of the 16 traffic phases, a listed miss; workloads at 57. A busy queue beside 16 queues whose line turns fall together loses none at round trips of 32 to 64 cycles (the second part of `single`; 373 of 5,000 lost before f5ded4e). 32 queues that turn a line together (`slots`) lose 29 frames, a listed miss that the short-queue rule does not clear | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold (on earlier RTL); `+round_trip_percent` runs on f5ded4e, [doorbell fence](runs/doorbell_fence.rst) |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451); signoff's goal on `die_area_um2` passes. Utilization 58.1% at the end of the flow, 0.1 point past the floorplan check's 6-point band (`signoff/pending`) | [doorbell fence](runs/doorbell_fence.rst), f5ded4e; sign-off goals |
+| core_clk 850 MHz | missed, as an estimate: -33.3 ps at SS on 16 endpoints (`response_tag` to `slot_fill_request`) after the ECO's 97 Vt swaps; -58.0 ps as routed, +8.8 ps at the end of global route. signoff's slack check: setup at SS fails with the same figure (`signoff/pending`), setup at TT (+225.6 ps) and FF (+322.7 ps) and both modes' other items pass | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| hold at the fast corner | estimated +5.1 ps at FF in signoff's slack check (both modes; +17.7 ps at SS) | whole sign-off run, f5ded4e |
+| pcie_clk 500 MHz | estimated +801.2 ps routed | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| global route without overflow | met: the first route ends with no overflow after 6 of 30 extra iterations, and the incremental routes after the repair rounds raise no congestion warning (GRT-0115) | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| clean DRC and LVS | the detailed router ends with no violation after nine iterations and `check_antennas` finds none; signoff's drc passes on the 128 of 637 windows that its deck ran on, and lvs finds no open or short | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,405 to 1,406 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (21,159 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| SLVT at most 25% of instances | 7.7% of 154,466 logic cells (11,867) | `check-slvt-share`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passes: 36.3 ps worst, every clock item in both modes; port register skew within budget | whole sign-off run, f5ded4e |
+| skew and insertion delay (own report) | core_clk 286.1 to 434.9 ps at the registers (148.8 ps spread), macros 303.2 to 368.0 ps; pcie_clk 60.3 to 76.0 ps | `check-clock-tree`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| static IR drop at most 3% per rail, power | IR 2.63% on VDD (18.4 mV), 1.40% on VSS; estimated power 88.1 mW at the workload (macros 46.6, clock 10.4, leakage 1.8 mW); no pin over the slew or capacitance limit at any corner | sign-off ir, power and electrical checks, f5ded4e |
+| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
 
 ## Status
 
-The design is not signed off. The whole sign-off run on the routed
-database ([margin, twenty iterations and the Vt
-ECO](runs/margin_route.rst), RTL of 73731e6, flow of 3cd9764) ended
-`SIGNOFF OPEN`: 22 checks pass (lock, size, structure, design, equiv, drc,
-rtl, grid, lvs, placement, crossings, parasitics, slack, corners, power,
-exceptions, constrained, clocks, sdc, macros, ir, routing), and bench,
-coverage, mutants, gatesim, electrical and goals stand open. Every item
-that fails is open on its row of `signoff/pending` with its figure: the
-`slots` run (bench, both gate-level netlists, and coverage and mutants,
-which stop on it), 20 slew pins at SS (6 at TT, 5 at FF), and the outline
-goal (`die_area_um2` 60,358 um2, at most 59,302). Goals: the frame
-interval (2.0) and the command latency (8) are met.
+The design is not signed off. The current RTL (f5ded4e) mends two faults
+found at the ports: a doorbell taken before a disable, or while its queue was
+disabled, moved the tail of the ring enabled after it, and a busy queue
+beside 16 queues whose line turns fall together lost frames at the supported
+round trip. Both cases are bench runs (parts of `doorbells` and `single`)
+that failed on 4669eaa and pass on f5ded4e. The flow of 2023a8a laid it out
+from an empty build folder ([doorbell fence](runs/doorbell_fence.rst)):
+global route ends with no overflow, the detailed route is clean after nine
+iterations, and the ECO's 97 Vt swaps bring setup from -58.0 ps as routed to
+an estimated -33.3 ps at SS on 16 endpoints (`response_tag` to
+`slot_fill_request`), with hold an estimated +5.1 ps at FF. The utilization
+of the fixed outline is 58.1%, 0.1 point over the floorplan check's bound.
 
-The flow of 2023a8a was rebuilt from an empty build folder through GDS
-([fixed outline](runs/fixed_outline.rst)): the floorplan keeps the outline
-fixed at RTL freeze (core 476.28 x 119.07 um, die 480.60 x 123.39 um), the
-scan enable tree bounds each net to 24 loads within 50 um, the clock tree
-stage orders each scan chain's leaf groups nearest first from its scan
-input, global route allows 30 congestion iterations, and the ECO has a
-slew round. Global route ends with no overflow; the detailed route is
-clean after nine iterations; setup is an estimated +0.3 ps at SS after the
-ECO's 6 Vt swaps (-13.6 ps as routed), hold an estimated +2.0 ps at FF; by
-the flow's reading no pin is over its slew limit at SS or FF. The own checks pass on its final
-database (scan shift, reset-x, clock tree, SLVT share, grid share, GDS
-layers; their failing cases were not run again on it) and so does the
-floorplan check. Of sign-off, only goals, electrical and slack were
-started on it (`--only goals,electrical,slack -j 11`), and were stopped
-after 41 minutes, before any reported. The whole sign-off run on it, which would show whether
-the outline goal and the slew items now pass, has not run.
+The whole sign-off run on that database ended `SIGNOFF FAIL`. 21 checks
+pass: lock, size, design, structure, equiv, crossings, grid, lvs, drc,
+placement, rtl, power, macros, parasitics, corners, ir, exceptions, clocks,
+constrained, sdc and routing. slack failed on setup at SS (-33.3 ps),
+which now has a pending row. electrical and goals failed only because
+their pending rows (slew, `die_area_um2`) had nothing left to hold, so
+those rows are removed: no pin is over the slew limit at any corner, and
+the outline goal passes. The run was not repeated with the changed rows.
+bench, gatesim, coverage and mutants stand open on the `slots` rows. The
+goals on frame interval (2.0) and command latency (8) are met.
+
+The ECO stage chooses its swaps on each routed database, so no ECO script
+or patch of an earlier layout is kept.
 
 Closed:
 
@@ -96,60 +84,58 @@ Closed:
 - RTL of every unit at `FETCH_SLOTS` = 16, lint-clean, read by Verilator and
   Yosys `read_slang`. RTL freeze: the RTL of commit 5367451; a later RTL
   change needs a reason from a report, a review or a failing test. The
-  demand hold (merge 4d5b301, for the failing run `workload`) and the
-  pipelined reclaim check (73731e6, for a placed path of -126.3 ps) are
-  such changes; the pass above is on 73731e6.
+  demand hold (merge 4d5b301, for the failing run `workload`), the
+  pipelined reclaim check (73731e6, for a placed path of -126.3 ps), and
+  the doorbell fence with the slot and short-queue rules (f5ded4e, for the
+  two failing cases above) are such changes.
+- Doorbells never act on a ring enabled after they were taken, given the
+  one-cycle bound of the Interface document (Doorbells), and a busy queue
+  beside queues whose line turns fall together keeps the sustained rate at
+  round trips of 32 to 64 cycles.
 - The seven-metal platform and its subset check; constraints by mode, which
-  pass `signoff run --early` in CI; the floorplan and scan check, on placed
-  and routed databases.
+  pass `signoff run --early` in CI; the floorplan and scan check on placed
+  databases.
 - The flow from RTL to GDS and the hand-off views (`make views`), rebuilt
-  from an empty build folder in about 3.2 hours of stage time at twelve threads: the
-  detailed route ends with no violation, LVS finds no open or short,
-  signoff's DRC finds nothing on the windows it ran, and IR is 2.63%
-  (426ac54 database; ir passes on 3cd9764's).
-- Timing at 850 MHz: the ECO on the routed database swaps Vt alone (87
-  cells, one of them the launch register of the last failing path) and
-  keeps every wire (checked by its swap step, whose failing case is `make
-  check-eco-swaps-fails`); setup +0.5 ps and hold +3.6 ps, both estimates,
-  and signoff's slack check passes.
-- Every own check passes on the final database with its failing case
-  failing (`make -k own-checks own-checks-fails`), and the floorplan check
-  passes on it.
-- CI (`.ci/run`, empty HOME) passed all 10 steps on fresh clones of
-  687db1b, c65e275, 4a181ba, ecd6c41, a882f84, 1c01636, 9da22a1 and
-  f1b0c0c, and all 12 steps (coverage and mutants added) on 35b6fb7 and
-  on 2023a8a (`NUM_CORES=3`, beside the flow's rebuild; on 2023a8a, 101
-  minutes). Later commits change `signoff/pending`, `runs/` and this file
-  only.
+  from an empty build folder in about 2.8 hours of stage time at twelve
+  threads on f5ded4e: no overflow, no routing violation, no antenna
+  violation.
+- Every own check passes on the final database of f5ded4e with its failing
+  case failing (`make -k own-checks own-checks-fails`).
+- CI (`.ci/run`, empty HOME) passed all 12 steps on a fresh clone of
+  8081181 (`NUM_CORES=3`, 50 minutes), as it did on 2023a8a and 35b6fb7.
+  Later commits change `signoff/pending`, `runs/` and this file only.
 
 Open:
 
-- Timing is met with an estimated +0.3 ps at SS on the fixed outline (+0.5
-  on the margin route), the design's whole margin. Setup loses 49.6 ps from
-  global route to the routed database there (+36.0 to -13.6 ps; about 90 on the
-  margin route); the ECO's Vt swaps recover it.
-- Electrical slew: 20 pins over 320 ps at SS (6 at TT, 5 at FF); 8 of them
-  are inputs of the scan enable tree's second level, up to 0.44 ns.
-- Sign-off of the fixed outline: the flow of 2023a8a ends global route
-  with no overflow (64 and 94 overflowed gcells on the margin route) and
-  routes clean, but the whole sign-off run on its database, which would
-  judge the outline goal and the slew items, has not run.
-- The outline grew 1.8% past the one recorded at RTL freeze, so the goal
-  on `die_area_um2` fails.
+- Setup at SS misses by an estimated 33.3 ps on 16 endpoints after the ECO
+  (`signoff/pending`, slack). The path reads the returned line's queue
+  through the 256:1 select of the per-queue empty flags; the per-queue logic
+  that f5ded4e adds spreads the descriptor control. A trial that looks the
+  queue up from the port's tag before the response register gave the same
+  bench output and removed the group at placement, but its clock tree stage
+  stopped on a flow error (`STA-0511` after `pin 'host_fetch_rsp_tag[4]'
+  not found`), so it is not in the tree (Doorbell fence, Timing).
+- The floorplan check fails on the final database: utilization 58.1%
+  against 52% within 6 points (`signoff/pending`, check-floorplan).
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
-  within one frame interval lose 30 frames, since 12 prefetch slots cannot
-  fetch their lines in time; the gate-level runs of both netlists lose the
-  same 30. Closing it needs a cache that holds a second line for each
-  queue, or more prefetch slots. `workload` passes on the RTL and on both
-  netlists.
+  within one frame interval lose 29 frames, since 12 prefetch slots cannot
+  fetch their lines in time and none of the queues is short; the gate-level
+  runs of both netlists lose the same 29. Closing it needs a cache that
+  holds a second line for each queue, or more prefetch slots. The
+  16-queue `workload` at 64 cycles loses 1 frame at 8 of 16 traffic phases
+  in the sweep on earlier RTL, and the short-queue rule leaves it as it was
+  at the bench's phase.
 - Because `slots` fails, signoff cannot judge coverage and mutants. CI
-  runs both (`signoff-coverage`, `signoff-mutants`, from 35b6fb7), and
-  both report open on their pending rows until `slots` passes. On a copy in which the three failing zero-discard
-  checks only print, the bench catches 29 of 30 and 19 of 20 mutants and
-  covers 99.8% of lines and 99.6% of branches (`doc/verification.rst`,
-  Mutants); that copy predates the demand hold.
+  runs both (`signoff-coverage`, `signoff-mutants`), and both report open
+  on their pending rows until `slots` passes. On a copy in which the three
+  failing zero-discard checks only print, the bench caught 29 of 30 and 19
+  of 20 mutants and covered 99.8% of lines and 99.6% of branches
+  (`doc/verification.rst`, Mutants); that copy predates the demand hold and
+  f5ded4e.
 - signoff's DRC deck ran on 128 of the die's 637 windows (its own sample);
   the other windows were not checked in this pass.
+- The phase sweeps of the Verification document were run on RTL before
+  f5ded4e and have not been repeated.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
