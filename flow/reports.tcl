@@ -14,6 +14,16 @@ proc worst_slack {delay corner {group ""}} {
 
 # Group failing core_clk endpoints by start and end register, without bit
 # indices, and report the worst path of each group in full
+# Find a path's start or end, which is a port where the path enters or
+# leaves the block
+proc path_point {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] > 0} {
+        return $pins
+    }
+    return [get_ports $name]
+}
+
 proc report_failing_groups {stage} {
     set reports $::flow_build/reports
     report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 100000 -endpoint_path_count 1 \
@@ -52,7 +62,7 @@ proc report_failing_groups {stage} {
     file delete $reports/${stage}_setup_group_paths.txt
     foreach row [lrange $rows 0 11] {
         lassign $group_worst([lindex $row 2]) slack start end
-        report_checks -path_delay max -corner slow -from [get_pins $start] -to [get_pins $end] \
+        report_checks -path_delay max -corner slow -from [path_point $start] -to [path_point $end] \
             -fields {fanout cap slew} -digits 1 >> $reports/${stage}_setup_group_paths.txt
     }
     return $failing

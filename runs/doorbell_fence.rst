@@ -90,10 +90,18 @@ it 33.3 ps short.
 A trial in a separate work tree, not committed, looked the slot's queue
 and line position up from the port's tag and registered them with it, so
 that the response cycle starts at the queue. The bench gave the same output
-as f5ded4e on every run. Its placement had no path of this group among the
-failing ones (-79.1 ps worst, on the reclaim sweep), but its clock tree
-stage stopped on ``STA-0511`` in ``report_stage_timing`` after
-``pin 'host_fetch_rsp_tag[4]' not found``, and the trial went no further.
+as f5ded4e on every run. It also compared the shared subtraction of held
+descriptors from demand for the prefetch and short flags, set the fence
+flags from the registered enable a cycle later, and gathered the short
+queues by function before the wide OR. Its placement had no path of this
+group among the failing ones (-79.1 ps worst, on the reclaim sweep). Its
+clock tree stage first stopped on ``STA-0511`` in ``report_stage_timing``
+after ``pin 'host_fetch_rsp_tag[4]' not found``: the failing-group report
+looked a path's start up as a pin, and the start was now an input port.
+With ``flow/reports.tcl`` taking a port where there is no pin, the stage
+ended at -6.6 ps on 2 endpoints (``host_fetch_rsp_tag[*] ->
+u_desc_cache.response_before[*]/D``, the fill's decrement after the slot
+select), against +6.3 ps for f5ded4e. The trial went no further.
 
 Utilization
 -----------

@@ -112,9 +112,11 @@ Open:
   through the 256:1 select of the per-queue empty flags; the per-queue logic
   that f5ded4e adds spreads the descriptor control. A trial that looks the
   queue up from the port's tag before the response register gave the same
-  bench output and removed the group at placement, but its clock tree stage
-  stopped on a flow error (`STA-0511` after `pin 'host_fetch_rsp_tag[4]'
-  not found`), so it is not in the tree (Doorbell fence, Timing).
+  bench output and removed the group at placement; after the clock tree it
+  stood at -6.6 ps on the new port path, against +6.3 ps for f5ded4e, and it
+  is not in the tree (Doorbell fence, Timing). The failing-group report of
+  the flow now takes a path that starts or ends at a port (`flow/reports.tcl`,
+  after the flow that built this database).
 - The floorplan check fails on the final database: utilization 58.1%
   against 52% within 6 points (`signoff/pending`, check-floorplan).
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
