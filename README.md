@@ -103,7 +103,9 @@ Closed:
   case failing (`make -k own-checks own-checks-fails`).
 - CI (`.ci/run`, empty HOME) passed all 12 steps on a fresh clone of
   8081181 (`NUM_CORES=3`, 50 minutes), as it did on 2023a8a and 35b6fb7.
-  Later commits change `signoff/pending`, `runs/` and this file only.
+  Later commits change `signoff/pending`, `runs/`, this file and the
+  failing-group report in `flow/reports.tcl`; CI has not run since that
+  change.
 
 Open:
 
