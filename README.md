@@ -101,11 +101,10 @@ Closed:
   violation.
 - Every own check passes on the final database of f5ded4e with its failing
   case failing (`make -k own-checks own-checks-fails`).
-- CI (`.ci/run`, empty HOME) passed all 12 steps on a fresh clone of
-  8081181 (`NUM_CORES=3`, 50 minutes), as it did on 2023a8a and 35b6fb7.
-  Later commits change `signoff/pending`, `runs/`, this file and the
-  failing-group report in `flow/reports.tcl`; CI has not run since that
-  change.
+- CI (`.ci/run`, empty HOME) passed all 12 steps on fresh clones of
+  8081181 (`NUM_CORES=3`, 50 minutes) and 27c768c (`NUM_CORES=6`, 47
+  minutes), as it did on 2023a8a and 35b6fb7. Later commits change this
+  file only.
 
 Open:
 
