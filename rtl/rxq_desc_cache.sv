@@ -116,6 +116,12 @@ module rxq_desc_cache
   localparam int DEMAND_WIDTH = $clog2(DEMAND_LIMIT + 1);
   localparam int REQUEST_WAIT = 8;
 
+  // Let a short queue go first only while its lines ahead fill less than
+  // half the prefetch slots plus four. At the default window a busy queue
+  // asks for more lines than its round trip needs, and with 48 slots one
+  // that went first took every slot that freed while slower queues ran dry.
+  localparam int PRESSED_LINES = LINE_LIMIT / 2 + 4;
+
   // Per-queue state
   logic [QUEUES-1:0]      queue_enabled;
   logic [QUEUES-1:0]      queue_draining;
@@ -141,6 +147,7 @@ module rxq_desc_cache
   logic [SLOTS-1:0][1:0]  slot_state;
   logic [SLOTS-1:0][7:0]  slot_queue;
   logic [SLOTS-1:0][5:0]  slot_before;
+  logic [SLOTS-1:0][5:0]  slot_before_next;
   logic [SLOTS-1:0]       slot_newest;
   logic [SLOTS-1:0]       slot_first;
   logic [QUEUES-1:0]      fence_live;
@@ -299,12 +306,16 @@ module rxq_desc_cache
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [8:0] held;
+      // verilator lint_off UNUSEDSIGNAL
+      logic [9:0] spare;
+      // verilator lint_on UNUSEDSIGNAL
       held = {1'b0, lines_ahead[q], 2'd0} + 9'(cached_count[q]);
       queue_empty[q] = cached_count[q] == 3'd0;
       queue_active[q] = queue_enabled[q] && !queue_draining[q];
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
-      queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && held <= 9'(demand[q]);
-      queue_short[q] = held + 9'd4 <= 9'(demand[q]);
+      spare = 10'(demand[q]) - {1'b0, held};
+      queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && !spare[9];
+      queue_short[q] = !spare[9] && spare[8:2] != 7'd0 && lines_ahead[q] < 6'(PRESSED_LINES);
     end
   end
 
@@ -928,24 +939,38 @@ module rxq_desc_cache
     reclaim_pending_queue <= reclaim_queue;
   end
 
+  // Look the slot up from the port's tag
+  // The slot's queue and place in line are registered with the tag, so the
+  // response cycle starts at the queue. The place is taken after a fill of
+  // that queue at the same edge, as the slot's own count is.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_before_next[s] = slot_before[s] - 6'(fill_valid && slot_queue[s] == fill_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] tag_queue;
+    logic [5:0] tag_before;
+    tag_queue = '0;
+    tag_before = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (host_fetch_rsp_tag == 6'(s)) begin
+        tag_queue = slot_queue[s];
+        tag_before = slot_before_next[s];
+      end
+    end
+    response_queue <= tag_queue;
+    response_before <= tag_before;
+  end
+
+  assign response_stage = response_queue == stage4_queue;
+
   // Ask for a fill when a line returns to an empty queue
   // Only the next line of a queue with nothing cached needs the fill engine.
   // Any other line is filled by the frame that takes the last descriptor
   // before it, and a frame that takes it in the cycle of the return counts
   // as emptying the queue.
-  always_comb begin
-    response_queue = '0;
-    response_before = '0;
-    response_stage = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (response_tag == 6'(s)) begin
-        response_queue = slot_queue[s];
-        response_before = slot_before[s];
-        response_stage = stage_match[s];
-      end
-    end
-  end
-
   assign response_fill = response_before == 6'd0 && (queue_bit(queue_empty, response_queue) || (take && lookup_count == 3'd1 && response_stage));
 
   // Update the fetch slots
@@ -1008,8 +1033,8 @@ module rxq_desc_cache
         slot_start[s] <= allocate_start;
         slot_count[s] <= allocate_count;
         slot_before[s] <= issue_ahead;
-      end else if (fill_valid && slot_queue[s] == fill_queue) begin
-        slot_before[s] <= slot_before[s] - 6'd1;
+      end else begin
+        slot_before[s] <= slot_before_next[s];
       end
 
       // Keep the newest line of each queue

@@ -53,6 +53,7 @@ module rxq_doorbell (
   logic        skid_valid;
   logic [45:0] skid_data;
   logic [45:0] read_data;
+  logic [5:0]  held_count;
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
     return value ^ (value >> 1);
@@ -218,8 +219,11 @@ module rxq_doorbell (
   // A doorbell's sequence number counts the doorbells ahead of it since the
   // FIFO was last emptied. The written count is the taken count plus the
   // doorbells held, as far as the synchronized write pointer shows them.
+  // The held count is taken modulo 64 before it is widened, because a
+  // widening cast around the subtraction would widen its operands first.
   assign fifo_clear = read_clear;
-  assign written_sequence = taken_sequence + 9'(write_pointer_core - taken_sequence[5:0]);
+  assign held_count = write_pointer_core - taken_sequence[5:0];
+  assign written_sequence = taken_sequence + {3'd0, held_count};
 
   always_ff @(posedge core_clk) begin
     if (read_clear) begin

@@ -79,6 +79,9 @@ module rxq_scheduler
   assign first_allowed = credits_available && free_count != 7'd0;
   assign prefetch_allowed = credits_available && prefetch_room;
 
+  // Leave out a queue whose fetch is on offer or was just taken. The second
+  // stage would skip it two cycles later, and a turn spent on it leaves the
+  // fetch output idle while other queues wait.
   always_ff @(posedge clk) begin
     logic any_first;
     logic any_prefetch;
@@ -89,8 +92,10 @@ module rxq_scheduler
     for (int q = 0; q < QUEUES; q++) begin
       logic ready;
       logic wanted;
+      logic held_back;
       ready = pending[q] && queue_active[q];
-      wanted = ready && ((queue_first[q] && first_allowed) || (queue_prefetch[q] && prefetch_allowed));
+      held_back = (fetch_valid && fetch_queue == 8'(q)) || (recent_age > 3'd2 && recent_queue == 8'(q));
+      wanted = ready && !held_back && ((queue_first[q] && first_allowed) || (queue_prefetch[q] && prefetch_allowed));
       any_first = any_first | (ready && queue_first[q]);
       any_prefetch = any_prefetch | (ready && queue_prefetch[q]);
       any_short = any_short | (wanted && queue_short[q]);
