@@ -8,11 +8,12 @@ SIGNOFF_CONFIG := signoff/kingklip_rxq.toml
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include tb/bench.mk
 -include model/model.mk
 
 .PHONY: all ci signoff-bench signoff-mutants signoff-coverage signoff test picture
 
-CI_STEPS ?= signoff-bench signoff-coverage signoff-mutants check-reset-x check-reset-x-fails check-stack check-stack-fails \
+CI_STEPS ?= signoff-bench bench-slots48 signoff-coverage signoff-mutants check-reset-x check-reset-x-fails check-stack check-stack-fails \
   ci-flow ci-flow-fails check-floorplan check-floorplan-fails signoff-early
 
 all: place

@@ -582,12 +582,20 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
   clears its idle age, whatever command it gets.
 
 Functions take free slots in weighted round-robin order by their ``WEIGHT``
-registers. A queue is short when it holds at least four descriptors fewer
-than its demand, so it runs dry within a window unless a line comes. While
-any short queue waits for a fetch, the round robin serves only the functions
-and queues that are short, and the others wait. Within a function, the queue
-with the fewest cached descriptors plus four for each line ahead (outstanding
-or staged) goes first, the lowest queue on a tie.
+registers. A queue is short when it holds at least four descriptors fewer than
+its demand, so it runs dry within a window unless a line comes, and when its
+lines ahead (outstanding or staged) number fewer than ``(S - 4) / 2 + 4``,
+which is 10 at 16 slots and 26 at 48. While any short queue waits for a fetch,
+the round robin serves only the functions and queues that are short, and the
+others wait. The bound on lines ahead keeps a busy queue from taking every
+slot that frees while slower queues run dry, since at the reset value of
+``DEMAND_WINDOW`` its demand asks for more lines than its round trip needs. A
+queue does not count as waiting while its last fetch is on offer to the ring
+manager or during the four cycles after the ring manager takes it, because its
+flags do not show that fetch yet. The fetch output then serves the other
+queues, so a busy queue that is short most of the time cannot leave it idle.
+Within a function, the queue with the fewest cached descriptors plus four for
+each line ahead (outstanding or staged) goes first, the lowest queue on a tie.
 
 Partly posted lines
 ~~~~~~~~~~~~~~~~~~~
@@ -1000,32 +1008,73 @@ the sustained rate holds while the mean hold time stays within
 ``8 * (S - 4)`` cycles. A queue also waits up to 16 cycles, in 93% of the
 fetches measured, from qualifying for a prefetch to its request. The host
 round trip that the block supports is therefore ``8 * (S - 4) - 32`` cycles,
-or 64 cycles at the default of 16 slots. At 64 cycles the 16 queues of the
-testbench's workload lose 1 frame at 8 of the 16 traffic phases, a listed miss
-(the Verification document, Phase sweep of the demand hold). Set
-``DEMAND_WINDOW`` to your round trip plus 16 cycles. Its reset value,
-``8 * (S - 4)``, covers the supported round trip.
+or 64 cycles at the default of 16 slots, for queues whose lines leave the
+staged state soon after they arrive. Set ``DEMAND_WINDOW`` to your round
+trip plus 16 cycles. Its reset value, ``8 * (S - 4)``, covers the supported
+round trip.
 
-A queue qualifies for its next prefetch when a frame takes a descriptor, so
-its line is due one frame interval or less after the window plus the 8
-cycles that the block adds for the wait to the request. At the testbench's
-workload round trip of 57 cycles, the 16 queues that share the sustained
-rate, the groups of eight queues and one busy queue beside 16 slow ones
-lose no frame at any of the 16 traffic phases of the Verification
-document's sweep, which was run on the RTL before the slot rule and the
-short queues of `Descriptor cache`_ and has not been repeated since.
+A queue that takes less than a line in a window keeps its prefetched line
+staged until its cached descriptors are used, up to three of its frame
+intervals, and so raises the mean hold time. A queue qualifies for its next
+prefetch when a frame takes a descriptor, so its line is due one frame
+interval or less after the window plus the 8 cycles that the block adds for
+the wait to the request. Traffic that mixes a busy queue with many slow
+queues, or that turns many lines within one frame interval, therefore holds
+the sustained rate only at a shorter round trip than the one above. The
+table gives the frames that the testbench loses on the RTL handed over, with
+``DEMAND_WINDOW`` at its reset value for the busy queue and at the round trip
+plus 16 cycles for the other traffic (the Verification document, Frames lost
+and Slot counts). A busy queue takes three frames in four beside 16 slow
+queues that take one frame in 64 each.
 
-A busy queue that takes three frames in four beside 16 queues whose line
-turns fall within one 128-cycle span needs a line every 11 cycles while
-the 16 queues each fetch a line they have run out of. It loses no frame at
-round trips from 32 to 64 cycles, because the busy queue is short and goes
-first, and the fetches of the queues that have run dry do not block its
-prefetches (see the Verification document, run ``single``).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 36
 
-32 queues that turn a line within one frame interval still lose frames,
-because 12 prefetch slots cannot fetch 32 lines in that time. None of them
-is short, since each receives less than a line in a window, so the slot rule
-and the short queues do not clear this case, and they leave the workload's
-loss at 64 cycles as it was. At 16 slots the block therefore does not hold
-the sustained rate for that pattern at the round trip stated above (see the
-Verification document, Round trip and phase sweep).
+   * - traffic
+     - slots
+     - round trip
+     - frames lost
+   * - 16 queues at the sustained rate (run ``workload``)
+     - 16
+     - 57
+     - none at any of 16 phases
+   * - the same
+     - 16
+     - 64
+     - 1 at 2 of 16 phases
+   * - groups of eight queues (run ``queues``)
+     - 16
+     - 40
+     - 1 or 2 at 10 of 16 phases
+   * - busy queue beside 16 slow queues
+     - 16
+     - 57
+     - none at any of 16 phases
+   * - the same
+     - 16
+     - 64
+     - 1 to 8 of the busy queue at 10 of 16 phases
+   * - the same
+     - 32
+     - 172
+     - up to 13, nearly all of the busy queue, at 9 of 10 phases
+   * - the same
+     - 48
+     - 288
+     - none at any of 10 phases
+   * - the same
+     - 48
+     - 320
+     - 110 to 241 of the busy queue at every phase
+   * - 32 queues that turn a line within one frame interval (run ``slots``)
+     - 16
+     - 57
+     - 26 to 34 at every phase
+
+The last case fails because 12 prefetch slots cannot fetch 32 lines within
+one frame interval, and none of those queues is short. At 48 slots and 320
+cycles the busy queue and the slow queues together need more lines in flight
+than the 44 prefetch slots hold, and the rule of `Descriptor cache`_ that
+keeps short-queue priority to half the prefetch slots plus four leaves the
+busy queue behind. These cases are listed misses.

@@ -306,8 +306,12 @@ an estimated 362 ps, and the read and compare in one cycle by an estimated
 The scheduler gives each free slot to a function in weighted round-robin
 order, then to that function's queue with the fewest cached descriptors plus
 four for each line ahead. While any queue that wants a fetch is short, with
-four or more descriptors fewer than its demand, the round robin runs over the
-short queues alone. Each slot records whether a fetch for an empty queue took
+four or more descriptors fewer than its demand and fewer than half the
+prefetch slots plus four in lines ahead, the round robin runs over the short
+queues alone. A queue whose fetch is on offer, or was taken in the last
+four cycles, is left out of both sets for that time, because the second stage
+would skip it, and the function chosen for it would leave the output idle.
+Each slot records whether a fetch for an empty queue took
 it, and a prefetch is allowed while a slot is free and the free slots plus
 those held by such fetches number more than four. The scheduler is pipelined
 over two cycles. The pointer read-modify-write checks again that there is

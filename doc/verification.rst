@@ -6,8 +6,9 @@ parser, the host DMA engine and the PCIe doorbell path will. A reference model
 watches every port and checks each command, response, fetch and write-back
 line against the Interface document. The bench is written from that document
 and does not look inside the design. Its only link to the RTL is the constant
-``rxq_pkg::FETCH_SLOTS_DEFAULT``, from which it derives the supported fetch
-round trip.
+``rxq_pkg::FETCH_SLOTS_DEFAULT``, the default of the bench's own
+``FETCH_SLOTS`` parameter, from which it derives the supported fetch round
+trip.
 
 Bench structure
 ---------------
@@ -69,12 +70,38 @@ which the sign-off tool supplies on its own. You run one test at a time::
 
 ``+period_ns`` sets the ``core_clk`` period, and ``pcie_clk`` always runs at
 2.0 ns. Each run prints its phases and counts as it goes and ends with
-``BENCH PASS`` or ``BENCH FAIL``. Three further arguments help when you chase
-a failure. ``+trace_queue=N`` prints every fetch, doorbell, command and
-discard of queue ``N`` (256 traces all queues). ``+round_trip_percent=P`` runs
-the workloads at ``P`` percent of the supported round trip instead of 90, and
-``+demand_margin=N`` sets ``DEMAND_WINDOW`` ``N`` cycles above the round trip
-plus 16.
+``BENCH PASS`` or ``BENCH FAIL``. Further arguments help when you chase a
+failure or sweep a setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - argument
+     - effect
+   * - ``+trace_queue=N``
+     - prints every fetch, doorbell, command and discard of queue ``N``
+       (256 traces all queues)
+   * - ``+round_trip_percent=P``
+     - runs the workloads at ``P`` percent of the supported round trip
+       instead of 90, rounded down to whole cycles, so ``P`` of 38, 50, 63,
+       75, 82, 88, 94 and 100 give 24, 32, 40, 48, 52, 56, 60 and 64 cycles
+       at 16 slots
+   * - ``+demand_margin=N``
+     - sets ``DEMAND_WINDOW`` ``N`` cycles above the round trip plus 16
+   * - ``+doorbell_wait_extra=N``
+     - waits ``64 + N`` cycles instead of 64 after the doorbell backlog
+       drains, default 0
+   * - ``+busy_phases=N``
+     - runs both patterns of the busy queue beside light queues (run
+       ``single``) at ``N`` traffic phases, whatever the slot count
+
+The block counts its demand windows on a free-running counter, so a run's
+outcome can depend on where its traffic falls against that counter.
+``+doorbell_wait_extra`` moves the traffic that follows each doorbell wait by
+``N`` cycles and leaves everything else alone. The phase sweeps below use
+``N`` from 0 to 15. Seeds give no such spread, because the bench draws its
+jitter from a fixed xorshift sequence and every run repeats exactly.
 
 The sign-off command runs every test in turn::
 
@@ -85,6 +112,51 @@ The sign-off command runs every test in turn::
 The first takes about two minutes, coverage about two more and the mutants
 about 12 on four cores. Coverage and mutants need every run to pass, and fail
 at once otherwise.
+
+The Interface document accepts 16 to 48 fetch slots, and you can run the bench
+at another slot count. The sign-off build must leave the design's parameters
+alone, so the bench hands its ``FETCH_SLOTS`` to the design only when the
+macro ``BENCH_FETCH_SLOTS`` is defined. Without it a bench set to another
+count than the default stops at once with ``BENCH FAIL``. The make target
+``bench-slots48`` builds the bench with ``-GFETCH_SLOTS=48`` and the macro and
+runs every run in ``BENCH_RUNS``::
+
+   make bench-slots48 BENCH_BUILD=build/bench48
+
+A run that is known to lose frames at that slot count stays in as a listed
+miss in ``BENCH_MISSES``. It is run even when ``BENCH_RUNS`` leaves it out. A
+listed miss that ends in ``BENCH FAIL`` is reported as ``listed miss, still
+fails:`` with its first ``BENCH FAIL`` line and does not fail the target. A
+listed miss that passes fails the target with a line that asks you to take
+it off the list, so the list stays true. Any other run fails the target
+unless its last line is ``BENCH PASS``, and so does a listed miss that
+crashes without a ``BENCH FAIL`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - variable
+     - default
+     - meaning
+   * - ``BENCH_BUILD``
+     - ``build/bench48``
+     - folder for the model, the logs and one result line per run
+   * - ``BENCH_SLOTS``
+     - 48
+     - fetch slots of the bench and the design
+   * - ``BENCH_RUNS``
+     - all twelve runs
+     - runs to run
+   * - ``BENCH_MISSES``
+     - ``slots``
+     - listed misses
+   * - ``BENCH_PARALLEL``
+     - 2
+     - runs side by side
+   * - ``BENCH_THREADS``
+     - 4
+     - Verilator build threads
 
 Checks
 ------
@@ -168,7 +240,9 @@ trip plus 16 cycles, as that section asks of the host (73 cycles for the
 workloads). The busy queue keeps the reset value of 96 cycles, which the same
 section says covers the supported round trip. A run that needs zero discards starts
 counting after a warm-up of four 256-cycle periods and twice
-``8 * (FETCH_SLOTS - 4)`` cycles. The traffic shift counts from two demand windows and one round trip
+``8 * (FETCH_SLOTS - 4)`` cycles, plus 48 cycles for each slot above the
+default, because a single queue at 48 slots still ramps up 2,000 cycles after
+its first frame. The traffic shift counts from two demand windows and one round trip
 after the shift, because the first complete window ends at most two windows
 after it.
 
@@ -199,7 +273,26 @@ after it.
        emptied while the block holds no fetch credit, and credits granted one
        at a time must fetch for them in queue order, while every queue of
        function 33 keeps a line cached.
-     - R3, R4, R12, share rule, queue choice
+
+       Then the busy queue beside light queues. After a reset, queue 4 and
+       one queue in each of 16 other functions run on rings of 1,024, each
+       posted 400 descriptors ahead of its completions, four a doorbell,
+       with ``DEMAND_WINDOW`` at its reset value, the fetch round trip at 90%
+       of the supported one, every credit link granted 100 credits ahead and
+       each command acknowledged 10 to 40 cycles after it. Frames arrive one
+       every two cycles in a fixed order of 64. Queue 4 takes three of every
+       four and the 16 light queues take the fourth in turn, so each light
+       queue gets a frame every 128 cycles. No frame may be discarded among
+       5,000 after a warm-up of 4,000, and the discards are printed by
+       queue. A second pattern gives queue 4 seven frames in eight beside
+       eight light queues. Away from the default slot count, each pattern
+       runs at 10 traffic phases from a core reset, each phase starting its
+       traffic a further twentieth of the demand window after the setup
+       (18 cycles at 48 slots). At the default, only the first pattern runs,
+       at one phase, to keep the sign-off runs short, and the run prints
+       that the second was skipped. ``+round_trip_percent=100`` runs it at the
+       supported round trip.
+     - R1, R3, R4, R12, R15, share rule, queue choice, supported round trip
    * - ``+test=latency``
      - Single frames with nothing else in flight: deliveries, a closed queue,
        a filter miss. Then six times one descriptor posted to an empty queue,
@@ -234,18 +327,7 @@ after it.
        idle queues while busy queues hold every prefetch slot, swept over
        eight return times. Each must be fetched once and all four of its
        descriptors delivered, with any discard judged against the fill time.
-       After a reset, queue 4 and one queue in each of functions 2 to 17 run
-       on rings of 1,024, each posted 400 descriptors ahead of its
-       completions, four a doorbell, with ``DEMAND_WINDOW`` at its reset
-       value, every credit link granted 100 credits ahead and each command
-       acknowledged 10 to 40 cycles after it. Frames arrive one every two
-       cycles in a fixed order of 64. Queue 4 takes three of every four and
-       the 16 light queues take the fourth in turn, so each light queue gets
-       a frame every 128 cycles and all of them turn a line within the same
-       128 cycles of every 512. No frame may be discarded among 5,000 after
-       a warm-up of 4,000, and the discards are printed by queue.
-       ``+round_trip_percent=100`` runs it at the supported 64 cycles.
-     - R1, R12, R15, supported round trip
+     - R1, R12, R15
    * - ``+test=doorbells``
      - A storm of 512 single-descriptor doorbells beside full traffic, every
        tail read back and every descriptor delivered exactly once. Five bad
@@ -262,6 +344,22 @@ after it.
        must read 0 and ``bad_doorbells`` 41, a fetch credit granted then must
        stay unused for 400 cycles, and a line posted on the new ring
        afterwards must be delivered from its first descriptor.
+
+       Last, after a further reset, the stale doorbell is placed a few
+       numbers past a multiple of 64 of the doorbells taken since the FIFO
+       was emptied, the count that an enable records. Doorbells of closed
+       queues bring the count up so that the stale one is number 64, 129,
+       194, 259 or 324, with fillers taken before the multiple still in the
+       FIFO at the enable. For these five the queue is disabled, and its base, size
+       and enable are written as soon as the port takes the doorbell.
+       ``TAIL`` must read 0 400 cycles after the enable response, and
+       ``bad_doorbells`` must count every filler and the stale doorbell.
+       Doorbells 384 and 451 are taken while the queue is open, and the
+       queue is then disabled and enabled on a new ring while queue register
+       reads, one every two cycles, keep the doorbells in the FIFO until the
+       enable is answered. ``TAIL`` must read 0, and ``bad_doorbells`` may
+       count the stale doorbell or not, since it may have acted on the old
+       ring.
      - R5, R6, R13, doorbells against an enable
    * - ``+test=reassign``
      - A queue disabled with fetches (300 to 450 cycle round trip, out of
@@ -379,16 +477,22 @@ testbench. The table gives the run and phase that drives each one.
 Results on the RTL
 ------------------
 
-The table gives the results on the RTL whose ``rtl/*.sv`` files,
-concatenated in name order, have a SHA-256 that begins ``75dfd0d4aa31``,
-from ``signoff run signoff/kingklip_rxq.toml --only lock,design,bench`` with
-``+period_ns=1.176`` and the workloads at a 57-cycle round trip. The twelve
-runs simulate about 177,000 core cycles and take 7 s of processor time
-together, on a machine shared with other work.
+The figures below are from the RTL of commit 2d94cd2 with the bench as it
+stands. Each build used ``verilator --binary --timing --timescale 1ns/1ps``
+with the file lists of ``design.json``, ``macros/*.v`` and a clock gate
+model, and each run used ``+period_ns=1.176``. The 16-slot build overrides
+no parameter, as sign-off requires. Runs went three side by side on a
+machine shared with a layout run. Sign-off itself was not run.
+
+The table gives one run of each test at 16 slots with no further argument.
+The twelve runs simulate about 214,000 core cycles. Their wall times add up
+to 19.0 s, and all twelve took 9.1 s with three side by side, within the
+40 s that sign-off allows. Wall times on that machine vary by up to half from
+run to run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 9 10 9 56
+   :widths: 16 12 10 9 53
 
    * - run
      - result
@@ -398,13 +502,14 @@ together, on a machine shared with other work.
    * - ``workload``
      - pass
      - 8,123
-     - 0.4
+     - 0.8
      - frame interval 2.000, no discard in the 6,000-cycle window
    * - ``single``
      - pass
-     - 14,180
-     - 0.6
-     - 633 line turns without a discard
+     - 36,698
+     - 3.3
+     - 633 line turns without a discard, no discard of the busy queue beside
+       16 light queues
    * - ``latency``
      - pass
      - 2,250
@@ -414,212 +519,154 @@ together, on a machine shared with other work.
    * - ``resets``
      - pass
      - 9,790
-     - 0.4
+     - 1.1
      - first word taken 258 cycles after the release
    * - ``backpressure``
      - pass
-     - 4,114
-     - 0.1
+     - 4,110
+     - 0.4
      - eight responses held with ``rsp_ready`` low
    * - ``slots``
-     - fail
-     - 30,434
-     - 1.1
-     - 30 discards on the new queues after the shift, none on the busy queue
-       beside slow queues or beside parked lines (11 held first fetches),
-       reclaim sweep passes
+     - fail, listed miss
+     - 30,446
+     - 3.3
+     - 26 discards on the new queues after the shift, none on the busy
+       queue beside slow queues or beside parked lines, reclaim sweep passes
    * - ``doorbells``
      - pass
-     - 10,444
-     - 0.4
-     - ``db_ready`` low in 445 ``pcie_clk`` cycles of the storm
+     - 25,368
+     - 1.5
+     - ``db_ready`` low in 447 ``pcie_clk`` cycles of the storm, ``TAIL``
+       reads 0 in every lap
    * - ``reassign``
      - pass
-     - 13,160
-     - 0.8
+     - 12,882
+     - 1.9
      -
    * - ``acks``
      - pass
      - 4,732
-     - 0.2
+     - 0.5
      -
    * - ``writeback``
      - pass
-     - 13,776
-     - 0.5
+     - 13,778
+     - 1.0
      - backlogs drained in 319 and 602 cycles
    * - ``config``
      - pass
      - 6,020
-     - 0.2
+     - 0.5
      -
    * - ``queues``
      - pass
      - 59,692
-     - 2.2
+     - 4.5
      - no discard in the 32 groups, held descriptors at most 4 above the
        demand bound, each first line fetched 17 cycles after its doorbell on
        average
 
-The failure is a design miss, not a bench fault. After the shift, 32 queues
-turn a line within one 64-cycle frame interval, and the 12 prefetch slots
-cannot fetch 32 lines in that time (Round trip and phase sweep below). The
-demand rule of the previous RTL counted the window of ``DEMAND_WINDOW``
-cycles with no hold on a rise of one frame. It lost 2 frames of
-``workload`` (queues 14 and 15), and 18 frames of the new queues and 11 of
-the busy queue in ``slots``. A longer window and the hold on a rise of one
-frame (Plan, Margin of the demand rule) clear ``workload`` and the busy
-queue, and the new queues of ``slots`` lose 30 frames instead of 18. All
-294 discards of the run have reason 1 (no descriptor cached).
+All discards of ``slots`` have reason 1 (no descriptor cached). The loss is a
+design miss, not a bench fault. After the shift, 32 queues turn a line
+within one 64-cycle frame interval, and the 12 prefetch slots cannot fetch 32
+lines in that time (Round trip and phase sweep, below).
 
-Demand window sweep
-~~~~~~~~~~~~~~~~~~~
-
-The demand window is a register, so a driver could add a margin to it. A
-sweep on the RTL of commit 5367451 (bench of commit 05d8e7f, the binary that
-``signoff run ... --only lock,design,bench`` built, with ``+demand_margin=M``
-added) ran all twelve runs at the 57-cycle round trip for margins of -8, 0,
-4, 8, 12, 16, 24, 32, 56, 128 and 256 cycles, and ``workload`` and
-``slots`` alone for every margin from 0 to 72. No margin passes both:
+The same runs on the RTL of commit ce84d29 fail ``doorbells``, ``single`` and
+``slots`` and pass the other nine. ``doorbells`` fails all seven laps. Each
+lap moves ``TAIL`` of queue 4 to 37 on its new ring, and in the five laps
+with the queue disabled ``bad_doorbells`` reads 64 where 65 is expected.
+The first failure reads as follows.
 
 .. code-block:: text
 
-   margin (window)   workload   slots: new queues / busy queue   queues
-   0 (73)            2          18 / 11                          0
-   8 (81)            2          29 / 8                           0
-   16 (89)           0          45 / 1                           0
-   24 (97)           0          35 / 2                           1
-   32 (105)          7          25 / 3                           8
-   56 (129)          47         7 / 2                            25
+   BENCH FAIL 24294.396 ns, cycle 20658, doorbell 64 taken while disabled:
+   doorbell 64, taken before the enable, moved TAIL of queue 4 to 37 on its
+   new ring
 
-``workload`` passes at 16 of the 73 margins from 0 to 72, and its count
-moves between 0 and 3 discards when the margin moves by one cycle, so a
-clean point is the traffic's phase, not a setting. The new queues of
-``slots`` lose at least 7 frames at every margin. The ``IDLE_PERIODS``
-register (1, 2, 4, 8 and 15) changes nothing but the phase of the traffic.
+``single`` loses one frame each of light queues 24 and 40 beside the busy
+queue (2 discards among the 5,000 measured frames), and ``slots`` loses 29
+frames on the new queues.
 
-The traces give the causes. After the shift, the 32 new queues each start
-with one line and a frame every 64 cycles, so all of them reach one cached
-descriptor within the same 64 cycles and qualify for a prefetch together.
-Only 12 slots may prefetch, each held about 73 cycles (57 plus the block's
-16); 15 queues got their line by prefetch and 17 ran empty first, and a
-fetch after running empty cannot return within the 64 cycles to the next
-frame. The busy queue beside slow queues finds on average 3.1 slots holding
-staged lines (1.3 in ``workload``), 2 to 4 of them of slow queues; those
-lines can be reclaimed only once four or fewer slots are free, and 5 to 6
-were free at each loss. So no register setting closes either run: that
-needs more prefetch slots, a shorter supported round trip, or a prefetch
-rule for many queues that turn a line together, which is an RTL change.
+Frames lost
+~~~~~~~~~~~
 
-The same sweep found one more failure: at margins of 12 and 128 cycles
-``single`` stopped on the reference model's write-back check ("write-back line
-of queue 132 index 488 held 10 cycles with no continuing entry behind it")
-with no discard. A trace showed three ring base and size writes of queue 176
-taking the ring configuration edge on which that line reads its base, as the
-Plan's macro port schedule gives them precedence, so the line waited 6 cycles
-longer. The check had allowed no time for this. It now adds two cycles for
-each such write, the Interface document states the delay, and ``writeback``
-has a phase that holds a line behind 12 refused base writes. With that check,
-``single`` passes at both margins.
+The table lists every case of the runs in this section in which the design
+loses frames. ``slots`` is the only one in the sign-off runs and in
+``bench-slots48``, where it is the listed miss. The other cases show only
+under a phase, round trip, margin or slot count that those runs do not use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - run
+     - where
+     - loss
+   * - ``slots``
+     - 16 slots, every phase and margin tried
+     - 26 to 34 frames of the new queues after the traffic shift at the 16
+       phases
+   * - ``slots``
+     - 48 slots
+     - 8 frames of the new queues after the traffic shift
+   * - ``queues``
+     - 16 slots, 10 of the 16 phases
+     - 1 or 2 frames in the groups of eight queues
+   * - ``workload``
+     - round trips of 52 and 64 cycles
+     - 1 frame at 4 and at 2 of the 16 phases
+   * - ``single``
+     - 64-cycle round trip, 10 of the 16 phases
+     - 1 to 8 frames of the busy queue beside 16 light queues
+   * - ``single``
+     - 32 slots, 9 of 10 phases of the first pattern and 2 of the second
+     - up to 13 frames, nearly all of the busy queue
+   * - ``single``
+     - 48 slots at the supported round trip of 320 cycles
+     - 110 to 241 frames, and 6 to 36 with eight light queues, nearly all of
+       the busy queue
+   * - ``workload``, ``queues``
+     - ``DEMAND_WINDOW`` set away from the round trip plus 16
+     - see Demand window sweep
 
 Round trip and phase sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second sweep looked for a round trip that the block does sustain, so that
-the Interface document could state it. It ran every run on the bench of
-commit df8d6d4 at each round trip from 24 to 64 cycles with
-``+round_trip_percent``, and ``workload``, ``single`` and ``slots`` from 4 to
-23, with the window rule of the Interface document (round trip plus 16).
-Seeds 2 to 4 gave exactly the results of seed 1, because the seed sets only
-the start values and the traffic streams are fixed. The phase of the traffic
-against the block's free-running window counter was moved instead, by a copy
-of the bench that waits 1 to 15 more cycles after each doorbell wait.
-
-No round trip passes every run at every phase:
+The phase sweep ran all twelve runs at 16 slots and the bench's own
+57-cycle round trip with ``+doorbell_wait_extra=N`` for ``N`` from 0 to 15.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 22 58
 
    * - run
      - phases passed (of 16)
+     - discards at the failing phases
    * - ``slots``
-     - 8 at most, at round trips of 4 to 17 cycles, and none from 18 to 64
-   * - ``workload``
-     - all at 4 to 9, 12, 16 to 22, 24, 32, 48 to 51 and 64 cycles, 5 at 57
-   * - ``single``
-     - all at 12, 16 to 20, 22, 27, 29 to 32, 34, 40 to 43, 49, 52, 53, 55 to 57,
-       59 and 64 cycles, none at 47
-   * - ``queues`` (its own 40-cycle round trip)
-     - 6
-   * - the other eight runs
-     - 16
-
-The ``queues`` run passes in sign-off only at the bench's own phase. It loses
-1 to 32 frames in "traffic over every queue, eight at a time" at 10 of the 16
-phases; that loss was not traced.
-
-The traces of ``slots`` explain its new queues. A fetch issued after a cache
-runs dry delivered the next frame in time in 1,687 of 1,688 cases with
-``t_e + L + 9 <= 64``, where ``t_e`` is the wait from the frame that took the
-last descriptor to the request, and never otherwise (742 cases). The 32 new
-queues turn a line within one 64-cycle interval, their fetches leave one every
-4.6 to 5.0 cycles, and only 12 slots may prefetch, so the queues that miss a
-prefetch wait up to 44 cycles for their request. That bounds the round trip
-for this pattern to ``64 - 9 - 44 = 11`` cycles, and only with a window of at
-least 64 cycles, which the window rule gives from 48 cycles up. A window
-shorter than a queue's frame interval can count none of its frames, so the
-queue cannot prefetch and a line that it has staged can be reclaimed.
-
-With the window held at 64 cycles or more, which the Interface document's
-rule does not allow, all twelve runs pass at the bench's own phase at 10 and
-at 13 to 25 cycles, but ``slots`` still fails at some phases from 12 cycles
-up, and ``single`` and ``queues`` at a few. The block at 16 slots therefore
-sustained none of the specified workloads robustly, at any round trip. The
-demand hold below clears ``workload`` and ``queues`` at 57 cycles. For
-``slots`` the supported round trip that the Interface document states (64
-cycles) is still not met, and its pending row names this sweep. Closing it
-needs a cache that holds a second line for each queue, so that a prefetched
-line leaves its slot when it arrives, or more prefetch slots than the
-cell-count rule allows.
-
-Phase sweep of the demand hold
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The same copy of the bench ran all twelve runs at the 16 traffic phases and
-the 57-cycle round trip, on the RTL before and after the longer window and
-the hold on a rise of one frame.
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - phases passed before
-     - phases passed after
-   * - ``workload``
-     - 5 (1 or 2 frames lost at the others)
-     - 16
+     - 0
+     - 26 to 34 on the new queues after the traffic shift. The busy queue
+       beside slow queues and beside parked lines loses none at any phase.
    * - ``queues``
-     - 6 (1 to 32 frames lost at the others)
+     - 6 (``N`` of 0, 1, 6, 7, 10 and 11)
+     - 1 or 2 in the groups of eight queues, each a single frame of one
+       queue (queues 30, 75, 189, 245, 178, 48 and 218 among them)
+   * - the other ten runs
      - 16
-   * - ``slots``
-     - 0
-     - 0
-   * - the other nine runs
-     - 16
-     - 16
+     -
 
-The new queues of ``slots`` lose 29 to 35 frames at the 16 phases, against
-17 to 28 before. The busy queue beside slow queues loses none at any phase,
-against 4 to 19 before.
+The failing phases of ``queues`` come in pairs (2 and 3, 4 and 5, 8 and 9,
+12 and 13, 14 and 15) with the same count. Its loss was not traced.
 
-The same sweep ran ``workload`` and ``single`` at round trips of 24, 32, 40,
-48, 52, 56, 60 and 64 cycles with ``+round_trip_percent``. ``single`` passed
-at every phase of every round trip, before and after.
+The round trip sweep ran ``workload`` and ``single`` at each of the 16
+phases with ``+round_trip_percent`` of 38, 50, 63, 75, 82, 88, 94 and 100.
+In ``single`` the round trip applies to the single queue and to the busy
+queue beside light queues, whose ``DEMAND_WINDOW`` stays at its reset value
+of 96 cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``workload`` round trip (cycles)
+   * - round trip (cycles)
      - 24
      - 32
      - 40
@@ -628,47 +675,167 @@ at every phase of every round trip, before and after.
      - 56
      - 60
      - 64
-   * - phases passed before
+   * - ``workload``, phases passed
      - 16
      - 16
-     - 8
+     - 16
      - 16
      - 12
-     - 12
+     - 16
+     - 16
+     - 14
+   * - ``single``, phases passed
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
      - 6
-     - 16
-   * - phases passed after
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 8
 
-At 64 cycles, the supported round trip, the new rule loses 1 frame at 8 of
-the 16 phases. A queue there qualifies 96 cycles before its line is due,
-which leaves 16 cycles for the wait to the request, the same allowance that
-the Rates section of the Interface document budgets.
+``workload`` loses 1 frame at phases 2 to 5 at 52 cycles (queue 149 at phase
+2) and 1 frame at phases 14 and 15 at 64 cycles (queue 150 at phase 14).
+``single`` at 64 cycles, the supported round trip, loses 1 to 8 frames of
+the busy queue, queue 4, beside 16 light queues at phases 1, 3, 4, 5, 8, 10,
+11, 12, 13 and 15. At the bench's own phase it passes at every round trip.
 
-The new queues still turn their lines within one
-frame interval, and the bound derived above for that pattern, about 11
-cycles of round trip at 16 slots, does not depend on the demand rule. So
-``slots`` stays a listed miss at 16 slots. The new queues were not traced
-under the new rule.
+The new queues of ``slots`` were not traced on 2d94cd2. The limit below
+comes from earlier traces and does not depend on the demand rule, so it
+should still hold. A fetch issued after a queue runs dry delivers the next frame in time
+only when the wait from the frame that took the last descriptor to the
+request, plus the round trip and 9 cycles, is at most the 64-cycle frame
+interval. The 32 new queues turn a line within one such interval, and only
+12 slots may prefetch, so a queue that misses a prefetch waits up to about
+44 cycles for its request. That bounds the round trip for this pattern to
+about 11 cycles at 16 slots. A window shorter than a queue's frame interval
+counts none of its frames, so the queue cannot prefetch at all. Closing the
+pattern needs a cache that holds a second line for each queue, so that a
+prefetched line leaves its slot when it arrives, or more prefetch slots.
+
+Demand window sweep
+~~~~~~~~~~~~~~~~~~~
+
+The demand window is a register, so a driver could add a margin to it. The
+sweep ran all twelve runs at 16 slots and the 57-cycle round trip with
+``+demand_margin=M`` for margins of -8, 0, 4, 8, 12, 16, 24, 32, 56, 128 and
+256 cycles, and ``workload`` and ``slots`` alone for every margin from 0 to
+72. The table gives the discards that fail a run. The other nine runs pass
+at every margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin (window)
+     - ``workload``
+     - ``slots``, new queues
+     - ``queues``
+   * - -8 (65)
+     - 0
+     - 25
+     - 13
+   * - 0 (73)
+     - 0
+     - 26
+     - 0
+   * - 4 (77)
+     - 0
+     - 29
+     - 1
+   * - 8 (81)
+     - 1
+     - 20
+     - 0
+   * - 16 (89)
+     - 1
+     - 19
+     - 0
+   * - 24 (97)
+     - 0
+     - 32
+     - 7
+   * - 32 (105)
+     - 0
+     - 19
+     - 23
+   * - 56 (129)
+     - 36
+     - 31
+     - 27
+   * - 128 (201)
+     - 12
+     - 41
+     - 567
+   * - 256 (329)
+     - 164
+     - 11
+     - 1,624
+
+``workload`` passes at 31 of the 73 margins from 0 to 72, every margin up to
+39 except 6, 8, 9, 11, 13, 14, 16, 19 and 38, where it loses 1 or 2 frames.
+From 40 cycles up it loses 1 to 68. The new queues of ``slots`` lose 3 to 44
+frames at every margin, and its busy queue none at the margins of the table.
+No register setting closes ``slots``.
+
+Slot counts
+~~~~~~~~~~~
+
+``make bench-slots48 BENCH_THREADS=3 BENCH_PARALLEL=3`` on 2d94cd2 passed
+with all twelve runs. Eleven passed, and ``slots`` failed as its listed miss
+with 8 discards on the new queues after the traffic shift. ``single`` took
+39 s, since it runs both patterns of the busy queue at 10 phases, and each
+other run at most 5 s. At 48 slots the 44 prefetch slots outnumber the 32
+queues, so the reason for the loss at 16 slots does not hold there, and the
+new queues were not traced.
+
+The table gives the measured discards of ``single`` with ``+busy_phases=10``,
+phase by phase, with ``-GFETCH_SLOTS`` and ``BENCH_FETCH_SLOTS`` for 32 and
+48 slots. The bench's round trip is 90% of the supported one, and the busy
+queue's ``DEMAND_WINDOW`` stays at its reset value of ``8 * (S - 4)``. The
+last row adds ``+round_trip_percent=100``. Every discard has reason 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - slots, round trip
+     - phase step
+     - three frames in four, 16 light queues
+     - seven frames in eight, 8 light queues
+   * - 16, 57 cycles
+     - 4 cycles
+     - 0 0 0 0 0 0 0 0 0 0
+     - 0 0 0 0 0 0 0 0 0 0
+   * - 32, 172 cycles
+     - 10 cycles
+     - 0 3 2 13 5 8 5 1 1 4
+     - 0 0 0 0 0 0 2 0 0 1
+   * - 48, 288 cycles
+     - 18 cycles
+     - 0 0 0 0 0 0 0 0 0 0
+     - 0 0 0 0 0 0 0 0 0 0
+   * - 48, 320 cycles
+     - 18 cycles
+     - 206 115 201 169 162 110 129 231 241 228
+     - 6 8 23 25 26 34 32 30 36 30
+
+At 32 slots the lost frames are of the busy queue, apart from one frame of a
+light queue at four phases and two at one. At 48 slots and 320 cycles they
+are of the busy queue, apart from one frame of a light queue at six phases. The Interface document states that the reset value of
+``DEMAND_WINDOW`` covers the supported round trip, so both rows are design
+misses. Neither was traced.
 
 Mutants
 -------
 
 The mutant check needs every run to pass, so ``signoff run --only mutants``
-cannot run on the work tree yet and fails there. The score below comes from
-a copy of the sources under ``build/`` in which the three zero-discard checks
-that the RTL misses (``workload``, and the traffic shift and the busy queue
-of ``slots``) print their counts instead of failing. Every other check is as
-in the work tree. A mutant that one of those three checks would catch counts
-as a survivor here, so the score is a lower bound for a design that meets
-them.
+fails on the work tree while ``slots`` fails. The score below was measured
+on an earlier RTL, from a copy of the sources under ``build/`` in which the
+three zero-discard checks that that RTL missed (``workload``, and the
+traffic shift and the busy queue of ``slots``) printed their counts instead
+of failing. A mutant that one of those checks would catch counts as a
+survivor there, so the score is a lower bound. The draw was not rerun on
+2d94cd2, and the line numbers below are those of the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +903,7 @@ Coverage
 --------
 
 The coverage check needs every run to pass as well, so its figures come from
-the same copy. All runs together reach 99.8% of the RTL's lines (1,227 of
+the same copy on the earlier RTL and were not rerun on 2d94cd2. All runs together reach 99.8% of the RTL's lines (1,227 of
 1,230) and 99.6% of its branches (470 of 472), against a bar of 90%, with no
 exclusion. These are not reached:
 
@@ -783,7 +950,7 @@ Not covered
 - The fill check covers only lines that return while the queue is known to be
   empty, from its enable, after a reason 1 discard or after the last lane of
   a line. Under load the work ahead of a fill pushes its bound out, so fewer
-  frames are checked at line rate (101 in ``workload``).
+  frames are checked at line rate (39 in ``workload`` on 2d94cd2).
 - A queue's demand count reaches 16 frames a window only on queues 132 and
   176 of ``single``, so a fault in its upper bits on another queue can pass
   (see Mutants).

@@ -2,24 +2,32 @@
 
 `timescale 1ns / 1ps
 
-module kingklip_rxq_tb;
+module kingklip_rxq_tb #(
+  parameter int FETCH_SLOTS = rxq_pkg::FETCH_SLOTS_DEFAULT
+);
   import rxq_tb_pkg::*;
 
-  localparam int FETCH_SLOTS = rxq_pkg::FETCH_SLOTS_DEFAULT;
   localparam int HOLD_BUDGET = 8 * (FETCH_SLOTS - 4);
   localparam int BLOCK_HOLD = 16;
   localparam int REQUEST_WAIT = 16;
   localparam int SUPPORTED_ROUND_TRIP = HOLD_BUDGET - BLOCK_HOLD - REQUEST_WAIT;
-  localparam int WARM_UP_CYCLES = 4 * 256 + 2 * HOLD_BUDGET;
+  // Give each slot above the default 48 more cycles of warm-up
+  // A single queue at the full rate keeps about one line in flight per slot, and at 48 slots it
+  // still ramps up 2,000 cycles after its first frame.
+  localparam int WARM_UP_CYCLES = 4 * 256 + 2 * HOLD_BUDGET + 48 * (FETCH_SLOTS - rxq_pkg::FETCH_SLOTS_DEFAULT);
   localparam int DEMAND_LIMIT = 4 * (FETCH_SLOTS - 4) + 4;
   localparam real PCIE_PERIOD = 2.0;
   localparam longint WATCHDOG_CYCLES = 60000;
+  longint watchdog_limit = WATCHDOG_CYCLES;
 
   // Workload round trip and demand window margin
   int demand_margin = 0;
   int demand_window = HOLD_BUDGET;
   int round_trip_percent = 90;
   int workload_round_trip = SUPPORTED_ROUND_TRIP * 9 / 10;
+
+  // Traffic phase against the window counter
+  int doorbell_wait_extra = 0;
 
   // Clocks
   real core_period = 1.176;
@@ -78,7 +86,15 @@ module kingklip_rxq_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Give the design the bench's slot count only in a build that asks for it
+  // The sign-off build must leave the design's parameters alone, so it always runs the default.
+`ifdef BENCH_FETCH_SLOTS
+  kingklip_rxq #(
+    .FETCH_SLOTS(FETCH_SLOTS)
+  ) dut (
+`else
   kingklip_rxq dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .meta_valid(meta_valid),
@@ -237,7 +253,7 @@ module kingklip_rxq_tb;
 
   // Watchdog
   always @(posedge core_clk)
-    if (cycle == WATCHDOG_CYCLES) begin
+    if (cycle == watchdog_limit) begin
       fail("watchdog expired");
       finish_run();
     end
@@ -550,7 +566,7 @@ module kingklip_rxq_tb;
         finish_run();
       end
     end
-    repeat (64)
+    repeat (64 + doorbell_wait_extra)
       @(posedge core_clk);
   endtask
 
@@ -817,8 +833,10 @@ module kingklip_rxq_tb;
     note($sformatf("queue 132 holds %0d cached", cached));
 
     // Use up the fetch credits on queue 176
+    // Post a line for every slot, so that the queue runs out of credits before it runs out of
+    // posted lines at any slot count.
     fetch.credit_delay = 100000;
-    dma.post(176, 64);
+    dma.post(176, 4 * FETCH_SLOTS);
     wait_doorbells();
     start_traffic('{176}, 500);
     stalled = 0;
@@ -840,7 +858,11 @@ module kingklip_rxq_tb;
       end
     foreach (requests_before[k])
       requests_before[k] = model.queue_requests[queues[k]];
-    run_cycles(100);
+
+    // Wait until the frames that emptied the queues have left the demand count
+    // A window longer than the wait would leave the last queue emptied short, and a short queue
+    // rightly goes first.
+    run_cycles(100 + 2 * (demand_window + 8));
 
     // Grant credits one at a time and note the order of the function's fetches
     for (int grant = 0; grant < 12 && order.size() < 3; grant++) begin
@@ -2716,6 +2738,141 @@ module kingklip_rxq_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // Stale doorbells on laps of the doorbell count
+  // The enable records how many doorbells the FIFO has written, so each lap puts the stale
+  // doorbell a few numbers past a multiple of 64 since the FIFO was last emptied, with fillers
+  // taken before that multiple still in the FIFO at the enable.
+  localparam int LAP_NUMBERS [7] = '{64, 129, 194, 259, 324, 384, 451};
+  localparam int LAP_DISABLED_COUNT = 5;
+  localparam int HOLD_QUEUE = 5;
+
+  int doorbell_count = 0;
+  logic holding_fifo = 1'b0;
+  int hold_words = 0;
+
+  // Count the doorbells taken since the FIFO was last emptied
+  always @(posedge pcie_clk)
+    if (!core_rst_n || !pcie_rst_n)
+      doorbell_count <= 0;
+    else if (db_valid && db_ready)
+      doorbell_count <= doorbell_count + 1;
+
+  // Keep queue register reads waiting on the metadata port
+  // A queue register word holds the ring pointer slots that doorbells use, so a steady stream of
+  // them keeps the doorbells in the FIFO.
+  task automatic hold_doorbell_fifo();
+    while (holding_fifo) begin
+      if (meta.backlog() < 2 && tags_in_use < 200) begin
+        read_status(TABLE_QUEUE, HOLD_QUEUE, FIELD_CONTROL, STATUS_DONE);
+        hold_words++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Take doorbells of closed queues until the stale one falls on the lap number
+  task automatic lead_to_lap(input int number, output int lead);
+    lead = number - doorbell_count - FILLER_DOORBELLS;
+    if (lead < 0) begin
+      fail($sformatf("doorbell %0d already passed, %0d taken", number, doorbell_count));
+      lead = 0;
+    end
+    for (int i = 0; i < lead; i++)
+      doorbells.post(doorbell_word((200 + i % 56) / 4, 200 + i % 56, 16'd1, 16'h0));
+    wait_doorbells();
+    if (doorbell_count + FILLER_DOORBELLS != number)
+      fail($sformatf("%0d doorbells taken before the fillers, expected %0d", doorbell_count,
+                     number - FILLER_DOORBELLS));
+  endtask
+
+  // Read the tail and the bad doorbells once the FIFO has drained
+  task automatic check_lap(input int number, input longint taken_cycle, input int bad_least, input int bad_most);
+    logic [31:0] tail;
+    logic [31:0] bad;
+    run_cycles(400);
+    read_register(TABLE_QUEUE, STALE_QUEUE, FIELD_TAIL, tail);
+    read_register(TABLE_GLOBAL, 0, FIELD_BAD_DOORBELLS, bad);
+    note($sformatf("doorbell %0d: TAIL reads %0d, bad_doorbells %0d, %0d cycles after it was taken", number,
+                   tail[15:0], bad, cycle - taken_cycle));
+    if (tail[15:0] != 16'd0)
+      fail($sformatf("doorbell %0d, taken before the enable, moved TAIL of queue %0d to %0d on its new ring",
+                     number, STALE_QUEUE, tail[15:0]));
+    if (bad < 32'(bad_least) || bad > 32'(bad_most))
+      fail($sformatf("bad_doorbells reads %0d after doorbell %0d, expected %0d to %0d", bad, number, bad_least,
+                     bad_most));
+  endtask
+
+  // Enable the closed queue as soon as the stale doorbell is taken
+  task automatic lap_while_disabled(int number);
+    logic [7:0] tag;
+    longint taken_cycle;
+    int lead;
+    lead_to_lap(number, lead);
+    post_behind_fillers(taken_cycle);
+    write_new_base(STALE_QUEUE);
+    ring_sizes[STALE_QUEUE] = 6;
+    post_write(TABLE_QUEUE, STALE_QUEUE, FIELD_SIZE, 32'd6);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h1, int'(STATUS_DONE));
+    wait_response(tag);
+    note($sformatf("doorbell %0d: enable taken %0d cycles after it and answered after %0d", number,
+                   tag_accepted[tag] - taken_cycle, cycle - taken_cycle));
+    check_lap(number, taken_cycle, lead + FILLER_DOORBELLS + 1, lead + FILLER_DOORBELLS + 1);
+    disable_stale_queue();
+  endtask
+
+  // Disable the open queue as soon as the stale doorbell is taken, and hold the FIFO until the
+  // new ring's enable is answered
+  // The doorbell may still act on the old ring before the disable, so bad_doorbells may or may
+  // not count it. The new ring's tail must stay at 0 either way.
+  task automatic lap_before_disable(int number);
+    logic [7:0] tag;
+    longint taken_cycle;
+    longint answered;
+    int lead;
+    post_queue(STALE_QUEUE, 6);
+    wait_config();
+    lead_to_lap(number, lead);
+    post_behind_fillers(taken_cycle);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h0, int'(STATUS_DONE));
+    hold_words = 0;
+    holding_fifo = 1'b1;
+    fork
+      hold_doorbell_fifo();
+    join_none
+    wait_response(tag);
+    answered = cycle;
+    write_new_base(STALE_QUEUE);
+    tag = post_config(KIND_WRITE, TABLE_QUEUE, STALE_QUEUE, FIELD_CONTROL, 32'h1, int'(STATUS_DONE));
+    wait_response(tag);
+    holding_fifo = 1'b0;
+    note($sformatf("doorbell %0d: disable answered %0d cycles after it, enable answered after %0d, %0d queue register reads",
+                   number, answered - taken_cycle, cycle - taken_cycle, hold_words));
+    check_lap(number, taken_cycle, lead + FILLER_DOORBELLS, lead + FILLER_DOORBELLS + 1);
+    disable_stale_queue();
+  endtask
+
+  task automatic run_doorbell_laps();
+    fetch.initial_credits = 0;
+    fetch.credit_delay = 1000000;
+    bring_up();
+    phase("doorbell laps, configuration");
+    way_used = '{default: 1'b0};
+    add_function(STALE_QUEUE / 4, 0, 1'b0, 12'h0);
+    wait_config();
+
+    foreach (LAP_NUMBERS[i]) begin
+      if (i < LAP_DISABLED_COUNT) begin
+        phase($sformatf("doorbell %0d taken while disabled", LAP_NUMBERS[i]));
+        lap_while_disabled(LAP_NUMBERS[i]);
+      end else begin
+        phase($sformatf("doorbell %0d taken before a disable, FIFO held", LAP_NUMBERS[i]));
+        lap_before_disable(LAP_NUMBERS[i]);
+      end
+    end
+    check_counters();
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // One busy queue beside light queues that turn their lines together
   localparam int WARM_UP_FRAMES = 4000;
   localparam int MEASURED_FRAMES = 5000;
@@ -2771,20 +2928,27 @@ module kingklip_rxq_tb;
       note($sformatf("one burst of discards at cycle %0d", starts[0]));
   endtask
 
-  task automatic run_busy_light();
+  // Run one pattern at one phase from a core reset
+  // Queue 4 takes all but one frame of every group, and the light queues take the last frame of
+  // the groups in turn, so each light queue gets a frame every 128 cycles.
+  task automatic busy_light_phase(input int light_count, input int offset, output int total);
     int busy [$];
     int light [$];
     int order [$];
-    int total;
+    int group;
 
     // Grant every credit link far ahead of its use
     fetch.initial_credits = 100;
+    fetch.credit_delay = 2;
     dma.command_initial_credits = 100;
     dma.wb_initial_credits = 100;
+    watchdog_limit = cycle + WATCHDOG_CYCLES;
+    way_used = '{default: 1'b0};
     bring_up();
 
     // Leave DEMAND_WINDOW at its reset value
-    phase("configuration");
+    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, configuration", light_count,
+                    offset));
     fetch.round_trip = workload_round_trip;
     fetch.jitter = 0;
     fetch.reorder = 1'b0;
@@ -2792,7 +2956,7 @@ module kingklip_rxq_tb;
     acks.jitter = 30;
     add_function(1, 0, 1'b0, 12'h0);
     busy.push_back(4);
-    for (int function_number = 2; function_number <= 17; function_number++) begin
+    for (int function_number = 2; function_number < 2 + light_count; function_number++) begin
       add_function(function_number, 0, function_number % 2 == 1, 12'(function_number * 13));
       light.push_back(function_number * 4);
     end
@@ -2801,22 +2965,27 @@ module kingklip_rxq_tb;
     note($sformatf("queue 4 and %0d light queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d",
                    light.size(), workload_round_trip, HOLD_BUDGET));
     wait_doorbells();
-    run_cycles(workload_round_trip + 100);
+    run_cycles(workload_round_trip + 100 + offset);
 
-    // Give queue 4 three frames in every four and each light queue one in 64
+    // Build the frame order of 64
+    group = 64 / light_count;
     foreach (light[i]) begin
-      repeat (3)
+      repeat (group - 1)
         order.push_back(4);
       order.push_back(light[i]);
     end
 
-    phase("warm-up");
+    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, warm-up", light_count, offset));
+    measured_discards = '{default: 0};
+    measured_reasons = '{default: 0};
+    discard_cycles.delete();
     measure_from = command_number + WARM_UP_FRAMES;
     measure_to = measure_from + MEASURED_FRAMES;
     start_traffic(order, 1000);
     wait_commands(measure_from);
 
-    phase("measured frames");
+    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, measured frames", light_count,
+                    offset));
     wait_commands(measure_to);
     meta.traffic = 1'b0;
     quiesce();
@@ -2830,8 +2999,43 @@ module kingklip_rxq_tb;
                    measured_reasons[1], measured_reasons[2], measured_reasons[3], measured_reasons[4]));
     note_bursts();
     if (total != 0)
-      fail($sformatf("%0d discards among the %0d measured frames", total, MEASURED_FRAMES));
+      fail($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later: %0d discards among the %0d measured frames",
+                     light_count, offset, total, MEASURED_FRAMES));
     check_counters();
+
+    // Stop the host rings before the next core reset
+    dma.stop_all_rings();
+    settle_run();
+  endtask
+
+  // Sweep the phase of the traffic against the demand window
+  // Each phase starts the traffic a further twentieth of a window after the setup. The default
+  // slot count runs one phase of the first pattern only, to keep the sign-off runs short.
+  task automatic run_busy_light();
+    int patterns [2] = '{16, 8};
+    int phase_counts [2];
+    int step;
+    int total;
+    string results;
+
+    phase_counts[0] = (FETCH_SLOTS == rxq_pkg::FETCH_SLOTS_DEFAULT) ? 1 : 10;
+    phase_counts[1] = (FETCH_SLOTS == rxq_pkg::FETCH_SLOTS_DEFAULT) ? 0 : 10;
+    if ($value$plusargs("busy_phases=%d", phase_counts[0]))
+      phase_counts[1] = phase_counts[0];
+    step = 2 * ((HOLD_BUDGET + 8) / 40);
+
+    foreach (patterns[p]) begin
+      if (phase_counts[p] == 0)
+        note($sformatf("queue 4 beside %0d light queues skipped at %0d fetch slots", patterns[p], FETCH_SLOTS));
+      results = "";
+      for (int i = 0; i < phase_counts[p]; i++) begin
+        busy_light_phase(patterns[p], i * step, total);
+        results = {results, $sformatf(" %0d", total)};
+      end
+      if (phase_counts[p] > 0)
+        note($sformatf("queue 4 beside %0d light queues, measured discards by phase, %0d cycles apart:%s",
+                       patterns[p], step, results));
+    end
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -2863,8 +3067,18 @@ module kingklip_rxq_tb;
     if ($value$plusargs("round_trip_percent=%d", round_trip_percent))
       workload_round_trip = SUPPORTED_ROUND_TRIP * round_trip_percent / 100;
     void'($value$plusargs("demand_margin=%d", demand_margin));
+    void'($value$plusargs("doorbell_wait_extra=%d", doorbell_wait_extra));
     $display("[0] %s: fetch slots %0d, supported fetch round trip %0d cycles, core_clk %0.3f ns",
              test_name, FETCH_SLOTS, SUPPORTED_ROUND_TRIP, core_period);
+    if (doorbell_wait_extra != 0)
+      $display("[0] %s: %0d extra cycles after each doorbell wait", test_name, doorbell_wait_extra);
+`ifndef BENCH_FETCH_SLOTS
+    if (FETCH_SLOTS != rxq_pkg::FETCH_SLOTS_DEFAULT) begin
+      fail($sformatf("the bench is set to %0d fetch slots, but the design keeps its %0d without BENCH_FETCH_SLOTS",
+                     FETCH_SLOTS, rxq_pkg::FETCH_SLOTS_DEFAULT));
+      finish_run();
+    end
+`endif
     case (test_name)
       "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
       "writeback", "config", "queues": ;
@@ -2931,6 +3145,8 @@ module kingklip_rxq_tb;
       run_doorbells();
       settle_run();
       run_stale_doorbells();
+      settle_run();
+      run_doorbell_laps();
       end_run();
     end
   end

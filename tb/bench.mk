@@ -1,0 +1,79 @@
+# Bench at 48 fetch slots
+
+PYTHON ?= python3
+BENCH_VERILATOR ?= verilator
+BENCH_BUILD ?= build/bench48
+BENCH_SLOTS ?= 48
+BENCH_RUNS ?= workload single latency resets backpressure slots doorbells reassign acks writeback config queues
+BENCH_MISSES ?= slots
+BENCH_PARALLEL ?= 2
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 1.176
+
+BENCH_SOURCES = $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join(d["files"] + d["bench"]["files"] + ["macros/" + m + ".v" for m in d["macros"]]))'
+
+# Judge one run as sign-off does
+# Verilator prints its own lines after $$finish, so the verdict is the last line before them.
+define BENCH_JUDGE
+log=$$1; code=$$2; \
+if grep -q "BENCH FAIL" "$$log"; then grep -m1 "BENCH FAIL" "$$log"; exit 1; fi; \
+if grep -qE "%(Error|Fatal)" "$$log"; then grep -m1 -E "%(Error|Fatal)" "$$log"; exit 1; fi; \
+if [ "$$code" != 0 ]; then echo "exit code $$code"; exit 1; fi; \
+last=$$(grep -vE "^(- |FIGURE |SIGNOFF )" "$$log" | grep -v "^[[:space:]]*$$" | tail -n 1); \
+if [ "$$last" != "BENCH PASS" ]; then echo "last line is \"$$last\", not BENCH PASS"; exit 1; fi
+endef
+export BENCH_JUDGE
+
+# Run a listed miss even when BENCH_RUNS leaves it out
+BENCH_ALL_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),$(BENCH_MISSES))
+
+.PHONY: bench-slots48
+
+# Build the bench with the design at BENCH_SLOTS fetch slots, then run every run
+# A listed miss that still ends in BENCH FAIL is reported and leaves the verdict alone. One that
+# passes fails the target, so that the list is cut as soon as the design meets the run.
+bench-slots48:
+	@command -v $(BENCH_VERILATOR) > /dev/null || { echo "bench-slots48: FAIL, $(BENCH_VERILATOR) not found"; exit 1; }
+	@mkdir -p $(BENCH_BUILD)
+	@echo "bench-slots48: building the bench at $(BENCH_SLOTS) fetch slots in $(BENCH_BUILD)"
+	@sources=$$($(BENCH_SOURCES)) || { echo "bench-slots48: FAIL, design.json cannot be read"; exit 1; }; \
+	  $(BENCH_VERILATOR) --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal \
+	    --top-module kingklip_rxq_tb -GFETCH_SLOTS=$(BENCH_SLOTS) +define+BENCH_FETCH_SLOTS \
+	    $$sources scripts/clock_gate_model.v -Mdir $(BENCH_BUILD)/obj > $(BENCH_BUILD)/build.log 2>&1 || \
+	    { tail -n 20 $(BENCH_BUILD)/build.log; echo "bench-slots48: FAIL, the build failed, see $(BENCH_BUILD)/build.log"; exit 1; }
+	@echo "bench-slots48: built, running $(strip $(BENCH_ALL_RUNS)) with $(BENCH_PARALLEL) at a time, listed misses: $(or $(strip $(BENCH_MISSES)),none)"
+	@rm -f $(BENCH_BUILD)/*.result $(BENCH_BUILD)/*.status
+	@printf '%s\n' $(BENCH_ALL_RUNS) | BENCH_MISSES="$(BENCH_MISSES)" xargs -P $(BENCH_PARALLEL) -n 1 sh -c ' \
+	  run=$$1; log=$(BENCH_BUILD)/$$run.log; result=$(BENCH_BUILD)/$$run.result; \
+	  case " $$BENCH_MISSES " in *" $$run "*) listed=1 ;; *) listed=0 ;; esac; \
+	  echo "bench-slots48: $$run started"; \
+	  start=$$(date +%s); \
+	  $(abspath $(BENCH_BUILD))/obj/Vkingklip_rxq_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if why=$$(sh -c "$$BENCH_JUDGE" judge $$log $$code); then \
+	    if [ $$listed = 1 ]; then \
+	      status=fail; echo "bench-slots48: $$run passed in $$seconds s as a listed miss, take it off BENCH_MISSES"; \
+	    else \
+	      status=pass; echo "bench-slots48: $$run passed in $$seconds s"; \
+	    fi; \
+	  elif [ $$listed = 1 ] && grep -q "BENCH FAIL" $$log; then \
+	    status=miss; echo "bench-slots48: $$run in $$seconds s, listed miss, still fails: $$why"; \
+	  else \
+	    status=fail; echo "bench-slots48: $$run FAILED in $$seconds s, $$why"; \
+	  fi > $$result; \
+	  echo $$status > $(BENCH_BUILD)/$$run.status; \
+	  cat $$result' run
+	@passed=0; missed=0; failed=0; \
+	  for run in $(BENCH_ALL_RUNS); do \
+	    case "$$(cat $(BENCH_BUILD)/$$run.status 2> /dev/null)" in \
+	      pass) passed=$$((passed + 1)) ;; \
+	      miss) missed=$$((missed + 1)) ;; \
+	      *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	  done; \
+	  if [ $$failed -ne 0 ]; then \
+	    echo "bench-slots48: FAIL, $$failed of $(words $(BENCH_ALL_RUNS)) runs at $(BENCH_SLOTS) fetch slots failed or left the list of misses, $$passed passed, $$missed listed misses still fail"; exit 1; \
+	  fi; \
+	  echo "bench-slots48: PASS, $$passed of $(words $(BENCH_ALL_RUNS)) runs at $(BENCH_SLOTS) fetch slots passed, $$missed listed misses still fail"
