@@ -115,6 +115,7 @@ module rxq_desc_cache
   localparam int DEMAND_LIMIT = 4 * LINE_LIMIT + 4;
   localparam int DEMAND_WIDTH = $clog2(DEMAND_LIMIT + 1);
   localparam int REQUEST_WAIT = 8;
+  localparam int AHEAD_WIDTH = $clog2(SLOTS + 1);
 
   // Let a short queue go first only while its lines ahead fill less than
   // half the prefetch slots plus four. At the default window a busy queue
@@ -124,6 +125,7 @@ module rxq_desc_cache
 
   // Per-queue state
   logic [QUEUES-1:0]      queue_enabled;
+  logic [QUEUES-1:0][AHEAD_WIDTH-1:0] ahead_count;
   logic [QUEUES-1:0]      queue_draining;
   logic [QUEUES-1:0][1:0] read_position;
   logic [QUEUES-1:0][DEMAND_WIDTH-1:0] demand_count;
@@ -567,19 +569,28 @@ module rxq_desc_cache
     for (int q = 0; q < QUEUES; q++) begin
       logic       up;
       logic       down;
-      logic [5:0] ahead_up;
-      logic [5:0] ahead_down;
+      logic [AHEAD_WIDTH-1:0] ahead_up;
+      logic [AHEAD_WIDTH-1:0] ahead_down;
       up = allocate && operation_hit[q];
       down = (fill_valid && fill_hit[q]) || (reclaim_pending && reclaim_hit[q]);
-      ahead_up = lines_ahead[q] + 6'd1;
-      ahead_down = lines_ahead[q] - 6'd1;
+      ahead_up = ahead_count[q] + 1'b1;
+      ahead_down = ahead_count[q] - 1'b1;
       if (rst || ((enable_queue || disable_queue) && stage_hit[q])) begin
-        lines_ahead[q] <= '0;
+        ahead_count[q] <= '0;
       end else if (up && !down) begin
-        lines_ahead[q] <= ahead_up;
+        ahead_count[q] <= ahead_up;
       end else if (down && !up) begin
-        lines_ahead[q] <= ahead_down;
+        ahead_count[q] <= ahead_down;
       end
+    end
+  end
+
+  // Widen the counts for the ports
+  // Each line ahead holds a slot, so the count never exceeds SLOTS and is
+  // kept only as wide as that needs.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      lines_ahead[q] = 6'(ahead_count[q]);
     end
   end
 
