@@ -484,6 +484,12 @@ model, and each run used ``+period_ns=1.176``. The 16-slot build overrides
 no parameter, as sign-off requires. Runs went three side by side on a
 machine shared with a layout run. Sign-off itself was not run.
 
+The RTL handed over is that of commit 3ac1294, which keeps each queue's
+count of lines ahead only as wide as the slot count needs. At 16 slots its
+twelve runs print the same lines as those of 2d94cd2, apart from
+Verilator's closing lines, and at 48 slots the count keeps its width, so
+the figures of this section hold for it.
+
 The table gives one run of each test at 16 slots with no further argument.
 The twelve runs simulate about 214,000 core cycles. Their wall times add up
 to 19.0 s, and all twelve took 9.1 s with three side by side, within the
