@@ -188,6 +188,24 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 6 iterations; no congestion warning in the incremental routes)
      - 0 (router, after nine iterations)
      - utilization 58.1% of the 476.28 x 119.07 um core (final)
+   * - `slot_share`_ (2d94cd2)
+     - global route, stopped; RTL of 2d94cd2 (fence lap, short-queue bound, slot lookup from the port tag), flow of 2023a8a
+     - 16
+     - -39.4 (placed, 51 endpoints); +10.3 (clock tree); -125.3 (global route before repair)
+     - -0.63 (placed); 0.0 (clock tree)
+     - -14.0 (placed); +4.0 (clock tree)
+     -
+     -
+     - utilization 58.0% after the clock tree
+   * - `slot_share`_ (3ac1294)
+     - detailed route, ECO (129 Vt swaps, slew round of 3 swaps), fill, GDS, views, own checks, whole sign-off; RTL of 3ac1294 (5-bit lines-ahead counts)
+     - 16
+     - -59.5 (placed, 41 endpoints); +8.1 (clock tree); +2.1 (global route); -45.6 (routed, 22 endpoints); +1.8 (after the ECO)
+     - -0.89 (placed); 0.0 (global route); -0.37 (routed); 0.0 (after the ECO)
+     - -11.7 (placed); +3.1 (clock tree); +9.2 (global route); -1.7 (routed and after the ECO)
+     - 0 (first route, after 2 iterations; no congestion warning in the incremental routes)
+     - 0 (router, after ten iterations)
+     - utilization 57.98% of the 476.28 x 119.07 um core (final)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -207,6 +225,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _margin_route: margin_route.rst
 .. _fixed_outline: fixed_outline.rst
 .. _doorbell_fence: doorbell_fence.rst
+.. _slot_share: slot_share.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

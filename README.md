@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![routed layout](runs/doorbell_fence.png)
+![routed layout](runs/slot_share.png)
 
 ## Targets and results
 
@@ -19,62 +19,55 @@ the specification's uncertainty. The SRAM macros have one typical Liberty
 view and none at SS or FF, so every corner times them from that view with
 their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
-The routed figures come from the current RTL (f5ded4e: the doorbell fence
-and the short-queue and slot rules) laid out by the flow of 2023a8a from an
-empty build folder ([doorbell fence](runs/doorbell_fence.rst)), and the
-whole sign-off run on that database (`signoff run signoff/kingklip_rxq.toml
--D flow_build=build/flow -j 10 --record`, from the work tree at 8081181),
-which wrote `runs/signoff.csv`. Rows that name an earlier run give its
-figures. The design is not signed off.
+The routed figures come from the current RTL (3ac1294) laid out by the flow
+of 2023a8a with the report fix of c74bfb4 ([slot share](runs/slot_share.rst)),
+and from the flow's reports and own checks on it. At this commit the whole
+sign-off run on that database has not ended, so no row gives a sign-off
+figure of 3ac1294 yet. Rows that name an earlier run give its figures. The
+design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip, on the RTL and on both netlists of the routed database (gatesim passes `workload`) | bench `+test=workload` and gatesim in the whole sign-off run, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; the gate-level runs of this database are part of the sign-off run | bench `+test=workload`, [slot share](runs/slot_share.rst), 3ac1294 |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 130,808 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, f5ded4e |
-| supported host fetch round trip | 64 cycles stated at 16 slots (`8 * (16 - 4) - 32`), at which `workload` loses 1 frame at 8 of the 16 traffic phases, a listed miss; workloads at 57. A busy queue beside 16 queues whose line turns fall together loses none at round trips of 32 to 64 cycles (the second part of `single`; 373 of 5,000 lost before f5ded4e). 32 queues that turn a line together (`slots`) lose 29 frames, a listed miss that the short-queue rule does not clear | Verification document, Round trip and phase sweep, and Phase sweep of the demand hold (on earlier RTL); `+round_trip_percent` runs on f5ded4e, [doorbell fence](runs/doorbell_fence.rst) |
-| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451); signoff's goal on `die_area_um2` passes. Utilization 58.1% at the end of the flow, 0.1 point past the floorplan check's 6-point band (`signoff/pending`) | [doorbell fence](runs/doorbell_fence.rst), f5ded4e; sign-off goals |
-| core_clk 850 MHz | missed, as an estimate: -33.3 ps at SS on 16 endpoints (`response_tag` to `slot_fill_request`) after the ECO's 97 Vt swaps; -58.0 ps as routed, +8.8 ps at the end of global route. signoff's slack check: setup at SS fails with the same figure (`signoff/pending`), setup at TT (+225.6 ps) and FF (+322.7 ps) and both modes' other items pass | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| hold at the fast corner | estimated +5.1 ps at FF in signoff's slack check (both modes; +17.7 ps at SS) | whole sign-off run, f5ded4e |
-| pcie_clk 500 MHz | estimated +801.2 ps routed | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| global route without overflow | met: the first route ends with no overflow after 6 of 30 extra iterations, and the incremental routes after the repair rounds raise no congestion warning (GRT-0115) | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| clean DRC and LVS | the detailed router ends with no violation after nine iterations and `check_antennas` finds none; signoff's drc passes on the 128 of 637 windows that its deck ran on, and lvs finds no open or short | [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length; the rails keep one via stack in 3 straps of their supply | `check-grid-share` on the final database, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,405 to 1,406 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (21,159 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| SLVT at most 25% of instances | 7.7% of 154,466 logic cells (11,867) | `check-slvt-share`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passes: 36.3 ps worst, every clock item in both modes; port register skew within budget | whole sign-off run, f5ded4e |
-| skew and insertion delay (own report) | core_clk 286.1 to 434.9 ps at the registers (148.8 ps spread), macros 303.2 to 368.0 ps; pcie_clk 60.3 to 76.0 ps | `check-clock-tree`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
-| static IR drop at most 3% per rail, power | IR 2.63% on VDD (18.4 mV), 1.40% on VSS; estimated power 88.1 mW at the workload (macros 46.6, clock 10.4, leakage 1.8 mW); no pin over the slew or capacitance limit at any corner | sign-off ir, power and electrical checks, f5ded4e |
-| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, [doorbell fence](runs/doorbell_fence.rst), f5ded4e |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,984 logic cells at 16 after synthesis of 3ac1294 (synthesis report) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; synthesis of 3ac1294 |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met at the workloads' 57 cycles at all 16 traffic phases, and by a busy queue beside 16 slow queues at 57 cycles (16 slots) and 288 cycles (48 slots). Listed misses: `slots` (32 queues that turn a line together) loses 26 to 34 frames at every phase; at the supported round trip `workload` loses 1 frame at 2 of 16 phases and the busy queue 1 to 8 at 10 of 16 phases (16 slots) and 110 to 241 at every phase (48 slots, 320 cycles); at 32 slots and 172 cycles the busy queue loses up to 13 at 9 of 10 phases; `queues` loses 1 or 2 frames at 10 of 16 phases | Interface, Rates; Verification, Frames lost, on 2d94cd2, whose bench output 3ac1294 repeats line for line |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.98% at the end of the flow: the floorplan check passes, 0.02 point inside its 6-point band | `check_floorplan` on the final database, [slot share](runs/slot_share.rst), 3ac1294 |
+| core_clk 850 MHz | estimated +1.8 ps at SS after the ECO's 129 Vt swaps (flow's final report); -45.6 ps as routed on 22 endpoints, +2.1 ps at the end of global route | [slot share](runs/slot_share.rst), 3ac1294 |
+| hold at the fast corner | missed, as an estimate: -1.7 ps at FF at the data input `wd_in[39]` of a descriptor macro (flow's final report; `signoff/pending`) | same |
+| pcie_clk 500 MHz | estimated +799.3 ps routed | [slot share](runs/slot_share.rst), 3ac1294 |
+| global route without overflow | met: the first route ends with no overflow after 2 of 30 extra iterations, and the incremental routes raise no congestion warning (GRT-0115) | [slot share](runs/slot_share.rst), 3ac1294 |
+| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; signoff's drc and lvs not yet run on this database | same |
+| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database, 3ac1294 |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 to 1,390 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,916 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, 3ac1294 |
+| SLVT at most 25% of instances | 7.4% of 154,000 logic cells (11,402) | `check-slvt-share`, 3ac1294 |
+| clock slew at most 60 ps at TT (signoff's clocks check) | not yet judged on this database; 36.3 ps worst on the layout of f5ded4e | whole sign-off run, 3ac1294 |
+| skew and insertion delay (own report) | core_clk 282.8 to 410.1 ps at the registers (127.3 ps spread), macros 301.9 to 372.9 ps; pcie_clk 60.5 to 75.5 ps | `check-clock-tree`, 3ac1294 |
+| static IR drop at most 3% per rail, power, slew and capacitance | not yet judged on this database. Slew misses as an estimate: 5 pins over the 320 ps limit at SS after extraction, worst 434.6 ps (flow's ECO report; `signoff/pending`) | sign-off ir, power and electrical checks, 3ac1294 |
+| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, 3ac1294 |
 
 ## Status
 
-The design is not signed off. The current RTL (f5ded4e) mends two faults
-found at the ports: a doorbell taken before a disable, or while its queue was
-disabled, moved the tail of the ring enabled after it, and a busy queue
-beside 16 queues whose line turns fall together lost frames at the supported
-round trip. Both cases are bench runs (parts of `doorbells` and `single`)
-that failed on 4669eaa and pass on f5ded4e. The flow of 2023a8a laid it out
-from an empty build folder ([doorbell fence](runs/doorbell_fence.rst)):
-global route ends with no overflow, the detailed route is clean after nine
-iterations, and the ECO's 97 Vt swaps bring setup from -58.0 ps as routed to
-an estimated -33.3 ps at SS on 16 endpoints (`response_tag` to
-`slot_fill_request`), with hold an estimated +5.1 ps at FF. The utilization
-of the fixed outline is 58.1%, 0.1 point over the floorplan check's bound.
+The design is not signed off. The current RTL (3ac1294) mends the
+doorbell fence, which was 64 low whenever the held doorbells straddled a
+multiple of 64, and the short-queue rule, under which a busy queue at 48
+slots took every slot that freed while slow queues ran dry. It also moves
+the slot lookup of a fetch response to the port's tag, which removes the
+path that failed setup on f5ded4e, and narrows the per-queue lines-ahead
+counts, which brings the utilization back inside the floorplan check.
+The bench cases for both faults (parts of `doorbells` and `single`, and
+`make bench-slots48`) fail on ce84d29 and pass on this RTL.
 
-The whole sign-off run on that database ended `SIGNOFF FAIL`. 21 checks
-pass: lock, size, design, structure, equiv, crossings, grid, lvs, drc,
-placement, rtl, power, macros, parasitics, corners, ir, exceptions, clocks,
-constrained, sdc and routing. slack failed on setup at SS (-33.3 ps),
-which now has a pending row. electrical and goals failed only because
-their pending rows (slew, `die_area_um2`) had nothing left to hold, so
-those rows are removed: no pin is over the slew limit at any corner, and
-the outline goal passes. The run was not repeated with the changed rows.
-bench, gatesim, coverage and mutants stand open on the `slots` rows. The
-goals on frame interval (2.0) and command latency (8) are met.
-
-The ECO stage chooses its swaps on each routed database, so no ECO script
-or patch of an earlier layout is kept.
+The flow of 2023a8a laid 3ac1294 out ([slot share](runs/slot_share.rst)):
+global route ends with no overflow, the detailed route is clean after ten
+iterations, the ECO's 129 Vt swaps bring setup from -45.6 ps as routed to
+an estimated +1.8 ps at SS, and the utilization is 57.98%, so the
+floorplan check passes. Two misses remain that the ECO stage cannot mend,
+since it only swaps cells in place: hold at FF (-1.7 ps, estimated, at a
+descriptor macro's data input) and slew on 5 pins at SS (worst 434.6 ps
+against 320 ps). Both need a routed ECO that inserts buffers and stand in
+`signoff/pending`. The whole sign-off run on this database had not ended
+at this commit.
 
 Closed:
 
@@ -85,60 +78,53 @@ Closed:
   Yosys `read_slang`. RTL freeze: the RTL of commit 5367451; a later RTL
   change needs a reason from a report, a review or a failing test. The
   demand hold (merge 4d5b301, for the failing run `workload`), the
-  pipelined reclaim check (73731e6, for a placed path of -126.3 ps), and
-  the doorbell fence with the slot and short-queue rules (f5ded4e, for the
-  two failing cases above) are such changes.
+  pipelined reclaim check (73731e6, for a placed path of -126.3 ps), the
+  doorbell fence with the slot and short-queue rules (f5ded4e), their
+  repair (2d94cd2, for the failing cases above and the setup miss) and the
+  narrower lines-ahead counts (3ac1294, for the floorplan check) are such
+  changes.
 - Doorbells never act on a ring enabled after they were taken, given the
-  one-cycle bound of the Interface document (Doorbells), and a busy queue
-  beside queues whose line turns fall together keeps the sustained rate at
-  round trips of 32 to 64 cycles.
+  one-cycle bound of the Interface document (Doorbells), at every lap of
+  the doorbell count.
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
-  databases.
-- The flow from RTL to GDS and the hand-off views (`make views`), rebuilt
-  from an empty build folder in about 2.8 hours of stage time at twelve
-  threads on f5ded4e: no overflow, no routing violation, no antenna
-  violation.
-- Every own check passes on the final database of f5ded4e with its failing
+  databases, and on the final database of 3ac1294.
+- Setup at SS on the final database of 3ac1294, as estimated by the flow.
+- The flow from RTL to GDS and the hand-off views (`make views`): no
+  overflow, no routing violation, no antenna violation.
+- Every own check passes on the final database of 3ac1294 with its failing
   case failing (`make -k own-checks own-checks-fails`).
-- CI (`.ci/run`, empty HOME) passed all 12 steps on fresh clones of
-  8081181 (`NUM_CORES=3`, 50 minutes) and 27c768c (`NUM_CORES=6`, 47
-  minutes), as it did on 2023a8a and 35b6fb7. Later commits change this
-  file only.
+- CI (`.ci/run`, empty HOME) passed all 13 steps on fresh clones of
+  313c72c (`NUM_CORES=6`) and 3ac1294 (`NUM_CORES=3`), beside layout runs.
+  Later commits change documents, run records and `signoff/pending` only.
 
 Open:
 
-- Setup at SS misses by an estimated 33.3 ps on 16 endpoints after the ECO
-  (`signoff/pending`, slack). The path reads the returned line's queue
-  through the 256:1 select of the per-queue empty flags; the per-queue logic
-  that f5ded4e adds spreads the descriptor control. A trial that looks the
-  queue up from the port's tag before the response register gave the same
-  bench output and removed the group at placement; after the clock tree it
-  stood at -6.6 ps on the new port path, against +6.3 ps for f5ded4e, and it
-  is not in the tree (Doorbell fence, Timing). The failing-group report of
-  the flow now takes a path that starts or ends at a port (`flow/reports.tcl`,
-  after the flow that built this database).
-- The floorplan check fails on the final database: utilization 58.1%
-  against 52% within 6 points (`signoff/pending`, check-floorplan).
+- Hold at FF (-1.7 ps) and slew at SS (5 pins) on the final database, as
+  estimated by the flow (`signoff/pending`). A routed ECO that inserts
+  buffers is not in the flow yet.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
-  within one frame interval lose 29 frames, since 12 prefetch slots cannot
-  fetch their lines in time and none of the queues is short; the gate-level
-  runs of both netlists lose the same 29. Closing it needs a cache that
-  holds a second line for each queue, or more prefetch slots. The
-  16-queue `workload` at 64 cycles loses 1 frame at 8 of 16 traffic phases
-  in the sweep on earlier RTL, and the short-queue rule leaves it as it was
-  at the bench's phase.
+  within one frame interval lose 26 frames, since 12 prefetch slots cannot
+  fetch their lines in time and none of the queues is short; it fails at
+  every traffic phase, and at 48 slots too (8 frames, the listed miss of
+  `make bench-slots48`). Closing it needs a cache that holds a second line
+  for each queue, or more prefetch slots.
+- The sustained rate at the supported round trip (Interface, Rates): at 16
+  slots and 64 cycles `workload` loses 1 frame at 2 of 16 traffic phases
+  and a busy queue beside 16 slow queues 1 to 8 frames at 10 of 16; at 48
+  slots and 320 cycles that busy queue loses 110 to 241 frames a phase; at
+  32 slots and 172 cycles up to 13 at 9 of 10 phases; and `queues` loses 1
+  or 2 frames at 10 of 16 phases at its own round trip. At these round
+  trips the busy queue's demand and the slow queues' staged lines need
+  about as many lines in flight as the prefetch slots hold, and no rule
+  for short queues that was tried holds both 288 and 320 cycles at 48
+  slots ([slot share](runs/slot_share.rst), Short-queue rule). These are
+  listed misses.
 - Because `slots` fails, signoff cannot judge coverage and mutants. CI
   runs both (`signoff-coverage`, `signoff-mutants`), and both report open
-  on their pending rows until `slots` passes. On a copy in which the three
-  failing zero-discard checks only print, the bench caught 29 of 30 and 19
-  of 20 mutants and covered 99.8% of lines and 99.6% of branches
-  (`doc/verification.rst`, Mutants); that copy predates the demand hold and
-  f5ded4e.
-- signoff's DRC deck ran on 128 of the die's 637 windows (its own sample);
-  the other windows were not checked in this pass.
-- The phase sweeps of the Verification document were run on RTL before
-  f5ded4e and have not been repeated.
+  on their pending rows until `slots` passes. The mutant and coverage
+  figures of the Verification document come from a copy of an earlier RTL
+  in which the failing zero-discard checks only print, and were not rerun.
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
@@ -152,7 +138,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the reset check and its failing case, the stack check and its failing case, the flow through global placement with its checks and their failing cases, the floorplan check and its failing case, and early sign-off on the placed database |
+| `make ci` | the test command: lock, design and bench checks, the bench at 48 fetch slots, the reset check and its failing case, the stack check and its failing case, the flow through global placement with its checks and their failing cases, the floorplan check and its failing case, and early sign-off on the placed database |
 | `make platform` | derives the seven-metal platform into `build/platform/asap7_7m` |
 | `make synth` | synthesis through ORFS on the derived platform |
 | `make place` | floorplan, taps, power grid, scan swap, global placement, scan stitch and detailed placement |
@@ -162,6 +148,7 @@ protocol models.
 | `make own-checks` | the own checks alone, on `$(FLOW_BUILD)/final.*` |
 | `make model` | the two Murphi models (outside CI, about nine minutes) |
 | `make signoff-bench` | `signoff run signoff/kingklip_rxq.toml --only lock,design,bench` |
+| `make bench-slots48` | the twelve bench runs with the design at 48 fetch slots; `slots` is a listed miss there (`BENCH_MISSES`) |
 | `make signoff-mutants`, `make signoff-coverage` | the mutant and coverage checks, which need every bench run to pass |
 
 Make `build/` a link to a folder that you keep, because a stage reruns only
