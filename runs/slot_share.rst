@@ -111,8 +111,14 @@ cells in place:
   corner. The slew round swapped three drivers to SLVT, which lowered the
   worst slews by 9 to 40 ps.
 
-Both need an ECO that inserts buffers and reroutes the touched nets, which
-the flow does not have yet. They stand in ``signoff/pending``.
+The slew pins sit on three nets, each a driver and one or two loads strung
+along a row (``net19273``, BUFx5 to one load 141 um away; ``_130562_``,
+OR3x1 to two loads over 65 um; ``net27596``, BUFx3 to two loads over 107
+um). The repair rounds of global route judged them on estimated wires with a
+30% slew margin and left them, so the routed wires read worse than the
+estimate. Both misses need an ECO that inserts buffers and reroutes the
+touched nets, which the flow does not have yet. They stand in
+``signoff/pending``.
 
 Utilization
 -----------
