@@ -198,13 +198,13 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - utilization 58.0% after the clock tree
    * - `slot_share`_ (3ac1294)
-     - detailed route, ECO (129 Vt swaps, slew round of 3 swaps), fill, GDS, views, own checks, whole sign-off; RTL of 3ac1294 (5-bit lines-ahead counts)
+     - detailed route, ECO (129 Vt swaps, slew round of 3 swaps), fill, GDS, views, own checks, whole sign-off (SIGNOFF OPEN: hold at FF and slew on pending rows); RTL of 3ac1294 (5-bit lines-ahead counts)
      - 16
      - -59.5 (placed, 41 endpoints); +8.1 (clock tree); +2.1 (global route); -45.6 (routed, 22 endpoints); +1.8 (after the ECO)
      - -0.89 (placed); 0.0 (global route); -0.37 (routed); 0.0 (after the ECO)
      - -11.7 (placed); +3.1 (clock tree); +9.2 (global route); -1.7 (routed and after the ECO)
      - 0 (first route, after 2 iterations; no congestion warning in the incremental routes)
-     - 0 (router, after ten iterations)
+     - 0 (router, after ten iterations); signoff drc and lvs clean
      - utilization 57.98% of the 476.28 x 119.07 um core (final)
 
 .. _trial_synthesis: trial_synthesis.rst

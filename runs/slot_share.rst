@@ -26,7 +26,8 @@ faults found at the ports of f5ded4e and the two misses of its layout:
 The first layout (2d94cd2) was stopped in global route once its clock tree
 stage read 58.0% utilization, which the repair rounds of global route
 would have taken past the check's 58.0%. The second (3ac1294) ran to the
-views and the whole sign-off.
+views and the whole sign-off, which ended ``SIGNOFF OPEN`` with every failing
+item on a pending row.
 
 .. image:: slot_share.png
    :width: 100%
@@ -150,6 +151,62 @@ Own checks
 Each failing case failed for its expected reason. The clock tree report
 gives core_clk 282.8 to 410.1 ps at the registers (127.3 ps spread) and
 301.9 to 372.9 ps at the macros, and pcie_clk 60.5 to 75.5 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/kingklip_rxq.toml -D flow_build=... -j 14 --record``
+on the final database, from a clone of 648a097, 100 minutes. A first
+attempt from a clone without the derived platform stopped with ``there is
+no file build/platform/asap7_7m/lef/asap7_tech_1x_201209.lef`` in eleven
+checks; the run below had ``make platform`` done first.
+
+.. code-block:: text
+
+   OPEN  gatesim      22 of 24 items passed, 440 s
+   PASS  drc          3 of 3 items passed, 846 s
+   PASS  lvs          7 of 7 items passed, 1237 s
+   OPEN  electrical   7 of 13 items passed, 2163 s
+           fail slew/func/SS: 5 pins over; worst _159964_/B 0.4346 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 2170 s
+           fail hold/func/FF: -0.001674 ns (at least 0), ... line_buffer[39] ... to
+           u_desc_cache.u_lane1.u_descriptors.u_macro/wd_in[39]; 1 of 42902 endpoints miss
+   PASS  ir           2 of 2 items passed, 5106 s
+   PASS  routing      7 of 7 items passed, 5580 s
+   SIGNOFF OPEN kingklip_rxq (not signed off): 21 passed; open: bench, coverage,
+   mutants, gatesim, slack, electrical
+
+Setup passes at +1.8 ps at SS (``cached_count`` to ``any_pressed``), +227.3
+ps at TT and +327.1 ps at FF. Both netlists pass ``workload`` from all four
+starts. IR drop is 2.63% on VDD and 1.40% on VSS, and power 86.3 mW at the
+workload. The setup, hold and power figures rest on the typical-only SRAM
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - *Doorbell fence* (f5ded4e)
+     - this run (3ac1294)
+   * - setup at SS
+     - -33.3 ps (16 endpoints)
+     - +1.8 ps
+   * - hold at FF
+     - +5.1 ps
+     - -1.7 ps (1 endpoint)
+   * - slew pins over at SS
+     - 0
+     - 5
+   * - utilization, final
+     - 58.1%
+     - 57.98%
+   * - standard cells, final
+     - 162,520
+     - 162,054
+   * - power at the workload
+     - 88.1 mW
+     - 86.3 mW
 
 Short-queue rule
 ----------------

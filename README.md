@@ -21,29 +21,30 @@ their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
 The routed figures come from the current RTL (3ac1294) laid out by the flow
 of 2023a8a with the report fix of c74bfb4 ([slot share](runs/slot_share.rst)),
-and from the flow's reports and own checks on it. At this commit the whole
-sign-off run on that database has not ended, so no row gives a sign-off
-figure of 3ac1294 yet. Rows that name an earlier run give its figures. The
-design is not signed off.
+and from the whole sign-off run on that database (`signoff run
+signoff/kingklip_rxq.toml -D flow_build=... -j 14 --record`, from a clone
+of 648a097, 100 minutes), which wrote `runs/signoff.csv` and ended
+`SIGNOFF OPEN`. Rows that name an earlier run give its figures. The design
+is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; the gate-level runs of this database are part of the sign-off run | bench `+test=workload`, [slot share](runs/slot_share.rst), 3ac1294 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL and on both netlists of the routed database (gatesim passes `workload` from all four starts) | bench `+test=workload`, [slot share](runs/slot_share.rst), 3ac1294 |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,984 logic cells at 16 after synthesis of 3ac1294 (synthesis report) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; synthesis of 3ac1294 |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the current RTL (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells) | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, 3ac1294 |
 | sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met at the workloads' 57 cycles at all 16 traffic phases, and by a busy queue beside 16 slow queues at 57 cycles (16 slots) and 288 cycles (48 slots). Listed misses: `slots` (32 queues that turn a line together) loses 26 to 34 frames at every phase; at the supported round trip `workload` loses 1 frame at 2 of 16 phases and the busy queue 1 to 8 at 10 of 16 phases (16 slots) and 110 to 241 at every phase (48 slots, 320 cycles); at 32 slots and 172 cycles the busy queue loses up to 13 at 9 of 10 phases; `queues` loses 1 or 2 frames at 10 of 16 phases | Interface, Rates; Verification, Frames lost, on 2d94cd2, whose bench output 3ac1294 repeats line for line |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.98% at the end of the flow: the floorplan check passes, 0.02 point inside its 6-point band | `check_floorplan` on the final database, [slot share](runs/slot_share.rst), 3ac1294 |
-| core_clk 850 MHz | estimated +1.8 ps at SS after the ECO's 129 Vt swaps (flow's final report); -45.6 ps as routed on 22 endpoints, +2.1 ps at the end of global route | [slot share](runs/slot_share.rst), 3ac1294 |
-| hold at the fast corner | missed, as an estimate: -1.7 ps at FF at the data input `wd_in[39]` of a descriptor macro (flow's final report; `signoff/pending`) | same |
+| core_clk 850 MHz | met, as an estimate: signoff's slack check reads +1.8 ps at SS (`cached_count` to `any_pressed`), +227.3 ps at TT and +327.1 ps at FF, after the ECO's 129 Vt swaps; -45.6 ps as routed on 22 endpoints, +2.1 ps at the end of global route | [slot share](runs/slot_share.rst), 3ac1294 |
+| hold at the fast corner | missed, as an estimate: -1.7 ps at FF on 1 of 42,902 endpoints, the data input `wd_in[39]` of a descriptor macro, in both modes (`signoff/pending`); +21.7 ps at SS | same |
 | pcie_clk 500 MHz | estimated +799.3 ps routed | [slot share](runs/slot_share.rst), 3ac1294 |
 | global route without overflow | met: the first route ends with no overflow after 2 of 30 extra iterations, and the incremental routes raise no congestion warning (GRT-0115) | [slot share](runs/slot_share.rst), 3ac1294 |
-| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; signoff's drc and lvs not yet run on this database | same |
+| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; signoff's drc (258 rules) and lvs pass | same |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database, 3ac1294 |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 to 1,390 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,916 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, 3ac1294 |
 | SLVT at most 25% of instances | 7.4% of 154,000 logic cells (11,402) | `check-slvt-share`, 3ac1294 |
-| clock slew at most 60 ps at TT (signoff's clocks check) | not yet judged on this database; 36.3 ps worst on the layout of f5ded4e | whole sign-off run, 3ac1294 |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passes: 36.6 ps worst, every clock item in both modes; port register skew within budget | whole sign-off run, 3ac1294 |
 | skew and insertion delay (own report) | core_clk 282.8 to 410.1 ps at the registers (127.3 ps spread), macros 301.9 to 372.9 ps; pcie_clk 60.5 to 75.5 ps | `check-clock-tree`, 3ac1294 |
-| static IR drop at most 3% per rail, power, slew and capacitance | not yet judged on this database. Slew misses as an estimate: 5 pins over the 320 ps limit at SS after extraction, worst 434.6 ps (flow's ECO report; `signoff/pending`) | sign-off ir, power and electrical checks, 3ac1294 |
+| static IR drop at most 3% per rail, power, slew and capacitance | IR 2.63% on VDD (18.4 mV), 1.40% on VSS; estimated power 86.3 mW at the workload; capacitance passes at every corner. Slew misses: 5 pins over the 320 ps limit at SS, worst 434.6 ps, and 1 at TT and FF (`signoff/pending`) | sign-off ir, power and electrical checks, 3ac1294 |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, 3ac1294 |
 
 ## Status
@@ -66,8 +67,15 @@ floorplan check passes. Two misses remain that the ECO stage cannot mend,
 since it only swaps cells in place: hold at FF (-1.7 ps, estimated, at a
 descriptor macro's data input) and slew on 5 pins at SS (worst 434.6 ps
 against 320 ps). Both need a routed ECO that inserts buffers and stand in
-`signoff/pending`. The whole sign-off run on this database had not ended
-at this commit.
+`signoff/pending`.
+
+The whole sign-off run on that database ended `SIGNOFF OPEN`: 21 checks
+pass (size, design, structure, equiv, crossings, drc, rtl, lvs,
+parasitics, corners, grid, placement, constrained, clocks, sdc, power,
+macros, ir, routing, exceptions and goals), and every failing item stands
+on a pending row: slack (hold at FF), electrical (slew), and bench,
+gatesim, coverage and mutants on `slots`. Setup at SS passes at +1.8 ps.
+The goals on frame interval (2.0) and command latency (8) are met.
 
 Closed:
 
@@ -89,7 +97,8 @@ Closed:
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
   databases, and on the final database of 3ac1294.
-- Setup at SS on the final database of 3ac1294, as estimated by the flow.
+- Setup at SS, TT and FF on the final database of 3ac1294 (signoff's slack
+  check, estimates on the typical-only SRAM views), and the floorplan check.
 - The flow from RTL to GDS and the hand-off views (`make views`): no
   overflow, no routing violation, no antenna violation.
 - Every own check passes on the final database of 3ac1294 with its failing
@@ -100,8 +109,8 @@ Closed:
 
 Open:
 
-- Hold at FF (-1.7 ps) and slew at SS (5 pins) on the final database, as
-  estimated by the flow (`signoff/pending`). A routed ECO that inserts
+- Hold at FF (-1.7 ps on one endpoint) and slew (5 pins at SS, 1 at TT
+  and FF) on the final database (`signoff/pending`). A routed ECO that inserts
   buffers is not in the flow yet.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
   within one frame interval lose 26 frames, since 12 prefetch slots cannot
