@@ -117,12 +117,6 @@ module rxq_desc_cache
   localparam int REQUEST_WAIT = 8;
   localparam int AHEAD_WIDTH = $clog2(SLOTS + 1);
 
-  // Let a short queue go first only while its lines ahead fill less than
-  // half the prefetch slots plus four. At the default window a busy queue
-  // asks for more lines than its round trip needs, and with 48 slots one
-  // that went first took every slot that freed while slower queues ran dry.
-  localparam int PRESSED_LINES = LINE_LIMIT / 2 + 4;
-
   // Per-queue state
   logic [QUEUES-1:0]      queue_enabled;
   logic [QUEUES-1:0][AHEAD_WIDTH-1:0] ahead_count;
@@ -317,7 +311,7 @@ module rxq_desc_cache
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
       spare = 10'(demand[q]) - {1'b0, held};
       queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && !spare[9];
-      queue_short[q] = !spare[9] && spare[8:2] != 7'd0 && lines_ahead[q] < 6'(PRESSED_LINES);
+      queue_short[q] = !spare[9] && spare[8:2] != 7'd0;
     end
   end
 
@@ -809,10 +803,10 @@ module rxq_desc_cache
     end
   end
 
-  // Keep four slots for fetches of queues that have nothing
-  // The four are counted among the free slots and the slots of such fetches
+  // Keep one slot for fetches of queues that have nothing
+  // The slot is counted among the free slots and the slots of such fetches
   // still under way, so a prefetch waits only while prefetched lines hold
-  // SLOTS - 4 slots, however many queues have just run dry.
+  // SLOTS - 1 slots, however many queues have just run dry.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_reserve[s] = slot_free[s] || (slot_first[s] && slot_state[s] != SLOT_FREE);
@@ -825,7 +819,7 @@ module rxq_desc_cache
       prefetch_room <= 1'b0;
     end else begin
       free_count <= count_ones(64'(slot_free));
-      prefetch_room <= slot_free != '0 && count_ones(64'(slot_reserve)) > 7'd4;
+      prefetch_room <= slot_free != '0 && count_ones(64'(slot_reserve)) > 7'd1;
     end
     free_slot <= encode_onehot(lowest_bit(64'(slot_free)));
   end
