@@ -38,7 +38,7 @@ argument and described in the Verification document.
      - With four lines ahead, one queue gets 68 Mpps at a 200-cycle round
        trip.
      - high
-     - Lines ahead are limited only by the prefetch share
+     - Lines ahead are limited only by the per-queue bound
        (``FETCH_SLOTS - 4``) and by the queue's demand over one round trip.
        The scheduler favours the queue with the fewest cached descriptors
        plus four for each line ahead.

@@ -548,11 +548,11 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
 - A fetch for a queue that has no line cached, staged or outstanding may take
   any free slot.
 - Any other fetch is a prefetch. A prefetch is issued only while a slot is
-  free and prefetched lines hold fewer than ``FETCH_SLOTS - 4`` slots, only
+  free and prefetched lines hold fewer than ``FETCH_SLOTS - 1`` slots, only
   for a queue that is not idle, only while the queue has fewer than
   ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and only while
   the descriptors that it holds, cached plus four for each line ahead, do not
-  exceed its demand. Four slots are therefore always left to the queues that
+  exceed its demand. One slot is therefore always left to the queues that
   have nothing, and their fetches never hold back a prefetch.
 - The demand of a queue is the number of frames that it received in the last
   complete demand window. The window lasts ``DEMAND_WINDOW`` cycles plus 8,
@@ -583,14 +583,9 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
 
 Functions take free slots in weighted round-robin order by their ``WEIGHT``
 registers. A queue is short when it holds at least four descriptors fewer than
-its demand, so it runs dry within a window unless a line comes, and when its
-lines ahead (outstanding or staged) number fewer than ``(S - 4) / 2 + 4``,
-which is 10 at 16 slots and 26 at 48. While any short queue waits for a fetch,
-the round robin serves only the functions and queues that are short, and the
-others wait. The bound on lines ahead keeps a busy queue from taking every
-slot that frees while slower queues run dry, since at the reset value of
-``DEMAND_WINDOW`` its demand asks for more lines than its round trip needs. A
-queue does not count as waiting while its last fetch is on offer to the ring
+its demand, so it runs dry within a window unless a line comes. While any
+short queue waits for a fetch, the round robin serves only the functions and
+queues that are short, and the others wait. A queue does not count as waiting while its last fetch is on offer to the ring
 manager or during the four cycles after the ring manager takes it, because its
 flags do not show that fetch yet. The fetch output then serves the other
 queues, so a busy queue that is short most of the time cannot leave it idle.
@@ -1003,29 +998,29 @@ A fetch slot is held from its allocation until its line is filled. That is
 the host's fetch round trip, from ``host_fetch_req_valid`` to
 ``host_fetch_rsp_valid``, plus the block's own part of at most 16 cycles
 (allocation to request, and response to fill), plus any time that the line
-waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 4`` can prefetch,
-the sustained rate holds while the mean hold time stays within
-``8 * (S - 4)`` cycles. A queue also waits up to 16 cycles, in 93% of the
-fetches measured, from qualifying for a prefetch to its request. The host
-round trip that the block supports is therefore ``8 * (S - 4) - 32`` cycles,
-or 64 cycles at the default of 16 slots, for queues whose lines leave the
-staged state soon after they arrive. Set ``DEMAND_WINDOW`` to your round
-trip plus 16 cycles. Its reset value, ``8 * (S - 4)``, covers the supported
-round trip.
+waits staged. With ``S = FETCH_SLOTS`` slots, of which ``S - 1`` can hold
+prefetched lines, the sustained rate holds while the mean hold time stays
+within ``8 * (S - 1)`` cycles. A queue also waits up to 16 cycles, in 93% of
+the fetches measured, from qualifying for a prefetch to its request. The host
+round trip that the block supports is ``8 * (S - 4) - 32`` cycles, or 64
+cycles at the default of 16 slots, which leaves 24 cycles of the mean hold
+time for lines that wait staged. Set ``DEMAND_WINDOW`` to your round trip
+plus 16 cycles. The rates hold at that setting, apart from the cases in the
+table below, and a longer window, such as the reset value at a shorter round
+trip, can lose frames. The reset value, ``8 * (S - 4)``, is the setting for
+the supported round trip.
 
 A queue that takes less than a line in a window keeps its prefetched line
-staged until its cached descriptors are used, up to three of its frame
-intervals, and so raises the mean hold time. A queue qualifies for its next
-prefetch when a frame takes a descriptor, so its line is due one frame
-interval or less after the window plus the 8 cycles that the block adds for
-the wait to the request. Traffic that mixes a busy queue with many slow
-queues, or that turns many lines within one frame interval, therefore holds
-the sustained rate only at a shorter round trip than the one above. The
-table gives the frames that the testbench loses on the RTL handed over, with
-``DEMAND_WINDOW`` at its reset value for the busy queue and at the round trip
-plus 16 cycles for the other traffic (the Verification document, Frames lost
-and Slot counts). A busy queue takes three frames in four beside 16 slow
-queues that take one frame in 64 each.
+staged until its cached descriptors are used, and so raises the mean hold
+time. A queue qualifies for its next prefetch when a frame takes a
+descriptor, so its line is due one frame interval or less after the window
+plus the 8 cycles that the block adds for the wait to the request. The table
+gives the frames that the testbench loses on the RTL handed over, at 16
+traffic phases for each case (the Verification document, Frames lost). The
+16 queues take one frame in 16 each. A busy queue takes three frames in four
+beside 16 slow queues that take one frame in 64 each, with ``DEMAND_WINDOW``
+at its reset value. Every other case of the table in the Verification
+document loses no frame.
 
 .. list-table::
    :header-rows: 1
@@ -1035,46 +1030,57 @@ queues that take one frame in 64 each.
      - slots
      - round trip
      - frames lost
-   * - 16 queues at the sustained rate (run ``workload``)
-     - 16
-     - 57
-     - none at any of 16 phases
-   * - the same
+   * - 16 queues, window of the round trip plus 16
      - 16
      - 64
-     - 1 at 2 of 16 phases
-   * - groups of eight queues (run ``queues``)
-     - 16
-     - 40
-     - 1 or 2 at 10 of 16 phases
-   * - busy queue beside 16 slow queues
-     - 16
-     - 57
-     - none at any of 16 phases
-   * - the same
-     - 16
-     - 64
-     - 1 to 8 of the busy queue at 10 of 16 phases
+     - 2 at 1 of 16 phases
    * - the same
      - 32
-     - 172
-     - up to 13, nearly all of the busy queue, at 9 of 10 phases
-   * - the same
-     - 48
-     - 288
-     - none at any of 10 phases
+     - 192
+     - up to 5 at 2 of 16 phases
    * - the same
      - 48
      - 320
-     - 110 to 241 of the busy queue at every phase
+     - up to 2 at 2 of 16 phases
+   * - busy queue beside 16 slow queues
+     - 16
+     - 57
+     - up to 2 at 2 of 16 phases
+   * - the same
+     - 16
+     - 64
+     - up to 5 at 8 of 16 phases
+   * - the same
+     - 32
+     - 160
+     - up to 3 at 10 of 16 phases
+   * - the same
+     - 32
+     - 172
+     - up to 2 at 9 of 16 phases
+   * - the same
+     - 32
+     - 192
+     - up to 9 at 9 of 16 phases
+   * - the same
+     - 48
+     - 288
+     - up to 2 at 9 of 16 phases
+   * - the same
+     - 48
+     - 320
+     - up to 2 at 7 of 16 phases
    * - 32 queues that turn a line within one frame interval (run ``slots``)
      - 16
      - 57
-     - 26 to 34 at every phase
+     - 26 to 31 at every phase
 
-The last case fails because 12 prefetch slots cannot fetch 32 lines within
-one frame interval, and none of those queues is short. At 48 slots and 320
-cycles the busy queue and the slow queues together need more lines in flight
-than the 44 prefetch slots hold, and the rule of `Descriptor cache`_ that
-keeps short-queue priority to half the prefetch slots plus four leaves the
-busy queue behind. These cases are listed misses.
+The last case fails because the prefetch slots cannot fetch 32 lines within
+one frame interval. In the others, two causes were seen in traces. A slow
+queue whose frame count in the window moves between two values keeps the
+lower one as its demand, qualifies one frame late and gets its line after
+its cached descriptors run out. The 16 slow queues take their frames in the
+same round of the traffic, so they qualify within one frame interval of each
+other, and while they take the fetches and the free slots the busy queue
+falls behind by more than the margin that its demand leaves. These cases are
+listed misses.

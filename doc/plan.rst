@@ -286,9 +286,9 @@ the lines return in.
 
 The slot rules, prefetch limits, demand window and reclaim are given in the
 Interface document (Descriptor cache). They keep idle and slow queues from
-holding the slots that busy queues need. Of the ``FETCH_SLOTS`` slots, four are
-kept for queues that have nothing, and one queue alone can use all of the
-others.
+holding the slots that busy queues need. Of the ``FETCH_SLOTS`` slots, one is
+kept for queues that have nothing, and one queue alone can hold up to
+``FETCH_SLOTS - 4`` lines ahead.
 
 Reclaim sweeps the slots one a cycle in three stages. The first stage holds
 the next slot and the queue that it held when the sweep reached it, and
@@ -306,14 +306,13 @@ an estimated 362 ps, and the read and compare in one cycle by an estimated
 The scheduler gives each free slot to a function in weighted round-robin
 order, then to that function's queue with the fewest cached descriptors plus
 four for each line ahead. While any queue that wants a fetch is short, with
-four or more descriptors fewer than its demand and fewer than half the
-prefetch slots plus four in lines ahead, the round robin runs over the short
-queues alone. A queue whose fetch is on offer, or was taken in the last
+four or more descriptors fewer than its demand, the round robin runs over the
+short queues alone. A queue whose fetch is on offer, or was taken in the last
 four cycles, is left out of both sets for that time, because the second stage
 would skip it, and the function chosen for it would leave the output idle.
 Each slot records whether a fetch for an empty queue took
 it, and a prefetch is allowed while a slot is free and the free slots plus
-those held by such fetches number more than four. The scheduler is pipelined
+those held by such fetches number more than one. The scheduler is pipelined
 over two cycles. The pointer read-modify-write checks again that there is
 something to fetch, and cancels the fetch otherwise.
 
@@ -341,7 +340,7 @@ Throughput against the fetch round trip
 
 One frame every two cycles is 425 Mpps, against 298 Mpps for 64-byte frames
 at 200 Gb/s (84 bytes each on the wire). It needs 0.5 descriptors a cycle, one
-line every 8 cycles. With ``P = FETCH_SLOTS - 4`` slots free to prefetch and a
+line every 8 cycles. With ``P = FETCH_SLOTS - 1`` slots free to prefetch and a
 mean slot hold of ``H`` cycles (the round trip plus the time staged), fetches
 supply ``4 * P / H`` descriptors a cycle, so the rate holds while ``H`` stays
 within ``8 * P`` cycles. ``H`` holds the host's round trip, the block's own 16
@@ -350,9 +349,10 @@ out, response register and fill on the way back), the time from a queue
 qualifying for a prefetch to its request, and the time staged. That time to
 the request is under 16 cycles for 93% of the fetches of the ``workload`` run
 (see the margin of the demand rule below), so 16 cycles are set aside for it.
-The host round trip supported by the chosen slot count is therefore
-``8 * (FETCH_SLOTS - 4) - 32`` cycles, and the workloads of the testbench run
-at 90% of it.
+The host round trip supported by the chosen slot count is
+``8 * (FETCH_SLOTS - 4) - 32`` cycles, which leaves 24 cycles of the mean hold
+for lines that wait staged, and the workloads of the testbench run at 90% of
+it.
 
 .. list-table::
    :header-rows: 1
@@ -362,15 +362,15 @@ at 90% of it.
      - supported host round trip (cycles)
      - workload round trip (cycles)
    * - 16 (chosen)
-     - 96
+     - 120
      - 64
      - 57
    * - 32
-     - 224
+     - 248
      - 192
      - 172
    * - 48
-     - 352
+     - 376
      - 320
      - 288
 
@@ -386,7 +386,7 @@ rounding in the count (see the margin of the demand rule below), and
 turn a line together need their fetches within one frame interval, and with
 12 prefetch slots the late ones still miss it.
 
-That budget leaves no time for a line to wait staged, so a queue must fetch
+The 24 cycles left for lines that wait staged are short, so a queue must fetch
 just ahead of its use. A prefetch is therefore allowed only while the
 descriptors that a queue holds do not exceed the frames that it received in
 the last demand window, and the window is set to the slot's hold time. A queue then
