@@ -13,7 +13,7 @@ include tb/bench.mk
 
 .PHONY: all ci signoff-bench signoff-mutants signoff-coverage signoff test picture
 
-CI_STEPS ?= signoff-bench bench-slots48 signoff-coverage signoff-mutants check-reset-x check-reset-x-fails check-stack check-stack-fails \
+CI_STEPS ?= signoff-bench bench-slots48 bench-slots32 bench-rates16 signoff-coverage signoff-mutants check-reset-x check-reset-x-fails check-stack check-stack-fails \
   ci-flow ci-flow-fails check-floorplan check-floorplan-fails signoff-early
 
 all: place

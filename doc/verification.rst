@@ -92,16 +92,28 @@ failure or sweep a setting.
    * - ``+doorbell_wait_extra=N``
      - waits ``64 + N`` cycles instead of 64 after the doorbell backlog
        drains, default 0
-   * - ``+busy_phases=N``
-     - runs both patterns of the busy queue beside light queues (run
-       ``single``) at ``N`` traffic phases, whatever the slot count
+   * - ``+rate_sweep=full``
+     - runs every rate case of ``single`` at all 16 phases (see Rate
+       cases). ``+rate_sweep=light`` runs only the light phases. The light
+       sweep is the default at 16 slots and the full sweep at any other
+       slot count.
+   * - ``+rate_case=N``
+     - runs rate case ``N`` alone, in either sweep. A case without light
+       phases leaves nothing to run in the light sweep, and the run fails.
+   * - ``+rate_phases=N``
+     - runs ``N`` of the 16 phases of each rate case, spread evenly over the
+       window, in either sweep
+   * - ``+rate_phase=P``
+     - runs phase ``P`` alone of each rate case, in either sweep
 
 The block counts its demand windows on a free-running counter, so a run's
 outcome can depend on where its traffic falls against that counter.
 ``+doorbell_wait_extra`` moves the traffic that follows each doorbell wait by
 ``N`` cycles and leaves everything else alone. The phase sweeps below use
-``N`` from 0 to 15. Seeds give no such spread, because the bench draws its
-jitter from a fixed xorshift sequence and every run repeats exactly.
+``N`` from 0 to 15. The rate cases of ``single`` set their phase against the
+counter themselves and add ``N`` to it. Seeds give no such spread, because
+the bench draws its jitter from a fixed xorshift sequence and every run
+repeats exactly.
 
 The sign-off command runs every test in turn::
 
@@ -117,11 +129,45 @@ The Interface document accepts 16 to 48 fetch slots, and you can run the bench
 at another slot count. The sign-off build must leave the design's parameters
 alone, so the bench hands its ``FETCH_SLOTS`` to the design only when the
 macro ``BENCH_FETCH_SLOTS`` is defined. Without it a bench set to another
-count than the default stops at once with ``BENCH FAIL``. The make target
-``bench-slots48`` builds the bench with ``-GFETCH_SLOTS=48`` and the macro and
-runs every run in ``BENCH_RUNS``::
+count than the default stops at once with ``BENCH FAIL``.
+
+Three make targets run what sign-off leaves out. Each builds the bench in its
+own folder, runs its runs with ``+rate_sweep=full`` and judges each run as
+sign-off does::
 
    make bench-slots48 BENCH_BUILD=build/bench48
+   make bench-slots32
+   make bench-rates16
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 16 20
+
+   * - target
+     - slots
+     - runs
+     - listed misses
+     - default folder
+   * - ``bench-slots48``
+     - 48
+     - all twelve
+     - ``slots`` and ``single``
+     - ``build/bench48``
+   * - ``bench-slots32``
+     - 32
+     - ``single``
+     - ``single``
+     - ``build/bench32``
+   * - ``bench-rates16``
+     - 16, the design's own parameters
+     - ``single``
+     - ``single``
+     - ``build/bench16``
+
+``bench-slots48`` and ``bench-slots32`` build with ``-GFETCH_SLOTS`` and the
+macro. ``bench-rates16`` builds as sign-off does and differs from it only in
+running the full rate sweep. ``make ci`` runs all three after
+``signoff-bench``.
 
 A run that is known to lose frames at that slot count stays in as a listed
 miss in ``BENCH_MISSES``. It is run even when ``BENCH_RUNS`` leaves it out. A
@@ -131,6 +177,12 @@ listed miss that passes fails the target with a line that asks you to take
 it off the list, so the list stays true. Any other run fails the target
 unless its last line is ``BENCH PASS``, and so does a listed miss that
 crashes without a ``BENCH FAIL`` line.
+
+The table gives the settings as ``bench-slots48`` uses them. The other two
+targets set ``BENCH_SLOTS``, ``BENCH_RUNS`` and ``BENCH_MISSES`` themselves
+and take their folders from ``BENCH32_BUILD`` and ``BENCH16_BUILD``.
+``bench-rates16`` also empties ``BENCH_PARAMETERS``. A setting that you give
+on the command line overrides a target's own.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +201,14 @@ crashes without a ``BENCH FAIL`` line.
      - all twelve runs
      - runs to run
    * - ``BENCH_MISSES``
-     - ``slots``
+     - ``slots single``
      - listed misses
+   * - ``BENCH_PLUSARGS``
+     - ``+rate_sweep=full``
+     - arguments added to every run
+   * - ``BENCH_PARAMETERS``
+     - ``-GFETCH_SLOTS=$(BENCH_SLOTS) +define+BENCH_FETCH_SLOTS``
+     - parameters of the build, empty for ``bench-rates16``
    * - ``BENCH_PARALLEL``
      - 2
      - runs side by side
@@ -235,11 +293,11 @@ Runs
 The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 32``
 cycles, from the Interface document's Rates section: 64 cycles at 16 slots.
 The workloads run at 90% of it, 57 cycles. Every run except the reclaim sweep
-and the busy queue of ``single`` sets ``DEMAND_WINDOW`` to its own mean round
+and the rate cases of ``single`` sets ``DEMAND_WINDOW`` to its own mean round
 trip plus 16 cycles, as that section asks of the host (73 cycles for the
-workloads). The busy queue keeps the reset value of 96 cycles, which the same
-section says covers the supported round trip. A run that needs zero discards starts
-counting after a warm-up of four 256-cycle periods and twice
+workloads). The rate cases set their own round trip and window (see Rate
+cases). A run that needs zero discards starts counting after a warm-up of
+four 256-cycle periods and twice
 ``8 * (FETCH_SLOTS - 4)`` cycles, plus 48 cycles for each slot above the
 default, because a single queue at 48 slots still ramps up 2,000 cycles after
 its first frame. The traffic shift counts from two demand windows and one round trip
@@ -274,24 +332,10 @@ after it.
        at a time must fetch for them in queue order, while every queue of
        function 33 keeps a line cached.
 
-       Then the busy queue beside light queues. After a reset, queue 4 and
-       one queue in each of 16 other functions run on rings of 1,024, each
-       posted 400 descriptors ahead of its completions, four a doorbell,
-       with ``DEMAND_WINDOW`` at its reset value, the fetch round trip at 90%
-       of the supported one, every credit link granted 100 credits ahead and
-       each command acknowledged 10 to 40 cycles after it. Frames arrive one
-       every two cycles in a fixed order of 64. Queue 4 takes three of every
-       four and the 16 light queues take the fourth in turn, so each light
-       queue gets a frame every 128 cycles. No frame may be discarded among
-       5,000 after a warm-up of 4,000, and the discards are printed by
-       queue. A second pattern gives queue 4 seven frames in eight beside
-       eight light queues. Away from the default slot count, each pattern
-       runs at 10 traffic phases from a core reset, each phase starting its
-       traffic a further twentieth of the demand window after the setup
-       (18 cycles at 48 slots). At the default, only the first pattern runs,
-       at one phase, to keep the sign-off runs short, and the run prints
-       that the second was skipped. ``+round_trip_percent=100`` runs it at the
-       supported round trip.
+       Then the rate cases, each from a core reset at a number of traffic
+       phases (see Rate cases). At 16 slots the run takes the light sweep
+       of five phases, and ``+rate_sweep=full`` runs every case at all 16
+       phases.
      - R1, R3, R4, R12, R15, share rule, queue choice, supported round trip
    * - ``+test=latency``
      - Single frames with nothing else in flight: deliveries, a closed queue,
@@ -421,6 +465,191 @@ after it.
        queue, which must all get descriptors.
      - per-queue state, R2, R6, share rule
 
+Rate cases
+~~~~~~~~~~
+
+The rate cases of ``single`` hold the block to the rates of the Interface
+document's Rates section. Each case drives one of two traffic patterns at
+one fetch round trip and one ``DEMAND_WINDOW``. Frames arrive one every two
+cycles in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - pattern
+     - queues and frame order
+     - warm-up and measured frames
+   * - 16 queues
+     - One queue in each of functions 1 to 16 takes a frame in turn, so each
+       queue gets a frame every 32 cycles.
+     - 1,500 and 3,000
+   * - busy queue
+     - Queue 4 of function 1 takes three frames of every four, and one queue
+       in each of functions 2 to 17 takes the fourth in turn, so each slow
+       queue gets a frame every 128 cycles.
+     - 4,000 and 5,000
+
+Each phase starts from a core reset with the bench's seeds and posting
+cursor set back to their first values and with ``pcie_clk`` at the same
+alignment, so the bench side drives every phase alike. Every ring holds
+1,024 descriptors and is posted 400 ahead of its completions, four a
+doorbell. Every credit link is granted 100 credits ahead, lines return after
+the case's round trip in order and without jitter, and each command is
+acknowledged 10 to 40 cycles after it. Phase ``P`` starts the traffic ``P``
+sixteenths of a window after the core reset, counting windows of
+``DEMAND_WINDOW`` plus 8 cycles as the block does. A case writes
+``DEMAND_WINDOW`` only when its window differs from the reset value,
+``8 * (S - 4)``.
+
+Every slot count runs 16 queues at its supported round trip, with the window
+at the round trip plus 16 and at the reset value, and the busy queue at 90%
+and 100% of that round trip with the reset value. 16 slots add 16 queues at
+90% and the busy queue at 32 and 48 cycles, and 32 slots add the busy queue
+at 160 cycles. The table gives the cases of the three slot counts that the
+make targets run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 16 14 19 14 20
+
+   * - slots
+     - case
+     - pattern
+     - round trip
+     - ``DEMAND_WINDOW``
+     - frames allowed a phase
+     - light phases
+   * - 16
+     - 1
+     - 16 queues
+     - 64
+     - 80
+     - 1
+     - 3
+   * - 16
+     - 2
+     - 16 queues
+     - 64
+     - 96, reset value
+     - 1
+     -
+   * - 16
+     - 3
+     - 16 queues
+     - 57
+     - 96, reset value
+     - 0
+     -
+   * - 16
+     - 4
+     - busy queue
+     - 32
+     - 96, reset value
+     - 0
+     -
+   * - 16
+     - 5
+     - busy queue
+     - 48
+     - 96, reset value
+     - 0
+     -
+   * - 16
+     - 6
+     - busy queue
+     - 57
+     - 96, reset value
+     - 0
+     - 14
+   * - 16
+     - 7
+     - busy queue
+     - 64
+     - 96, reset value
+     - 0
+     - 3, 5 and 12
+   * - 32
+     - 1
+     - 16 queues
+     - 192
+     - 208
+     - 0
+     -
+   * - 32
+     - 2
+     - 16 queues
+     - 192
+     - 224, reset value
+     - 0
+     -
+   * - 32
+     - 3
+     - busy queue
+     - 160
+     - 224, reset value
+     - 0
+     -
+   * - 32
+     - 4
+     - busy queue
+     - 172
+     - 224, reset value
+     - 0
+     -
+   * - 32
+     - 5
+     - busy queue
+     - 192
+     - 224, reset value
+     - 0
+     -
+   * - 48
+     - 1
+     - 16 queues
+     - 320
+     - 336
+     - 0
+     -
+   * - 48
+     - 2
+     - 16 queues
+     - 320
+     - 352, reset value
+     - 0
+     -
+   * - 48
+     - 3
+     - busy queue
+     - 288
+     - 352, reset value
+     - 0
+     -
+   * - 48
+     - 4
+     - busy queue
+     - 320
+     - 352, reset value
+     - 0
+     -
+
+16 queues at the supported round trip of 16 slots may lose one frame a phase,
+the loss that the Interface document lists for that traffic. Every other
+case must lose none. The run prints each phase's loss as it ends and a table
+of every case at the end. A phase that loses more than its case allows fails
+the case, and the run then ends with ``BENCH FAIL`` naming each failing case
+with the most frames that it lost at a phase and its number of failing
+phases.
+
+The full sweep runs every case at all 16 phases and takes about 140 s at 16
+slots, far more than the 40 s that sign-off allows all runs together. The
+light sweep, the default at 16 slots, runs case 1 at phase 3, case 6 at
+phase 14 and case 7 at phases 3, 5 and 12, and the whole run then takes
+about 8 s. These are
+the phases at which those cases lost the most frames on the RTL of commit
+3ac1294. Cases 2 to 5 lost no frame there at any phase and run only in the
+full sweep, which ``bench-rates16`` runs at 16 slots.
+
 Model scenarios
 ---------------
 
@@ -477,24 +706,19 @@ testbench. The table gives the run and phase that drives each one.
 Results on the RTL
 ------------------
 
-The figures below are from the RTL of commit 2d94cd2 with the bench as it
-stands. Each build used ``verilator --binary --timing --timescale 1ns/1ps``
-with the file lists of ``design.json``, ``macros/*.v`` and a clock gate
-model, and each run used ``+period_ns=1.176``. The 16-slot build overrides
-no parameter, as sign-off requires. Runs went three side by side on a
-machine shared with a layout run. Sign-off itself was not run.
+The figures below are from the RTL of commit 4e23aac with the bench as it
+stands, unless a table names another commit. Each build used ``verilator
+--binary --timing --timescale 1ns/1ps`` with the file lists of
+``design.json``, ``macros/*.v`` and a clock gate model, and each run used
+``+period_ns=1.176``. The 16-slot builds override no parameter, as sign-off
+requires. Runs went one or two side by side on a machine shared with a
+layout run. Sign-off itself was not run.
 
-The RTL handed over is that of commit 3ac1294, which keeps each queue's
-count of lines ahead only as wide as the slot count needs. At 16 slots its
-twelve runs print the same lines as those of 2d94cd2, apart from
-Verilator's closing lines, and at 48 slots the count keeps its width, so
-the figures of this section hold for it.
-
-The table gives one run of each test at 16 slots with no further argument.
-The twelve runs simulate about 214,000 core cycles. Their wall times add up
-to 19.0 s, and all twelve took 9.1 s with three side by side, within the
-40 s that sign-off allows. Wall times on that machine vary by up to half from
-run to run.
+The table gives one run of each test at 16 slots with no further argument,
+so ``single`` takes its light sweep. The twelve runs simulate about 295,000
+core cycles. Their wall times add up to 19.6 s, within the 40 s that
+sign-off allows. Wall times on that machine vary by up to half from run to
+run.
 
 .. list-table::
    :header-rows: 1
@@ -508,14 +732,15 @@ run to run.
    * - ``workload``
      - pass
      - 8,123
-     - 0.8
+     - 0.7
      - frame interval 2.000, no discard in the 6,000-cycle window
    * - ``single``
-     - pass
-     - 36,698
-     - 3.3
-     - 633 line turns without a discard, no discard of the busy queue beside
-       16 light queues
+     - fail
+     - 117,505
+     - 7.9
+     - 635 line turns without a discard. In the light sweep case 7 loses 4
+       frames at phase 12 and none at phases 3 and 5, and cases 1 and 6
+       lose none.
    * - ``latency``
      - pass
      - 2,250
@@ -524,64 +749,63 @@ run to run.
        delivered
    * - ``resets``
      - pass
-     - 9,790
-     - 1.1
+     - 9,785
+     - 0.6
      - first word taken 258 cycles after the release
    * - ``backpressure``
      - pass
-     - 4,110
-     - 0.4
+     - 4,160
+     - 0.2
      - eight responses held with ``rsp_ready`` low
    * - ``slots``
      - fail, listed miss
      - 30,446
-     - 3.3
-     - 26 discards on the new queues after the shift, none on the busy
+     - 2.0
+     - 28 discards on the new queues after the shift, none on the busy
        queue beside slow queues or beside parked lines, reclaim sweep passes
    * - ``doorbells``
      - pass
      - 25,368
-     - 1.5
+     - 1.3
      - ``db_ready`` low in 447 ``pcie_clk`` cycles of the storm, ``TAIL``
        reads 0 in every lap
    * - ``reassign``
      - pass
-     - 12,882
-     - 1.9
+     - 12,754
+     - 1.4
      -
    * - ``acks``
      - pass
      - 4,732
-     - 0.5
+     - 0.3
      -
    * - ``writeback``
      - pass
-     - 13,778
-     - 1.0
-     - backlogs drained in 319 and 602 cycles
+     - 13,770
+     - 0.8
+     - backlogs drained in 319 and 616 cycles
    * - ``config``
      - pass
      - 6,020
-     - 0.5
+     - 0.3
      -
    * - ``queues``
      - pass
      - 59,692
-     - 4.5
+     - 3.9
      - no discard in the 32 groups, held descriptors at most 4 above the
        demand bound, each first line fetched 17 cycles after its doorbell on
        average
 
 All discards of ``slots`` have reason 1 (no descriptor cached). The loss is a
 design miss, not a bench fault. After the shift, 32 queues turn a line
-within one 64-cycle frame interval, and the 12 prefetch slots cannot fetch 32
+within one 64-cycle frame interval, and the prefetch slots cannot fetch 32
 lines in that time (Round trip and phase sweep, below).
 
-The same runs on the RTL of commit ce84d29 fail ``doorbells``, ``single`` and
-``slots`` and pass the other nine. ``doorbells`` fails all seven laps. Each
-lap moves ``TAIL`` of queue 4 to 37 on its new ring, and in the five laps
-with the queue disabled ``bad_doorbells`` reads 64 where 65 is expected.
-The first failure reads as follows.
+On the RTL of commit ce84d29 ``doorbells`` fails all seven laps. Each lap
+moves ``TAIL`` of queue 4 to 37 on its new ring, and in the five laps with
+the queue disabled ``bad_doorbells`` reads 64 where 65 is expected. The
+first failure reads as follows.
 
 .. code-block:: text
 
@@ -589,57 +813,81 @@ The first failure reads as follows.
    doorbell 64, taken before the enable, moved TAIL of queue 4 to 37 on its
    new ring
 
-``single`` loses one frame each of light queues 24 and 40 beside the busy
-queue (2 discards among the 5,000 measured frames), and ``slots`` loses 29
-frames on the new queues.
-
 Frames lost
 ~~~~~~~~~~~
 
 The table lists every case of the runs in this section in which the design
-loses frames. ``slots`` is the only one in the sign-off runs and in
-``bench-slots48``, where it is the listed miss. The other cases show only
-under a phase, round trip, margin or slot count that those runs do not use.
+loses frames. In the sign-off runs these are ``slots`` and the light sweep
+of ``single``. ``bench-slots48`` lists ``slots`` and ``single`` as misses,
+and ``bench-slots32`` and ``bench-rates16`` list ``single``. The other cases
+show only under a phase, margin or slot count that those runs do not use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 16 44 40
 
    * - run
      - where
      - loss
    * - ``slots``
      - 16 slots, every phase and margin tried
-     - 26 to 34 frames of the new queues after the traffic shift at the 16
+     - 26 to 31 frames of the new queues after the traffic shift at the 16
        phases
    * - ``slots``
      - 48 slots
-     - 8 frames of the new queues after the traffic shift
-   * - ``queues``
-     - 16 slots, 10 of the 16 phases
-     - 1 or 2 frames in the groups of eight queues
-   * - ``workload``
-     - round trips of 52 and 64 cycles
-     - 1 frame at 4 and at 2 of the 16 phases
+     - 17 frames of the new queues after the traffic shift
    * - ``single``
-     - 64-cycle round trip, 10 of the 16 phases
-     - 1 to 8 frames of the busy queue beside 16 light queues
+     - 16 slots, light sweep, busy queue at round trip 64, reset window
+       (case 7)
+     - 4 frames at phase 12 and none at phases 3 and 5
    * - ``single``
-     - 32 slots, 9 of 10 phases of the first pattern and 2 of the second
-     - up to 13 frames, nearly all of the busy queue
+     - 16 slots, 16 queues at round trip 64, window 80 (case 1)
+     - 2 frames at 1 of 16 phases, where one is allowed
    * - ``single``
-     - 48 slots at the supported round trip of 320 cycles
-     - 110 to 241 frames, and 6 to 36 with eight light queues, nearly all of
-       the busy queue
+     - 16 slots, busy queue at round trip 57, reset window (case 6)
+     - up to 2 frames at 2 of 16 phases
+   * - ``single``
+     - 16 slots, busy queue at round trip 64, reset window (case 7)
+     - up to 5 frames at 8 of 16 phases
+   * - ``single``
+     - 32 slots, 16 queues at round trip 192, window 208 (case 1)
+     - up to 5 frames at 2 of 16 phases
+   * - ``single``
+     - 32 slots, busy queue at round trip 160, reset window (case 3)
+     - up to 3 frames at 10 of 16 phases
+   * - ``single``
+     - 32 slots, busy queue at round trip 172, reset window (case 4)
+     - up to 2 frames at 9 of 16 phases
+   * - ``single``
+     - 32 slots, busy queue at round trip 192, reset window (case 5)
+     - up to 9 frames at 9 of 16 phases
+   * - ``single``
+     - 48 slots, 16 queues at round trip 320, window 336 (case 1)
+     - up to 2 frames at 2 of 16 phases
+   * - ``single``
+     - 48 slots, busy queue at round trip 288, reset window (case 3)
+     - up to 2 frames at 9 of 16 phases
+   * - ``single``
+     - 48 slots, busy queue at round trip 320, reset window (case 4)
+     - up to 2 frames at 7 of 16 phases
    * - ``workload``, ``queues``
      - ``DEMAND_WINDOW`` set away from the round trip plus 16
      - see Demand window sweep
+
+Every frame lost in the rate cases has reason 1. Most are frames of the slow
+queues or of the 16 queues. Only in the busy queue at round trip 192 with 32
+slots are most of them, 28 of 32, frames of the busy queue. The Interface
+document states that the reset value of ``DEMAND_WINDOW`` covers the
+supported round trip and that the round trip plus 16 cycles is the window
+to set, so each of these cases is a design miss. None was traced. The rate
+cases at every phase are in Slot counts, below.
 
 Round trip and phase sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The phase sweep ran all twelve runs at 16 slots and the bench's own
 57-cycle round trip with ``+doorbell_wait_extra=N`` for ``N`` from 0 to 15.
+In ``single`` the extra cycles also move each phase of the light sweep.
 
 .. list-table::
    :header-rows: 1
@@ -650,72 +898,110 @@ The phase sweep ran all twelve runs at 16 slots and the bench's own
      - discards at the failing phases
    * - ``slots``
      - 0
-     - 26 to 34 on the new queues after the traffic shift. The busy queue
+     - 26 to 31 on the new queues after the traffic shift. The busy queue
        beside slow queues and beside parked lines loses none at any phase.
-   * - ``queues``
-     - 6 (``N`` of 0, 1, 6, 7, 10 and 11)
-     - 1 or 2 in the groups of eight queues, each a single frame of one
-       queue (queues 30, 75, 189, 245, 178, 48 and 218 among them)
+   * - ``single``
+     - 1 (``N`` of 11)
+     - 1 to 7 at a phase of the light sweep, in the table below
    * - the other ten runs
      - 16
      -
 
-The failing phases of ``queues`` come in pairs (2 and 3, 4 and 5, 8 and 9,
-12 and 13, 14 and 15) with the same count. Its loss was not traced.
-
-The round trip sweep ran ``workload`` and ``single`` at each of the 16
-phases with ``+round_trip_percent`` of 38, 50, 63, 75, 82, 88, 94 and 100.
-In ``single`` the round trip applies to the single queue and to the busy
-queue beside light queues, whose ``DEMAND_WINDOW`` stays at its reset value
-of 96 cycles.
+The table gives the frames lost in each phase of the light sweep of
+``single`` at each ``N``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 30 30 30
 
-   * - round trip (cycles)
-     - 24
-     - 32
-     - 40
-     - 48
-     - 52
-     - 56
-     - 60
-     - 64
-   * - ``workload``, phases passed
-     - 16
-     - 16
-     - 16
-     - 16
-     - 12
-     - 16
-     - 16
-     - 14
-   * - ``single``, phases passed
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 16
-     - 6
+   * - ``N``
+     - case 1, phase 3
+     - case 6, phase 14
+     - case 7, phases 3, 5 and 12
+   * - 0
+     - 0
+     - 0
+     - 0 0 4
+   * - 1
+     - 0
+     - 0
+     - 1 0 4
+   * - 2
+     - 0
+     - 0
+     - 0 0 2
+   * - 3
+     - 0
+     - 0
+     - 0 0 5
+   * - 4
+     - 0
+     - 0
+     - 1 0 1
+   * - 5
+     - 0
+     - 0
+     - 0 1 1
+   * - 6
+     - 0
+     - 0
+     - 0 1 1
+   * - 7
+     - 7
+     - 0
+     - 1 0 1
+   * - 8
+     - 0
+     - 0
+     - 0 5 0
+   * - 9
+     - 0
+     - 0
+     - 0 1 0
+   * - 10
+     - 0
+     - 0
+     - 1 0 0
+   * - 11
+     - 0
+     - 0
+     - 0 0 0
+   * - 12
+     - 0
+     - 0
+     - 1 6 3
+   * - 13
+     - 0
+     - 0
+     - 0 0 5
+   * - 14
+     - 0
+     - 0
+     - 6 2 0
+   * - 15
+     - 0
+     - 0
+     - 3 0 2
 
-``workload`` loses 1 frame at phases 2 to 5 at 52 cycles (queue 149 at phase
-2) and 1 frame at phases 14 and 15 at 64 cycles (queue 150 at phase 14).
-``single`` at 64 cycles, the supported round trip, loses 1 to 8 frames of
-the busy queue, queue 4, beside 16 light queues at phases 1, 3, 4, 5, 8, 10,
-11, 12, 13 and 15. At the bench's own phase it passes at every round trip.
+The round trip sweep ran ``workload`` at each of the 16 phases with
+``+round_trip_percent`` of 38, 50, 63, 75, 82, 88, 94 and 100, that is at
+round trips of 24, 32, 40, 48, 52, 56, 60 and 64 cycles. It passed at all
+128 points. ``+round_trip_percent`` moves only the first part of
+``single``, since each rate case sets its own round trip, so the sweep
+leaves ``single`` out.
 
-The new queues of ``slots`` were not traced on 2d94cd2. The limit below
-comes from earlier traces and does not depend on the demand rule, so it
-should still hold. A fetch issued after a queue runs dry delivers the next frame in time
-only when the wait from the frame that took the last descriptor to the
-request, plus the round trip and 9 cycles, is at most the 64-cycle frame
-interval. The 32 new queues turn a line within one such interval, and only
-12 slots may prefetch, so a queue that misses a prefetch waits up to about
-44 cycles for its request. That bounds the round trip for this pattern to
-about 11 cycles at 16 slots. A window shorter than a queue's frame interval
-counts none of its frames, so the queue cannot prefetch at all. Closing the
+The new queues of ``slots`` were not traced on 4e23aac. The limit below
+comes from traces on earlier RTL and from the 12 prefetch slots that the
+Interface document gives 16 slots. ``workload`` and ``slots`` show up to 15
+fetches in flight on 4e23aac, so the limit may be somewhat higher there. A
+fetch issued after a queue runs dry delivers the next frame in time only
+when the wait from the frame that took the last descriptor to the request,
+plus the round trip and 9 cycles, is at most the 64-cycle frame interval.
+The 32 new queues turn a line within one such interval, and only 12 slots
+may prefetch, so a queue that misses a prefetch waits up to about 44 cycles
+for its request. That bounds the round trip for this pattern to about 11
+cycles at 16 slots. A window shorter than a queue's frame interval counts
+none of its frames, so the queue cannot prefetch at all. Closing the
 pattern needs a cache that holds a second line for each queue, so that a
 prefetched line leaves its slot when it arrives, or more prefetch slots.
 
@@ -726,8 +1012,9 @@ The demand window is a register, so a driver could add a margin to it. The
 sweep ran all twelve runs at 16 slots and the 57-cycle round trip with
 ``+demand_margin=M`` for margins of -8, 0, 4, 8, 12, 16, 24, 32, 56, 128 and
 256 cycles, and ``workload`` and ``slots`` alone for every margin from 0 to
-72. The table gives the discards that fail a run. The other nine runs pass
-at every margin.
+72. The table gives the discards that fail a run, and for ``single`` the
+most frames lost at a phase of its light sweep. The other eight runs pass at
+every margin.
 
 .. list-table::
    :header-rows: 1
@@ -736,112 +1023,176 @@ at every margin.
      - ``workload``
      - ``slots``, new queues
      - ``queues``
+     - ``single``
    * - -8 (65)
      - 0
-     - 25
-     - 13
+     - 23
+     - 6
+     - 5
    * - 0 (73)
      - 0
-     - 26
+     - 28
      - 0
+     - 4
    * - 4 (77)
      - 0
-     - 29
+     - 26
+     - 0, demand bound
      - 1
    * - 8 (81)
-     - 1
-     - 20
      - 0
+     - 16
+     - 0
+     - 6
+   * - 12 (85)
+     - 0
+     - 26
+     - 1
+     - 7
    * - 16 (89)
-     - 1
-     - 19
      - 0
+     - 24
+     - 1
+     - 5
    * - 24 (97)
      - 0
-     - 32
-     - 7
+     - 25
+     - 3
+     - 4
    * - 32 (105)
      - 0
-     - 19
-     - 23
+     - 17
+     - 10
+     - 4
    * - 56 (129)
-     - 36
-     - 31
-     - 27
+     - 0
+     - 22
+     - 20
+     - 4
    * - 128 (201)
-     - 12
-     - 41
-     - 567
+     - 3
+     - 49
+     - 662
+     - 4
    * - 256 (329)
-     - 164
-     - 11
-     - 1,624
+     - 56
+     - 7
+     - 2,930
+     - 5
 
-``workload`` passes at 31 of the 73 margins from 0 to 72, every margin up to
-39 except 6, 8, 9, 11, 13, 14, 16, 19 and 38, where it loses 1 or 2 frames.
-From 40 cycles up it loses 1 to 68. The new queues of ``slots`` lose 3 to 44
-frames at every margin, and its busy queue none at the margins of the table.
-No register setting closes ``slots``.
+``workload`` passes at 68 of the 73 margins from 0 to 72 and loses 1 or 2
+frames at 42, 44, 70, 71 and 72. The new queues of ``slots`` lose 1 to 36
+frames at every margin from 0 to 72, and its busy queue none at any margin
+tried. No register setting closes ``slots``. At a margin of 4, ``queues``
+loses no frame but fails its demand bound, since queue 32 holds 1 cached
+descriptor and 2 lines ahead against a demand of at most 4. The margin
+changes only the window of the first part of ``single``, yet its light
+sweep loses between 1 and 7 frames at a phase depending on it (see Not
+covered).
 
 Slot counts
 ~~~~~~~~~~~
 
-``make bench-slots48 BENCH_THREADS=3 BENCH_PARALLEL=3`` on 2d94cd2 passed
-with all twelve runs. Eleven passed, and ``slots`` failed as its listed miss
-with 8 discards on the new queues after the traffic shift. ``single`` took
-39 s, since it runs both patterns of the busy queue at 10 phases, and each
-other run at most 5 s. At 48 slots the 44 prefetch slots outnumber the 32
-queues, so the reason for the loss at 16 slots does not hold there, and the
-new queues were not traced.
-
-The table gives the measured discards of ``single`` with ``+busy_phases=10``,
-phase by phase, with ``-GFETCH_SLOTS`` and ``BENCH_FETCH_SLOTS`` for 32 and
-48 slots. The bench's round trip is 90% of the supported one, and the busy
-queue's ``DEMAND_WINDOW`` stays at its reset value of ``8 * (S - 4)``. The
-last row adds ``+round_trip_percent=100``. Every discard has reason 1.
+The three make targets ran with ``BENCH_THREADS=1 BENCH_PARALLEL=2``, apart
+from the build of ``bench-rates16``, which used two threads. The times
+include the build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 32 32
+   :widths: 18 30 14 38
 
-   * - slots, round trip
-     - phase step
-     - three frames in four, 16 light queues
-     - seven frames in eight, 8 light queues
-   * - 16, 57 cycles
-     - 4 cycles
-     - 0 0 0 0 0 0 0 0 0 0
-     - 0 0 0 0 0 0 0 0 0 0
-   * - 32, 172 cycles
-     - 10 cycles
-     - 0 3 2 13 5 8 5 1 1 4
-     - 0 0 0 0 0 0 2 0 0 1
-   * - 48, 288 cycles
-     - 18 cycles
-     - 0 0 0 0 0 0 0 0 0 0
-     - 0 0 0 0 0 0 0 0 0 0
-   * - 48, 320 cycles
-     - 18 cycles
-     - 206 115 201 169 162 110 129 231 241 228
-     - 6 8 23 25 26 34 32 30 36 30
+   * - target
+     - result
+     - time
+     - ``single``
+   * - ``bench-rates16``
+     - pass, ``single`` a listed miss
+     - 302 s
+     - 147 s, 3 of 7 cases lose frames
+   * - ``bench-slots32``
+     - pass, ``single`` a listed miss
+     - 408 s
+     - 101 s, 4 of 5 cases lose frames
+   * - ``bench-slots48``
+     - pass, ``slots`` and ``single`` listed misses
+     - 423 s
+     - 94 s, 3 of 4 cases lose frames
 
-At 32 slots the lost frames are of the busy queue, apart from one frame of a
-light queue at four phases and two at one. At 48 slots and 320 cycles they
-are of the busy queue, apart from one frame of a light queue at six phases. The Interface document states that the reset value of
-``DEMAND_WINDOW`` covers the supported round trip, so both rows are design
-misses. Neither was traced.
+In ``bench-slots48`` the ten other runs pass, and ``slots`` loses 17 frames on
+the new queues after the traffic shift. Each of the eleven runs other than
+``single`` takes at most 4 s. At 48 slots the 44 prefetch slots outnumber the
+32 queues, so the reason for the loss at 16 slots does not hold there, and
+the new queues were not traced.
+
+The table gives the frames lost by phase in each rate case of the full
+sweep, from the runs of the table above. Every case not listed loses no
+frame at any phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 40 16
+
+   * - slots
+     - case
+     - frames lost at phases 0 to 15
+     - phases failed
+   * - 16
+     - 1, 16 queues at round trip 64, window 80
+     - 0 0 0 2 0 0 0 0 0 0 0 0 0 0 0 0
+     - 1
+   * - 16
+     - 6, busy queue at round trip 57, reset window
+     - 0 0 0 0 0 1 0 0 0 0 0 2 0 0 0 0
+     - 2
+   * - 16
+     - 7, busy queue at round trip 64, reset window
+     - 0 2 0 1 0 0 2 5 0 0 4 3 5 0 0 2
+     - 8
+   * - 32
+     - 1, 16 queues at round trip 192, window 208
+     - 0 5 0 0 0 0 0 0 0 0 0 0 0 0 1 0
+     - 2
+   * - 32
+     - 3, busy queue at round trip 160, reset window
+     - 1 0 0 0 1 1 3 2 0 1 3 1 1 0 2 0
+     - 10
+   * - 32
+     - 4, busy queue at round trip 172, reset window
+     - 1 0 0 0 1 1 1 0 2 0 1 0 2 1 1 0
+     - 9
+   * - 32
+     - 5, busy queue at round trip 192, reset window
+     - 9 3 1 7 0 1 0 0 5 2 0 0 0 0 1 3
+     - 9
+   * - 48
+     - 1, 16 queues at round trip 320, window 336
+     - 0 0 0 0 0 2 0 0 0 0 0 0 0 0 1 0
+     - 2
+   * - 48
+     - 3, busy queue at round trip 288, reset window
+     - 0 1 0 1 1 0 0 0 0 0 1 2 2 1 1 2
+     - 9
+   * - 48
+     - 4, busy queue at round trip 320, reset window
+     - 1 0 0 0 0 0 0 1 0 0 2 1 1 1 0 1
+     - 7
+
+The light sweep and the full sweep differ at the same phase. Case 1 at
+phase 3 loses 2 frames in the full sweep and none in the light sweep, and
+case 7 at phase 3 loses 1 and none (see Not covered).
 
 Mutants
 -------
 
 The mutant check needs every run to pass, so ``signoff run --only mutants``
-fails on the work tree while ``slots`` fails. The score below was measured
-on an earlier RTL, from a copy of the sources under ``build/`` in which the
-three zero-discard checks that that RTL missed (``workload``, and the
-traffic shift and the busy queue of ``slots``) printed their counts instead
-of failing. A mutant that one of those checks would catch counts as a
-survivor there, so the score is a lower bound. The draw was not rerun on
-2d94cd2, and the line numbers below are those of the earlier RTL.
+fails on the work tree while ``slots`` and ``single`` fail. The score below
+was measured on the RTL of commit 2889866, from a copy of the sources under
+``build/`` in which the three zero-discard checks that that RTL missed
+(``workload``, and the traffic shift and the busy queue of ``slots``)
+printed their counts instead of failing. A mutant that one of those checks
+would catch counts as a survivor there, so the score is a lower bound. The
+draw has not been repeated since, and the line numbers below are those of
+that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -909,8 +1260,8 @@ Coverage
 --------
 
 The coverage check needs every run to pass as well, so its figures come from
-the same copy on the earlier RTL and were not rerun on 2d94cd2. All runs together reach 99.8% of the RTL's lines (1,227 of
-1,230) and 99.6% of its branches (470 of 472), against a bar of 90%, with no
+the same copy on the RTL of commit 2889866 and have not been repeated since.
+All runs together reach 99.8% of the RTL's lines (1,227 of 1,230) and 99.6% of its branches (470 of 472), against a bar of 90%, with no
 exclusion. These are not reached:
 
 .. list-table::
@@ -956,10 +1307,17 @@ Not covered
 - The fill check covers only lines that return while the queue is known to be
   empty, from its enable, after a reason 1 discard or after the last lane of
   a line. Under load the work ahead of a fill pushes its bound out, so fewer
-  frames are checked at line rate (39 in ``workload`` on 2d94cd2).
-- A queue's demand count reaches 16 frames a window only on queues 132 and
-  176 of ``single``, so a fault in its upper bits on another queue can pass
-  (see Mutants).
+  frames are checked at line rate (75 in ``workload`` on 4e23aac).
+- A queue's demand count reached 16 frames a window only on queues 132 and
+  176 of ``single`` in the mutant draw on 2889866, so a fault in its upper
+  bits on another queue can pass (see Mutants).
+- The frames lost at a phase of a rate case depend on the traffic that the
+  block ran before its core reset. A run of one case alone, the light sweep
+  or a run with another ``+demand_margin`` can show other figures for the
+  same phase than the full sweep. Case 1 of 16 slots at phase 3, for
+  example, loses 2 frames in the full sweep and none in the light sweep.
+  This suggests state that survives a core reset. It was seen from the
+  bench only and has not been traced in the RTL.
 - ``host_cmd_data`` and the other data outputs are not checked while their
   valid is low, because the Interface document gives them no value there.
 - Scan ports are held at zero.

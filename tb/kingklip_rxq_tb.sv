@@ -2873,9 +2873,26 @@ module kingklip_rxq_tb #(
   endtask
 
   //--------------------------------------------------------------------------------------------
-  // One busy queue beside light queues that turn their lines together
-  localparam int WARM_UP_FRAMES = 4000;
-  localparam int MEASURED_FRAMES = 5000;
+  // Rate cases
+  // Each case drives one traffic pattern at one fetch round trip and one DEMAND_WINDOW, and runs
+  // from a core reset at each of 16 traffic phases against the block's demand window counter.
+  // The light sweep of 16 slots runs only the phases of each case named in its light_phases.
+  localparam int RATE_PHASES = 16;
+  localparam int RESET_WINDOW = HOLD_BUDGET;
+  localparam int BUSY_QUEUE_NUMBER = 4;
+
+  typedef enum int {
+    SIXTEEN_QUEUES,
+    BUSY_QUEUE
+  } rate_pattern_t;
+
+  typedef struct packed {
+    rate_pattern_t pattern;
+    int round_trip;
+    int demand_window;
+    int allowed_loss;
+    logic [RATE_PHASES-1:0] light_phases;
+  } rate_case_t;
 
   // Command monitor
   // Number the commands from the first frame of the traffic, since each frame gets exactly one
@@ -2901,13 +2918,16 @@ module kingklip_rxq_tb #(
 
   task automatic wait_commands(longint target);
     longint start;
+    longint limit;
     start = cycle;
+    // Allow four times the frame spacing
+    limit = 8 * (target - command_number) + 1000;
     while (command_number < target) begin
       @(posedge core_clk);
       if ((cycle - start) % 2000 == 1999)
         note($sformatf("%0d frames, %0d deliveries, %0d discards", model.frames_accepted, model.deliveries,
                        model.total_discards()));
-      if (cycle - start > 8 * longint'(WARM_UP_FRAMES + MEASURED_FRAMES)) begin
+      if (cycle - start > limit) begin
         fail("the frames were not taken at the expected rate");
         finish_run();
       end
@@ -2928,14 +2948,150 @@ module kingklip_rxq_tb #(
       note($sformatf("one burst of discards at cycle %0d", starts[0]));
   endtask
 
-  // Run one pattern at one phase from a core reset
-  // Queue 4 takes all but one frame of every group, and the light queues take the last frame of
-  // the groups in turn, so each light queue gets a frame every 128 cycles.
-  task automatic busy_light_phase(input int light_count, input int offset, output int total);
-    int busy [$];
-    int light [$];
+  // Case names and sizes
+  // Choose string literals with if and else, since a conditional operator pads the shorter one.
+  function automatic string rate_case_name(rate_case_t rate_case);
+    string name;
+    if (rate_case.pattern == BUSY_QUEUE)
+      name = "busy queue";
+    else
+      name = "16 queues";
+    name = $sformatf("%s at round trip %0d, DEMAND_WINDOW %0d", name, rate_case.round_trip,
+                     rate_case.demand_window);
+    if (rate_case.demand_window == RESET_WINDOW)
+      name = {name, " (reset value)"};
+    return name;
+  endfunction
+
+  function automatic int warm_up_frames(rate_pattern_t pattern);
+    return (pattern == BUSY_QUEUE) ? 4000 : 1500;
+  endfunction
+
+  function automatic int measured_frames(rate_pattern_t pattern);
+    return (pattern == BUSY_QUEUE) ? 5000 : 3000;
+  endfunction
+
+  function automatic rate_case_t make_rate_case(rate_pattern_t pattern, int round_trip, int demand_window,
+                                                int allowed_loss, logic [RATE_PHASES-1:0] light_phases);
+    rate_case_t rate_case;
+    rate_case.pattern = pattern;
+    rate_case.round_trip = round_trip;
+    rate_case.demand_window = demand_window;
+    rate_case.allowed_loss = allowed_loss;
+    rate_case.light_phases = light_phases;
+    return rate_case;
+  endfunction
+
+  function automatic string phase_names(int phases[$]);
+    string names;
+    names = "";
+    foreach (phases[i]) begin
+      if (i != 0)
+        names = {names, " "};
+      names = {names, $sformatf("%0d", phases[i])};
+    end
+    return names;
+  endfunction
+
+  // Build the case list for this slot count
+  // Every slot count runs its supported round trip, and the busy queue also 90% of it. 16 queues
+  // at the supported round trip of 16 slots may lose one frame a phase, the loss that the
+  // Interface document lists for that traffic. Every other case must lose none.
+  function automatic void build_rate_cases(ref rate_case_t cases[$]);
+    int supported;
+    int ninety;
+    int listed_loss;
+    int shorter [$];
+    logic [RATE_PHASES-1:0] window_light;
+    logic [RATE_PHASES-1:0] ninety_light;
+    logic [RATE_PHASES-1:0] supported_light;
+    supported = SUPPORTED_ROUND_TRIP;
+    ninety = SUPPORTED_ROUND_TRIP * 9 / 10;
+    listed_loss = (FETCH_SLOTS == 16) ? 1 : 0;
+
+    // Choose the light phases of 16 slots
+    // They are the phases at which each case lost the most frames in the full sweep on the RTL of
+    // commit 3ac1294. The cases that lost no frame there run only in the full sweep.
+    window_light = '0;
+    ninety_light = '0;
+    supported_light = '0;
+    if (FETCH_SLOTS == 16) begin
+      window_light[3] = 1'b1;
+      ninety_light[14] = 1'b1;
+      supported_light[3] = 1'b1;
+      supported_light[5] = 1'b1;
+      supported_light[12] = 1'b1;
+    end
+
+    // Run 16 queues at the supported round trip
+    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, supported + 16, listed_loss, window_light));
+    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, RESET_WINDOW, listed_loss, '0));
+
+    // Add the fixed cases of 16 and 32 slots
+    case (FETCH_SLOTS)
+      16: begin
+        cases.push_back(make_rate_case(SIXTEEN_QUEUES, ninety, RESET_WINDOW, 0, '0));
+        shorter = '{32, 48};
+      end
+      32: shorter = '{160};
+      default: ;
+    endcase
+    foreach (shorter[i])
+      cases.push_back(make_rate_case(BUSY_QUEUE, shorter[i], RESET_WINDOW, 0, '0));
+
+    // Run the busy queue at 90% and 100%
+    cases.push_back(make_rate_case(BUSY_QUEUE, ninety, RESET_WINDOW, 0, ninety_light));
+    cases.push_back(make_rate_case(BUSY_QUEUE, supported, RESET_WINDOW, 0, supported_light));
+  endfunction
+
+  // Wait until the host has posted every ring to its limit
+  // The DMA engine posts its first doorbell at the next edge, so the doorbell backlog alone can
+  // read empty before any ring is posted.
+  task automatic wait_rings_full(int queues[$], int ahead);
+    int waited;
+    waited = 0;
+    foreach (queues[i])
+      while (dma.posted_ahead(queues[i]) + 4 <= ahead) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("queue %0d posted only %0d descriptors ahead", queues[i], dma.posted_ahead(queues[i])));
+          finish_run();
+        end
+      end
+  endtask
+
+  // Clock alignment of the first rate phase, in picoseconds into a pcie_clk period
+  longint clock_alignment = -1;
+
+  // Wait for the clock alignment of the first rate phase
+  // The doorbells cross from pcie_clk, so where that clock stands at the core reset moves their
+  // timing against the frames. At 1.176 ns the two clocks return to one alignment every 250 cycles.
+  task automatic align_clocks();
+    longint now;
+    for (int waited = 0; waited < 1000; waited++) begin
+      @(negedge core_clk);
+      now = longint'($realtime * 1000.0) % longint'(PCIE_PERIOD * 1000.0);
+      if (clock_alignment < 0)
+        clock_alignment = now;
+      if (now == clock_alignment)
+        return;
+    end
+    note("pcie_clk not back at the alignment of the first rate phase within 1,000 cycles");
+  endtask
+
+  // Run one case at one traffic phase from a core reset
+  task automatic rate_case_phase(input int case_number, input rate_case_t rate_case, input int phase_index,
+                                 output int total);
+    string label;
+    int queues [$];
     int order [$];
-    int group;
+    int function_count;
+    int window_length;
+    int offset;
+    int warm_up;
+    int measured;
+    longint released;
 
     // Grant every credit link far ahead of its use
     fetch.initial_credits = 100;
@@ -2944,48 +3100,87 @@ module kingklip_rxq_tb #(
     dma.wb_initial_credits = 100;
     watchdog_limit = cycle + WATCHDOG_CYCLES;
     way_used = '{default: 1'b0};
-    bring_up();
 
-    // Leave DEMAND_WINDOW at its reset value
-    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, configuration", light_count,
-                    offset));
-    fetch.round_trip = workload_round_trip;
+    // Start every phase from the same bench state
+    // The bench side then drives each phase alike, whatever ran before it. The seeds are those
+    // that the modules start from.
+    random_state = 32'h7e57_c0de;
+    meta.random_state = 32'h0dd5_eed5;
+    fetch.random_state = 32'h5eed_f00d;
+    acks.random_state = 32'hacc0_1234;
+    dma.post_cursor = 0;
+    next_tag = 8'd0;
+    align_clocks();
+    bring_up();
+    released = cycle;
+
+    // Place the phase within one window
+    // The block's window counter starts at the core reset, so the traffic start modulo the window
+    // length from there fixes the phase. +doorbell_wait_extra moves the start as in every other run.
+    window_length = rate_case.demand_window + 8;
+    offset = (phase_index * window_length / RATE_PHASES + doorbell_wait_extra) % window_length;
+    label = $sformatf("case %0d phase %0d", case_number, phase_index);
+
+    // Set the host side
+    phase($sformatf("%s, configuration", label));
+    fetch.round_trip = rate_case.round_trip;
     fetch.jitter = 0;
     fetch.reorder = 1'b0;
     acks.delay = 10;
     acks.jitter = 30;
-    add_function(1, 0, 1'b0, 12'h0);
-    busy.push_back(4);
-    for (int function_number = 2; function_number < 2 + light_count; function_number++) begin
-      add_function(function_number, 0, function_number % 2 == 1, 12'(function_number * 13));
-      light.push_back(function_number * 4);
+
+    // Write DEMAND_WINDOW only when the case moves it
+    if (rate_case.demand_window != RESET_WINDOW)
+      post_write(TABLE_GLOBAL, 0, FIELD_DEMAND_WINDOW, 32'(rate_case.demand_window));
+
+    // Give one queue to each function from 1
+    function_count = (rate_case.pattern == BUSY_QUEUE) ? 17 : 16;
+    for (int function_number = 1; function_number <= function_count; function_number++) begin
+      if (function_number == 1)
+        add_function(function_number, 0, 1'b0, 12'h0);
+      else
+        add_function(function_number, 0, function_number % 2 == 1, 12'(function_number * 13));
+      queues.push_back(function_number * 4);
     end
-    setup_queues(busy, 10, 4, 400, 1'b1);
-    setup_queues(light, 10, 4, 400, 1'b1);
-    note($sformatf("queue 4 and %0d light queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d",
-                   light.size(), workload_round_trip, HOLD_BUDGET));
+    setup_queues(queues, 10, 4, 400, 1'b1);
+    wait_rings_full(queues, 400);
+    note($sformatf("%s: %0d queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d, traffic %0d cycles into the %0d-cycle window",
+                   rate_case_name(rate_case), queues.size(), rate_case.round_trip, rate_case.demand_window,
+                   offset, window_length));
     wait_doorbells();
-    run_cycles(workload_round_trip + 100 + offset);
+    run_cycles(rate_case.round_trip + 100);
 
-    // Build the frame order of 64
-    group = 64 / light_count;
-    foreach (light[i]) begin
-      repeat (group - 1)
-        order.push_back(4);
-      order.push_back(light[i]);
+    // Wait for the phase
+    while ((cycle - released) % window_length != offset)
+      @(posedge core_clk);
+
+    // Build the frame order
+    // The busy queue takes three frames of every four and the slow queues take the fourth in turn,
+    // so each slow queue gets a frame every 128 cycles. 16 queues each get one every 32 cycles.
+    if (rate_case.pattern == BUSY_QUEUE) begin
+      for (int i = 1; i < queues.size(); i++) begin
+        repeat (3)
+          order.push_back(BUSY_QUEUE_NUMBER);
+        order.push_back(queues[i]);
+      end
+    end else begin
+      order = queues;
     end
 
-    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, warm-up", light_count, offset));
+    // Warm up
+    warm_up = warm_up_frames(rate_case.pattern);
+    measured = measured_frames(rate_case.pattern);
+    phase($sformatf("%s, warm-up of %0d frames", label, warm_up));
     measured_discards = '{default: 0};
     measured_reasons = '{default: 0};
     discard_cycles.delete();
-    measure_from = command_number + WARM_UP_FRAMES;
-    measure_to = measure_from + MEASURED_FRAMES;
+    measure_from = command_number + warm_up;
+    measure_to = measure_from + measured;
     start_traffic(order, 1000);
     wait_commands(measure_from);
 
-    phase($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later, measured frames", light_count,
-                    offset));
+    // Measure
+    phase($sformatf("%s, %0d measured frames", label, measured));
     wait_commands(measure_to);
     meta.traffic = 1'b0;
     quiesce();
@@ -2995,12 +3190,9 @@ module kingklip_rxq_tb #(
         note($sformatf("queue %0d: %0d discards", queue, measured_discards[queue]));
         total += measured_discards[queue];
       end
-    note($sformatf("%0d of %0d measured frames discarded, reasons 1 to 4: %0d/%0d/%0d/%0d", total, MEASURED_FRAMES,
+    note($sformatf("%0d of %0d measured frames discarded, reasons 1 to 4: %0d/%0d/%0d/%0d", total, measured,
                    measured_reasons[1], measured_reasons[2], measured_reasons[3], measured_reasons[4]));
     note_bursts();
-    if (total != 0)
-      fail($sformatf("queue 4 beside %0d light queues, traffic %0d cycles later: %0d discards among the %0d measured frames",
-                     light_count, offset, total, MEASURED_FRAMES));
     check_counters();
 
     // Stop the host rings before the next core reset
@@ -3008,33 +3200,163 @@ module kingklip_rxq_tb #(
     settle_run();
   endtask
 
-  // Sweep the phase of the traffic against the demand window
-  // Each phase starts the traffic a further twentieth of a window after the setup. The default
-  // slot count runs one phase of the first pattern only, to keep the sign-off runs short.
-  task automatic run_busy_light();
-    int patterns [2] = '{16, 8};
-    int phase_counts [2];
-    int step;
-    int total;
-    string results;
+  // Sweep the cases over the traffic phases
+  // +rate_sweep=full runs every case at all 16 phases, and +rate_sweep=light runs only the light
+  // phases of each case. The light sweep is the default at 16 slots, where sign-off runs it, and
+  // the full sweep at any other slot count. +rate_case=N runs case N alone. +rate_phases=N runs N
+  // phases spread over the window and +rate_phase=P runs phase P alone, in either sweep.
+  task automatic run_rate_cases();
+    rate_case_t cases [$];
+    string results [$];
+    string failing [$];
+    string sweep;
+    logic light_defined;
+    logic phases_given;
+    int only_case;
+    int phase_count;
+    int only_phase;
+    int phases [$];
+    int lost;
+    int cases_run;
+    int failed_phases;
+    int most_lost;
+    string losses;
+    string phase_list;
+    string verdict;
 
-    phase_counts[0] = (FETCH_SLOTS == rxq_pkg::FETCH_SLOTS_DEFAULT) ? 1 : 10;
-    phase_counts[1] = (FETCH_SLOTS == rxq_pkg::FETCH_SLOTS_DEFAULT) ? 0 : 10;
-    if ($value$plusargs("busy_phases=%d", phase_counts[0]))
-      phase_counts[1] = phase_counts[0];
-    step = 2 * ((HOLD_BUDGET + 8) / 40);
+    // Read the sweep and the restrictions
+    phase("rate cases");
+    build_rate_cases(cases);
+    light_defined = 1'b0;
+    foreach (cases[c])
+      if (cases[c].light_phases != '0)
+        light_defined = 1'b1;
+    if (light_defined)
+      sweep = "light";
+    else
+      sweep = "full";
+    void'($value$plusargs("rate_sweep=%s", sweep));
+    only_case = 0;
+    phase_count = RATE_PHASES;
+    only_phase = -1;
+    void'($value$plusargs("rate_case=%d", only_case));
+    phases_given = $value$plusargs("rate_phases=%d", phase_count) != 0;
+    if ($value$plusargs("rate_phase=%d", only_phase)) begin
+      phases_given = 1'b1;
+      phase_count = 1;
+    end
+    if (sweep != "full" && sweep != "light") begin
+      fail($sformatf("+rate_sweep=%s is neither full nor light", sweep));
+      return;
+    end
+    if (sweep == "light" && !light_defined) begin
+      fail($sformatf("no light rate sweep is defined at %0d fetch slots, use +rate_sweep=full", FETCH_SLOTS));
+      return;
+    end
+    if (only_case < 0 || only_case > cases.size() || phase_count < 1 || phase_count > RATE_PHASES ||
+        only_phase < -1 || only_phase >= RATE_PHASES) begin
+      fail($sformatf("no rate case runs with +rate_case=%0d, +rate_phases=%0d and +rate_phase=%0d of %0d cases and %0d phases",
+                     only_case, phase_count, only_phase, cases.size(), RATE_PHASES));
+      return;
+    end
 
-    foreach (patterns[p]) begin
-      if (phase_counts[p] == 0)
-        note($sformatf("queue 4 beside %0d light queues skipped at %0d fetch slots", patterns[p], FETCH_SLOTS));
-      results = "";
-      for (int i = 0; i < phase_counts[p]; i++) begin
-        busy_light_phase(patterns[p], i * step, total);
-        results = {results, $sformatf(" %0d", total)};
+    // List the cases
+    note($sformatf("%s sweep at %0d fetch slots", sweep, FETCH_SLOTS));
+    foreach (cases[c]) begin
+      phases.delete();
+      for (int p = 0; p < RATE_PHASES; p++)
+        if (cases[c].light_phases[p])
+          phases.push_back(p);
+      if (phases.size() == 0)
+        phase_list = "none";
+      else
+        phase_list = phase_names(phases);
+      note($sformatf("case %0d: %s, %0d warm-up and %0d measured frames, at most %0d lost a phase, light phases %s",
+                     c + 1, rate_case_name(cases[c]), warm_up_frames(cases[c].pattern),
+                     measured_frames(cases[c].pattern), cases[c].allowed_loss, phase_list));
+    end
+    if (only_case != 0 || phases_given)
+      note($sformatf("sweep restricted to case %0d (0 for every case) and %0d of %0d phases", only_case,
+                     phase_count, RATE_PHASES));
+
+    // Run each case at its phases
+    cases_run = 0;
+    foreach (cases[c]) begin
+      if (only_case != 0 && only_case != c + 1)
+        continue;
+
+      // Choose the phases
+      phases.delete();
+      if (only_phase >= 0) begin
+        phases.push_back(only_phase);
+      end else if (phases_given || sweep == "full") begin
+        for (int i = 0; i < phase_count; i++)
+          phases.push_back(i * RATE_PHASES / phase_count);
+      end else begin
+        for (int p = 0; p < RATE_PHASES; p++)
+          if (cases[c].light_phases[p])
+            phases.push_back(p);
       end
-      if (phase_counts[p] > 0)
-        note($sformatf("queue 4 beside %0d light queues, measured discards by phase, %0d cycles apart:%s",
-                       patterns[p], step, results));
+      if (phases.size() == 0) begin
+        note($sformatf("case %0d has no light phase and runs only in the full sweep", c + 1));
+        continue;
+      end
+
+      // Run the phases
+      cases_run++;
+      losses = "";
+      failed_phases = 0;
+      most_lost = 0;
+      foreach (phases[i]) begin
+        rate_case_phase(c + 1, cases[c], phases[i], lost);
+        losses = {losses, $sformatf(" %0d", lost)};
+        if (lost > most_lost)
+          most_lost = lost;
+        if (lost > cases[c].allowed_loss) begin
+          failed_phases++;
+          note($sformatf("case %0d phase %0d: %0d frames lost, over the limit of %0d", c + 1, phases[i], lost,
+                         cases[c].allowed_loss));
+        end else begin
+          note($sformatf("case %0d phase %0d: %0d frames lost, within the limit of %0d", c + 1, phases[i], lost,
+                         cases[c].allowed_loss));
+        end
+      end
+
+      // Record the case
+      if (phases.size() == RATE_PHASES)
+        phase_list = $sformatf("0 to %0d", RATE_PHASES - 1);
+      else
+        phase_list = phase_names(phases);
+      if (failed_phases == 0)
+        verdict = "passes";
+      else
+        verdict = $sformatf("fails at %0d of %0d phases", failed_phases, phases.size());
+      results.push_back($sformatf("case %0d, %s: frames lost at phases %s:%s, %s", c + 1,
+                                  rate_case_name(cases[c]), phase_list, losses, verdict));
+      note(results[results.size() - 1]);
+      if (failed_phases != 0)
+        failing.push_back($sformatf("case %0d, %s (up to %0d frames at %0d of %0d phases)", c + 1,
+                                    rate_case_name(cases[c]), most_lost, failed_phases, phases.size()));
+    end
+
+    // Fail a sweep that ran nothing
+    if (cases_run == 0) begin
+      fail($sformatf("no rate case runs in the %s sweep with +rate_case=%0d", sweep, only_case));
+      return;
+    end
+
+    // Print the table and name every failing case
+    phase($sformatf("rate cases, %s sweep, results", sweep));
+    foreach (results[i])
+      note(results[i]);
+    if (failing.size() != 0) begin
+      losses = "";
+      foreach (failing[i]) begin
+        if (i != 0)
+          losses = {losses, "; "};
+        losses = {losses, failing[i]};
+      end
+      fail($sformatf("%0d of %0d rate cases lose frames: %s", failing.size(), cases_run, losses));
     end
   endtask
 
@@ -3102,7 +3424,7 @@ module kingklip_rxq_tb #(
     if (selected("single")) begin
       run_single();
       settle_run();
-      run_busy_light();
+      run_rate_cases();
       end_run();
     end
   end
