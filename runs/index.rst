@@ -206,6 +206,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 2 iterations; no congestion warning in the incremental routes)
      - 0 (router, after ten iterations); signoff drc and lvs clean
      - utilization 57.98% of the 476.28 x 119.07 um core (final)
+   * - `slot_reserve`_
+     - place at six threads, clock tree, global and detailed route, ECO (75 Vt swaps, slew round with nothing to do), fill, GDS, views, own checks; RTL of 4e23aac (one slot kept for queues that have nothing, short queues without the lines-ahead bound), flow of 2023a8a; whole sign-off not run
+     - 16
+     - -16.6 (placed, 1 endpoint); +8.4 (clock tree); +37.5 (global route); -50.9 (routed, 39 endpoints); 0.0 (after the ECO)
+     - -0.02 (placed); 0.0 (global route); -0.57 (routed); 0.0 (after the ECO)
+     - -12.5 (placed); +6.3 (clock tree); +10.0 (global route); -1.5 (routed and after the ECO)
+     - 0 (first route, after 4 iterations)
+     - 0 (router, after ten iterations)
+     - utilization 57.5% of the 476.28 x 119.07 um core (final)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -226,6 +235,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _fixed_outline: fixed_outline.rst
 .. _doorbell_fence: doorbell_fence.rst
 .. _slot_share: slot_share.rst
+.. _slot_reserve: slot_reserve.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
