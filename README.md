@@ -115,7 +115,12 @@ Open:
 - Hold at FF (-1.5 ps on three data inputs of the descriptor macros) on
   the final database of 4e23aac (`signoff/pending`). It needs buffers on
   the routed database or a larger hold margin for the macro inputs at
-  global route. A routed ECO that inserts buffers is not in the flow yet.
+  global route. `flow/eco_route.tcl` is a routed ECO that buffers slew and
+  hold misses and routes only the touched nets. On a copy of 3ac1294's ECO
+  database it took the 5 slew pins at SS and 1 at FF to none and hold at FF
+  from -1.7 to +0.1 ps. Setup stayed at +1.8 ps, the die's DRC set was
+  unchanged (835), and no net lost a wire (32 minutes at 6 threads). It is
+  not yet a stage of `make` and has not been run on 4e23aac's database.
 - The whole sign-off on the database of 4e23aac has not been run.
 - The sustained rate at the supported round trip (Interface, Rates): the
   rate cases of `single` lose up to 5 frames a phase at 16 slots, 9 at 32
