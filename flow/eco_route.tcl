@@ -370,14 +370,18 @@ foreach corner {slow fast} {
 }
 puts "eco_route: [dict size $slew_nets] nets to buffer for slew"
 
-# Collect hold misses
+# Collect hold misses: every endpoint under a 1 ps margin, so that a
+# rounding difference in the sign-off's own timing cannot leave one just
+# below zero. A 3 ps margin took 51 endpoints on the layout of 4e23aac, most
+# of them macro data inputs, and left no free site near the macros.
+set hold_margin 1.0
 set hold_endpoints {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
                       -group_path_count 10000 -endpoint_path_count 1] {
         set slack [get_property $path slack]
         set pin [get_full_name [get_property $path endpoint]]
-        if {$slack >= 0} continue
+        if {$slack >= $hold_margin} continue
         if {![dict exists $hold_endpoints $pin] || $slack < [dict get $hold_endpoints $pin]} {
             dict set hold_endpoints $pin $slack
         }
@@ -387,7 +391,6 @@ foreach corner {fast slow} {
 # Choose hold repairs. An LVT BUFx2 with a short output wire adds some 10 ps
 # at the fast corner and up to 30 ps at the slow one; the count assumes 8 ps
 # each, and an endpoint is delayed only where setup has room for 30 ps each.
-set hold_margin 3.0
 set hold_buffer_delay 8.0
 set hold_buffer_setup_cost 30.0
 set hold_repairs {}
@@ -474,7 +477,7 @@ set touched_nets [lsort -unique $touched_nets]
 puts "eco_route: [llength $new_cells] buffers inserted, [llength $touched_nets] nets touched ([minutes])"
 
 # Collect shapes near the buffers
-set search_margin 11000
+set search_margin 17000
 set regions {}
 set cell_targets {}
 foreach cell $new_cells {
@@ -518,7 +521,6 @@ foreach inst [$block getInsts] {
 # power via stacks and of clock, large and timing-critical nets: the site
 # with the fewest wires to reroute, then the most free M2 tracks over its
 # pins, then the nearest.
-set row_reach 2
 set ripped {}
 foreach cell $new_cells {
     set inst [$block findInst $cell]
@@ -526,10 +528,12 @@ foreach cell $new_cells {
     set height [[$inst getMaster] getHeight]
     set best ""
     # Widen the search until a site needs no wire rerouted, near the target
-    # first and then, for a hold buffer, near the driver.
+    # first and then, for a hold buffer, near the driver. The last, taller
+    # windows serve the rows beside the macro pins, which the first buffers
+    # fill.
     foreach target [dict get $cell_targets $cell] {
         lassign $target target_x target_y
-        foreach site_reach {3000 6000 9000} {
+        foreach {site_reach row_reach} {3000 2 6000 2 9000 2 9000 6 15000 10} {
             set window [list [expr {$target_x - $site_reach - 1000}] \
                 [expr {$target_y - ($row_reach + 2) * $height}] \
                 [expr {$target_x + $site_reach + $width + 1000}] \

@@ -19,7 +19,7 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(TECH_LEF)
 
 .PHONY: platform check-stack check-stack-fails synth floorplan taps pdn scan-swap \
         global-place scan-stitch place check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
-        signoff-early route-probe cts global-route detail-route eco fill final gds layout views \
+        signoff-early route-probe cts global-route detail-route eco eco-route fill final gds layout views \
         check-eco-swaps-fails
 
 # Seven-metal platform
@@ -107,8 +107,16 @@ eco: detail-route
 	      --swaps $(FLOW_BUILD)/reports/eco_vt_swaps.txt --out $(FLOW_BUILD)/12_eco.odb && \
 	    $(OPENROAD) flow/eco_extract.tcl'
 
-fill: eco
-	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco.odb,$(FLOW_BUILD)/13_fill.odb)
+# Routed ECO: buffers on nets over the slew limit and on hold endpoints under
+# a 1 ps margin, placed and routed on the routed database
+# (flow/eco_route.tcl). It copies the ECO's database through when nothing
+# needs repair.
+eco-route: eco
+	$(call openroad_stage,eco_route,$(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef flow/reports.tcl flow/extract.tcl,\
+	  $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef)
+
+fill: eco-route
+	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco_route.odb,$(FLOW_BUILD)/13_fill.odb)
 
 final: fill
 	$(call openroad_stage,final,$(FLOW_BUILD)/13_fill.odb flow/reports.tcl flow/extract.tcl,\
