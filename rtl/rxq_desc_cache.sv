@@ -806,7 +806,9 @@ module rxq_desc_cache
   // Keep one slot for fetches of queues that have nothing
   // The slot is counted among the free slots and the slots of such fetches
   // still under way, so a prefetch waits only while prefetched lines hold
-  // SLOTS - 1 slots, however many queues have just run dry.
+  // SLOTS - 1 slots, however many queues have just run dry. The slot is kept
+  // only while such a queue waits for its fetch. Otherwise prefetches may
+  // take it, since at the peaks of steady traffic it is the one slot left.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_reserve[s] = slot_free[s] || (slot_first[s] && slot_state[s] != SLOT_FREE);
@@ -819,7 +821,7 @@ module rxq_desc_cache
       prefetch_room <= 1'b0;
     end else begin
       free_count <= count_ones(64'(slot_free));
-      prefetch_room <= slot_free != '0 && count_ones(64'(slot_reserve)) > 7'd1;
+      prefetch_room <= slot_free != '0 && (count_ones(64'(slot_reserve)) > 7'd1 || !first_fetch_waiting);
     end
     free_slot <= encode_onehot(lowest_bit(64'(slot_free)));
   end

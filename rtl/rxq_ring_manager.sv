@@ -90,7 +90,6 @@ module rxq_ring_manager
   logic       choose_reclaim;
   logic       choose_fetch;
   logic       choose_doorbell;
-  logic       prefer_fetch;
   logic [7:0] chosen_queue;
 
   logic        operation_fetch;
@@ -198,8 +197,13 @@ module rxq_ring_manager
   assign config_write = config_slot && config_allowed;
 
   // Choose the pointer operation at even edges
+  // A fetch goes before a doorbell. Queues that turn their lines together
+  // ask for fetches in a burst, with their doorbells beside them, and a
+  // doorbell between two fetches delays every later fetch of the burst by
+  // two cycles. Fetches are bounded by the free slots, about a quarter of
+  // the operations at the sustained rate, so doorbells still get the rest.
   assign choose_reclaim = edge_even && !walk_active && !claim_config && !claim_pointers && reclaim_request;
-  assign choose_fetch = edge_even && !walk_active && !claim_config && !claim_pointers && !reclaim_request && fetch_valid && (prefer_fetch || !db_out_valid);
+  assign choose_fetch = edge_even && !walk_active && !claim_config && !claim_pointers && !reclaim_request && fetch_valid;
   assign choose_doorbell = edge_even && !walk_active && !claim_config && !claim_pointers && !reclaim_request && db_out_valid && !choose_fetch;
   assign fetch_taken = choose_fetch;
   assign db_out_ready = choose_doorbell;
@@ -219,14 +223,10 @@ module rxq_ring_manager
       operation_fetch <= 1'b0;
       operation_doorbell <= 1'b0;
       operation_reclaim <= 1'b0;
-      prefer_fetch <= 1'b0;
     end else begin
       operation_fetch <= choose_fetch;
       operation_doorbell <= choose_doorbell;
       operation_reclaim <= choose_reclaim && reclaim_ready;
-      if (fetch_valid && db_out_valid && (choose_fetch || choose_doorbell)) begin
-        prefer_fetch <= choose_doorbell;
-      end
     end
     operation_queue <= chosen_queue;
     operation_owner <= db_out_data.function_number == db_out_data.queue_number[7:2] && db_out_data.value_high == 16'd0;

@@ -34,6 +34,7 @@ module rxq_scheduler
   logic [3:0][FUNCTIONS-1:0] member_wanted;
   logic                      first_allowed;
   logic                      prefetch_allowed;
+  logic                      last_claimed;
 
   // Turn, one-hot over the functions
   logic [FUNCTIONS-1:0] turn;
@@ -76,8 +77,13 @@ module rxq_scheduler
   logic [2:0]      recent_age;
 
   // Register the wanted queues
-  assign first_allowed = credits_available && free_count != 7'd0;
-  assign prefetch_allowed = credits_available && prefetch_room;
+  // No fetch queues up behind a taken fetch whose slot the count does not
+  // show yet, when that slot is the last free one. It would only fail at the
+  // ring manager and lose its turn, so the next slot would again go to the
+  // queue ahead of it.
+  assign last_claimed = free_count == 7'd1 && recent_age > 3'd2;
+  assign first_allowed = credits_available && free_count != 7'd0 && !last_claimed;
+  assign prefetch_allowed = credits_available && prefetch_room && !last_claimed;
 
   // Leave out a queue whose fetch is on offer or was just taken. The second
   // stage would skip it two cycles later, and a turn spent on it leaves the
