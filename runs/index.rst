@@ -216,6 +216,16 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (router, after ten iterations)
      - utilization 57.5% of the 476.28 x 119.07 um core (final)
 
+   * - `routed_eco`_
+     - routed ECO of e1af9dc on the ECO database of `slot_reserve`_ (15 hold buffers, 30 nets rerouted), fill, GDS, views, own checks, whole sign-off (SIGNOFF FAIL on the stale pending row for hold at FF, which is removed; bench, coverage, mutants and gatesim open on the rate cases and ``slots``); RTL of 4e23aac
+     - 16
+     - 0.0 (before); +0.06 (sign-off)
+     - 0.0
+     - -1.5 (before); +1.3 (sign-off, FF)
+     -
+     - 0 on the touched nets (router); signoff drc and lvs clean
+     - utilization 57.5% of the 476.28 x 119.07 um core (final)
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
@@ -236,6 +246,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _doorbell_fence: doorbell_fence.rst
 .. _slot_share: slot_share.rst
 .. _slot_reserve: slot_reserve.rst
+.. _routed_eco: routed_eco.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

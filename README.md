@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![routed layout](runs/slot_reserve.png)
+![routed layout](runs/routed_eco.png)
 
 ## Targets and results
 
@@ -19,17 +19,13 @@ the specification's uncertainty. The SRAM macros have one typical Liberty
 view and none at SS or FF, so every corner times them from that view with
 their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
-The routed figures come from the current RTL (4e23aac) laid out by the flow
-of 2023a8a with the report fix of c74bfb4 ([slot reserve](runs/slot_reserve.rst)),
-as the flow's own reports and the project's own checks read them. The
-whole sign-off was not run on that database. The figures that only the
-sign-off measures (gate simulation, DRC, LVS, IR drop, power, clock slew)
-come from the whole sign-off run on the database of the RTL before
-(3ac1294, [slot share](runs/slot_share.rst), `signoff run
-signoff/kingklip_rxq.toml -D flow_build=... -j 14 --record`, from a clone
-of 648a097, 100 minutes), which wrote `runs/signoff.csv` and ended
-`SIGNOFF OPEN`. Rows that name an earlier run give its figures. The design
-is not signed off.
+The routed figures come from the RTL of 4e23aac laid out by the flow
+of 2023a8a ([slot reserve](runs/slot_reserve.rst)) and taken through the
+routed ECO stage of e1af9dc ([routed ECO](runs/routed_eco.rst)), and from
+the whole sign-off run on that database (`signoff run
+signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`, from a clone
+of e1af9dc, 88 minutes), which wrote `runs/signoff.csv`. Rows that name
+an earlier run give its figures. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -38,43 +34,38 @@ is not signed off.
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of 4e23aac gives 140,037 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, 3ac1294; [slot reserve](runs/slot_reserve.rst), 4e23aac |
 | sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles at all 16 traffic phases, and by the 16 queues with the reset window at 16, 32 and 48 slots. Listed misses: `slots` (32 queues that turn a line together) loses 26 to 31 frames at every phase; a busy queue beside 16 slow queues at the supported round trip loses up to 5 frames at 8 of 16 phases at 16 slots, up to 9 at 9 of 16 at 32 slots and up to 2 at 7 of 16 at 48 slots, and at 90% of it up to 2 or 3 a phase at 32 and 48 slots; the 16 queues with a window of the round trip plus 16 lose up to 2 frames at 1 or 2 of 16 phases (5 at 32 slots) | Interface, Rates; Verification, Frames lost; `single` with `+rate_sweep=full` (`make bench-rates16 bench-slots32 bench-slots48`), 4e23aac |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.5% at the end of the flow: the floorplan check passes | `check_floorplan` on the final database, [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| core_clk 850 MHz | met, as the flow estimates it: 0.0 ps (met, no margin) at SS after the ECO's 75 Vt swaps; -50.9 ps as routed on 39 endpoints, +37.5 ps at the end of global route. Signoff's slack check read +1.8 ps at SS, +227.3 ps at TT and +327.1 ps at FF on 3ac1294's database and was not run on this one | [slot reserve](runs/slot_reserve.rst), 4e23aac; [slot share](runs/slot_share.rst), 3ac1294 |
-| hold at the fast corner | missed, as an estimate: -1.5 ps at FF on 3 endpoints, data inputs of the descriptor macros (`signoff/pending`); +17.0 ps at SS | flow's final report, [slot reserve](runs/slot_reserve.rst), 4e23aac |
+| core_clk 850 MHz | met, as an estimate: +0.06 ps at SS in the sign-off's timing after the ECO's 75 Vt swaps and the routed ECO; -50.9 ps as routed on 39 endpoints, +37.5 ps at the end of global route | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac; [slot reserve](runs/slot_reserve.rst) |
+| hold at the fast corner | met, as an estimate: +1.3 ps at FF in both modes after the routed ECO's 15 buffers (-1.5 ps before); +16.9 ps at SS | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac |
 | pcie_clk 500 MHz | estimated +788.2 ps routed | [slot reserve](runs/slot_reserve.rst), 4e23aac |
 | global route without overflow | met: the first route ends with no overflow after 4 of 30 extra iterations | [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; signoff's drc (258 rules) and lvs passed on 3ac1294's database and were not run on this one | [slot reserve](runs/slot_reserve.rst), 4e23aac; [slot share](runs/slot_share.rst), 3ac1294 |
+| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; the routed ECO leaves no router violation on the nets that it touched; signoff's drc and lvs pass | [slot reserve](runs/slot_reserve.rst), 4e23aac; whole sign-off run, e1af9dc on 4e23aac |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database, 4e23aac |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 to 1,390 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,916 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, 4e23aac |
 | SLVT at most 25% of instances | 7.1% of 151,260 logic cells (10,706) | `check-slvt-share`, 4e23aac |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passed on 3ac1294's database: 36.6 ps worst, every clock item in both modes; port register skew within budget | whole sign-off run, 3ac1294 |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passed: every clock item in both modes; port register skew within budget | whole sign-off run, e1af9dc on 4e23aac |
 | skew and insertion delay (own report) | core_clk 271.0 to 408.7 ps at the registers (137.8 ps spread), macros 302.1 to 371.8 ps; pcie_clk 62.0 to 76.8 ps | `check-clock-tree`, 4e23aac |
-| static IR drop at most 3% per rail, power, slew and capacitance | slew: no pin over the 320 ps limit at SS or FF in the flow's check after extraction (4e23aac). IR 2.63% on VDD (18.4 mV), 1.40% on VSS, estimated power 86.3 mW at the workload, and capacitance at every corner were measured on 3ac1294's database only | flow's ECO report, 4e23aac; sign-off ir, power and electrical checks, 3ac1294 |
+| static IR drop at most 3% per rail, power, slew and capacitance | signoff's ir, power and electrical checks pass: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload, no pin over the slew limit at SS or FF | whole sign-off run, e1af9dc on 4e23aac |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, 4e23aac |
 
 ## Status
 
-The design is not signed off. The current RTL (4e23aac) keeps one fetch
-slot for queues that have nothing, so prefetched lines may hold all the
-others, and lets a short queue go first whatever its lines ahead. With
-it, a busy queue beside 16 slow queues at the supported round trip loses
-at most 9 frames a phase at 32 slots and 2 at 48 (up to 111 and 240 on
-3ac1294), but every slot count still loses a few frames in the rate cases
-(Interface, Rates).
+The design is not signed off. The whole sign-off run on the routed
+database of 4e23aac, after the routed ECO of e1af9dc, passed 23 checks
+(size, design, structure, equiv, drc, rtl, lvs, grid, electrical,
+parasitics, corners, crossings, placement, exceptions, constrained,
+clocks, sdc, power, macros, ir, routing, goals and lock). It failed slack
+only on the pending row for hold at FF, which it found stale and which is
+removed, and left bench, coverage, mutants and gatesim open on the rate
+cases and the `slots` run ([routed ECO](runs/routed_eco.rst)).
 
-The flow of 2023a8a laid 4e23aac out ([slot reserve](runs/slot_reserve.rst)):
-global route ends with no overflow, the detailed route is clean after ten
-iterations, the ECO's 75 Vt swaps bring setup from -50.9 ps as routed to
-0.0 ps (met) at SS, no pin is over the slew limit, and the utilization is
-57.5%, so the floorplan check passes. Hold at FF misses by 1.5 ps on three
-data inputs of the descriptor macros, which the ECO stage cannot mend,
-since it only swaps cells in place. The whole sign-off was not run on this
-database.
-
-The last whole sign-off run, on the database of 3ac1294, ended
-`SIGNOFF OPEN`: 21 checks passed (size, design, structure, equiv,
-crossings, drc, rtl, lvs, parasitics, corners, grid, placement,
-constrained, clocks, sdc, power, macros, ir, routing, exceptions and
-goals), and every failing item stood on a pending row.
+The current RTL (b1097a4) lets a fetch go before a doorbell at the ring
+pointer port, keeps the last slot for queues that have nothing only while
+one waits, and offers no fetch while a taken fetch claims the last free
+slot. In the full rate sweep it loses no frame at 48 slots and none in the
+16-queue cases. A busy queue beside 16 slow queues still loses up to 4
+frames at 4 of 16 phases at 16 slots and 64 cycles, and up to 3 at 3 of 16
+phases at 32 slots and 172 cycles. Its layout has not been finished, and
+the Interface and Verification documents still give the losses of 4e23aac.
 
 Closed:
 
@@ -88,18 +79,19 @@ Closed:
   pipelined reclaim check (73731e6, for a placed path of -126.3 ps), the
   doorbell fence with the slot and short-queue rules (f5ded4e), their
   repair (2d94cd2, for failing bench cases and a setup miss), the
-  narrower lines-ahead counts (3ac1294, for the floorplan check) and the
-  slot reserve of one (4e23aac, for the failing rate cases) are such
-  changes.
+  narrower lines-ahead counts (3ac1294, for the floorplan check), the
+  slot reserve of one (4e23aac) and the fetch order and slot rules of
+  b1097a4 (both for the failing rate cases) are such changes.
 - Doorbells never act on a ring enabled after they were taken, given the
   one-cycle bound of the Interface document (Doorbells), at every lap of
   the doorbell count.
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
   databases, and on the final database of 4e23aac.
-- Setup at SS on the final database of 4e23aac as the flow estimates it
-  (0.0 ps, met), slew within the limit at SS and FF, and the floorplan
-  check.
+- Setup at SS (+0.06 ps) and hold at FF (+1.3 ps) as the sign-off
+  estimates them, slew within the limit at SS and FF, DRC, LVS, IR drop
+  and the floorplan check, on the database of 4e23aac after the routed
+  ECO stage (`make eco-route`, between the ECO and fill).
 - The flow from RTL to GDS and the hand-off views (`make views`): no
   overflow, no routing violation, no antenna violation.
 - Every own check passes on the final database of 4e23aac with its failing
@@ -107,23 +99,14 @@ Closed:
 - CI (`.ci/run`, empty HOME) passed all 15 steps on a fresh clone of
   6ceb154 (`NUM_CORES=4`, 57 minutes, beside a layout run), with `slots`
   and `single` open on their pending rows in `signoff-bench` and listed
-  misses in the three bench targets. Later commits change run records,
-  documents and `signoff/pending` only.
+  misses in the three bench targets. It has not been run on the later
+  commits, which change the flow (e1af9dc) and the RTL (b1097a4).
 
 Open:
 
-- Hold at FF (-1.5 ps on three data inputs of the descriptor macros) on
-  the final database of 4e23aac (`signoff/pending`). It needs buffers on
-  the routed database or a larger hold margin for the macro inputs at
-  global route. `flow/eco_route.tcl` is a routed ECO that buffers slew and
-  hold misses and routes only the touched nets. On a copy of 3ac1294's ECO
-  database it took the 5 slew pins at SS and 1 at FF to none and hold at FF
-  from -1.7 to +0.1 ps. Setup stayed at +1.8 ps, the die's DRC set was
-  unchanged (835), and no net lost a wire (32 minutes at 6 threads). It is
-  not yet a stage of `make` and has not been run on 4e23aac's database.
-- The whole sign-off on the database of 4e23aac has not been run.
-- The sustained rate at the supported round trip (Interface, Rates): the
-  rate cases of `single` lose up to 5 frames a phase at 16 slots, 9 at 32
+- The layout of the current RTL (b1097a4) and a whole sign-off run on it.
+- The sustained rate at the supported round trip (Interface, Rates): on
+  4e23aac the rate cases of `single` lose up to 5 frames a phase at 16 slots, 9 at 32
   and 2 at 48, in 1 to 10 of 16 phases per case, and the sign-off's light
   sweep of `single` fails with 4 frames of slow queues at one phase
   (`signoff/pending`). Slow queues whose frame count moves between two
@@ -162,7 +145,7 @@ protocol models.
 | `make platform` | derives the seven-metal platform into `build/platform/asap7_7m` |
 | `make synth` | synthesis through ORFS on the derived platform |
 | `make place` | floorplan, taps, power grid, scan swap, global placement, scan stitch and detailed placement |
-| `make layout` | the clock tree, global and detailed route, the ECO stage, fill, the final database, netlist and SPEF, and the GDS |
+| `make layout` | the clock tree, global and detailed route, the ECO stage, the routed ECO stage, fill, the final database, netlist and SPEF, and the GDS |
 | `make views` | the hand-off views: GDS, LEF abstract, a Liberty timing model per corner, netlist, SPEF and SDC |
 | `make signoff` | the layout and views, the own checks and their failing cases, the floorplan check and every sign-off check |
 | `make own-checks` | the own checks alone, on `$(FLOW_BUILD)/final.*` |
