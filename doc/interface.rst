@@ -548,12 +548,20 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
 - A fetch for a queue that has no line cached, staged or outstanding may take
   any free slot.
 - Any other fetch is a prefetch. A prefetch is issued only while a slot is
-  free and prefetched lines hold fewer than ``FETCH_SLOTS - 1`` slots, only
-  for a queue that is not idle, only while the queue has fewer than
-  ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and only while
-  the descriptors that it holds, cached plus four for each line ahead, do not
-  exceed its demand. One slot is therefore always left to the queues that
-  have nothing, and their fetches never hold back a prefetch.
+  free, only for a queue that is not idle, only while the queue has fewer
+  than ``FETCH_SLOTS - 4`` lines ahead (outstanding and staged), and only
+  while the descriptors that it holds, cached plus four for each line ahead,
+  do not exceed its demand. While a queue that has nothing waits for its
+  fetch, prefetched lines must also hold fewer than ``FETCH_SLOTS - 1``
+  slots. The last slot is then left to that queue, and the fetches of such
+  queues never hold back a prefetch.
+- A queue whose demand is 0, which received a frame in the current or the
+  last window and is down to its last cached descriptor with no line ahead,
+  runs dry at its next frame. While such a queue exists, a queue of demand 0
+  or 1 whose frame count has not passed its demand in the current or the
+  last window prefetches only while more than four slots are free. Its line
+  would not be used for two frame intervals and would otherwise hold a slot
+  that the queue about to run dry needs for its next line.
 - The demand of a queue is the number of frames that it received in the last
   complete demand window. The window lasts ``DEMAND_WINDOW`` cycles plus 8,
   the mean wait from qualifying for a prefetch to the request. Set
@@ -589,6 +597,9 @@ queues that are short, and the others wait. A queue does not count as waiting wh
 manager or during the four cycles after the ring manager takes it, because its
 flags do not show that fetch yet. The fetch output then serves the other
 queues, so a busy queue that is short most of the time cannot leave it idle.
+No fetch is offered in the two cycles after the ring manager takes one that
+claims the last free slot, since the free count does not show that slot
+taken yet and the offer would fail.
 Within a function, the queue with the fewest cached descriptors plus four for
 each line ahead (outstanding or staged) goes first, the lowest queue on a tie.
 
@@ -896,7 +907,8 @@ The block settles every meeting of requests on one resource as follows.
    * - doorbell, fetch issue and reclaim on one ring
      - Each is one read-modify-write of the ring pointer macro, and they are
        served one at a time, so each sees the others' results. Their order
-       among themselves is free.
+       among themselves is free. At the macro's port a reclaim goes first,
+       then a fetch, then a doorbell.
    * - fill and frame on one queue
      - A frame that takes the queue's last cached descriptor, while the next
        line is staged, decides the fill in the same cycle, and the next frame
@@ -992,7 +1004,10 @@ The ring pointer macro serves one read-modify-write every two cycles. At the
 sustained frame rate, fetch issue takes one in four of them, so doorbells can
 average at most 0.375 per core cycle (319 M/s). Doorbells must therefore post
 at least 1.5 descriptors each on average at the sustained rate. A faster
-doorbell stream is back-pressured on ``db_ready`` and nothing is lost.
+doorbell stream is back-pressured on ``db_ready`` and nothing is lost. A
+fetch goes before a doorbell, because queues that turn their lines together
+ask for their fetches in a burst, so doorbells wait on ``db_ready`` during
+such a burst.
 
 A fetch slot is held from its allocation until its line is filled. That is
 the host's fetch round trip, from ``host_fetch_req_valid`` to
@@ -1005,9 +1020,8 @@ the fetches measured, from qualifying for a prefetch to its request. The host
 round trip that the block supports is ``8 * (S - 4) - 32`` cycles, or 64
 cycles at the default of 16 slots, which leaves 24 cycles of the mean hold
 time for lines that wait staged. Set ``DEMAND_WINDOW`` to your round trip
-plus 16 cycles. The rates hold at that setting, apart from the cases in the
-table below, and a longer window, such as the reset value at a shorter round
-trip, can lose frames. The reset value, ``8 * (S - 4)``, is the setting for
+plus 16 cycles. A longer window, such as the reset value at a shorter round
+trip, can lose frames, as the table below shows. The reset value, ``8 * (S - 4)``, is the setting for
 the supported round trip.
 
 A queue that takes less than a line in a window keeps its prefetched line
@@ -1016,9 +1030,8 @@ time. A queue qualifies for its next prefetch when a frame takes a
 descriptor, so its line is due one frame interval or less after the window
 plus the 8 cycles that the block adds for the wait to the request. The table
 gives the frames that the testbench loses on the RTL handed over, at 16
-traffic phases for each case (the Verification document, Frames lost). The
-16 queues take one frame in 16 each. A busy queue takes three frames in four
-beside 16 slow queues that take one frame in 64 each, with ``DEMAND_WINDOW``
+traffic phases for each case (the Verification document, Frames lost). A
+busy queue takes three frames in four beside 16 slow queues that take one frame in 64 each, with ``DEMAND_WINDOW``
 at its reset value. Every other case of the table in the Verification
 document loses no frame.
 
@@ -1030,57 +1043,24 @@ document loses no frame.
      - slots
      - round trip
      - frames lost
-   * - 16 queues, window of the round trip plus 16
-     - 16
-     - 64
-     - 2 at 1 of 16 phases
-   * - the same
-     - 32
-     - 192
-     - up to 5 at 2 of 16 phases
-   * - the same
-     - 48
-     - 320
-     - up to 2 at 2 of 16 phases
    * - busy queue beside 16 slow queues
-     - 16
-     - 57
-     - up to 2 at 2 of 16 phases
-   * - the same
-     - 16
-     - 64
-     - up to 5 at 8 of 16 phases
-   * - the same
      - 32
      - 160
-     - up to 3 at 10 of 16 phases
+     - 1 at 2 of 16 phases
    * - the same
      - 32
      - 172
-     - up to 2 at 9 of 16 phases
-   * - the same
-     - 32
-     - 192
-     - up to 9 at 9 of 16 phases
-   * - the same
-     - 48
-     - 288
-     - up to 2 at 9 of 16 phases
-   * - the same
-     - 48
-     - 320
-     - up to 2 at 7 of 16 phases
+     - up to 3 at 3 of 16 phases
    * - 32 queues that turn a line within one frame interval (run ``slots``)
      - 16
      - 57
-     - 26 to 31 at every phase
+     - 25 in the testbench's run
 
 The last case fails because the prefetch slots cannot fetch 32 lines within
-one frame interval. In the others, two causes were seen in traces. A slow
-queue whose frame count in the window moves between two values keeps the
-lower one as its demand, qualifies one frame late and gets its line after
-its cached descriptors run out. The 16 slow queues take their frames in the
-same round of the traffic, so they qualify within one frame interval of each
-other, and while they take the fetches and the free slots the busy queue
-falls behind by more than the margin that its demand leaves. These cases are
+one frame interval. In the other two, the reset window is 52 to 64 cycles
+longer than the round trip, so the busy queue's demand keeps five or six of
+its lines staged. A slow queue of demand 1 that qualifies when the slots
+are full then waits for a free slot beyond its slack of about 80 cycles,
+and its next frame finds no descriptor. With ``DEMAND_WINDOW`` at the
+round trip plus 16, the case at 160 cycles loses no frame. These cases are
 listed misses.

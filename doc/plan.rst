@@ -200,7 +200,8 @@ Macro port schedule
 Configuration accesses to the ring configuration macro take precedence over
 both kinds of edge. The ring pointer macro serves one read-modify-write every
 two cycles, shared by fetch issue (which also writes ``HEAD``), doorbells,
-reclaim and configuration.
+reclaim and configuration. A reclaim goes first, then a fetch, then a
+doorbell.
 
 Each ring pointer word also holds a 9-bit doorbell fence. The enable of a
 queue writes into it the count of doorbells that the FIFO has written since
@@ -287,8 +288,8 @@ the lines return in.
 The slot rules, prefetch limits, demand window and reclaim are given in the
 Interface document (Descriptor cache). They keep idle and slow queues from
 holding the slots that busy queues need. Of the ``FETCH_SLOTS`` slots, one is
-kept for queues that have nothing, and one queue alone can hold up to
-``FETCH_SLOTS - 4`` lines ahead.
+kept for queues that have nothing while such a queue waits, and one queue
+alone can hold up to ``FETCH_SLOTS - 4`` lines ahead.
 
 Reclaim sweeps the slots one a cycle in three stages. The first stage holds
 the next slot and the queue that it held when the sweep reached it, and
