@@ -151,9 +151,6 @@ module rxq_desc_cache
   logic                   fence_phase_last;
   logic                   fence_turn;
   logic [SLOTS-1:0]       slot_reserve;
-  logic [QUEUES-1:0]      queue_dry_soon;
-  logic                   dry_soon;
-  logic                   early_room;
   logic [SLOTS-1:0][14:0] slot_start;
   logic [SLOTS-1:0][2:0]  slot_count;
   logic [SLOTS-1:0]       slot_fill_request;
@@ -298,17 +295,6 @@ module rxq_desc_cache
     response_tag <= host_fetch_rsp_tag;
   end
 
-  // Leave slots to queues about to run dry
-  // A queue without demand that counted a frame in this window or the last
-  // and is down to its last descriptor runs dry at its next frame, and then
-  // needs a line within a frame gap less the round trip. While such a queue
-  // exists, a queue of one frame's demand or none that counted no more than
-  // that prefetches only while more slots are free than the four a single
-  // queue leaves to the others. It still holds the descriptor for its next
-  // frame, so its line is not needed for two frame gaps, and fetched at once
-  // it would sit staged on a slot that the first queue needs.
-  assign early_room = free_count > 7'(SLOTS - LINE_LIMIT) || !dry_soon;
-
   // Flag each queue
   // A queue holds its cached descriptors plus four for each line ahead. It
   // is short when it holds a line or more below its demand, so it runs dry
@@ -324,8 +310,7 @@ module rxq_desc_cache
       queue_active[q] = queue_enabled[q] && !queue_draining[q];
       queue_first[q] = queue_empty[q] && lines_ahead[q] == 6'd0;
       spare = 10'(demand[q]) - {1'b0, held};
-      queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && !spare[9] && (demand[q] > DEMAND_WIDTH'(1) || rise_held[q] || count_above[q] || early_room);
-      queue_dry_soon[q] = queue_active[q] && (rise_held[q] || count_above[q]) && demand[q] == '0 && lines_ahead[q] == 6'd0 && cached_count[q] <= 3'd1;
+      queue_prefetch[q] = !queue_idle[q] && lines_ahead[q] < 6'(LINE_LIMIT) && !spare[9];
       queue_short[q] = !spare[9] && spare[8:2] != 7'd0;
     end
   end
@@ -833,11 +818,9 @@ module rxq_desc_cache
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= '0;
-      dry_soon <= 1'b0;
       prefetch_room <= 1'b0;
     end else begin
       free_count <= count_ones(64'(slot_free));
-      dry_soon <= queue_dry_soon != '0;
       prefetch_room <= slot_free != '0 && (count_ones(64'(slot_reserve)) > 7'd1 || !first_fetch_waiting);
     end
     free_slot <= encode_onehot(lowest_bit(64'(slot_free)));
