@@ -555,13 +555,6 @@ Fetch slots (``FETCH_SLOTS``, default 16) are shared by all queues:
   fetch, prefetched lines must also hold fewer than ``FETCH_SLOTS - 1``
   slots. The last slot is then left to that queue, and the fetches of such
   queues never hold back a prefetch.
-- A queue whose demand is 0, which received a frame in the current or the
-  last window and is down to its last cached descriptor with no line ahead,
-  runs dry at its next frame. While such a queue exists, a queue of demand 0
-  or 1 whose frame count has not passed its demand in the current or the
-  last window prefetches only while more than four slots are free. Its line
-  would not be used for two frame intervals and would otherwise hold a slot
-  that the queue about to run dry needs for its next line.
 - The demand of a queue is the number of frames that it received in the last
   complete demand window. The window lasts ``DEMAND_WINDOW`` cycles plus 8,
   the mean wait from qualifying for a prefetch to the request. Set
@@ -1044,6 +1037,10 @@ document loses no frame.
      - round trip
      - frames lost
    * - busy queue beside 16 slow queues
+     - 16
+     - 64
+     - up to 4 at 4 of 16 phases
+   * - the same
      - 32
      - 160
      - 1 at 2 of 16 phases
@@ -1057,10 +1054,13 @@ document loses no frame.
      - 25 in the testbench's run
 
 The last case fails because the prefetch slots cannot fetch 32 lines within
-one frame interval. In the other two, the reset window is 52 to 64 cycles
-longer than the round trip, so the busy queue's demand keeps five or six of
-its lines staged. A slow queue of demand 1 that qualifies when the slots
-are full then waits for a free slot beyond its slack of about 80 cycles,
-and its next frame finds no descriptor. With ``DEMAND_WINDOW`` at the
-round trip plus 16, the case at 160 cycles loses no frame. These cases are
-listed misses.
+one frame interval. At 16 slots and 64 cycles, slow queues of demand 1
+fetch their next lines about 256 cycles before they use them. Those lines
+hold the slots when the slow queues of demand 0 run dry, and the first-line
+fetch of such a queue waits 57 to 63 cycles for a slot, beyond its slack.
+At 32 slots, the reset window is 52 to 64 cycles longer than the round
+trip, so the busy queue's demand keeps five or six of its lines staged. A
+slow queue of demand 1 that qualifies when the slots are full then waits
+for a free slot beyond its slack of about 80 cycles, and its next frame
+finds no descriptor. With ``DEMAND_WINDOW`` at the round trip plus 16, the
+case at 160 cycles loses no frame. These cases are listed misses.
