@@ -58,14 +58,15 @@ only on the pending row for hold at FF, which it found stale and which is
 removed, and left bench, coverage, mutants and gatesim open on the rate
 cases and the `slots` run ([routed ECO](runs/routed_eco.rst)).
 
-The current RTL (b1097a4) lets a fetch go before a doorbell at the ring
-pointer port, keeps the last slot for queues that have nothing only while
+The current RTL, that of b1097a4, lets a fetch go before a doorbell at
+the ring pointer port, keeps the last slot for queues that have nothing only while
 one waits, and offers no fetch while a taken fetch claims the last free
 slot. In the full rate sweep it loses no frame at 48 slots and none in the
 16-queue cases. A busy queue beside 16 slow queues still loses up to 4
 frames at 4 of 16 phases at 16 slots and 64 cycles, and up to 3 at 3 of 16
-phases at 32 slots and 172 cycles. Its layout has not been finished, and
-the Interface and Verification documents still give the losses of 4e23aac.
+phases at 32 slots and 172 cycles (Interface, Rates). Its layout has not
+been finished, and the Verification document still gives the losses of
+4e23aac.
 
 Closed:
 
@@ -105,15 +106,16 @@ Closed:
 Open:
 
 - The layout of the current RTL (b1097a4) and a whole sign-off run on it.
-- The sustained rate at the supported round trip (Interface, Rates): on
-  4e23aac the rate cases of `single` lose up to 5 frames a phase at 16 slots, 9 at 32
-  and 2 at 48, in 1 to 10 of 16 phases per case, and the sign-off's light
-  sweep of `single` fails with 4 frames of slow queues at one phase
-  (`signoff/pending`). Slow queues whose frame count moves between two
-  values keep the lower one as their demand, and the busy queue falls
-  behind while the 16 slow queues take their fetches together
-  ([slot reserve](runs/slot_reserve.rst), Rate cases). These are listed
-  misses of `make bench-rates16 bench-slots32 bench-slots48`.
+- The sustained rate at the supported round trip (Interface, Rates). On
+  the RTL of b1097a4 the full rate sweep of `single` loses no frame at 48
+  slots and none in the 16-queue cases. A busy queue beside 16 slow queues
+  loses up to 4 frames at 4 of 16 phases at 16 slots and 64 cycles, where
+  lines of slow queues fetched early hold the slots that dry queues need,
+  and 1 or up to 3 frames at 2 or 3 of 16 phases at 32 slots and 160 or
+  172 cycles, where the reset window keeps five or six of the busy queue's
+  lines staged. A rule that defers the early lines (6d8709f) cleared the
+  16-slot losses in the sweep but added 253 um2 of cells, which the
+  floorplan target has no room for, and was backed out (c3e12f5).
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
   within one frame interval lose 26 to 31 frames at every traffic phase,
   since the prefetch slots cannot fetch their lines in time and none of the
