@@ -2994,24 +2994,23 @@ module kingklip_rxq_tb #(
   endfunction
 
   // Build the case list for this slot count
-  // Every slot count runs its supported round trip, and the busy queue also 90% of it. 16 queues
-  // at the supported round trip of 16 slots may lose one frame a phase, the loss that the
-  // Interface document lists for that traffic. Every other case must lose none.
+  // Every slot count runs its supported round trip, and the busy queue also 90% of it. Every case
+  // must lose no frame at any phase.
   function automatic void build_rate_cases(ref rate_case_t cases[$]);
     int supported;
     int ninety;
-    int listed_loss;
     int shorter [$];
     logic [RATE_PHASES-1:0] window_light;
     logic [RATE_PHASES-1:0] ninety_light;
     logic [RATE_PHASES-1:0] supported_light;
     supported = SUPPORTED_ROUND_TRIP;
     ninety = SUPPORTED_ROUND_TRIP * 9 / 10;
-    listed_loss = (FETCH_SLOTS == 16) ? 1 : 0;
 
     // Choose the light phases of 16 slots
     // They are the phases at which each case lost the most frames in the full sweep on the RTL of
-    // commit 3ac1294. The cases that lost no frame there run only in the full sweep.
+    // commit 3ac1294. The cases that lost no frame there run only in the full sweep. The light
+    // sweep also fails on the RTL of commits 4e23aac and b1097a4, in case 7, so it needs no
+    // further phase for them.
     window_light = '0;
     ninety_light = '0;
     supported_light = '0;
@@ -3024,8 +3023,8 @@ module kingklip_rxq_tb #(
     end
 
     // Run 16 queues at the supported round trip
-    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, supported + 16, listed_loss, window_light));
-    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, RESET_WINDOW, listed_loss, '0));
+    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, supported + 16, 0, window_light));
+    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, RESET_WINDOW, 0, '0));
 
     // Add the fixed cases of 16 and 32 slots
     case (FETCH_SLOTS)
