@@ -151,7 +151,7 @@ sign-off does::
    * - ``bench-slots48``
      - 48
      - all twelve
-     - ``slots`` and ``single``
+     - ``slots``
      - ``build/bench48``
    * - ``bench-slots32``
      - 32
@@ -201,7 +201,7 @@ on the command line overrides a target's own.
      - all twelve runs
      - runs to run
    * - ``BENCH_MISSES``
-     - ``slots single``
+     - ``slots``
      - listed misses
    * - ``BENCH_PLUSARGS``
      - ``+rate_sweep=full``
@@ -511,144 +511,126 @@ make targets run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 8 16 14 19 14 20
+   :widths: 10 8 18 16 24 24
 
    * - slots
      - case
      - pattern
      - round trip
      - ``DEMAND_WINDOW``
-     - frames allowed a phase
      - light phases
    * - 16
      - 1
      - 16 queues
      - 64
      - 80
-     - 1
      - 3
    * - 16
      - 2
      - 16 queues
      - 64
      - 96, reset value
-     - 1
      -
    * - 16
      - 3
      - 16 queues
      - 57
      - 96, reset value
-     - 0
      -
    * - 16
      - 4
      - busy queue
      - 32
      - 96, reset value
-     - 0
      -
    * - 16
      - 5
      - busy queue
      - 48
      - 96, reset value
-     - 0
      -
    * - 16
      - 6
      - busy queue
      - 57
      - 96, reset value
-     - 0
      - 14
    * - 16
      - 7
      - busy queue
      - 64
      - 96, reset value
-     - 0
      - 3, 5 and 12
    * - 32
      - 1
      - 16 queues
      - 192
      - 208
-     - 0
      -
    * - 32
      - 2
      - 16 queues
      - 192
      - 224, reset value
-     - 0
      -
    * - 32
      - 3
      - busy queue
      - 160
      - 224, reset value
-     - 0
      -
    * - 32
      - 4
      - busy queue
      - 172
      - 224, reset value
-     - 0
      -
    * - 32
      - 5
      - busy queue
      - 192
      - 224, reset value
-     - 0
      -
    * - 48
      - 1
      - 16 queues
      - 320
      - 336
-     - 0
      -
    * - 48
      - 2
      - 16 queues
      - 320
      - 352, reset value
-     - 0
      -
    * - 48
      - 3
      - busy queue
      - 288
      - 352, reset value
-     - 0
      -
    * - 48
      - 4
      - busy queue
      - 320
      - 352, reset value
-     - 0
      -
 
-16 queues at the supported round trip of 16 slots may lose one frame a phase,
-the loss that the Interface document lists for that traffic. Every other
-case must lose none. The run prints each phase's loss as it ends and a table
-of every case at the end. A phase that loses more than its case allows fails
-the case, and the run then ends with ``BENCH FAIL`` naming each failing case
-with the most frames that it lost at a phase and its number of failing
+Every case must lose no frame at any phase. The run prints each phase's loss
+as it ends and a table of every case at the end. A phase that loses a frame
+fails the case, and the run then ends with ``BENCH FAIL`` naming each failing
+case with the most frames that it lost at a phase and its number of failing
 phases.
 
-The full sweep runs every case at all 16 phases and takes about 140 s at 16
+The full sweep runs every case at all 16 phases and takes about 160 s at 16
 slots, far more than the 40 s that sign-off allows all runs together. The
 light sweep, the default at 16 slots, runs case 1 at phase 3, case 6 at
 phase 14 and case 7 at phases 3, 5 and 12, and the whole run then takes
-about 8 s. These are
-the phases at which those cases lost the most frames on the RTL of commit
-3ac1294. Cases 2 to 5 lost no frame there at any phase and run only in the
-full sweep, which ``bench-rates16`` runs at 16 slots.
+about 9 s. These are the phases at which those cases lost the most frames on
+the RTL of commit 3ac1294. Cases 2 to 5 lost no frame there at any phase and
+run only in the full sweep, which ``bench-rates16`` runs at 16 slots. The
+light sweep also fails on the RTL of commits 4e23aac and b1097a4, so it
+needs no further phase for them (see Frames lost and Before the mend).
 
 Model scenarios
 ---------------
@@ -706,19 +688,21 @@ testbench. The table gives the run and phase that drives each one.
 Results on the RTL
 ------------------
 
-The figures below are from the RTL of commit 4e23aac with the bench as it
-stands, unless a table names another commit. Each build used ``verilator
+The figures below are from the RTL of commit b1097a4, which is also the RTL
+of e09003e since c3e12f5 backed out the rule of 6d8709f, with the bench as
+it stands, unless a table names another commit. Each build used ``verilator
 --binary --timing --timescale 1ns/1ps`` with the file lists of
 ``design.json``, ``macros/*.v`` and a clock gate model, and each run used
 ``+period_ns=1.176``. The 16-slot builds override no parameter, as sign-off
-requires. Runs went one or two side by side on a machine shared with a
-layout run. Sign-off itself was not run.
+requires. Runs went one to three side by side on a machine shared with a
+layout run. Sign-off ran its lock, design and bench steps only (see Sign-off
+run).
 
 The table gives one run of each test at 16 slots with no further argument,
-so ``single`` takes its light sweep. The twelve runs simulate about 295,000
-core cycles. Their wall times add up to 19.6 s, within the 40 s that
-sign-off allows. Wall times on that machine vary by up to half from run to
-run.
+so ``single`` takes its light sweep. The runs went one at a time. The twelve
+runs simulate about 295,000 core cycles. Their wall times add up to 26.1 s,
+within the 40 s that sign-off allows. Wall times on that machine vary by up
+to half from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -732,67 +716,67 @@ run.
    * - ``workload``
      - pass
      - 8,123
-     - 0.7
+     - 0.6
      - frame interval 2.000, no discard in the 6,000-cycle window
    * - ``single``
      - fail
-     - 117,505
-     - 7.9
-     - 635 line turns without a discard. In the light sweep case 7 loses 4
-       frames at phase 12 and none at phases 3 and 5, and cases 1 and 6
-       lose none.
+     - 117,968
+     - 9.2
+     - 635 line turns without a discard. In the light sweep case 7 loses 3
+       frames at phase 3, 2 at phase 12 and none at phase 5, and cases 1
+       and 6 lose none.
    * - ``latency``
      - pass
      - 2,250
-     - 0.1
+     - 0.2
      - command latency 8 cycles, all six frames after a returned line
        delivered
    * - ``resets``
      - pass
-     - 9,785
-     - 0.6
+     - 9,784
+     - 0.8
      - first word taken 258 cycles after the release
    * - ``backpressure``
      - pass
-     - 4,160
-     - 0.2
+     - 4,154
+     - 0.3
      - eight responses held with ``rsp_ready`` low
    * - ``slots``
      - fail, listed miss
-     - 30,446
-     - 2.0
-     - 28 discards on the new queues after the shift, none on the busy
+     - 30,548
+     - 3.5
+     - 25 discards on the new queues after the shift, none on the busy
        queue beside slow queues or beside parked lines, reclaim sweep passes
    * - ``doorbells``
      - pass
-     - 25,368
-     - 1.3
-     - ``db_ready`` low in 447 ``pcie_clk`` cycles of the storm, ``TAIL``
+     - 25,380
+     - 2.1
+     - ``db_ready`` low in 452 ``pcie_clk`` cycles of the storm, ``TAIL``
        reads 0 in every lap
    * - ``reassign``
      - pass
-     - 12,754
-     - 1.4
+     - 12,870
+     - 2.1
      -
    * - ``acks``
      - pass
      - 4,732
-     - 0.3
+     - 0.4
      -
    * - ``writeback``
      - pass
-     - 13,770
-     - 0.8
-     - backlogs drained in 319 and 616 cycles
+     - 13,754
+     - 1.4
+     - backlogs drained in 311 and 604 cycles
    * - ``config``
      - pass
      - 6,020
-     - 0.3
+     - 0.5
      -
    * - ``queues``
      - pass
-     - 59,692
-     - 3.9
+     - 59,684
+     - 4.9
      - no discard in the 32 groups, held descriptors at most 4 above the
        demand bound, each first line fetched 17 cycles after its doorbell on
        average
@@ -813,14 +797,44 @@ first failure reads as follows.
    doorbell 64, taken before the enable, moved TAIL of queue 4 to 37 on its
    new ring
 
+Sign-off run
+~~~~~~~~~~~~
+
+Sign-off ran its lock, design and bench steps on the work tree::
+
+   signoff run signoff/kingklip_rxq.toml --only lock,design,bench -j 1 --out build/so_bench
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - step
+     - result
+     - notes
+   * - lock
+     - pass, 2 of 2
+     - run from a copy of the work tree beside ``shared/``, since the step
+       compares nothing where ``../shared/lock`` is missing
+   * - design
+     - pass, 14 of 14
+     -
+   * - bench
+     - open, 14 of 16
+     - ``slots`` fails with 25 discards and ``single`` with 3 and 2 frames
+       lost at phases 3 and 12 of case 7, each under its pending row.
+       ``single`` takes 5.3 s.
+
+The whole run took 111 s beside two other simulations. Coverage and mutants
+were not run, since they need every bench run to pass.
+
 Frames lost
 ~~~~~~~~~~~
 
 The table lists every case of the runs in this section in which the design
 loses frames. In the sign-off runs these are ``slots`` and the light sweep
-of ``single``. ``bench-slots48`` lists ``slots`` and ``single`` as misses,
-and ``bench-slots32`` and ``bench-rates16`` list ``single``. The other cases
-show only under a phase, margin or slot count that those runs do not use.
+of ``single``. ``bench-slots48`` lists ``slots`` as a miss, and
+``bench-slots32`` and ``bench-rates16`` list ``single``. The other cases
+show only under a margin or slot count that those runs do not use.
 
 .. list-table::
    :header-rows: 1
@@ -831,56 +845,33 @@ show only under a phase, margin or slot count that those runs do not use.
      - loss
    * - ``slots``
      - 16 slots, every phase and margin tried
-     - 26 to 31 frames of the new queues after the traffic shift at the 16
+     - 25 to 32 frames of the new queues after the traffic shift at the 16
        phases
    * - ``slots``
      - 48 slots
-     - 17 frames of the new queues after the traffic shift
+     - 13 frames of the new queues after the traffic shift
    * - ``single``
      - 16 slots, light sweep, busy queue at round trip 64, reset window
        (case 7)
-     - 4 frames at phase 12 and none at phases 3 and 5
-   * - ``single``
-     - 16 slots, 16 queues at round trip 64, window 80 (case 1)
-     - 2 frames at 1 of 16 phases, where one is allowed
-   * - ``single``
-     - 16 slots, busy queue at round trip 57, reset window (case 6)
-     - up to 2 frames at 2 of 16 phases
+     - 3 frames at phase 3, 2 at phase 12 and none at phase 5
    * - ``single``
      - 16 slots, busy queue at round trip 64, reset window (case 7)
-     - up to 5 frames at 8 of 16 phases
-   * - ``single``
-     - 32 slots, 16 queues at round trip 192, window 208 (case 1)
-     - up to 5 frames at 2 of 16 phases
+     - up to 4 frames at 4 of 16 phases
    * - ``single``
      - 32 slots, busy queue at round trip 160, reset window (case 3)
-     - up to 3 frames at 10 of 16 phases
+     - 1 frame at 2 of 16 phases
    * - ``single``
      - 32 slots, busy queue at round trip 172, reset window (case 4)
-     - up to 2 frames at 9 of 16 phases
-   * - ``single``
-     - 32 slots, busy queue at round trip 192, reset window (case 5)
-     - up to 9 frames at 9 of 16 phases
-   * - ``single``
-     - 48 slots, 16 queues at round trip 320, window 336 (case 1)
-     - up to 2 frames at 2 of 16 phases
-   * - ``single``
-     - 48 slots, busy queue at round trip 288, reset window (case 3)
-     - up to 2 frames at 9 of 16 phases
-   * - ``single``
-     - 48 slots, busy queue at round trip 320, reset window (case 4)
-     - up to 2 frames at 7 of 16 phases
+     - up to 3 frames at 3 of 16 phases
    * - ``workload``, ``queues``
      - ``DEMAND_WINDOW`` set away from the round trip plus 16
      - see Demand window sweep
 
-Every frame lost in the rate cases has reason 1. Most are frames of the slow
-queues or of the 16 queues. Only in the busy queue at round trip 192 with 32
-slots are most of them, 28 of 32, frames of the busy queue. The Interface
-document states that the reset value of ``DEMAND_WINDOW`` covers the
-supported round trip and that the round trip plus 16 cycles is the window
-to set, so each of these cases is a design miss. None was traced. The rate
-cases at every phase are in Slot counts, below.
+The other cases of ``single`` lose no frame at any phase of the full sweep.
+Every frame lost in the rate cases has reason 1 and is a frame of a slow
+queue. The Interface document lists these three cases as rate losses, so
+``bench-rates16`` and ``bench-slots32`` keep ``single`` as a listed miss.
+The rate cases at every phase are in Slot counts, below.
 
 Round trip and phase sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -898,17 +889,17 @@ In ``single`` the extra cycles also move each phase of the light sweep.
      - discards at the failing phases
    * - ``slots``
      - 0
-     - 26 to 31 on the new queues after the traffic shift. The busy queue
+     - 25 to 32 on the new queues after the traffic shift. The busy queue
        beside slow queues and beside parked lines loses none at any phase.
    * - ``single``
-     - 1 (``N`` of 11)
-     - 1 to 7 at a phase of the light sweep, in the table below
+     - 12 (all but ``N`` of 0, 1, 10 and 11)
+     - 2 to 5 in the light sweep, in the table below
    * - the other ten runs
      - 16
      -
 
 The table gives the frames lost in each phase of the light sweep of
-``single`` at each ``N``.
+``single`` at each failing ``N``. At the other twelve it loses none.
 
 .. list-table::
    :header-rows: 1
@@ -921,67 +912,19 @@ The table gives the frames lost in each phase of the light sweep of
    * - 0
      - 0
      - 0
-     - 0 0 4
+     - 3 0 2
    * - 1
      - 0
      - 0
-     - 1 0 4
-   * - 2
-     - 0
-     - 0
      - 0 0 2
-   * - 3
-     - 0
-     - 0
-     - 0 0 5
-   * - 4
-     - 0
-     - 0
-     - 1 0 1
-   * - 5
-     - 0
-     - 0
-     - 0 1 1
-   * - 6
-     - 0
-     - 0
-     - 0 1 1
-   * - 7
-     - 7
-     - 0
-     - 1 0 1
-   * - 8
-     - 0
-     - 0
-     - 0 5 0
-   * - 9
-     - 0
-     - 0
-     - 0 1 0
    * - 10
      - 0
      - 0
-     - 1 0 0
+     - 0 0 2
    * - 11
      - 0
      - 0
-     - 0 0 0
-   * - 12
-     - 0
-     - 0
-     - 1 6 3
-   * - 13
-     - 0
-     - 0
-     - 0 0 5
-   * - 14
-     - 0
-     - 0
-     - 6 2 0
-   * - 15
-     - 0
-     - 0
-     - 3 0 2
+     - 0 0 2
 
 The round trip sweep ran ``workload`` at each of the 16 phases with
 ``+round_trip_percent`` of 38, 50, 63, 75, 82, 88, 94 and 100, that is at
@@ -990,10 +933,10 @@ round trips of 24, 32, 40, 48, 52, 56, 60 and 64 cycles. It passed at all
 ``single``, since each rate case sets its own round trip, so the sweep
 leaves ``single`` out.
 
-The new queues of ``slots`` were not traced on 4e23aac. The limit below
+The new queues of ``slots`` were not traced on b1097a4. The limit below
 comes from traces on earlier RTL and from the 12 prefetch slots that the
-Interface document gives 16 slots. ``workload`` and ``slots`` show up to 15
-fetches in flight on 4e23aac, so the limit may be somewhat higher there. A
+Interface document gives 16 slots. ``workload`` and ``slots`` show up to 16
+fetches in flight on b1097a4, so the limit may be somewhat higher there. A
 fetch issued after a queue runs dry delivers the next frame in time only
 when the wait from the frame that took the last descriptor to the request,
 plus the round trip and 9 cycles, is at most the 64-cycle frame interval.
@@ -1026,76 +969,75 @@ every margin.
      - ``single``
    * - -8 (65)
      - 0
-     - 23
-     - 6
-     - 5
+     - 20
+     - 0
+     - 3
    * - 0 (73)
      - 0
-     - 28
+     - 25
      - 0
-     - 4
+     - 3
    * - 4 (77)
      - 0
-     - 26
+     - 25
      - 0, demand bound
-     - 1
+     - 3
    * - 8 (81)
      - 0
-     - 16
+     - 12
      - 0
-     - 6
+     - 3
    * - 12 (85)
      - 0
-     - 26
-     - 1
-     - 7
+     - 25
+     - 0
+     - 3
    * - 16 (89)
      - 0
-     - 24
-     - 1
-     - 5
+     - 22
+     - 0
+     - 3
    * - 24 (97)
      - 0
-     - 25
+     - 24
+     - 0
      - 3
-     - 4
    * - 32 (105)
      - 0
-     - 17
-     - 10
-     - 4
+     - 14
+     - 0
+     - 3
    * - 56 (129)
      - 0
-     - 22
-     - 20
-     - 4
-   * - 128 (201)
+     - 23
+     - 17
      - 3
-     - 49
-     - 662
-     - 4
+   * - 128 (201)
+     - 0
+     - 44
+     - 710
+     - 3
    * - 256 (329)
-     - 56
-     - 7
-     - 2,930
-     - 5
+     - 3
+     - 14
+     - 3,111
+     - 3
 
-``workload`` passes at 68 of the 73 margins from 0 to 72 and loses 1 or 2
-frames at 42, 44, 70, 71 and 72. The new queues of ``slots`` lose 1 to 36
-frames at every margin from 0 to 72, and its busy queue none at any margin
-tried. No register setting closes ``slots``. At a margin of 4, ``queues``
-loses no frame but fails its demand bound, since queue 32 holds 1 cached
-descriptor and 2 lines ahead against a demand of at most 4. The margin
-changes only the window of the first part of ``single``, yet its light
-sweep loses between 1 and 7 frames at a phase depending on it (see Not
-covered).
+``workload`` passes at 72 of the 73 margins from 0 to 72 and loses 5 frames
+at 14. The new queues of ``slots`` lose 2 to 44 frames at every margin from
+0 to 72, and its busy queue none at any margin tried. No register setting
+closes ``slots``. At a margin of 4, ``queues`` loses no frame but fails its
+demand bound, since queues 205, 222, 237 and 254 each hold 1 cached
+descriptor and 2 lines ahead against a demand of at most 4. At every margin
+tried, the light sweep of ``single`` loses 3 frames at phase 3 and 2 at
+phase 12 of case 7, as without a margin.
 
 Slot counts
 ~~~~~~~~~~~
 
-The three make targets ran with ``BENCH_THREADS=1 BENCH_PARALLEL=2``, apart
-from the build of ``bench-rates16``, which used two threads. The times
-include the build.
+The three make targets ran with ``BENCH_THREADS=1``. ``bench-rates16`` and
+``bench-slots32`` ran two runs at a time and ``bench-slots48`` one. Each
+target ran beside one or two other simulations. The times include the build.
 
 .. list-table::
    :header-rows: 1
@@ -1107,20 +1049,20 @@ include the build.
      - ``single``
    * - ``bench-rates16``
      - pass, ``single`` a listed miss
-     - 302 s
-     - 147 s, 3 of 7 cases lose frames
+     - 454 s
+     - 153 s, 1 of 7 cases loses frames
    * - ``bench-slots32``
      - pass, ``single`` a listed miss
-     - 408 s
-     - 101 s, 4 of 5 cases lose frames
+     - 424 s
+     - 117 s, 2 of 5 cases lose frames
    * - ``bench-slots48``
-     - pass, ``slots`` and ``single`` listed misses
-     - 423 s
-     - 94 s, 3 of 4 cases lose frames
+     - pass, ``slots`` a listed miss
+     - 421 s
+     - 99 s, passes
 
-In ``bench-slots48`` the ten other runs pass, and ``slots`` loses 17 frames on
+In ``bench-slots48`` the ten other runs pass, and ``slots`` loses 13 frames on
 the new queues after the traffic shift. Each of the eleven runs other than
-``single`` takes at most 4 s. At 48 slots the 44 prefetch slots outnumber the
+``single`` takes at most 5 s. At 48 slots the 44 prefetch slots outnumber the
 32 queues, so the reason for the loss at 16 slots does not hold there, and
 the new queues were not traced.
 
@@ -1137,49 +1079,99 @@ frame at any phase.
      - frames lost at phases 0 to 15
      - phases failed
    * - 16
+     - 7, busy queue at round trip 64, reset window
+     - 0 4 0 3 0 0 0 0 0 0 0 0 2 0 4 0
+     - 4
+   * - 32
+     - 3, busy queue at round trip 160, reset window
+     - 0 0 0 0 0 0 0 0 1 0 0 0 0 1 0 0
+     - 2
+   * - 32
+     - 4, busy queue at round trip 172, reset window
+     - 0 0 0 0 0 0 0 0 0 0 1 0 0 3 2 0
+     - 3
+
+Before the mend
+~~~~~~~~~~~~~~~
+
+A rate case shows a miss only if it fails on RTL that has the miss. The full
+sweep therefore also ran on the RTL of commit 4e23aac, the last before the
+fetch order and slot rules of b1097a4, at 16, 32 and 48 slots. Each ran
+through its make target in a scratch copy of the work tree that held that
+commit's ``rtl/`` and this bench, which then differed from it in one comment
+only, with ``BENCH_MISSES=single``. The full sweep fails at every slot
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 32 16
+
+   * - RTL
+     - slots
+     - case
+     - frames lost at phases 0 to 15
+     - phases failed
+   * - 4e23aac
+     - 16
      - 1, 16 queues at round trip 64, window 80
      - 0 0 0 2 0 0 0 0 0 0 0 0 0 0 0 0
      - 1
-   * - 16
+   * - 4e23aac
+     - 16
      - 6, busy queue at round trip 57, reset window
      - 0 0 0 0 0 1 0 0 0 0 0 2 0 0 0 0
      - 2
-   * - 16
+   * - 4e23aac
+     - 16
      - 7, busy queue at round trip 64, reset window
      - 0 2 0 1 0 0 2 5 0 0 4 3 5 0 0 2
      - 8
-   * - 32
+   * - 4e23aac
+     - 32
      - 1, 16 queues at round trip 192, window 208
      - 0 5 0 0 0 0 0 0 0 0 0 0 0 0 1 0
      - 2
-   * - 32
+   * - 4e23aac
+     - 32
      - 3, busy queue at round trip 160, reset window
      - 1 0 0 0 1 1 3 2 0 1 3 1 1 0 2 0
      - 10
-   * - 32
+   * - 4e23aac
+     - 32
      - 4, busy queue at round trip 172, reset window
      - 1 0 0 0 1 1 1 0 2 0 1 0 2 1 1 0
      - 9
-   * - 32
+   * - 4e23aac
+     - 32
      - 5, busy queue at round trip 192, reset window
      - 9 3 1 7 0 1 0 0 5 2 0 0 0 0 1 3
      - 9
-   * - 48
+   * - 4e23aac
+     - 48
      - 1, 16 queues at round trip 320, window 336
      - 0 0 0 0 0 2 0 0 0 0 0 0 0 0 1 0
      - 2
-   * - 48
+   * - 4e23aac
+     - 48
      - 3, busy queue at round trip 288, reset window
      - 0 1 0 1 1 0 0 0 0 0 1 2 2 1 1 2
      - 9
-   * - 48
+   * - 4e23aac
+     - 48
      - 4, busy queue at round trip 320, reset window
      - 1 0 0 0 0 0 0 1 0 0 2 1 1 1 0 1
      - 7
 
-The light sweep and the full sweep differ at the same phase. Case 1 at
-phase 3 loses 2 frames in the full sweep and none in the light sweep, and
-case 7 at phase 3 loses 1 and none (see Not covered).
+The cases not listed lose no frame in these runs. On 4e23aac these are cases
+2 to 5 at 16 slots and case 2 at 32 and 48 slots, so no RTL in hand shows
+that they can fail. Case 1 at 16 slots fails on 4e23aac because it must now
+lose no frame, where it was allowed one a phase before.
+
+The light sweep of ``single`` fails there too. Case 7 loses 4 frames at
+phase 12, and cases 1 and 6 lose none. The light sweep and the full sweep
+differ at the same phase on 4e23aac. Case 1 at phase 3 loses 2 frames in the
+full sweep and none in the light sweep, and case 7 at phase 3 loses 1 and
+none (see Not covered).
 
 Mutants
 -------
@@ -1307,17 +1299,17 @@ Not covered
 - The fill check covers only lines that return while the queue is known to be
   empty, from its enable, after a reason 1 discard or after the last lane of
   a line. Under load the work ahead of a fill pushes its bound out, so fewer
-  frames are checked at line rate (75 in ``workload`` on 4e23aac).
+  frames are checked at line rate (71 in ``workload`` on b1097a4).
 - A queue's demand count reached 16 frames a window only on queues 132 and
   176 of ``single`` in the mutant draw on 2889866, so a fault in its upper
   bits on another queue can pass (see Mutants).
 - The frames lost at a phase of a rate case depend on the traffic that the
   block ran before its core reset. A run of one case alone, the light sweep
   or a run with another ``+demand_margin`` can show other figures for the
-  same phase than the full sweep. Case 1 of 16 slots at phase 3, for
-  example, loses 2 frames in the full sweep and none in the light sweep.
-  This suggests state that survives a core reset. It was seen from the
-  bench only and has not been traced in the RTL.
+  same phase than the full sweep. Case 1 of 16 slots at phase 3 on the RTL
+  of 4e23aac, for example, loses 2 frames in the full sweep and none in the
+  light sweep. This suggests state that survives a core reset. It was seen
+  from the bench only and has not been traced in the RTL.
 - ``host_cmd_data`` and the other data outputs are not checked while their
   valid is low, because the Interface document gives them no value there.
 - Scan ports are held at zero.
