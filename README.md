@@ -29,10 +29,10 @@ an earlier run give its figures. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; on both netlists of 3ac1294's routed database gatesim passes `workload` from all four starts (not run on 4e23aac's) | `signoff run --only lock,design,bench`, 6ceb154 (RTL of 4e23aac); [slot share](runs/slot_share.rst), 3ac1294 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; gatesim passes `workload` on both netlists of 4e23aac's routed database after the routed ECO | `signoff run --only lock,design,bench` on the RTL of b1097a4 (Verification); whole sign-off run, e1af9dc on 4e23aac |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of 4e23aac gives 140,037 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, 3ac1294; [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles at all 16 traffic phases, and by the 16 queues with the reset window at 16, 32 and 48 slots. Listed misses: `slots` (32 queues that turn a line together) loses 26 to 31 frames at every phase; a busy queue beside 16 slow queues at the supported round trip loses up to 5 frames at 8 of 16 phases at 16 slots, up to 9 at 9 of 16 at 32 slots and up to 2 at 7 of 16 at 48 slots, and at 90% of it up to 2 or 3 a phase at 32 and 48 slots; the 16 queues with a window of the round trip plus 16 lose up to 2 frames at 1 or 2 of 16 phases (5 at 32 slots) | Interface, Rates; Verification, Frames lost; `single` with `+rate_sweep=full` (`make bench-rates16 bench-slots32 bench-slots48`), 4e23aac |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | on the RTL of b1097a4 met by `workload` at its 57 cycles, by every 16-queue case and by every case at 48 slots, at all 16 traffic phases. Listed misses: `slots` (32 queues that turn a line together) loses 25 to 32 frames at every phase; a busy queue beside 16 slow queues loses up to 4 frames at 4 of 16 phases at 16 slots and 64 cycles, and 1 or up to 3 at 2 or 3 of 16 phases at 32 slots and 160 or 172 cycles | Interface, Rates; Verification, Frames lost; `single` with `+rate_sweep=full` (`make bench-rates16 bench-slots32 bench-slots48`), RTL of b1097a4 |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.5% at the end of the flow: the floorplan check passes | `check_floorplan` on the final database, [slot reserve](runs/slot_reserve.rst), 4e23aac |
 | core_clk 850 MHz | met, as an estimate: +0.06 ps at SS in the sign-off's timing after the ECO's 75 Vt swaps and the routed ECO; -50.9 ps as routed on 39 endpoints, +37.5 ps at the end of global route | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac; [slot reserve](runs/slot_reserve.rst) |
 | hold at the fast corner | met, as an estimate: +1.3 ps at FF in both modes after the routed ECO's 15 buffers (-1.5 ps before); +16.9 ps at SS | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac |
@@ -65,8 +65,7 @@ slot. In the full rate sweep it loses no frame at 48 slots and none in the
 16-queue cases. A busy queue beside 16 slow queues still loses up to 4
 frames at 4 of 16 phases at 16 slots and 64 cycles, and up to 3 at 3 of 16
 phases at 32 slots and 172 cycles (Interface, Rates). Its layout has not
-been finished, and the Verification document still gives the losses of
-4e23aac.
+been finished.
 
 Closed:
 
