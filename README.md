@@ -96,11 +96,11 @@ Closed:
   overflow, no routing violation, no antenna violation.
 - Every own check passes on the final database of 4e23aac with its failing
   case failing (`make -k own-checks own-checks-fails`).
-- CI (`.ci/run`, empty HOME) passed all 15 steps on a fresh clone of
-  6ceb154 (`NUM_CORES=4`, 57 minutes, beside a layout run), with `slots`
-  and `single` open on their pending rows in `signoff-bench` and listed
-  misses in the three bench targets. It has not been run on the later
-  commits, which change the flow (e1af9dc) and the RTL (b1097a4).
+- CI (`.ci/run`, empty HOME) on a fresh clone of e09003e (`NUM_CORES=4`,
+  beside a layout run) passed 14 of 15 steps. `bench-slots48` failed
+  because `single` passed there while it was still a listed miss. 332894d
+  takes it off the list, and `make bench-slots48` then passes. CI has not
+  been run again since.
 
 Open:
 
