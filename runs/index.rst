@@ -226,6 +226,16 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 on the touched nets (router); signoff drc and lvs clean
      - utilization 57.5% of the 476.28 x 119.07 um core (final)
 
+   * - `fetch_order`_
+     - place, clock tree and global route (detailed route running when recorded); RTL of b1097a4 (fetch before doorbell, kept slot only while a queue with nothing waits, no offer behind a fetch that claims the last slot), flow of 53cb3da at twelve threads
+     - 16
+     - -130.5 (placed, 685 endpoints); -12.5 (clock tree); -135.7 (first global route); +19.6 (global route)
+     - -27.45 (placed); 0.0 (global route)
+     - -11.5 (placed); +2.2 (clock tree); +9.2 (global route)
+     - 0 (first route, after 9 iterations)
+     -
+     - utilization 57.9% after global route
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
@@ -247,6 +257,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _slot_share: slot_share.rst
 .. _slot_reserve: slot_reserve.rst
 .. _routed_eco: routed_eco.rst
+.. _fetch_order: fetch_order.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
