@@ -64,8 +64,10 @@ one waits, and offers no fetch while a taken fetch claims the last free
 slot. In the full rate sweep it loses no frame at 48 slots and none in the
 16-queue cases. A busy queue beside 16 slow queues still loses up to 4
 frames at 4 of 16 phases at 16 slots and 64 cycles, and up to 3 at 3 of 16
-phases at 32 slots and 172 cycles (Interface, Rates). Its layout has not
-been finished.
+phases at 32 slots and 172 cycles (Interface, Rates). Its layout reached
+the end of global route with +19.6 ps at SS, no overflow and 57.9%
+utilization ([fetch order](runs/fetch_order.rst)), and detailed route was
+running when this was written.
 
 Closed:
 
@@ -104,7 +106,9 @@ Closed:
 
 Open:
 
-- The layout of the current RTL (b1097a4) and a whole sign-off run on it.
+- The layout of the current RTL (b1097a4) from detailed route on, and a
+  whole sign-off run on it. Its utilization after global route, 57.9%,
+  leaves 0.1 point under the floorplan check's limit for the ECO stages.
 - The sustained rate at the supported round trip (Interface, Rates). On
   the RTL of b1097a4 the full rate sweep of `single` loses no frame at 48
   slots and none in the 16-queue cases. A busy queue beside 16 slow queues
