@@ -101,8 +101,12 @@ Closed:
 - CI (`.ci/run`, empty HOME) on a fresh clone of e09003e (`NUM_CORES=4`,
   beside a layout run) passed 14 of 15 steps. `bench-slots48` failed
   because `single` passed there while it was still a listed miss. 332894d
-  takes it off the list, and `make bench-slots48` then passes. CI has not
-  been run again since.
+  takes it off the list. On a fresh clone of 53cb3da the six CI steps that
+  the later commits touch (`signoff-bench`, the three bench targets,
+  `signoff-coverage` and `signoff-mutants`) all passed, with `slots` and
+  `single` open on their pending rows and listed misses. The other nine
+  steps were not run again, since those commits change only the testbench,
+  documents, run records and `signoff/pending`.
 
 Open:
 
