@@ -124,9 +124,9 @@ Open:
   16-slot losses in the sweep but added 253 um2 of cells, which the
   floorplan target has no room for, and was backed out (c3e12f5).
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
-  within one frame interval lose 26 to 31 frames at every traffic phase,
-  since the prefetch slots cannot fetch their lines in time and none of the
-  queues is short, and 17 at 48 slots (a listed miss of
+  within one frame interval lose 25 to 32 frames at every traffic phase on
+  the RTL of b1097a4, since the prefetch slots cannot fetch their lines in
+  time and none of the queues is short, and 13 at 48 slots (a listed miss of
   `make bench-slots48`). Closing it needs a cache that holds a second line
   for each queue, or more prefetch slots.
 - Because `slots` and `single` fail, signoff cannot judge coverage and
