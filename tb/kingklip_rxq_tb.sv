@@ -3060,23 +3060,36 @@ module kingklip_rxq_tb #(
       end
   endtask
 
-  // Clock alignment of the first rate phase, in picoseconds into a pcie_clk period
-  longint clock_alignment = -1;
+  // Clock alignment of the rate phases, in picoseconds into a pcie_clk period at a falling core_clk edge
+  // The default puts the rising pcie_clk edge 296 ps after the falling core_clk edge, clear of
+  // both core_clk edges. +rate_clock_alignment sets another.
+  localparam longint DEFAULT_ALIGNMENT = 704;
+  longint clock_alignment = DEFAULT_ALIGNMENT;
+  logic alignment_given = 1'b0;
 
-  // Wait for the clock alignment of the first rate phase
+  // Wait for the clock alignment of the rate phases
   // The doorbells cross from pcie_clk, so where that clock stands at the core reset moves their
-  // timing against the frames. At 1.176 ns the two clocks return to one alignment every 250 cycles.
+  // timing against the frames. At 1.176 ns the two clocks return to one alignment every 250 cycles,
+  // and the alignment steps by 8 ps. Read the time into a variable first, because Verilator
+  // evaluates $realtime within a product at whole time units.
   task automatic align_clocks();
-    longint now;
+    realtime now;
+    longint position;
     for (int waited = 0; waited < 1000; waited++) begin
       @(negedge core_clk);
-      now = longint'($realtime * 1000.0) % longint'(PCIE_PERIOD * 1000.0);
-      if (clock_alignment < 0)
-        clock_alignment = now;
-      if (now == clock_alignment)
+      now = $realtime;
+      position = longint'(now * 1000.0) % longint'(PCIE_PERIOD * 1000.0);
+      if (position == clock_alignment)
         return;
     end
-    note("pcie_clk not back at the alignment of the first rate phase within 1,000 cycles");
+    if (alignment_given) begin
+      fail($sformatf("pcie_clk never stood %0d ps into its period at a falling core_clk edge in 1,000 cycles",
+                     clock_alignment));
+    end else begin
+      note($sformatf("pcie_clk never stood %0d ps into its period in 1,000 cycles, the rate phases take %0d ps",
+                     clock_alignment, position));
+      clock_alignment = position;
+    end
   endtask
 
   // Run one case at one traffic phase from a core reset
@@ -3239,6 +3252,8 @@ module kingklip_rxq_tb #(
     phase_count = RATE_PHASES;
     only_phase = -1;
     void'($value$plusargs("rate_case=%d", only_case));
+    if ($value$plusargs("rate_clock_alignment=%d", clock_alignment))
+      alignment_given = 1'b1;
     phases_given = $value$plusargs("rate_phases=%d", phase_count) != 0;
     if ($value$plusargs("rate_phase=%d", only_phase)) begin
       phases_given = 1'b1;
