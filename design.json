@@ -65,13 +65,13 @@
     "plusargs": [
       "+test=workload",
       "+test=single",
+      "+test=busy_queue",
       "+test=latency",
       "+test=resets",
       "+test=backpressure",
       "+test=slots",
       "+test=doorbells",
       "+test=reassign",
-      "+test=acks",
       "+test=writeback",
       "+test=config",
       "+test=queues"

@@ -2,12 +2,12 @@
 
 # Settings of bench-slots48
 # The other targets set their own slots, runs and listed misses. Every target runs the full rate
-# sweep of 'single', which sign-off cuts to a few phases at 16 slots.
+# sweep of 'single' and 'busy_queue', which sign-off cuts to a few phases and starts at 16 slots.
 PYTHON ?= python3
 BENCH_VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench48
 BENCH_SLOTS ?= 48
-BENCH_RUNS ?= workload single latency resets backpressure slots doorbells reassign acks writeback config queues
+BENCH_RUNS ?= workload single busy_queue latency resets backpressure slots doorbells reassign writeback config queues
 BENCH_MISSES ?= slots
 BENCH_PARALLEL ?= 2
 BENCH_THREADS ?= 4
@@ -88,23 +88,23 @@ endef
 bench-slots48:
 	$(BENCH_SLOTS_RECIPE)
 
-# Run only 'single' at 32 slots
-# Its rate cases are the part of the bench that a slot count moves.
+# Run only the rate cases at 32 slots
+# They are the part of the bench that a slot count moves.
 BENCH32_BUILD ?= build/bench32
 bench-slots32: BENCH_BUILD = $(BENCH32_BUILD)
 bench-slots32: BENCH_SLOTS = 32
-bench-slots32: BENCH_RUNS = single
+bench-slots32: BENCH_RUNS = single busy_queue
 bench-slots32: BENCH_MISSES = single
 bench-slots32:
 	$(BENCH_SLOTS_RECIPE)
 
-# Run the full rate sweep of 'single' at the default 16 slots
+# Run the full rate sweep at the default 16 slots
 # The build keeps the design's own parameters, as sign-off does, and only the sweep differs.
 BENCH16_BUILD ?= build/bench16
 bench-rates16: BENCH_BUILD = $(BENCH16_BUILD)
 bench-rates16: BENCH_SLOTS = 16
 bench-rates16: BENCH_PARAMETERS =
-bench-rates16: BENCH_RUNS = single
-bench-rates16: BENCH_MISSES = single
+bench-rates16: BENCH_RUNS = single busy_queue
+bench-rates16: BENCH_MISSES = busy_queue
 bench-rates16:
 	$(BENCH_SLOTS_RECIPE)

@@ -2875,24 +2875,57 @@ module kingklip_rxq_tb #(
   //--------------------------------------------------------------------------------------------
   // Rate cases
   // Each case drives one traffic pattern at one fetch round trip and one DEMAND_WINDOW, and runs
-  // from a core reset at each of 16 traffic phases against the block's demand window counter.
-  // The light sweep of 16 slots runs only the phases of each case named in its light_phases.
+  // from a core reset at each of 16 traffic phases against the block's demand window counter, and
+  // at its fixed starts. The light sweep runs only the light phases and the fixed starts.
   localparam int RATE_PHASES = 16;
   localparam int RESET_WINDOW = HOLD_BUDGET;
   localparam int BUSY_QUEUE_NUMBER = 4;
+  localparam int MAX_STARTS = 8;
 
   typedef enum int {
     SIXTEEN_QUEUES,
     BUSY_QUEUE
   } rate_pattern_t;
 
-  typedef struct packed {
+  // A fixed start is the core_clk edge that first samples the first frame valid, counted from the
+  // first edge that samples core_rst_n high.
+  typedef struct {
+    string run;
     rate_pattern_t pattern;
     int round_trip;
     int demand_window;
     int allowed_loss;
     logic [RATE_PHASES-1:0] light_phases;
+    int start_count;
+    int starts [MAX_STARTS];
   } rate_case_t;
+
+  // One point of a sweep, a phase or a fixed start
+  typedef struct {
+    int phase;
+    int start;
+  } rate_point_t;
+
+  // Edges of the reset release and of the first frame
+  // Both count the value of cycle that the sampling edge reads, so their difference is the number
+  // of edges between them.
+  longint release_edge = -1;
+  longint first_frame_edge = -1;
+  logic core_reset_seen = 1'b0;
+  logic first_frame_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_reset_seen) begin
+      core_reset_seen <= 1'b0;
+      release_edge <= cycle;
+    end
+    if (first_frame_armed && meta_valid) begin
+      first_frame_armed <= 1'b0;
+      first_frame_edge <= cycle;
+    end
+  end
 
   // Command monitor
   // Number the commands from the first frame of the traffic, since each frame gets exactly one
@@ -2971,35 +3004,62 @@ module kingklip_rxq_tb #(
     return (pattern == BUSY_QUEUE) ? 5000 : 3000;
   endfunction
 
-  function automatic rate_case_t make_rate_case(rate_pattern_t pattern, int round_trip, int demand_window,
-                                                int allowed_loss, logic [RATE_PHASES-1:0] light_phases);
+  function automatic rate_case_t make_rate_case(string run, rate_pattern_t pattern, int round_trip,
+                                                int demand_window, int allowed_loss,
+                                                logic [RATE_PHASES-1:0] light_phases, int starts[$]);
     rate_case_t rate_case;
+    rate_case.run = run;
     rate_case.pattern = pattern;
     rate_case.round_trip = round_trip;
     rate_case.demand_window = demand_window;
     rate_case.allowed_loss = allowed_loss;
     rate_case.light_phases = light_phases;
+    rate_case.start_count = starts.size();
+    rate_case.starts = '{default: 0};
+    foreach (starts[i])
+      rate_case.starts[i] = starts[i];
     return rate_case;
   endfunction
 
-  function automatic string phase_names(int phases[$]);
+  function automatic string point_name(rate_point_t point);
+    if (point.start >= 0)
+      return $sformatf("start %0d", point.start);
+    return $sformatf("phase %0d", point.phase);
+  endfunction
+
+  function automatic string point_names(rate_point_t points[$]);
     string names;
     names = "";
-    foreach (phases[i]) begin
+    foreach (points[i]) begin
       if (i != 0)
-        names = {names, " "};
-      names = {names, $sformatf("%0d", phases[i])};
+        names = {names, ", "};
+      names = {names, point_name(points[i])};
     end
     return names;
   endfunction
 
+  function automatic string light_names(rate_case_t rate_case);
+    rate_point_t points [$];
+    for (int p = 0; p < RATE_PHASES; p++)
+      if (rate_case.light_phases[p])
+        points.push_back('{phase: p, start: -1});
+    for (int i = 0; i < rate_case.start_count; i++)
+      points.push_back('{phase: -1, start: rate_case.starts[i]});
+    if (points.size() == 0)
+      return "none";
+    return point_names(points);
+  endfunction
+
   // Build the case list for this slot count
   // Every slot count runs its supported round trip, and the busy queue also 90% of it. Every case
-  // must lose no frame at any phase.
+  // must lose no frame at any phase. The busy queue at the supported round trip with the reset
+  // window runs in busy_queue and every other case in single.
   function automatic void build_rate_cases(ref rate_case_t cases[$]);
     int supported;
     int ninety;
     int shorter [$];
+    int no_starts [$];
+    int busy_starts [$];
     logic [RATE_PHASES-1:0] window_light;
     logic [RATE_PHASES-1:0] ninety_light;
     logic [RATE_PHASES-1:0] supported_light;
@@ -3007,40 +3067,50 @@ module kingklip_rxq_tb #(
     ninety = SUPPORTED_ROUND_TRIP * 9 / 10;
 
     // Choose the light phases of 16 slots
-    // They are the phases at which each case lost the most frames in the full sweep on the RTL of
-    // commit 3ac1294. The cases that lost no frame there run only in the full sweep. The light
-    // sweep also fails on the RTL of commits 4e23aac and b1097a4, in case 7, so it needs no
-    // further phase for them.
+    // Phase 3 of case 1, phase 14 of case 6 and phases 3, 5 and 12 of case 7 lost the most frames
+    // in the full sweep on the RTL of commit 3ac1294. Phase 4 of case 1 and phase 14 of case 6
+    // lose a frame on the RTL of commit 4e23aac, so that single fails there.
     window_light = '0;
     ninety_light = '0;
     supported_light = '0;
     if (FETCH_SLOTS == 16) begin
       window_light[3] = 1'b1;
+      window_light[4] = 1'b1;
       ninety_light[14] = 1'b1;
       supported_light[3] = 1'b1;
       supported_light[5] = 1'b1;
       supported_light[12] = 1'b1;
     end
 
+    // Choose the fixed starts of the busy queue
+    // A customer's bench lost frames of slow queues at these starts. Start 2256 loses a frame at
+    // 16 slots on the RTL of commit b1097a4, and the starts of 32 slots lose none in this bench.
+    case (FETCH_SLOTS)
+      16: busy_starts = '{2256};
+      32: busy_starts = '{2244, 2365};
+      default: ;
+    endcase
+
     // Run 16 queues at the supported round trip
-    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, supported + 16, 0, window_light));
-    cases.push_back(make_rate_case(SIXTEEN_QUEUES, supported, RESET_WINDOW, 0, '0));
+    cases.push_back(make_rate_case("single", SIXTEEN_QUEUES, supported, supported + 16, 0, window_light, no_starts));
+    cases.push_back(make_rate_case("single", SIXTEEN_QUEUES, supported, RESET_WINDOW, 0, '0, no_starts));
 
     // Add the fixed cases of 16 and 32 slots
     case (FETCH_SLOTS)
       16: begin
-        cases.push_back(make_rate_case(SIXTEEN_QUEUES, ninety, RESET_WINDOW, 0, '0));
+        cases.push_back(make_rate_case("single", SIXTEEN_QUEUES, ninety, RESET_WINDOW, 0, '0, no_starts));
         shorter = '{32, 48};
       end
       32: shorter = '{160};
       default: ;
     endcase
     foreach (shorter[i])
-      cases.push_back(make_rate_case(BUSY_QUEUE, shorter[i], RESET_WINDOW, 0, '0));
+      cases.push_back(make_rate_case("single", BUSY_QUEUE, shorter[i], RESET_WINDOW, 0, '0, no_starts));
 
     // Run the busy queue at 90% and 100%
-    cases.push_back(make_rate_case(BUSY_QUEUE, ninety, RESET_WINDOW, 0, ninety_light));
-    cases.push_back(make_rate_case(BUSY_QUEUE, supported, RESET_WINDOW, 0, supported_light));
+    cases.push_back(make_rate_case("single", BUSY_QUEUE, ninety, RESET_WINDOW, 0, ninety_light, no_starts));
+    cases.push_back(make_rate_case("busy_queue", BUSY_QUEUE, supported, RESET_WINDOW, 0, supported_light,
+                                   busy_starts));
   endfunction
 
   // Wait until the host has posted every ring to its limit
@@ -3092,8 +3162,8 @@ module kingklip_rxq_tb #(
     end
   endtask
 
-  // Run one case at one traffic phase from a core reset
-  task automatic rate_case_phase(input int case_number, input rate_case_t rate_case, input int phase_index,
+  // Run one case at one traffic phase or fixed start from a core reset
+  task automatic rate_case_phase(input int case_number, input rate_case_t rate_case, input rate_point_t point,
                                  output int total);
     string label;
     int queues [$];
@@ -3104,6 +3174,7 @@ module kingklip_rxq_tb #(
     int warm_up;
     int measured;
     longint released;
+    longint start_edge;
 
     // Grant every credit link far ahead of its use
     fetch.initial_credits = 100;
@@ -3130,8 +3201,10 @@ module kingklip_rxq_tb #(
     // The block's window counter starts at the core reset, so the traffic start modulo the window
     // length from there fixes the phase. +doorbell_wait_extra moves the start as in every other run.
     window_length = rate_case.demand_window + 8;
-    offset = (phase_index * window_length / RATE_PHASES + doorbell_wait_extra) % window_length;
-    label = $sformatf("case %0d phase %0d", case_number, phase_index);
+    offset = (point.phase * window_length / RATE_PHASES + doorbell_wait_extra) % window_length;
+    if (point.start >= 0)
+      offset = point.start % window_length;
+    label = $sformatf("case %0d %s", case_number, point_name(point));
 
     // Set the host side
     phase($sformatf("%s, configuration", label));
@@ -3155,16 +3228,46 @@ module kingklip_rxq_tb #(
       queues.push_back(function_number * 4);
     end
     setup_queues(queues, 10, 4, 400, 1'b1);
-    wait_rings_full(queues, 400);
     note($sformatf("%s: %0d queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d, traffic %0d cycles into the %0d-cycle window",
                    rate_case_name(rate_case), queues.size(), rate_case.round_trip, rate_case.demand_window,
                    offset, window_length));
-    wait_doorbells();
-    run_cycles(rate_case.round_trip + 100);
+    note($sformatf("%s: pcie_clk %0d ps into its period at the falling core_clk edge before the reset", label,
+                   clock_alignment));
+    note($sformatf("%s: rings started %0d edges after the first edge with core_rst_n high", label,
+                   cycle - release_edge));
 
-    // Wait for the phase
-    while ((cycle - released) % window_length != offset)
+    // Let a phase start on full rings
+    // A fixed start does not wait for them, so that it can come as early as a host starts its
+    // traffic. The host then keeps posting four descriptors a doorbell while the frames arrive.
+    if (point.start < 0) begin
+      wait_rings_full(queues, 400);
+      wait_doorbells();
+      run_cycles(rate_case.round_trip + 100);
+    end
+
+    // Wait for the phase or the fixed start
+    // A fixed start sets the traffic going on the edge before the one that is to sample the first
+    // frame, since the metadata source offers it at the falling edge in between.
+    if (point.start >= 0) begin
+      start_edge = release_edge + point.start;
+      @(negedge core_clk);
+      if (cycle >= start_edge) begin
+        fail($sformatf("%s: the setup ran to edge %0d after the release, past the start", label,
+                       cycle - release_edge));
+        total = 0;
+        dma.stop_all_rings();
+        settle_run();
+        return;
+      end
+      while (cycle != start_edge - 1)
+        @(negedge core_clk);
       @(posedge core_clk);
+    end else begin
+      while ((cycle - released) % window_length != offset)
+        @(posedge core_clk);
+    end
+    first_frame_edge = -1;
+    first_frame_armed = 1'b1;
 
     // Build the frame order
     // The busy queue takes three frames of every four and the slow queues take the fourth in turn,
@@ -3189,6 +3292,12 @@ module kingklip_rxq_tb #(
     measure_from = command_number + warm_up;
     measure_to = measure_from + measured;
     start_traffic(order, 1000);
+    wait (first_frame_edge >= 0);
+    note($sformatf("%s: first frame offered %0d edges after the first edge with core_rst_n high, %0d cycles into the window",
+                   label, first_frame_edge - release_edge, (first_frame_edge - release_edge) % window_length));
+    if (point.start >= 0 && first_frame_edge - release_edge != point.start)
+      fail($sformatf("%s: the first frame was offered at edge %0d after the release, not %0d", label,
+                     first_frame_edge - release_edge, point.start));
     wait_commands(measure_from);
 
     // Measure
@@ -3213,10 +3322,12 @@ module kingklip_rxq_tb #(
   endtask
 
   // Sweep the cases over the traffic phases
-  // +rate_sweep=full runs every case at all 16 phases, and +rate_sweep=light runs only the light
-  // phases of each case. The light sweep is the default at 16 slots, where sign-off runs it, and
-  // the full sweep at any other slot count. +rate_case=N runs case N alone. +rate_phases=N runs N
-  // phases spread over the window and +rate_phase=P runs phase P alone, in either sweep.
+  // +rate_sweep=full runs every case of the run at all 16 phases and at its fixed starts, and
+  // +rate_sweep=light runs only its light phases and fixed starts. The light sweep is the default
+  // where the run has light phases or fixed starts at this slot count, and the full sweep
+  // elsewhere. +rate_case=N runs case N alone. +rate_phases=N runs N phases spread over the window
+  // and +rate_phase=P runs phase P alone, in either sweep. +rate_start=E runs the start E alone,
+  // and +rate_start_count=K with +rate_start_step=D runs K starts from E, D edges apart.
   task automatic run_rate_cases();
     rate_case_t cases [$];
     string results [$];
@@ -3227,13 +3338,16 @@ module kingklip_rxq_tb #(
     int only_case;
     int phase_count;
     int only_phase;
-    int phases [$];
+    int first_start;
+    int start_count;
+    int start_step;
+    rate_point_t points [$];
     int lost;
     int cases_run;
-    int failed_phases;
+    int failed_points;
     int most_lost;
     string losses;
-    string phase_list;
+    string point_list;
     string verdict;
 
     // Read the sweep and the restrictions
@@ -3241,7 +3355,7 @@ module kingklip_rxq_tb #(
     build_rate_cases(cases);
     light_defined = 1'b0;
     foreach (cases[c])
-      if (cases[c].light_phases != '0)
+      if (cases[c].run == test_name && (cases[c].light_phases != '0 || cases[c].start_count != 0))
         light_defined = 1'b1;
     if (light_defined)
       sweep = "light";
@@ -3251,111 +3365,122 @@ module kingklip_rxq_tb #(
     only_case = 0;
     phase_count = RATE_PHASES;
     only_phase = -1;
+    first_start = -1;
+    start_count = 1;
+    start_step = 1;
     void'($value$plusargs("rate_case=%d", only_case));
-    if ($value$plusargs("rate_clock_alignment=%d", clock_alignment))
-      alignment_given = 1'b1;
     phases_given = $value$plusargs("rate_phases=%d", phase_count) != 0;
     if ($value$plusargs("rate_phase=%d", only_phase)) begin
       phases_given = 1'b1;
       phase_count = 1;
     end
+    void'($value$plusargs("rate_start=%d", first_start));
+    void'($value$plusargs("rate_start_count=%d", start_count));
+    void'($value$plusargs("rate_start_step=%d", start_step));
+    if ($value$plusargs("rate_clock_alignment=%d", clock_alignment))
+      alignment_given = 1'b1;
     if (sweep != "full" && sweep != "light") begin
       fail($sformatf("+rate_sweep=%s is neither full nor light", sweep));
       return;
     end
-    if (sweep == "light" && !light_defined) begin
-      fail($sformatf("no light rate sweep is defined at %0d fetch slots, use +rate_sweep=full", FETCH_SLOTS));
+    if (sweep == "light" && !light_defined && first_start < 0) begin
+      fail($sformatf("no light rate sweep is defined for %s at %0d fetch slots, use +rate_sweep=full", test_name,
+                     FETCH_SLOTS));
       return;
     end
     if (only_case < 0 || only_case > cases.size() || phase_count < 1 || phase_count > RATE_PHASES ||
-        only_phase < -1 || only_phase >= RATE_PHASES) begin
-      fail($sformatf("no rate case runs with +rate_case=%0d, +rate_phases=%0d and +rate_phase=%0d of %0d cases and %0d phases",
-                     only_case, phase_count, only_phase, cases.size(), RATE_PHASES));
+        only_phase < -1 || only_phase >= RATE_PHASES || start_count < 1 || start_step < 1) begin
+      fail($sformatf("no rate case runs with +rate_case=%0d, +rate_phases=%0d, +rate_phase=%0d, +rate_start_count=%0d and +rate_start_step=%0d of %0d cases and %0d phases",
+                     only_case, phase_count, only_phase, start_count, start_step, cases.size(), RATE_PHASES));
       return;
     end
 
     // List the cases
     note($sformatf("%s sweep at %0d fetch slots", sweep, FETCH_SLOTS));
-    foreach (cases[c]) begin
-      phases.delete();
-      for (int p = 0; p < RATE_PHASES; p++)
-        if (cases[c].light_phases[p])
-          phases.push_back(p);
-      if (phases.size() == 0)
-        phase_list = "none";
-      else
-        phase_list = phase_names(phases);
-      note($sformatf("case %0d: %s, %0d warm-up and %0d measured frames, at most %0d lost a phase, light phases %s",
-                     c + 1, rate_case_name(cases[c]), warm_up_frames(cases[c].pattern),
-                     measured_frames(cases[c].pattern), cases[c].allowed_loss, phase_list));
-    end
+    foreach (cases[c])
+      note($sformatf("case %0d in %s: %s, %0d warm-up and %0d measured frames, at most %0d lost a phase, light phases and starts: %s",
+                     c + 1, cases[c].run, rate_case_name(cases[c]), warm_up_frames(cases[c].pattern),
+                     measured_frames(cases[c].pattern), cases[c].allowed_loss, light_names(cases[c])));
     if (only_case != 0 || phases_given)
       note($sformatf("sweep restricted to case %0d (0 for every case) and %0d of %0d phases", only_case,
                      phase_count, RATE_PHASES));
+    if (first_start >= 0)
+      note($sformatf("sweep restricted to case %0d (0 for every case) and %0d starts from edge %0d, %0d apart",
+                     only_case, start_count, first_start, start_step));
 
-    // Run each case at its phases
+    // Run each case of this run at its phases and starts
     cases_run = 0;
     foreach (cases[c]) begin
-      if (only_case != 0 && only_case != c + 1)
+      if (cases[c].run != test_name || (only_case != 0 && only_case != c + 1))
         continue;
 
-      // Choose the phases
-      phases.delete();
-      if (only_phase >= 0) begin
-        phases.push_back(only_phase);
-      end else if (phases_given || sweep == "full") begin
-        for (int i = 0; i < phase_count; i++)
-          phases.push_back(i * RATE_PHASES / phase_count);
+      // Choose the points
+      points.delete();
+      if (first_start >= 0) begin
+        for (int i = 0; i < start_count; i++)
+          points.push_back('{phase: -1, start: first_start + i * start_step});
+      end else if (only_phase >= 0) begin
+        points.push_back('{phase: only_phase, start: -1});
       end else begin
-        for (int p = 0; p < RATE_PHASES; p++)
-          if (cases[c].light_phases[p])
-            phases.push_back(p);
+        if (phases_given || sweep == "full") begin
+          for (int i = 0; i < phase_count; i++)
+            points.push_back('{phase: i * RATE_PHASES / phase_count, start: -1});
+        end else begin
+          for (int p = 0; p < RATE_PHASES; p++)
+            if (cases[c].light_phases[p])
+              points.push_back('{phase: p, start: -1});
+        end
+        if (!phases_given)
+          for (int i = 0; i < cases[c].start_count; i++)
+            points.push_back('{phase: -1, start: cases[c].starts[i]});
       end
-      if (phases.size() == 0) begin
+      if (points.size() == 0) begin
         note($sformatf("case %0d has no light phase and runs only in the full sweep", c + 1));
         continue;
       end
 
-      // Run the phases
+      // Run the points
       cases_run++;
       losses = "";
-      failed_phases = 0;
+      failed_points = 0;
       most_lost = 0;
-      foreach (phases[i]) begin
-        rate_case_phase(c + 1, cases[c], phases[i], lost);
+      foreach (points[i]) begin
+        rate_case_phase(c + 1, cases[c], points[i], lost);
         losses = {losses, $sformatf(" %0d", lost)};
         if (lost > most_lost)
           most_lost = lost;
         if (lost > cases[c].allowed_loss) begin
-          failed_phases++;
-          note($sformatf("case %0d phase %0d: %0d frames lost, over the limit of %0d", c + 1, phases[i], lost,
+          failed_points++;
+          note($sformatf("case %0d %s: %0d frames lost, over the limit of %0d", c + 1, point_name(points[i]), lost,
                          cases[c].allowed_loss));
         end else begin
-          note($sformatf("case %0d phase %0d: %0d frames lost, within the limit of %0d", c + 1, phases[i], lost,
-                         cases[c].allowed_loss));
+          note($sformatf("case %0d %s: %0d frames lost, within the limit of %0d", c + 1, point_name(points[i]),
+                         lost, cases[c].allowed_loss));
         end
       end
 
       // Record the case
-      if (phases.size() == RATE_PHASES)
-        phase_list = $sformatf("0 to %0d", RATE_PHASES - 1);
+      if (points.size() == RATE_PHASES && points[RATE_PHASES - 1].start < 0)
+        point_list = $sformatf("phases 0 to %0d", RATE_PHASES - 1);
+      else if (points.size() > RATE_PHASES && points[RATE_PHASES - 1].start < 0 && points[RATE_PHASES].start >= 0)
+        point_list = $sformatf("phases 0 to %0d, %s", RATE_PHASES - 1, point_names(points[RATE_PHASES:$]));
       else
-        phase_list = phase_names(phases);
-      if (failed_phases == 0)
+        point_list = point_names(points);
+      if (failed_points == 0)
         verdict = "passes";
       else
-        verdict = $sformatf("fails at %0d of %0d phases", failed_phases, phases.size());
-      results.push_back($sformatf("case %0d, %s: frames lost at phases %s:%s, %s", c + 1,
-                                  rate_case_name(cases[c]), phase_list, losses, verdict));
+        verdict = $sformatf("fails at %0d of %0d", failed_points, points.size());
+      results.push_back($sformatf("case %0d, %s: frames lost at %s:%s, %s", c + 1, rate_case_name(cases[c]),
+                                  point_list, losses, verdict));
       note(results[results.size() - 1]);
-      if (failed_phases != 0)
-        failing.push_back($sformatf("case %0d, %s (up to %0d frames at %0d of %0d phases)", c + 1,
-                                    rate_case_name(cases[c]), most_lost, failed_phases, phases.size()));
+      if (failed_points != 0)
+        failing.push_back($sformatf("case %0d, %s (up to %0d frames at %0d of %0d phases and starts)", c + 1,
+                                    rate_case_name(cases[c]), most_lost, failed_points, points.size()));
     end
 
     // Fail a sweep that ran nothing
     if (cases_run == 0) begin
-      fail($sformatf("no rate case runs in the %s sweep with +rate_case=%0d", sweep, only_case));
+      fail($sformatf("no rate case of %s runs in the %s sweep with +rate_case=%0d", test_name, sweep, only_case));
       return;
     end
 
@@ -3416,7 +3541,7 @@ module kingklip_rxq_tb #(
     end
 `endif
     case (test_name)
-      "workload", "single", "latency", "resets", "backpressure", "slots", "doorbells", "reassign", "acks",
+      "workload", "single", "busy_queue", "latency", "resets", "backpressure", "slots", "doorbells", "reassign",
       "writeback", "config", "queues": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -3438,6 +3563,14 @@ module kingklip_rxq_tb #(
     if (selected("single")) begin
       run_single();
       settle_run();
+      run_rate_cases();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0;
+    if (selected("busy_queue")) begin
       run_rate_cases();
       end_run();
     end
@@ -3497,16 +3630,10 @@ module kingklip_rxq_tb #(
 
   initial begin
     #0;
-    if (selected("acks")) begin
-      run_acks();
-      end_run();
-    end
-  end
-
-  initial begin
-    #0;
     if (selected("writeback")) begin
       run_writeback();
+      settle_run();
+      run_acks();
       end_run();
     end
   end
