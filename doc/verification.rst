@@ -93,25 +93,38 @@ failure or sweep a setting.
      - waits ``64 + N`` cycles instead of 64 after the doorbell backlog
        drains, default 0
    * - ``+rate_sweep=full``
-     - runs every rate case of ``single`` at all 16 phases (see Rate
-       cases). ``+rate_sweep=light`` runs only the light phases. The light
-       sweep is the default at 16 slots and the full sweep at any other
-       slot count.
+     - runs every rate case of ``single`` or ``busy_queue`` at all 16 phases
+       and at its fixed starts (see Rate cases). ``+rate_sweep=light`` runs
+       only the light phases and the fixed starts. The light sweep is the
+       default where the run has light phases or fixed starts at that slot
+       count, and the full sweep elsewhere.
    * - ``+rate_case=N``
      - runs rate case ``N`` alone, in either sweep. A case without light
-       phases leaves nothing to run in the light sweep, and the run fails.
+       phases or fixed starts leaves nothing to run in the light sweep, and
+       so does a case of the other run. The run then fails.
    * - ``+rate_phases=N``
      - runs ``N`` of the 16 phases of each rate case, spread evenly over the
-       window, in either sweep
+       window, in either sweep, and no fixed start
    * - ``+rate_phase=P``
-     - runs phase ``P`` alone of each rate case, in either sweep
+     - runs phase ``P`` alone of each rate case, in either sweep, and no
+       fixed start
+   * - ``+rate_start=E``
+     - runs each rate case at the fixed start ``E`` alone, in place of its
+       phases and starts
+   * - ``+rate_start_count=K``
+     - with ``+rate_start``, runs ``K`` fixed starts from ``E`` on, one edge
+       apart unless ``+rate_start_step=D`` sets ``D`` edges
+   * - ``+rate_clock_alignment=A``
+     - holds ``pcie_clk`` ``A`` ps into its period at the falling
+       ``core_clk`` edge before each rate phase's reset, instead of 704.
+       ``A`` must be a multiple of 8 below 2,000 at ``+period_ns=1.176``.
 
 The block counts its demand windows on a free-running counter, so a run's
 outcome can depend on where its traffic falls against that counter.
 ``+doorbell_wait_extra`` moves the traffic that follows each doorbell wait by
 ``N`` cycles and leaves everything else alone. The phase sweeps below use
-``N`` from 0 to 15. The rate cases of ``single`` set their phase against the
-counter themselves and add ``N`` to it. Seeds give no such spread, because
+``N`` from 0 to 15. The rate cases set their phase against the counter
+themselves and add ``N`` to it. Seeds give no such spread, because
 the bench draws its jitter from a fixed xorshift sequence and every run
 repeats exactly.
 
@@ -155,13 +168,13 @@ sign-off does::
      - ``build/bench48``
    * - ``bench-slots32``
      - 32
-     - ``single``
+     - ``single`` and ``busy_queue``
      - ``single``
      - ``build/bench32``
    * - ``bench-rates16``
      - 16, the design's own parameters
-     - ``single``
-     - ``single``
+     - ``single`` and ``busy_queue``
+     - ``busy_queue``
      - ``build/bench16``
 
 ``bench-slots48`` and ``bench-slots32`` build with ``-GFETCH_SLOTS`` and the
@@ -293,11 +306,11 @@ Runs
 The host round trip that the block supports is ``8 * (FETCH_SLOTS - 4) - 32``
 cycles, from the Interface document's Rates section: 64 cycles at 16 slots.
 The workloads run at 90% of it, 57 cycles. Every run except the reclaim sweep
-and the rate cases of ``single`` sets ``DEMAND_WINDOW`` to its own mean round
-trip plus 16 cycles, as that section asks of the host (73 cycles for the
-workloads). The rate cases set their own round trip and window (see Rate
-cases). A run that needs zero discards starts counting after a warm-up of
-four 256-cycle periods and twice
+and the rate cases sets ``DEMAND_WINDOW`` to its own mean round trip plus 16
+cycles, as that section asks of the host (73 cycles for the workloads). The
+rate cases of ``single`` and ``busy_queue`` set their own round trip and
+window (see Rate cases). A run that needs zero discards starts counting
+after a warm-up of four 256-cycle periods and twice
 ``8 * (FETCH_SLOTS - 4)`` cycles, plus 48 cycles for each slot above the
 default, because a single queue at 48 slots still ramps up 2,000 cycles after
 its first frame. The traffic shift counts from two demand windows and one round trip
@@ -332,11 +345,19 @@ after it.
        at a time must fetch for them in queue order, while every queue of
        function 33 keeps a line cached.
 
-       Then the rate cases, each from a core reset at a number of traffic
+       Then every rate case but the busy queue at the supported round trip
+       with the reset window, each from a core reset at a number of traffic
        phases (see Rate cases). At 16 slots the run takes the light sweep
-       of five phases, and ``+rate_sweep=full`` runs every case at all 16
+       of three phases, and ``+rate_sweep=full`` runs every case at all 16
        phases.
      - R1, R3, R4, R12, R15, share rule, queue choice, supported round trip
+   * - ``+test=busy_queue``
+     - The busy queue beside 16 slow queues at the supported round trip with
+       the reset ``DEMAND_WINDOW``, from a core reset at a number of traffic
+       phases and fixed starts (see Rate cases). At 16 slots the light sweep
+       runs three phases and one fixed start, and at 32 slots the fixed
+       starts alone.
+     - supported round trip
    * - ``+test=latency``
      - Single frames with nothing else in flight: deliveries, a closed queue,
        a filter miss. Then six times one descriptor posted to an empty queue,
@@ -419,11 +440,6 @@ after it.
        enabled on a new ring, with frames before and after its first line
        returns, which must take only the new ring's descriptors.
      - R6, R14
-   * - ``+test=acks``
-     - Stray acknowledgements of free entries, of a discard's zero tag and a
-       repeated one. Those entries' later acknowledgements are held 200
-       cycles, so an early release would show.
-     - R7
    * - ``+test=writeback``
      - Merging of one queue's runs at two and four cycles, ``MERGE_LIMIT`` 0,
        255 with frames twenty cycles apart (no line may be held) and 6 with
@@ -432,7 +448,11 @@ after it.
        credit gap and an acknowledgement delay spike at line rate (0.35
        frames a cycle) with the backlog drained, and reason 4 for two
        functions with weights 4 and 12.
-     - R9, share rule
+
+       Then, from a core reset, stray acknowledgements of free entries, of a
+       discard's zero tag and a repeated one. Those entries' later
+       acknowledgements are held 200 cycles, so an early release would show.
+     - R7, R9, share rule
    * - ``+test=config``
      - Reset values, writes and reads of every table (every function's
        weight, base registers with all bits set), values out of range for
@@ -468,10 +488,12 @@ after it.
 Rate cases
 ~~~~~~~~~~
 
-The rate cases of ``single`` hold the block to the rates of the Interface
-document's Rates section. Each case drives one of two traffic patterns at
-one fetch round trip and one ``DEMAND_WINDOW``. Frames arrive one every two
-cycles in both.
+The rate cases hold the block to the rates of the Interface document's Rates
+section. The busy queue at the supported round trip with the reset
+``DEMAND_WINDOW`` runs in ``busy_queue``, and every other case runs in
+``single`` after that run's own tests. The cases keep one numbering across
+both runs. Each case drives one of two traffic patterns at one fetch round
+trip and one ``DEMAND_WINDOW``. Frames arrive one every two cycles in both.
 
 .. list-table::
    :header-rows: 1
@@ -490,17 +512,36 @@ cycles in both.
        queue gets a frame every 128 cycles.
      - 4,000 and 5,000
 
-Each phase starts from a core reset with the bench's seeds and posting
-cursor set back to their first values and with ``pcie_clk`` at the same
-alignment, so the bench side drives every phase alike. Every ring holds
-1,024 descriptors and is posted 400 ahead of its completions, four a
-doorbell. Every credit link is granted 100 credits ahead, lines return after
-the case's round trip in order and without jitter, and each command is
-acknowledged 10 to 40 cycles after it. Phase ``P`` starts the traffic ``P``
-sixteenths of a window after the core reset, counting windows of
-``DEMAND_WINDOW`` plus 8 cycles as the block does. A case writes
-``DEMAND_WINDOW`` only when its window differs from the reset value,
-``8 * (S - 4)``.
+The slow queue of function ``F`` is queue ``4 * F``. Every ring holds 1,024
+descriptors and is posted 400 ahead of its completions, four a doorbell.
+Every credit link is granted 100 credits ahead, lines return after the
+case's round trip in order and without jitter, and each command is
+acknowledged 10 to 40 cycles after it. A case writes ``DEMAND_WINDOW`` only
+when its window differs from the reset value, ``8 * (S - 4)``.
+``WEIGHT`` and ``IDLE_PERIODS`` keep their reset values.
+
+Each point of a case starts from a core reset with the bench's seeds and
+posting cursor set back to their first values. Before the reset the bench
+waits for ``pcie_clk`` to stand 704 ps into its period at a falling
+``core_clk`` edge, so the doorbells cross at the same place in every point
+of every run, whatever ran before it. A point is a phase or a fixed start.
+
+- Phase ``P`` waits until every ring is posted to its limit and the
+  doorbells have drained, and then starts the traffic ``P`` sixteenths of a
+  window after the core reset, counting windows of ``DEMAND_WINDOW`` plus 8
+  cycles as the block does. At 16 slots the first frame then comes about
+  4,000 edges after the release, and about 4,300 at 32 slots.
+- Fixed start ``E`` offers the first frame so that the ``core_clk`` edge
+  that first samples it valid is ``E`` edges after the first edge that
+  samples ``core_rst_n`` high. It does not wait for the rings, so the host
+  is still posting its first 400 descriptors when an early start begins.
+  The rings start about 540 edges after the release. A start that the
+  setup has passed fails, and so does a first frame that reaches the port
+  at another edge.
+
+Each point prints the ``pcie_clk`` alignment, the edge at which the rings
+started and the edge and window position of the first frame, so you can
+match a point to a trace from another bench.
 
 Every slot count runs 16 queues at its supported round trip, with the window
 at the round trip plus 16 and at the reset value, and the busy queue at 90%
@@ -511,126 +552,151 @@ make targets run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 18 16 24 24
+   :widths: 8 8 14 16 12 18 24
 
    * - slots
      - case
+     - run
      - pattern
      - round trip
      - ``DEMAND_WINDOW``
-     - light phases
+     - light phases and fixed starts
    * - 16
      - 1
+     - ``single``
      - 16 queues
      - 64
      - 80
-     - 3
+     - phases 3 and 4
    * - 16
      - 2
+     - ``single``
      - 16 queues
      - 64
      - 96, reset value
      -
    * - 16
      - 3
+     - ``single``
      - 16 queues
      - 57
      - 96, reset value
      -
    * - 16
      - 4
+     - ``single``
      - busy queue
      - 32
      - 96, reset value
      -
    * - 16
      - 5
+     - ``single``
      - busy queue
      - 48
      - 96, reset value
      -
    * - 16
      - 6
+     - ``single``
      - busy queue
      - 57
      - 96, reset value
-     - 14
+     - phase 14
    * - 16
      - 7
+     - ``busy_queue``
      - busy queue
      - 64
      - 96, reset value
-     - 3, 5 and 12
+     - phases 3, 5 and 12, start 2,256
    * - 32
      - 1
+     - ``single``
      - 16 queues
      - 192
      - 208
      -
    * - 32
      - 2
+     - ``single``
      - 16 queues
      - 192
      - 224, reset value
      -
    * - 32
      - 3
+     - ``single``
      - busy queue
      - 160
      - 224, reset value
      -
    * - 32
      - 4
+     - ``single``
      - busy queue
      - 172
      - 224, reset value
      -
    * - 32
      - 5
+     - ``busy_queue``
      - busy queue
      - 192
      - 224, reset value
-     -
+     - starts 2,244 and 2,365
    * - 48
      - 1
+     - ``single``
      - 16 queues
      - 320
      - 336
      -
    * - 48
      - 2
+     - ``single``
      - 16 queues
      - 320
      - 352, reset value
      -
    * - 48
      - 3
+     - ``single``
      - busy queue
      - 288
      - 352, reset value
      -
    * - 48
      - 4
+     - ``busy_queue``
      - busy queue
      - 320
      - 352, reset value
      -
 
-Every case must lose no frame at any phase. The run prints each phase's loss
-as it ends and a table of every case at the end. A phase that loses a frame
-fails the case, and the run then ends with ``BENCH FAIL`` naming each failing
-case with the most frames that it lost at a phase and its number of failing
-phases.
+Every case must lose no frame at any phase or fixed start. The run prints
+each point's loss as it ends and a table of its cases at the end. A point
+that loses a frame fails the case, and the run then ends with ``BENCH FAIL``
+naming each failing case with the most frames that it lost at a point and
+its number of failing points.
 
-The full sweep runs every case at all 16 phases and takes about 160 s at 16
-slots, far more than the 40 s that sign-off allows all runs together. The
-light sweep, the default at 16 slots, runs case 1 at phase 3, case 6 at
-phase 14 and case 7 at phases 3, 5 and 12, and the whole run then takes
-about 9 s. These are the phases at which those cases lost the most frames on
-the RTL of commit 3ac1294. Cases 2 to 5 lost no frame there at any phase and
-run only in the full sweep, which ``bench-rates16`` runs at 16 slots. The
-light sweep also fails on the RTL of commits 4e23aac and b1097a4, so it
-needs no further phase for them (see Frames lost and Before the mend).
+The full sweep runs every case of the run at all 16 phases and at its fixed
+starts. At 16 slots it takes about 130 s for ``single`` and 30 s for
+``busy_queue``, far more than the 40 s that sign-off allows all runs
+together. The light sweep is the default wherever a run has light
+phases or fixed starts, and runs only those. At 16 slots it takes about
+3 s for ``single`` and 4 s for ``busy_queue``.
+
+The light phases of 16 slots are those at which each case lost the most
+frames in the full sweep on the RTL of commit 3ac1294, and phase 4 of case
+1. On the RTL of commit 4e23aac phase 4 of case 1 and phase 14 of case 6
+lose a frame each, so ``single`` fails there. Cases 2 to 5 lost no frame
+on either of those RTLs and run only in the full sweep, which
+``bench-rates16`` runs at 16 slots. The fixed starts are those at which the
+busy queue lost frames in a customer's bench, counted as above. At 16
+slots start 2,256 loses a frame on the RTL of b1097a4 (see Frames lost).
+At 32 slots the two starts lose a frame each on the RTL of 4e23aac and none
+on b1097a4 (see Before the mend).
 
 Model scenarios
 ---------------
@@ -651,7 +717,7 @@ testbench. The table gives the run and phase that drives each one.
        written back, then a doorbell with tail 0. The doorbell must not count
        as bad, and seven frames get descriptors 1 to 7.
    * - late repeated acknowledgement
-     - ``acks``
+     - ``writeback``, stray acknowledgements
      - Not a legal stimulus, since the DMA engine acknowledges each command
        once. The repeats that stay legal (of a free entry, and of an
        acknowledged entry before its release) are sent and must change
@@ -689,20 +755,22 @@ Results on the RTL
 ------------------
 
 The figures below are from the RTL of commit b1097a4, which is also the RTL
-of e09003e since c3e12f5 backed out the rule of 6d8709f, with the bench as
-it stands, unless a table names another commit. Each build used ``verilator
---binary --timing --timescale 1ns/1ps`` with the file lists of
-``design.json``, ``macros/*.v`` and a clock gate model, and each run used
-``+period_ns=1.176``. The 16-slot builds override no parameter, as sign-off
-requires. Runs went one to three side by side on a machine shared with a
-layout run. Sign-off ran its lock, design and bench steps only (see Sign-off
-run).
+of e09003e since c3e12f5 backed out the rule of 6d8709f, unless a table
+names another commit. Each build used ``verilator --binary --timing
+--timescale 1ns/1ps`` with the file lists of ``design.json``, ``macros/*.v``
+and a clock gate model, and each run used ``+period_ns=1.176``. The 16-slot
+builds override no parameter, as sign-off requires. Runs went one or two
+side by side on a machine shared with a layout run. The sections Sign-off
+run, Frames lost, Slot counts and Before the mend give figures of the bench
+as it stands. The round trip, phase and demand window sweeps ran on an
+earlier bench and have not been repeated (see those sections).
 
 The table gives one run of each test at 16 slots with no further argument,
-so ``single`` takes its light sweep. The runs went one at a time. The twelve
-runs simulate about 295,000 core cycles. Their wall times add up to 26.1 s,
-within the 40 s that sign-off allows. Wall times on that machine vary by up
-to half from run to run.
+so ``single`` and ``busy_queue`` take their light sweeps. The runs are those
+of the sign-off run below, two at a time, and the seconds are Verilator's
+own wall times. The twelve runs simulate about 329,000 core cycles. Their
+wall times add up to 17.0 s, within the 40 s that sign-off allows. Wall
+times on that machine vary by up to half from run to run.
 
 .. list-table::
    :header-rows: 1
@@ -716,70 +784,69 @@ to half from run to run.
    * - ``workload``
      - pass
      - 8,123
-     - 0.6
+     - 0.4
      - frame interval 2.000, no discard in the 6,000-cycle window
    * - ``single``
-     - fail
-     - 117,968
-     - 9.2
-     - 635 line turns without a discard. In the light sweep case 7 loses 3
-       frames at phase 3, 2 at phase 12 and none at phase 5, and cases 1
-       and 6 lose none.
+     - pass
+     - 64,124
+     - 2.9
+     - 635 line turns without a discard. In the light sweep case 1 loses
+       no frame at phases 3 and 4, and case 6 none at phase 14.
+   * - ``busy_queue``
+     - fail, listed miss
+     - 87,982
+     - 4.0
+     - case 7 loses 3 frames at phase 3, none at phase 5, 2 at phase 12
+       and 1 at start 2,256
    * - ``latency``
      - pass
      - 2,250
-     - 0.2
+     - 0.1
      - command latency 8 cycles, all six frames after a returned line
        delivered
    * - ``resets``
      - pass
      - 9,784
-     - 0.8
+     - 0.6
      - first word taken 258 cycles after the release
    * - ``backpressure``
      - pass
      - 4,154
-     - 0.3
+     - 0.2
      - eight responses held with ``rsp_ready`` low
    * - ``slots``
      - fail, listed miss
      - 30,548
-     - 3.5
+     - 1.5
      - 25 discards on the new queues after the shift, none on the busy
        queue beside slow queues or beside parked lines, reclaim sweep passes
    * - ``doorbells``
      - pass
      - 25,380
-     - 2.1
+     - 1.4
      - ``db_ready`` low in 452 ``pcie_clk`` cycles of the storm, ``TAIL``
        reads 0 in every lap
    * - ``reassign``
      - pass
      - 12,870
-     - 2.1
-     -
-   * - ``acks``
-     - pass
-     - 4,732
-     - 0.4
+     - 1.2
      -
    * - ``writeback``
      - pass
-     - 13,754
-     - 1.4
-     - backlogs drained in 311 and 604 cycles
+     - 18,490
+     - 1.1
+     - five stray acknowledgements seen, as sent
    * - ``config``
      - pass
      - 6,020
-     - 0.5
+     - 0.3
      -
    * - ``queues``
      - pass
      - 59,684
-     - 4.9
+     - 3.2
      - no discard in the 32 groups, held descriptors at most 4 above the
-       demand bound, each first line fetched 17 cycles after its doorbell on
-       average
+       demand bound
 
 All discards of ``slots`` have reason 1 (no descriptor cached). The loss is a
 design miss, not a bench fault. After the shift, 32 queues turn a line
@@ -800,9 +867,9 @@ first failure reads as follows.
 Sign-off run
 ~~~~~~~~~~~~
 
-Sign-off ran its lock, design and bench steps on the work tree::
+Sign-off ran its lock, design and bench steps from the work tree::
 
-   signoff run signoff/kingklip_rxq.toml --only lock,design,bench -j 1 --out build/so_bench
+   signoff run signoff/kingklip_rxq.toml --only lock,design,bench -j 2 --out <folder>
 
 .. list-table::
    :header-rows: 1
@@ -812,29 +879,29 @@ Sign-off ran its lock, design and bench steps on the work tree::
      - result
      - notes
    * - lock
-     - pass, 2 of 2
-     - run from a copy of the work tree beside ``shared/``, since the step
-       compares nothing where ``../shared/lock`` is missing
+     - not applicable
+     - the step compares nothing where ``../shared/lock`` is missing
    * - design
      - pass, 14 of 14
      -
    * - bench
      - open, 14 of 16
-     - ``slots`` fails with 25 discards and ``single`` with 3 and 2 frames
-       lost at phases 3 and 12 of case 7, each under its pending row.
-       ``single`` takes 5.3 s.
+     - ``slots`` fails with 25 discards and ``busy_queue`` with 3, 2 and 1
+       frames lost at phases 3 and 12 and start 2,256 of case 7, each under
+       its pending row. The other ten runs pass.
 
-The whole run took 111 s beside two other simulations. Coverage and mutants
-were not run, since they need every bench run to pass.
+The whole run took 92 s, of which the bench step took 91 s with its build.
+Coverage and mutants were not run, since they need every bench run to pass.
 
 Frames lost
 ~~~~~~~~~~~
 
 The table lists every case of the runs in this section in which the design
 loses frames. In the sign-off runs these are ``slots`` and the light sweep
-of ``single``. ``bench-slots48`` lists ``slots`` as a miss, and
-``bench-slots32`` and ``bench-rates16`` list ``single``. The other cases
-show only under a margin or slot count that those runs do not use.
+of ``busy_queue``. ``bench-slots48`` lists ``slots`` as a miss,
+``bench-rates16`` lists ``busy_queue`` and ``bench-slots32`` lists
+``single``. The other cases show only under a margin or slot count that
+those runs do not use.
 
 .. list-table::
    :header-rows: 1
@@ -850,11 +917,12 @@ show only under a margin or slot count that those runs do not use.
    * - ``slots``
      - 48 slots
      - 13 frames of the new queues after the traffic shift
-   * - ``single``
+   * - ``busy_queue``
      - 16 slots, light sweep, busy queue at round trip 64, reset window
        (case 7)
-     - 3 frames at phase 3, 2 at phase 12 and none at phase 5
-   * - ``single``
+     - 3 frames at phase 3, none at phase 5, 2 at phase 12 and 1 at start
+       2,256
+   * - ``busy_queue``
      - 16 slots, busy queue at round trip 64, reset window (case 7)
      - up to 4 frames at 4 of 16 phases
    * - ``single``
@@ -867,14 +935,34 @@ show only under a margin or slot count that those runs do not use.
      - ``DEMAND_WINDOW`` set away from the round trip plus 16
      - see Demand window sweep
 
-The other cases of ``single`` lose no frame at any phase of the full sweep.
-Every frame lost in the rate cases has reason 1 and is a frame of a slow
-queue. The Interface document lists these three cases as rate losses, so
-``bench-rates16`` and ``bench-slots32`` keep ``single`` as a listed miss.
-The rate cases at every phase are in Slot counts, below.
+The other cases of ``single`` and ``busy_queue`` lose no frame at any phase
+or fixed start of the full sweep. Every frame lost in the rate cases has
+reason 1 and is a frame of a slow queue. The Interface document lists these
+three cases as rate losses.
+
+At 16 slots start 2,256 loses a frame at some clock alignments and two at
+others, and never the three frames of the customer's bench. A scan of
+``+rate_clock_alignment`` over all 250 alignments at that start lost 1 frame
+at 139 of them and 2 at the other 111.
+
+At 32 slots the busy queue at the supported round trip (case 5) loses no
+frame in this bench. The customer's starts of 2,244 and 2,365 lose none at
+the default alignment, and 2,244 loses none at any of the 250 alignments.
+Nor does any start from 2,240 to 2,471 or from 4,520 to 4,751, one edge
+apart, at the default alignment, or any of the 16 phases. The first of
+those two windows has the rings still filling, and the second starts after
+the last phase start on full rings. The case runs at the customer's two
+starts in ``busy_queue`` at 32 slots, and passes there. On the RTL of
+4e23aac the same two starts lose a frame each (see Before the mend).
 
 Round trip and phase sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This sweep and the demand window sweep ran on an earlier bench, before
+``busy_queue`` and the fixed starts, and before each rate phase held
+``pcie_clk`` at one alignment. The light sweep of ``single`` then ran case
+1 at phase 3, case 6 at phase 14 and case 7 at phases 3, 5 and 12, and
+``acks`` was a run of its own. Neither sweep has been repeated since.
 
 The phase sweep ran all twelve runs at 16 slots and the bench's own
 57-cycle round trip with ``+doorbell_wait_extra=N`` for ``N`` from 0 to 15.
@@ -1035,9 +1123,11 @@ phase 12 of case 7, as without a margin.
 Slot counts
 ~~~~~~~~~~~
 
-The three make targets ran with ``BENCH_THREADS=1``. ``bench-rates16`` and
-``bench-slots32`` ran two runs at a time and ``bench-slots48`` one. Each
-target ran beside one or two other simulations. The times include the build.
+``bench-rates16`` and ``bench-slots32`` ran with the default settings, four
+build threads and two runs at a time, beside the layout run. The times
+include the build. ``bench-slots48`` has not been run on the bench as it
+stands, and its row is from the earlier bench, when ``single`` still held
+case 4 of 48 slots.
 
 .. list-table::
    :header-rows: 1
@@ -1046,29 +1136,30 @@ target ran beside one or two other simulations. The times include the build.
    * - target
      - result
      - time
-     - ``single``
+     - ``single`` and ``busy_queue``
    * - ``bench-rates16``
-     - pass, ``single`` a listed miss
-     - 454 s
-     - 153 s, 1 of 7 cases loses frames
+     - pass, ``busy_queue`` a listed miss
+     - 308 s
+     - ``single`` passes in 129 s. ``busy_queue`` fails in 30 s.
    * - ``bench-slots32``
      - pass, ``single`` a listed miss
-     - 424 s
-     - 117 s, 2 of 5 cases lose frames
-   * - ``bench-slots48``
+     - 266 s
+     - ``single`` fails in 118 s, 2 of 4 cases losing frames.
+       ``busy_queue`` passes in 37 s.
+   * - ``bench-slots48``, earlier bench
      - pass, ``slots`` a listed miss
      - 421 s
-     - 99 s, passes
+     - ``single`` passed in 99 s
 
-In ``bench-slots48`` the ten other runs pass, and ``slots`` loses 13 frames on
-the new queues after the traffic shift. Each of the eleven runs other than
-``single`` takes at most 5 s. At 48 slots the 44 prefetch slots outnumber the
-32 queues, so the reason for the loss at 16 slots does not hold there, and
-the new queues were not traced.
+In ``bench-slots48`` the ten other runs passed, and ``slots`` lost 13 frames
+on the new queues after the traffic shift. Each of the eleven runs other
+than ``single`` took at most 5 s. At 48 slots the 44 prefetch slots
+outnumber the 32 queues, so the reason for the loss at 16 slots does not
+hold there, and the new queues were not traced.
 
-The table gives the frames lost by phase in each rate case of the full
-sweep, from the runs of the table above. Every case not listed loses no
-frame at any phase.
+The table gives the frames lost at each point of the full sweep in each
+rate case that loses frames, from the runs of ``bench-rates16`` and
+``bench-slots32``. Every case not listed loses no frame at any point.
 
 .. list-table::
    :header-rows: 1
@@ -1076,31 +1167,65 @@ frame at any phase.
 
    * - slots
      - case
-     - frames lost at phases 0 to 15
-     - phases failed
+     - frames lost at phases 0 to 15, then at the fixed starts
+     - points failed
    * - 16
      - 7, busy queue at round trip 64, reset window
-     - 0 4 0 3 0 0 0 0 0 0 0 0 2 0 4 0
-     - 4
+     - 0 4 0 3 0 0 0 0 0 0 0 0 2 0 4 0, then 1
+     - 5 of 17
    * - 32
      - 3, busy queue at round trip 160, reset window
      - 0 0 0 0 0 0 0 0 1 0 0 0 0 1 0 0
-     - 2
+     - 2 of 16
    * - 32
      - 4, busy queue at round trip 172, reset window
      - 0 0 0 0 0 0 0 0 0 0 1 0 0 3 2 0
-     - 3
+     - 3 of 16
 
 Before the mend
 ~~~~~~~~~~~~~~~
 
-A rate case shows a miss only if it fails on RTL that has the miss. The full
-sweep therefore also ran on the RTL of commit 4e23aac, the last before the
-fetch order and slot rules of b1097a4, at 16, 32 and 48 slots. Each ran
-through its make target in a scratch copy of the work tree that held that
-commit's ``rtl/`` and this bench, which then differed from it in one comment
-only, with ``BENCH_MISSES=single``. The full sweep fails at every slot
-count.
+A rate case shows a miss only if it fails on RTL that has the miss. The
+light sweeps therefore also ran on the RTL of commit 4e23aac, the last
+before the fetch order and slot rules of b1097a4. Each build took that
+commit's ``rtl/`` and the bench as it stands. Both runs fail there at 16
+slots, and ``busy_queue`` fails at 32 slots too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 30
+
+   * - slots
+     - run
+     - case and points
+     - frames lost on 4e23aac
+   * - 16
+     - ``single``
+     - case 1 at phases 3 and 4, case 6 at phase 14
+     - 0 and 1, and 1
+   * - 16
+     - ``busy_queue``
+     - case 7 at phases 3, 5 and 12 and start 2,256
+     - 0, 0, 5 and 5
+   * - 32
+     - ``busy_queue``
+     - case 5 at starts 2,244 and 2,365
+     - 1 and 1
+
+On b1097a4 the same ``single`` loses no frame, so the two points that fail
+on 4e23aac are the test of the mend for the 16-queue case and the busy
+queue at 90% of the round trip. The losing frame of case 1 belongs to queue
+60 and that of case 6 to queue 12. At 32 slots start 2,244 loses a frame of
+slow queue 60 and start 2,365 one of the busy queue. With the alignment held
+the full sweep of case 1 on 4e23aac loses 1 frame at phase 4 and none
+elsewhere, and that of case 6 loses 1 frame at each of phases 5 and 14.
+Each of those ran with ``+rate_case`` alone after the tests of ``single``.
+
+The table below is from an earlier bench, before the alignment was held and
+before ``busy_queue`` was split off. The full sweep then ran at 16, 32 and
+48 slots through the make targets in a scratch copy of the work tree that
+held the ``rtl/`` of 4e23aac, with ``BENCH_MISSES=single``. It has not been
+repeated, and a phase can now lose other figures than it shows.
 
 .. list-table::
    :header-rows: 1
@@ -1167,17 +1292,16 @@ The cases not listed lose no frame in these runs. On 4e23aac these are cases
 that they can fail. Case 1 at 16 slots fails on 4e23aac because it must now
 lose no frame, where it was allowed one a phase before.
 
-The light sweep of ``single`` fails there too. Case 7 loses 4 frames at
-phase 12, and cases 1 and 6 lose none. The light sweep and the full sweep
-differ at the same phase on 4e23aac. Case 1 at phase 3 loses 2 frames in the
-full sweep and none in the light sweep, and case 7 at phase 3 loses 1 and
-none (see Not covered).
+On that bench the light sweep of ``single`` failed on 4e23aac only in case
+7, with 4 frames at phase 12, and its light sweep and full sweep differed at
+the same phase. Case 1 at phase 3 lost 2 frames in the full sweep and none
+in the light sweep (see Not covered).
 
 Mutants
 -------
 
 The mutant check needs every run to pass, so ``signoff run --only mutants``
-fails on the work tree while ``slots`` and ``single`` fail. The score below
+fails on the work tree while ``slots`` and ``busy_queue`` fail. The score below
 was measured on the RTL of commit 2889866, from a copy of the sources under
 ``build/`` in which the three zero-discard checks that that RTL missed
 (``workload``, and the traffic shift and the busy queue of ``slots``)
@@ -1303,13 +1427,20 @@ Not covered
 - A queue's demand count reached 16 frames a window only on queues 132 and
   176 of ``single`` in the mutant draw on 2889866, so a fault in its upper
   bits on another queue can pass (see Mutants).
-- The frames lost at a phase of a rate case depend on the traffic that the
-  block ran before its core reset. A run of one case alone, the light sweep
-  or a run with another ``+demand_margin`` can show other figures for the
-  same phase than the full sweep. Case 1 of 16 slots at phase 3 on the RTL
-  of 4e23aac, for example, loses 2 frames in the full sweep and none in the
-  light sweep. This suggests state that survives a core reset. It was seen
-  from the bench only and has not been traced in the RTL.
+- Each rate point runs at one clock alignment, 704 ps unless
+  ``+rate_clock_alignment`` sets another, and the frames lost at a point
+  change with it. The sweeps cover the phase and the start against the
+  block's counters, not the alignment, which only the scans under Frames
+  lost went through. Before the alignment was held exactly, a phase could
+  lose other figures in a light sweep than in the full sweep. Case 1 of 16
+  slots at phase 3 on the RTL of 4e23aac lost 2 frames in the full sweep and
+  none in the light sweep. With the alignment held, case 1 at phase 4 loses
+  1 frame there both alone and in the full sweep.
+- A fixed start copies a customer's start only as far as this bench's setup
+  matches theirs. The bench enables its queues and starts its rings about
+  540 edges after the release and posts the first 400 descriptors of each
+  ring four a doorbell from then on, so an early start meets rings that are
+  still filling.
 - ``host_cmd_data`` and the other data outputs are not checked while their
   valid is low, because the Interface document gives them no value there.
 - Scan ports are held at zero.
