@@ -1123,11 +1123,9 @@ phase 12 of case 7, as without a margin.
 Slot counts
 ~~~~~~~~~~~
 
-``bench-rates16`` and ``bench-slots32`` ran with the default settings, four
-build threads and two runs at a time, beside the layout run. The times
-include the build. ``bench-slots48`` has not been run on the bench as it
-stands, and its row is from the earlier bench, when ``single`` still held
-case 4 of 48 slots.
+The three make targets ran with the default settings, four build threads
+and two runs at a time, beside the layout run. The times include the
+build.
 
 .. list-table::
    :header-rows: 1
@@ -1146,20 +1144,20 @@ case 4 of 48 slots.
      - 266 s
      - ``single`` fails in 118 s, 2 of 4 cases losing frames.
        ``busy_queue`` passes in 37 s.
-   * - ``bench-slots48``, earlier bench
+   * - ``bench-slots48``
      - pass, ``slots`` a listed miss
-     - 421 s
-     - ``single`` passed in 99 s
+     - 197 s
+     - ``single`` passes in 76 s and ``busy_queue`` in 34 s.
 
-In ``bench-slots48`` the ten other runs passed, and ``slots`` lost 13 frames
-on the new queues after the traffic shift. Each of the eleven runs other
-than ``single`` took at most 5 s. At 48 slots the 44 prefetch slots
+In ``bench-slots48`` the eleven other runs pass, and ``slots`` loses 13
+frames on the new queues after the traffic shift. Each of the ten runs other
+than ``single`` and ``busy_queue`` takes at most 6 s. At 48 slots the 44 prefetch slots
 outnumber the 32 queues, so the reason for the loss at 16 slots does not
 hold there, and the new queues were not traced.
 
 The table gives the frames lost at each point of the full sweep in each
-rate case that loses frames, from the runs of ``bench-rates16`` and
-``bench-slots32``. Every case not listed loses no frame at any point.
+rate case that loses frames, from the runs of the table above. Every case
+not listed loses no frame at any point.
 
 .. list-table::
    :header-rows: 1
