@@ -75,7 +75,7 @@ argument and described in the Verification document.
      - medium
      - Discards carry no tag. Only an acknowledgement of an outstanding,
        unacknowledged entry counts, and others are counted as errors.
-     - ``acks``, message model
+     - ``writeback``, message model
    * - R8
      - A short ``pcie_rst_n`` pulse lets the read side leave reset before the
        write pointer is cleared, and old doorbells replay.
@@ -108,7 +108,7 @@ argument and described in the Verification document.
      - medium
      - The plan derives the round trip from the chosen slot count and the
        workloads run at 90% of it.
-     - ``workload``, ``single``
+     - ``workload``, ``single``, ``busy_queue``
    * - R13
      - The host moves a tail from 0 to 2 and later to 4. Whole-line fetches
        either use stale descriptors 2 and 3, skip them, or never serve a
