@@ -235,6 +235,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 9 iterations)
      -
      - utilization 57.9% after global route
+   * - `early_prefetch_hold`_
+     - synthesis; a scheduler rule for the busy queue at the supported round trip, on the RTL of b1097a4, not merged
+     - 16
+     -
+     -
+     -
+     -
+     -
+     - 17,834.7 (synthesis, +100.4 over b1097a4)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -258,6 +267,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _slot_reserve: slot_reserve.rst
 .. _routed_eco: routed_eco.rst
 .. _fetch_order: fetch_order.rst
+.. _early_prefetch_hold: early_prefetch_hold.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
