@@ -693,7 +693,8 @@ frames in the full sweep on the RTL of commit 3ac1294, and phase 4 of case
 lose a frame each, so ``single`` fails there. Cases 2 to 5 lost no frame
 on either of those RTLs and run only in the full sweep, which
 ``bench-rates16`` runs at 16 slots. The fixed starts are those at which the
-busy queue lost frames in a customer's bench, counted as above. At 16
+busy queue lost frames in a testbench outside the project, counted as
+above. At 16
 slots start 2,256 loses a frame on the RTL of b1097a4 (see Frames lost).
 At 32 slots the two starts lose a frame each on the RTL of 4e23aac and none
 on b1097a4 (see Before the mend).
@@ -941,17 +942,17 @@ reason 1 and is a frame of a slow queue. The Interface document lists these
 three cases as rate losses.
 
 At 16 slots start 2,256 loses a frame at some clock alignments and two at
-others, and never the three frames of the customer's bench. A scan of
+others, and never the three frames of the outside testbench. A scan of
 ``+rate_clock_alignment`` over all 250 alignments at that start lost 1 frame
 at 139 of them and 2 at the other 111.
 
 At 32 slots the busy queue at the supported round trip (case 5) loses no
-frame in this bench. The customer's starts of 2,244 and 2,365 lose none at
+frame in this bench. The outside starts of 2,244 and 2,365 lose none at
 the default alignment, and 2,244 loses none at any of the 250 alignments.
 Nor does any start from 2,240 to 2,471 or from 4,520 to 4,751, one edge
 apart, at the default alignment, or any of the 16 phases. The first of
 those two windows has the rings still filling, and the second starts after
-the last phase start on full rings. The case runs at the customer's two
+the last phase start on full rings. The case runs at those two
 starts in ``busy_queue`` at 32 slots, and passes there. On the RTL of
 4e23aac the same two starts lose a frame each (see Before the mend).
 
@@ -1434,8 +1435,8 @@ Not covered
   slots at phase 3 on the RTL of 4e23aac lost 2 frames in the full sweep and
   none in the light sweep. With the alignment held, case 1 at phase 4 loses
   1 frame there both alone and in the full sweep.
-- A fixed start copies a customer's start only as far as this bench's setup
-  matches theirs. The bench enables its queues and starts its rings about
+- A fixed start copies an outside start only as far as this bench's setup
+  matches that of the outside testbench. The bench enables its queues and starts its rings about
   540 edges after the release and posts the first 400 descriptors of each
   ring four a doorbell from then on, so an early start meets rings that are
   still filling.

@@ -3083,7 +3083,7 @@ module kingklip_rxq_tb #(
     end
 
     // Choose the fixed starts of the busy queue
-    // A customer's bench lost frames at these starts. Start 2256 loses a frame at 16 slots on the
+    // A testbench outside the project lost frames at these starts. Start 2256 loses a frame at 16 slots on the
     // RTL of commit b1097a4. The starts of 32 slots lose a frame each on the RTL of commit 4e23aac
     // and none on b1097a4.
     case (FETCH_SLOTS)
