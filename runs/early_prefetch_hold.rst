@@ -102,8 +102,9 @@ Every other bench run at 16 slots passed with the rule.
 The rule's own logic is about ten flops and 25 gates. Most of the 100 um2
 comes from the mapper reworking the design, as the swapped-term synthesis
 of unchanged function shows (20 um2 less than b1097a4). The layout of
-b1097a4 ends at 57.9% against the check's 58%, and 100 um2 of cells is
-0.18 point of the core.
+b1097a4 ends at 57.893% against the check's 58% (*Fetch order route*),
+which leaves 61 um2 of the 56,710.7 um2 core, and 100 um2 of cells is 0.18
+point of it.
 
 Not checked
 -----------
