@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![routed layout](runs/routed_eco.png)
+![routed layout](runs/fetch_order_route.png)
 
 ## Targets and results
 
@@ -19,55 +19,56 @@ the specification's uncertainty. The SRAM macros have one typical Liberty
 view and none at SS or FF, so every corner times them from that view with
 their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
-The routed figures come from the RTL of 4e23aac laid out by the flow
-of 2023a8a ([slot reserve](runs/slot_reserve.rst)) and taken through the
-routed ECO stage of e1af9dc ([routed ECO](runs/routed_eco.rst)), and from
+The layout figures come from the RTL of b1097a4, which is the RTL of this
+commit, laid out from an empty build folder by the flow of e1af9dc at
+twelve threads ([fetch order route](runs/fetch_order_route.rst)), and from
 the whole sign-off run on that database (`signoff run
 signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`, from a clone
-of e1af9dc, 88 minutes), which wrote `runs/signoff.csv`. Rows that name
-an earlier run give its figures. The design is not signed off.
+of 622f2bc, started at 18:06 UTC and still running when this commit was made). The bench
+figures come from the testbench of 6598eb8 on the same RTL. The GDS, LEF
+abstract, Liberty models, netlist and SPEF of `make views` are those of
+this layout. The design is not signed off.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip on the RTL; gatesim passes `workload` on both netlists of 4e23aac's routed database after the routed ECO | `signoff run --only lock,design,bench` on the RTL of b1097a4 (Verification); whole sign-off run, e1af9dc on 4e23aac |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run on the layout of b1097a4 |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of 4e23aac gives 140,037 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, 3ac1294; [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | on the RTL of b1097a4 met by `workload` at its 57 cycles, by every 16-queue case and by every case at 48 slots, at all 16 traffic phases. Listed misses: `slots` (32 queues that turn a line together) loses 25 to 32 frames at every phase; a busy queue beside 16 slow queues loses up to 4 frames at 4 of 16 phases at 16 slots and 64 cycles, and 1 or up to 3 at 2 or 3 of 16 phases at 32 slots and 160 or 172 cycles | Interface, Rates; Verification, Frames lost; `single` with `+rate_sweep=full` (`make bench-rates16 bench-slots32 bench-slots48`), RTL of b1097a4 |
-| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.5% at the end of the flow: the floorplan check passes | `check_floorplan` on the final database, [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| core_clk 850 MHz | met, as an estimate: +0.06 ps at SS in the sign-off's timing after the ECO's 75 Vt swaps and the routed ECO; -50.9 ps as routed on 39 endpoints, +37.5 ps at the end of global route | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac; [slot reserve](runs/slot_reserve.rst) |
-| hold at the fast corner | met, as an estimate: +1.3 ps at FF in both modes after the routed ECO's 15 buffers (-1.5 ps before); +16.9 ps at SS | whole sign-off run and [routed ECO](runs/routed_eco.rst), e1af9dc on 4e23aac |
-| pcie_clk 500 MHz | estimated +788.2 ps routed | [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| global route without overflow | met: the first route ends with no overflow after 4 of 30 extra iterations | [slot reserve](runs/slot_reserve.rst), 4e23aac |
-| clean DRC and LVS | the detailed router ends with no violation after ten iterations and `check_antennas` finds none; the routed ECO leaves no router violation on the nets that it touched; signoff's drc and lvs pass | [slot reserve](runs/slot_reserve.rst), 4e23aac; whole sign-off run, e1af9dc on 4e23aac |
-| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database, 4e23aac |
-| 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 to 1,390 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,916 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database, 4e23aac |
-| SLVT at most 25% of instances | 7.1% of 151,260 logic cells (10,706) | `check-slvt-share`, 4e23aac |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passed: every clock item in both modes; port register skew within budget | whole sign-off run, e1af9dc on 4e23aac |
-| skew and insertion delay (own report) | core_clk 271.0 to 408.7 ps at the registers (137.8 ps spread), macros 302.1 to 371.8 ps; pcie_clk 62.0 to 76.8 ps | `check-clock-tree`, 4e23aac |
-| static IR drop at most 3% per rail, power, slew and capacitance | signoff's ir, power and electrical checks pass: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload, no pin over the slew limit at SS or FF | whole sign-off run, e1af9dc on 4e23aac |
-| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers`, 4e23aac |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run; [fetch order route](runs/fetch_order_route.rst) |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% (57.893%) at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [fetch order route](runs/fetch_order_route.rst) |
+| core_clk 850 MHz | met, as an estimate: +0.7 ps at SS at the end of the flow, after the ECO's 86 Vt swaps; -24.9 ps as routed on 30 endpoints, +19.6 ps at the end of global route; signoff's slack check passes in both modes | whole sign-off run and [fetch order route](runs/fetch_order_route.rst) |
+| hold at the fast corner | met, as an estimate: +3.2 ps at FF after the routed ECO's two buffers (-2.3 ps before), +25.3 ps at SS; signoff's slack check passes in both modes | whole sign-off run and [fetch order route](runs/fetch_order_route.rst) |
+| pcie_clk 500 MHz | estimated +796.6 ps at the end of the flow | [fetch order route](runs/fetch_order_route.rst) |
+| global route without overflow | met: the first route ends with no overflow after 9 of 30 extra iterations | [fetch order](runs/fetch_order.rst), repeated in [fetch order route](runs/fetch_order_route.rst) |
+| clean DRC and LVS | the detailed router ends with no violation after eight iterations and finds no antenna violation; the routed ECO leaves no router violation on the nets that it touched; signoff's drc and lvs pass | [fetch order route](runs/fetch_order_route.rst); whole sign-off run |
+| grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
+| 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
+| SLVT at most 25% of instances | 7.5% of 154,121 logic cells (11,487) | `check-slvt-share` |
+| clock slew at most 60 ps at TT (signoff's clocks check) | not yet reported by the running sign-off | whole sign-off run |
+| skew and insertion delay (own report) | core_clk 283.0 to 448.7 ps at the registers (165.7 ps spread), macros 297.5 to 424.4 ps; pcie_clk 61.8 to 78.6 ps | `check-clock-tree` |
+| static IR drop at most 3% per rail, power, slew and capacitance | power, electrical (slew and capacitance at SS and FF) and grid pass in the running sign-off; IR not yet reported | whole sign-off run |
+| nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
+
+The own checks ran on the final database of this layout (`make
+FLOW_BUILD=... -k own-checks own-checks-fails`): every check passes and
+every failing case fails.
 
 ## Status
 
-The design is not signed off. The whole sign-off run on the routed
-database of 4e23aac, after the routed ECO of e1af9dc, passed 23 checks
-(size, design, structure, equiv, drc, rtl, lvs, grid, electrical,
-parasitics, corners, crossings, placement, exceptions, constrained,
-clocks, sdc, power, macros, ir, routing, goals and lock). It failed slack
-only on the pending row for hold at FF, which it found stale and which is
-removed, and left bench, coverage, mutants and gatesim open on the rate
-cases and the `slots` run ([routed ECO](runs/routed_eco.rst)).
+The design is not signed off. The whole sign-off run on the layout of b1097a4 had
+passed lock, size, design, structure, equiv, crossings, lvs, drc,
+placement, rtl, power, electrical, parasitics, slack, corners and grid when
+this commit was made, with bench, coverage, mutants and gatesim open on the
+pending rows of `busy_queue` and `slots`, and its remaining checks still
+running. Gatesim passes `single` and every run but those two on the
+synthesized and the final netlist.
 
-The current RTL, that of b1097a4, lets a fetch go before a doorbell at
-the ring pointer port, keeps the last slot for queues that have nothing only while
-one waits, and offers no fetch while a taken fetch claims the last free
-slot. In the full rate sweep it loses no frame at 48 slots and none in the
-16-queue cases. A busy queue beside 16 slow queues still loses up to 4
-frames at 4 of 16 phases at 16 slots and 64 cycles, and up to 3 at 3 of 16
-phases at 32 slots and 172 cycles (Interface, Rates). Its layout reached
-the end of global route with +19.6 ps at SS, no overflow and 57.9%
-utilization ([fetch order](runs/fetch_order.rst)), and detailed route was
-running when this was written.
+The RTL lets a fetch go before a doorbell at the ring pointer port, keeps
+the last slot for queues that have nothing only while one waits, and
+offers no fetch while a taken fetch claims the last free slot. The rate
+cases that lost frames on the RTL of 4e23aac lose none on it, except the
+busy queue at 64 cycles at 16 slots and at 160 and 172 cycles at 32 slots
+(Verification, Frames lost).
 
 Closed:
 
@@ -89,54 +90,55 @@ Closed:
   the doorbell count.
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
-  databases, and on the final database of 4e23aac.
-- Setup at SS (+0.06 ps) and hold at FF (+1.3 ps) as the sign-off
-  estimates them, slew within the limit at SS and FF, DRC, LVS, IR drop
-  and the floorplan check, on the database of 4e23aac after the routed
-  ECO stage (`make eco-route`, between the ECO and fill).
-- The flow from RTL to GDS and the hand-off views (`make views`): no
-  overflow, no routing violation, no antenna violation.
-- Every own check passes on the final database of 4e23aac with its failing
-  case failing (`make -k own-checks own-checks-fails`).
-- CI (`.ci/run`, empty HOME) on a fresh clone of e09003e (`NUM_CORES=4`,
-  beside a layout run) passed 14 of 15 steps. `bench-slots48` failed
-  because `single` passed there while it was still a listed miss. 332894d
-  takes it off the list. On a fresh clone of 53cb3da the six CI steps that
-  the later commits touch (`signoff-bench`, the three bench targets,
-  `signoff-coverage` and `signoff-mutants`) all passed, with `slots` and
-  `single` open on their pending rows and listed misses. The other nine
-  steps were not run again, since those commits change only the testbench,
-  documents, run records and `signoff/pending`.
+  databases and on the final database.
+- The layout of the RTL of b1097a4 from RTL to GDS and the hand-off views
+  (`make views`): no overflow, no routing or antenna violation, setup at SS
+  +0.7 ps after the ECO's 86 Vt swaps, hold at FF +3.2 ps and no pin over
+  the slew limit after the routed ECO's two buffers, 57.9% utilization.
+- Setup at SS, hold at FF, slew and capacitance, DRC, LVS and the
+  floorplan check on the final database of this layout, as the sign-off
+  checks judged it.
+- Every own check passes on the final database with its failing case
+  failing (`make -k own-checks own-checks-fails`).
+- CI (`.ci/run`, empty HOME) on a fresh clone of 2fdc543 (`NUM_CORES=4`,
+  beside the sign-off run) passed all 15 steps, with `slots` and
+  `busy_queue` open on their pending rows and listed misses.
 
 Open:
 
-- The layout of the current RTL (b1097a4) from detailed route on, and a
-  whole sign-off run on it. Its utilization after global route, 57.9%,
-  leaves 0.1 point under the floorplan check's limit for the ECO stages.
-- The sustained rate at the supported round trip (Interface, Rates). On
-  the RTL of b1097a4 the full rate sweep of `single` loses no frame at 48
-  slots and none in the 16-queue cases. A busy queue beside 16 slow queues
-  loses up to 4 frames at 4 of 16 phases at 16 slots and 64 cycles, where
-  lines of slow queues fetched early hold the slots that dry queues need,
-  and 1 or up to 3 frames at 2 or 3 of 16 phases at 32 slots and 160 or
-  172 cycles, where the reset window keeps five or six of the busy queue's
-  lines staged. A rule that defers the early lines (6d8709f) cleared the
-  16-slot losses in the sweep but added 253 um2 of cells, which the
-  floorplan target has no room for, and was backed out (c3e12f5).
+- The busy queue beside 16 slow queues at the supported round trip with the
+  reset `DEMAND_WINDOW` at 16 slots (bench run `busy_queue`, a listed miss
+  on its pending row). It loses up to 4 frames at 4 of 16 phases at 64
+  cycles, because slow queues of demand 1 fetch their next lines about 256
+  cycles before they use them and those lines hold the slots that a slow
+  queue of demand 0 needs when it runs dry. A scheduler rule that holds
+  those prefetches back clears the loss in the rate sweeps, but its
+  synthesis is 100.4 um2 above the RTL of b1097a4, while the layout leaves
+  61 um2 under the floorplan check's limit ([early prefetch
+  hold](runs/early_prefetch_hold.rst)). It is not merged. At 32 slots the
+  busy queue at the supported 192 cycles loses no frame in the bench, at
+  its 16 phases, its two fixed starts or any start from 2,240 to 2,471
+  edges after the reset release.
+- At 32 slots the busy queue with the reset window loses 1 frame at 2 of 16
+  phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles (listed
+  miss `single` of `make bench-slots32`). With `DEMAND_WINDOW` at the round
+  trip plus 16 it loses none, as the Interface document's Rates section
+  asks of the host.
 - Bench run `slots` fails (`signoff/pending`): 32 queues that turn a line
-  within one frame interval lose 25 to 32 frames at every traffic phase on
-  the RTL of b1097a4, since the prefetch slots cannot fetch their lines in
-  time and none of the queues is short, and 13 at 48 slots (a listed miss of
-  `make bench-slots48`). Closing it needs a cache that holds a second line
-  for each queue, or more prefetch slots.
-- Because `slots` and `single` fail, signoff cannot judge coverage and
+  within one frame interval lose 25 frames at 16 slots, since the prefetch
+  slots cannot fetch their lines in time and none of the queues is short,
+  and 13 at 48 slots (a listed miss of `make bench-slots48`). Closing it
+  needs a cache that holds a second line for each queue, or more prefetch
+  slots.
+- Because `slots` and `busy_queue` fail, signoff cannot judge coverage and
   mutants. CI runs both (`signoff-coverage`, `signoff-mutants`), and both
   report open on their pending rows. The mutant and coverage figures of the
   Verification document come from a copy of an earlier RTL in which the
   failing zero-discard checks only print, and were not rerun.
-- The frames lost at a given phase depend on the traffic that the block ran
-  before its core reset, as seen from the bench (Verification, Not
-  covered). This was not traced in the RTL.
+- The frames lost in the rate cases depend on where `pcie_clk` stands
+  against `core_clk` at the core reset. Every rate phase now holds one
+  alignment; other alignments were scanned only at a few starts
+  (Verification, Not covered).
 
 The block is flat, so there is no flat timing across a hierarchy to check.
 
