@@ -88,6 +88,59 @@ its limit.
 Sign-off
 --------
 
-Not yet run when this was written.
+``signoff run signoff/kingklip_rxq.toml -D flow_build=<build>/flow_r3 -j
+10 --record`` in a clone of 622f2bc, 140 minutes, beside a CI run at four
+threads. The bench of that commit runs the busy queue at the supported
+round trip with the reset window in its own run, ``busy_queue``, so that
+``single`` judges the other rate cases alone.
+
+.. code-block:: text
+
+   OPEN  bench        14 of 16 items passed, 131 s
+   OPEN  gatesim      20 of 24 items passed, 587 s
+   PASS  lvs          7 of 7 items passed, 729 s
+   PASS  drc          3 of 3 items passed, 1286 s
+   PASS  electrical   13 of 13 items passed, 3780 s
+   PASS  slack        36 of 36 items passed, 3791 s
+   PASS  clocks       16 of 16 items passed, 6946 s
+   PASS  ir           2 of 2 items passed, 7474 s
+   PASS  routing      7 of 7 items passed, 7972 s
+   figures: ... power_mw=86.329 ... setup_slack_ns=0.000735 hold_slack_ns=0.00316 ...
+   SIGNOFF OPEN kingklip_rxq (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR drop is 2.63% on VDD (18.4 mV) and 1.40% on VSS. The open items are
+the runs ``busy_queue`` and ``slots`` on the RTL and on both netlists, from
+all four starts, and coverage and mutants, which wait on them. Gatesim
+passes ``single`` on the final netlist, including the 16 queues at 64
+cycles with window 80 at phases 3 and 4 and the busy queue at 57 cycles at
+phase 14, which lose a frame each on the RTL of 4e23aac.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 4e23aac, routed ECO of e1af9dc
+     - b1097a4, this run
+   * - setup at SS (ps)
+     - +0.06
+     - +0.7
+   * - hold at FF (ps)
+     - +1.3
+     - +3.2
+   * - utilization (final)
+     - 57.5%
+     - 57.9%
+   * - cell area in sign-off (um2)
+     - 20,685
+     - 20,908
+   * - power at the workload (mW)
+     - 86.3
+     - 86.3
+   * - gatesim runs open
+     - ``single``, ``slots``
+     - ``busy_queue``, ``slots``
+
+The own checks passed on the final database with every failing case
+failing, and so did the floorplan check.
 
 The timing figures rest on the typical-only SRAM views and are estimates.

@@ -235,6 +235,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 9 iterations)
      -
      - utilization 57.9% after global route
+   * - `fetch_order_route`_
+     - views and whole sign-off (SIGNOFF OPEN, 24 passed; bench, coverage, mutants, gatesim open on busy_queue and slots); RTL of b1097a4, flow of e1af9dc at twelve threads from an empty build folder
+     - 16
+     - -24.9 (routed, 30 endpoints); +0.7 (after the ECO's 86 Vt swaps, final)
+     - -0.32 (routed); 0.0 (final)
+     - -2.3 (routed, FF); +3.2 (after the routed ECO's 2 buffers, FF)
+     - 0 (first route, after 9 iterations)
+     - 0 after 8 iterations; signoff drc and lvs clean
+     - utilization 57.9% (57.893%) final; 20,908 in sign-off
    * - `early_prefetch_hold`_
      - synthesis; a scheduler rule for the busy queue at the supported round trip, on the RTL of b1097a4, not merged
      - 16
@@ -268,6 +277,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _routed_eco: routed_eco.rst
 .. _fetch_order: fetch_order.rst
 .. _early_prefetch_hold: early_prefetch_hold.rst
+.. _fetch_order_route: fetch_order_route.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

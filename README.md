@@ -24,7 +24,7 @@ commit, laid out from an empty build folder by the flow of e1af9dc at
 twelve threads ([fetch order route](runs/fetch_order_route.rst)), and from
 the whole sign-off run on that database (`signoff run
 signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`, from a clone
-of 622f2bc, started at 18:06 UTC and still running when this commit was made). The bench
+of 622f2bc, 140 minutes beside CI), which wrote `runs/signoff.csv`. The bench
 figures come from the testbench of 6598eb8 on the same RTL. The GDS, LEF
 abstract, Liberty models, netlist and SPEF of `make views` are those of
 this layout. The design is not signed off.
@@ -44,9 +44,9 @@ this layout. The design is not signed off.
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
 | SLVT at most 25% of instances | 7.5% of 154,121 logic cells (11,487) | `check-slvt-share` |
-| clock slew at most 60 ps at TT (signoff's clocks check) | not yet reported by the running sign-off | whole sign-off run |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passed: every clock item in both modes, worst clock slew 35.9 ps at TT; port register skew within budget | whole sign-off run |
 | skew and insertion delay (own report) | core_clk 283.0 to 448.7 ps at the registers (165.7 ps spread), macros 297.5 to 424.4 ps; pcie_clk 61.8 to 78.6 ps | `check-clock-tree` |
-| static IR drop at most 3% per rail, power, slew and capacitance | power, electrical (slew and capacitance at SS and FF) and grid pass in the running sign-off; IR not yet reported | whole sign-off run |
+| static IR drop at most 3% per rail, power, slew and capacitance | signoff's ir, power, electrical and grid checks pass: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload, no pin over the slew or capacitance limit at SS or FF | whole sign-off run |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
 
 The own checks ran on the final database of this layout (`make
@@ -55,13 +55,15 @@ every failing case fails.
 
 ## Status
 
-The design is not signed off. The whole sign-off run on the layout of b1097a4 had
-passed lock, size, design, structure, equiv, crossings, lvs, drc,
-placement, rtl, power, electrical, parasitics, slack, corners and grid when
-this commit was made, with bench, coverage, mutants and gatesim open on the
-pending rows of `busy_queue` and `slots`, and its remaining checks still
-running. Gatesim passes `single` and every run but those two on the
-synthesized and the final netlist.
+The design is not signed off. The whole sign-off run on the layout of
+b1097a4 ended SIGNOFF OPEN: 24 checks passed (lock, size, design,
+structure, equiv, crossings, lvs, drc, placement, rtl, power, electrical,
+parasitics, slack, corners, grid, exceptions, clocks, constrained, sdc, ir,
+macros, routing and goals), and bench, coverage, mutants and gatesim stay
+open on the pending rows of `busy_queue` and `slots`
+([fetch order route](runs/fetch_order_route.rst)). Gatesim passes `single`
+and every other run on the synthesized and the final netlist, from all four
+starts.
 
 The RTL lets a fetch go before a doorbell at the ring pointer port, keeps
 the last slot for queues that have nothing only while one waits, and
@@ -95,9 +97,9 @@ Closed:
   (`make views`): no overflow, no routing or antenna violation, setup at SS
   +0.7 ps after the ECO's 86 Vt swaps, hold at FF +3.2 ps and no pin over
   the slew limit after the routed ECO's two buffers, 57.9% utilization.
-- Setup at SS, hold at FF, slew and capacitance, DRC, LVS and the
-  floorplan check on the final database of this layout, as the sign-off
-  checks judged it.
+- Setup at SS (+0.7 ps) and hold at FF (+3.2 ps) as the sign-off estimates
+  them, slew and capacitance at SS and FF, DRC, LVS, IR drop and the
+  floorplan check, on the final database of this layout.
 - Every own check passes on the final database with its failing case
   failing (`make -k own-checks own-checks-fails`).
 - CI (`.ci/run`, empty HOME) on a fresh clone of 2fdc543 (`NUM_CORES=4`,
