@@ -12,6 +12,31 @@ set reports $flow_build/reports
 file mkdir $reports
 set start [clock seconds]
 
+# Rounds. A round that leaves router violations on the touched nets lists
+# the other signal nets in and beside those violations and exits with
+# status 3. The make stage then runs this script again on the ECO's
+# database, and that round unroutes the listed nets as well, so that the
+# router may move them. The last round stops with an error instead.
+set round [expr {[info exists ::env(ECO_ROUTE_ROUND)] ? $::env(ECO_ROUTE_ROUND) : 1}]
+set last_round 3
+set neighbour_list $reports/eco_route_neighbour_nets.txt
+set neighbours {}
+if {$round == 1} {
+    file delete -force $neighbour_list
+} else {
+    if {![file exists $neighbour_list]} {
+        error "eco_route: round $round has no list of nets from round [expr {$round - 1}]"
+    }
+    set handle [open $neighbour_list]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend neighbours $line
+    }
+    close $handle
+}
+puts "eco_route: round $round of at most $last_round, [llength $neighbours] nets beside earlier violations to reroute"
+
 # Give elapsed minutes
 proc minutes {} {
     return [format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]]
@@ -75,22 +100,78 @@ proc db_net_name {net} {
     return [[sta::sta_to_db_net $net] getName]
 }
 
-# Count violations on given nets
-proc count_violations {report names} {
-    set count 0
+# Read the router's violation report: a record for each violation, with
+# its type, sources, layer and box in microns. A line of another form is
+# an error.
+proc read_violations {report} {
+    if {![file exists $report]} {
+        error "eco_route: no violation report $report"
+    }
+    set records {}
+    set record {}
     set handle [open $report]
     foreach line [split [read $handle] "\n"] {
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source [split [string trim $sources] " "] {
-            regsub {^[a-z]+:} $source {} name
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+            if {$record ne {}} {
+                lappend records $record
+            }
+            set record [dict create type [string trim $type] sources {} layer {} box {}]
+        } elseif {$record ne {} && [regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            dict set record sources [string trim $sources]
+        } elseif {$record ne {} && [regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                       $line -> x0 y0 x1 y1 layer]} {
+            dict set record layer $layer
+            dict set record box [list $x0 $y0 $x1 $y1]
+        } else {
+            close $handle
+            error "eco_route: unparsed line in $report: $line"
+        }
+    }
+    close $handle
+    if {$record ne {}} {
+        lappend records $record
+    }
+    foreach record $records {
+        if {[dict get $record layer] eq ""} {
+            error "eco_route: a violation in $report has no box: $record"
+        }
+    }
+    return $records
+}
+
+# Give a violation's net and instance names, without their kind
+proc violation_names {record} {
+    set names {}
+    foreach source [split [dict get $record sources] " "] {
+        if {$source eq ""} continue
+        regsub {^[a-z]+:} $source {} name
+        lappend names $name
+    }
+    return $names
+}
+
+# Keep the violations on given nets and instances
+proc violations_on {records names} {
+    set kept {}
+    foreach record $records {
+        foreach name [violation_names $record] {
             if {[dict exists $names $name]} {
-                incr count
+                lappend kept $record
                 break
             }
         }
     }
-    close $handle
-    return $count
+    return $kept
+}
+
+# Print violations, one a line
+proc print_violations {label records} {
+    foreach record $records {
+        lassign [dict get $record box] x0 y0 x1 y1
+        puts "eco_route: $label: [dict get $record type] on [dict get $record layer]\
+            at ($x0, $y0) - ($x1, $y1) um, sources [dict get $record sources]"
+    }
 }
 
 # Collect nearby wire shapes
@@ -155,6 +236,34 @@ proc routing_shapes {block regions layers skip} {
         }
     }
     return $shapes
+}
+
+# List the other routed signal nets in the given violations and those with
+# a wire within 300 nm of one, leaving out clock and power nets and the
+# given nets
+proc neighbour_nets {block records ours} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.3 * $units)}]
+    set names {}
+    set regions {}
+    foreach record $records {
+        foreach name [violation_names $record] {
+            if {[dict exists $ours $name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"
+                || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            dict set names $name 1
+        }
+        lassign [dict get $record box] x0 y0 x1 y1
+        lappend regions [list [expr {round($x0 * $units) - $reach}] [expr {round($y0 * $units) - $reach}] \
+            [expr {round($x1 * $units) + $reach}] [expr {round($y1 * $units) + $reach}]]
+    }
+    foreach shape [routing_shapes $block $regions {M1 M2 M3 M4 M5 M6 M7} $ours] {
+        lassign $shape layer x0 y0 x1 y1 name type
+        if {$type in {CLOCK POWER GROUND}} continue
+        dict set names $name 1
+    }
+    return [lsort [dict keys $names]]
 }
 
 # Test a box against regions
@@ -574,6 +683,14 @@ foreach cell $new_cells {
         [expr {$distance / double($units_per_micron)}] [expr {-$free}] $count]
 }
 set ripped [lsort -unique $ripped]
+puts "eco_route: [llength $ripped] nets taking the new buffers' pin tracks"
+foreach name $neighbours {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $skip $name]} {
+        error "eco_route: listed net $name is not a routed net of its own"
+    }
+}
+set ripped [lsort -unique [concat $ripped $neighbours]]
 
 # Legalize the new buffers only. Every other cell is held firm, since a
 # cell that moves loses the wires of its nets, which would then have to be
@@ -619,30 +736,34 @@ dict for {name signature} $wires_before {
 }
 puts "eco_route: $unwired nets left without detailed wires by the global route ([minutes])"
 
-# Remove the wires that take the new buffers' pin tracks, so that the router
-# can route those nets again around them. It keeps every other wire fixed.
+# Remove the wires of the nets that take the new buffers' pin tracks and of
+# the nets listed by an earlier round, so that the router can route them
+# again. It keeps every other wire fixed.
 foreach name $ripped {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        error "eco_route: net $name to reroute has no wire"
+    }
+    odb::dbWire_destroy $wire
 }
 set touched_nets [lsort -unique [concat $touched_nets $ripped]]
-puts "eco_route: [llength $ripped] nets taking the new buffers' pin tracks unrouted"
+puts "eco_route: [llength $ripped] untouched nets unrouted for the router to route again"
 foreach name $ripped {
     puts "eco_route: unrouted $name"
 }
 
-# Route the touched nets in detail, step by step. On a routed database the
-# router's own schedule first makes three passes over the whole die, in
-# tiles of 7 gcells from the die's corner. On this layout its first pass
-# stopped on DRT-1231: the first route had split an existing scan enable
-# wire on a tile edge, on an SE pin whose access points all lay in the next
-# tile. So the first pass here runs on tiles shifted by three gcells, off
-# the first route's tile edges (a negative shift crashes the router's first
-# pass), and the repair passes use shifts that the first route's whole-die
-# passes did not. All passes keep the existing wires as they are (the
-# router's incremental mode) and route only the touched nets. The router's
-# own repair mode is not used: its checker finds several hundred violations
-# on the routed database as read back (835 on this layout), which sign-off's
-# DRC passes, and repairing those would reroute nets across the whole die.
+# Route the touched nets in detail, step by step, in the router's
+# incremental mode: every existing wire stays as it is, and only the
+# touched nets are routed. The first pass follows the global route on
+# tiles of 7 gcells shifted by three gcells from the die's corner, off the
+# tile edges of the first route's whole-die passes, since a new wire split
+# on a tile edge can leave a pin whose access points all lie in the next
+# tile (DRT-1231); a negative shift makes the router's first pass crash.
+# The repair passes use shifts that the first route's whole-die passes did
+# not, while the count on the touched nets falls. The router's repair mode
+# is not used: on a routed database as read back its checker finds several
+# hundred violations that sign-off's DRC passes, and repairing those would
+# reroute nets across the whole die.
 set route_cost 64
 set marker_cost 64
 set fixed_cost 160
@@ -654,7 +775,7 @@ set ours {}
 foreach name [concat $touched_nets $new_cells] {
     dict set ours $name 1
 }
-set on_touched [count_violations $reports/eco_route_drc.rpt-0.rpt $ours]
+set on_touched [llength [violations_on [read_violations $reports/eco_route_drc.rpt-0.rpt] $ours]]
 puts "eco_route: first pass leaves [drt::detailed_route_num_drvs] violations on the die,\
     $on_touched on the touched nets and new buffers ([minutes])"
 
@@ -666,12 +787,14 @@ foreach shift $repair_shifts {
     set previous $on_touched
     incr pass
     drt::step_dr 7 $shift 8 $route_cost $marker_cost $fixed_cost 0.95 3 0
-    set on_touched [count_violations $reports/eco_route_drc.rpt-$pass.rpt $ours]
+    set on_touched [llength [violations_on [read_violations $reports/eco_route_drc.rpt-$pass.rpt] $ours]]
     puts "eco_route: repair pass $pass leaves [drt::detailed_route_num_drvs] violations on the die,\
         $on_touched on the touched nets and new buffers ([minutes])"
 }
 drt::step_end
-set on_touched [count_violations $reports/eco_route_drc.rpt $ours]
+set left [violations_on [read_violations $reports/eco_route_drc.rpt] $ours]
+set on_touched [llength $left]
+print_violations "left on the touched nets" $left
 puts "eco_route: the router's checker finds [drt::detailed_route_num_drvs] violations after the route,\
     $on_touched on the touched nets and new buffers ([minutes])"
 
@@ -707,7 +830,30 @@ if {[llength $unrouted] > 0} {
     error "eco_route: touched nets left unrouted: $unrouted"
 }
 if {$on_touched > 0} {
-    error "eco_route: $on_touched violations on the touched nets, see $reports/eco_route_drc.rpt"
+    if {$round < $last_round} {
+        set added {}
+        foreach name [neighbour_nets $block $left $ours] {
+            if {[lsearch -exact $neighbours $name] < 0} {
+                lappend added $name
+            }
+        }
+        if {[llength $added] > 0} {
+            set handle [open $neighbour_list w]
+            puts $handle "# nets in and beside the violations that rounds 1 to $round left on the touched nets"
+            foreach name [lsort -unique [concat $neighbours $added]] {
+                puts $handle $name
+            }
+            close $handle
+            puts "eco_route: round $round leaves $on_touched violations on the touched nets;\
+                round [expr {$round + 1}] also reroutes [llength $added] nets in and beside them ([minutes])"
+            foreach name $added {
+                puts "eco_route: to reroute next round: $name"
+            }
+            exit 3
+        }
+        puts "eco_route: no other routed signal net lies in or beside the violations left"
+    }
+    error "eco_route: $on_touched violations on the touched nets after round $round, see $reports/eco_route_drc.rpt"
 }
 
 write_db $flow_build/12_eco_route.odb

@@ -3,7 +3,9 @@
 FLOW_BUILD ?= build/flow
 PLATFORM_BUILD ?= build/platform/asap7_7m
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-NUM_CORES ?= 8
+# Thread count of every OpenROAD stage. The global and detailed router give
+# other wires at another count, and the layout's figures hold at twelve.
+NUM_CORES ?= 12
 PYTHON ?= python3
 
 export FLOW_BUILD
@@ -110,10 +112,15 @@ eco: detail-route
 # Routed ECO: buffers on nets over the slew limit and on hold endpoints under
 # a 1 ps margin, placed and routed on the routed database
 # (flow/eco_route.tcl). It copies the ECO's database through when nothing
-# needs repair.
+# needs repair. The script exits with status 3 when a round leaves router
+# violations on the nets that it touched and has listed the nets beside
+# them; the stage then runs it again for the next round.
 eco-route: eco
-	$(call openroad_stage,eco_route,$(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef flow/reports.tcl flow/extract.tcl,\
-	  $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef)
+	@$(STAGE) eco_route --inputs flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef \
+	  flow/reports.tcl flow/extract.tcl --outputs $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef \
+	  --log $(FLOW_BUILD)/logs/eco_route.log \
+	  -- sh -c 'round=1; while :; do ECO_ROUTE_ROUND=$$round $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; round=$$((round + 1)); done'
 
 fill: eco-route
 	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco_route.odb,$(FLOW_BUILD)/13_fill.odb)

@@ -254,6 +254,16 @@ without fill, with flops at their scan size where the stage has swapped them.
      -
      - 17,834.7 (synthesis, +100.4 over b1097a4)
 
+   * - `thread_count`_
+     - routed ECO stage (rounds 1 and 2 of this flow's script); RTL of b1097a4, flow of 6d0931c at eight threads from an empty build folder
+     - 16
+     - -53.2 (routed, 86 endpoints); -27.9 (after the ECO's 168 Vt swaps, 9 endpoints)
+     - -1.32 (routed); -0.13 (after the ECO)
+     - -2.8 (routed, FF)
+     - 0 (first route, after 5 extra iterations)
+     - 0 after 10 iterations; the routed ECO leaves 1 router violation on a net that it rerouted after round 2
+     - utilization 57.9% after the ECO
+
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _placement_16_slots: placement_16_slots.rst
@@ -278,6 +288,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _fetch_order: fetch_order.rst
 .. _early_prefetch_hold: early_prefetch_hold.rst
 .. _fetch_order_route: fetch_order_route.rst
+.. _thread_count: thread_count.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

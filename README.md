@@ -29,6 +29,16 @@ figures come from the testbench of 6598eb8 on the same RTL. The GDS, LEF
 abstract, Liberty models, netlist and SPEF of `make views` are those of
 this layout. The design is not signed off.
 
+The global and the detailed router lay out other wires at another thread
+count, so `make` runs every OpenROAD stage at `NUM_CORES` = 12, the count
+of this layout. The flow of this commit differs from that of e1af9dc only
+in the routed ECO stage: its first round makes the same route as that
+stage, and ends as that stage ended when it leaves no router violation on
+the nets that it touched, as at twelve threads. The layout was not run
+again with it. At eight threads the same RTL gives another layout, with
+setup at -27.9 ps at SS after the ECO stage
+([thread count](runs/thread_count.rst)).
+
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run on the layout of b1097a4 |
@@ -93,6 +103,13 @@ Closed:
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
   databases and on the final database.
+- The routed ECO stage routes in up to three rounds: a round that leaves a
+  router violation on a net that it touched lists the other signal nets in
+  and within 300 nm of the violation, and the next round unroutes them too
+  so that the router may move them; after the last round the stage stops
+  with an error. Each violation left is printed with its type, layer, box
+  and nets, and a line of the router's report that the stage cannot read
+  stops it.
 - The layout of the RTL of b1097a4 from RTL to GDS and the hand-off views
   (`make views`): no overflow, no routing or antenna violation, setup at SS
   +0.7 ps after the ECO's 86 Vt swaps, hold at FF +3.2 ps and no pin over
@@ -108,6 +125,14 @@ Closed:
 
 Open:
 
+- At eight threads (`NUM_CORES=8`, the default before this commit) the
+  flow lays out another route of the same RTL: setup at SS is -53.2 ps as
+  routed and -27.9 ps on 9 endpoints after the ECO stage's 168 Vt swaps,
+  and the routed ECO stage, which repairs slew and hold but not setup, had
+  after its second round one router violation left on a net that it
+  rerouted, a corner spacing on M2 at (173.72, 86.02) um; its third round
+  had not ended at this commit ([thread count](runs/thread_count.rst)).
+  The figures above hold at twelve threads only.
 - The busy queue beside 16 slow queues at the supported round trip with the
   reset `DEMAND_WINDOW` at 16 slots (bench run `busy_queue`, a listed miss
   on its pending row). It loses up to 4 frames at 4 of 16 phases at 64
@@ -169,6 +194,10 @@ protocol models.
 
 Make `build/` a link to a folder that you keep, because a stage reruns only
 when the content of its inputs changes. CI starts from an empty `build/`.
+`NUM_CORES` (12 unless set) is the thread count of every OpenROAD stage; a
+layout repeats exactly only at the same count, and the figures above are
+those of twelve threads. The routed ECO stage's detailed route takes about
+29 GB of memory at eight threads.
 
 ## Documents
 
