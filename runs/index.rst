@@ -255,13 +255,13 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 17,834.7 (synthesis, +100.4 over b1097a4)
 
    * - `thread_count`_
-     - routed ECO stage (rounds 1 and 2 of this flow's script); RTL of b1097a4, flow of 6d0931c at eight threads from an empty build folder
+     - routed ECO stage, which fails after its three rounds; RTL of b1097a4, flow of 6d0931c at eight threads from an empty build folder
      - 16
      - -53.2 (routed, 86 endpoints); -27.9 (after the ECO's 168 Vt swaps, 9 endpoints)
      - -1.32 (routed); -0.13 (after the ECO)
      - -2.8 (routed, FF)
      - 0 (first route, after 5 extra iterations)
-     - 0 after 10 iterations; the routed ECO leaves 1 router violation on a net that it rerouted after round 2
+     - 0 after 10 iterations; the routed ECO leaves 1 router violation on the nets that it touched after each of rounds 2 and 3
      - utilization 57.9% after the ECO
 
 .. _trial_synthesis: trial_synthesis.rst

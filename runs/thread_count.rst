@@ -104,9 +104,25 @@ those passes are not in the script.
 
 Round 3 unroutes 76 nets. Its first run, through ``make eco-route``, was
 killed by the machine's memory limit (28.7 GB resident) while that copy of
-round 2 ran beside it. Round 3 was then started again by hand, alone, on
-the list of nets that round 2 wrote, which is the list that the make run's
-round 2 wrote. Its result is not in this record yet.
+round 2 ran beside it. Round 3 was then run again by hand, alone
+(``ECO_ROUTE_ROUND=3``), on the list of nets that round 2 wrote, which is
+the list that the make run's round 2 wrote:
+
+.. code-block:: text
+
+   eco_route: round 3 of at most 3, 76 nets beside earlier violations to reroute
+   eco_route: first pass leaves 2024 violations on the die, 1493 on the touched nets and new buffers (13.0 min)
+   eco_route: repair pass 1 leaves 578 violations on the die, 47 on the touched nets and new buffers (19.1 min)
+   eco_route: repair pass 2 leaves 534 violations on the die, 3 on the touched nets and new buffers (20.6 min)
+   eco_route: repair pass 3 leaves 532 violations on the die, 1 on the touched nets and new buffers (22.3 min)
+   eco_route: left on the touched nets: Corner Spacing on M2 at (185.1530, 47.6460) - (185.1700, 47.6640) um, sources net:_113653_ net:net23255
+   eco_route: the router's checker finds 532 violations after the route, 1 on the touched nets and new buffers (22.4 min)
+
+Round 3 is the last, so the stage stops there with an error, and at eight
+threads ``make eco-route`` and ``make signoff`` end at this stage. Each
+round clears the violations that the one before it left and leaves one
+elsewhere among the nets that it unrouted: the rounds do not converge on
+this route.
 
 The stage's reader of the router's report was run by hand (``tclsh``) on
 a report of this run, which it read in full, and on a report with a line
@@ -118,9 +134,10 @@ What this run shows
 - At eight threads the routed ECO stage of 6d0931c stops where the report
   says, with the same counts. The stage is deterministic at a fixed thread
   count.
-- The rounds clear the two shorts of round 1, and round 2 leaves one
-  corner spacing violation between a net that it rerouted and an
-  untouched one.
+- The rounds clear the two shorts of round 1, but rounds 2 and 3 each
+  leave one corner spacing violation between a net that they rerouted and
+  an untouched one, at another place each time. At eight threads the
+  stage still fails.
 - At eight threads setup is -27.9 ps at SS after the ECO stage, on 9
   endpoints, against +0.7 ps at twelve threads. The routed ECO stage does
   not repair setup. The layout's timing closure holds at twelve threads

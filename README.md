@@ -128,10 +128,12 @@ Open:
 - At eight threads (`NUM_CORES=8`, the default before this commit) the
   flow lays out another route of the same RTL: setup at SS is -53.2 ps as
   routed and -27.9 ps on 9 endpoints after the ECO stage's 168 Vt swaps,
-  and the routed ECO stage, which repairs slew and hold but not setup, had
-  after its second round one router violation left on a net that it
-  rerouted, a corner spacing on M2 at (173.72, 86.02) um; its third round
-  had not ended at this commit ([thread count](runs/thread_count.rst)).
+  and the routed ECO stage, which repairs slew and hold but not setup,
+  stops with an error: each of its three rounds leaves one router
+  violation on the nets that it touched (two shorts on M2 and M3 at
+  (168.73, 94.18) um after round 1, one corner spacing on M2 after rounds
+  2 and 3, at (173.72, 86.02) and (185.15, 47.65) um), so `make signoff`
+  at eight threads ends there ([thread count](runs/thread_count.rst)).
   The figures above hold at twelve threads only.
 - The busy queue beside 16 slow queues at the supported round trip with the
   reset `DEMAND_WINDOW` at 16 slots (bench run `busy_queue`, a listed miss
