@@ -137,7 +137,11 @@ What this run shows
 - The rounds clear the two shorts of round 1, but rounds 2 and 3 each
   leave one corner spacing violation between a net that they rerouted and
   an untouched one, at another place each time. At eight threads the
-  stage still fails.
+  stage still fails. Every round starts again from the ECO stage's
+  database and reroutes all the nets listed so far; a round that started
+  from the route of the round before and unrouted only the nets at its
+  violations would keep the routes that came out clean. That was not
+  tried.
 - At eight threads setup is -27.9 ps at SS after the ECO stage, on 9
   endpoints, against +0.7 ps at twelve threads. The routed ECO stage does
   not repair setup. The layout's timing closure holds at twelve threads

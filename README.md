@@ -119,9 +119,10 @@ Closed:
   floorplan check, on the final database of this layout.
 - Every own check passes on the final database with its failing case
   failing (`make -k own-checks own-checks-fails`).
-- CI (`.ci/run`, empty HOME) on a fresh clone of 2fdc543 (`NUM_CORES=4`,
-  beside the sign-off run) passed all 15 steps, with `slots` and
-  `busy_queue` open on their pending rows and listed misses.
+- CI (`.ci/run`, empty HOME) on a fresh clone of e09c7d2, at the default
+  `NUM_CORES` of 12, beside a routed ECO run at eight threads, passed all
+  15 steps, with `slots` and `busy_queue` open on their pending rows and
+  listed misses.
 
 Open:
 
