@@ -10,8 +10,8 @@ synthesis, placement and the clock tree repeat its figures to the
 picosecond; global route and everything after it differ.
 
 At eight threads the routed ECO stage of 6d0931c stopped with two router
-violations on the nets that it touched, as reported for ``make signoff``
-from a clean checkout. Both were shorts of the output net of a new slew
+violations on the nets that it touched, as ``make signoff`` does from a
+clean checkout of that commit. Both were shorts of the output net of a new slew
 buffer, on M2 and M3 at (168.73, 94.18) um, with two untouched nets whose
 wires the router kept fixed.
 
@@ -73,7 +73,7 @@ Routed ECO
 The stage puts three slew buffers and four hold buffers before data inputs
 of the function pool macro, as at twelve threads it put two. Its first
 round, the whole routed ECO of 6d0931c with the violation report read line
-by line, repeats the reported figures:
+by line, gives the counts at which that stage stops:
 
 .. code-block:: text
 
@@ -131,9 +131,10 @@ of unknown form, on which it stopped with ``unparsed line``.
 What this run shows
 -------------------
 
-- At eight threads the routed ECO stage of 6d0931c stops where the report
-  says, with the same counts. The stage is deterministic at a fixed thread
-  count.
+- At eight threads the routed ECO stage of 6d0931c stops on two shorts
+  after three repair passes. Its first pass and both copies of round 2
+  repeat each other's counts exactly: the stage is deterministic at a
+  fixed thread count.
 - The rounds clear the two shorts of round 1, but rounds 2 and 3 each
   leave one corner spacing violation between a net that they rerouted and
   an untouched one, at another place each time. At eight threads the
