@@ -5,7 +5,9 @@ PLATFORM_BUILD ?= build/platform/asap7_7m
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # Thread count of every OpenROAD stage. The global and detailed router give
 # other wires at another count, and the layout's figures hold at twelve.
-NUM_CORES ?= 12
+# A NUM_CORES in the environment is not read; only make's command line
+# (make NUM_CORES=8 ...) sets another count.
+NUM_CORES = 12
 PYTHON ?= python3
 
 export FLOW_BUILD

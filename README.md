@@ -197,8 +197,9 @@ protocol models.
 
 Make `build/` a link to a folder that you keep, because a stage reruns only
 when the content of its inputs changes. CI starts from an empty `build/`.
-`NUM_CORES` (12 unless set) is the thread count of every OpenROAD stage; a
-layout repeats exactly only at the same count, and the figures above are
+`NUM_CORES` is the thread count of every OpenROAD stage: 12, unless make's
+command line gives another (`make NUM_CORES=8 ...`); a `NUM_CORES` in the
+environment is not read. A layout repeats exactly only at the same count, and the figures above are
 those of twelve threads. The routed ECO stage's detailed route takes about
 29 GB of memory at eight threads.
 
