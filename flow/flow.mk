@@ -113,12 +113,15 @@ eco: detail-route
 
 # Routed ECO: buffers on nets over the slew limit and on hold endpoints under
 # a 1 ps margin, placed and routed on the routed database
-# (flow/eco_route.tcl). It copies the ECO's database through when nothing
-# needs repair. The script exits with status 3 when a round leaves router
-# violations on the nets that it touched and has listed the nets beside
-# them; the stage then runs it again for the next round.
+# (flow/eco_route.tcl, whose first round inserts the buffers with
+# flow/eco_route_insert.tcl). It copies the ECO's database through when
+# nothing needs repair. The script exits with status 3 when a round leaves
+# router violations on the nets that it touched, having written its routed
+# database and listed the nets in and beside those violations; the stage
+# then runs it again, and the next round routes those nets again on that
+# database.
 eco-route: eco
-	@$(STAGE) eco_route --inputs flow/eco_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef \
+	@$(STAGE) eco_route --inputs flow/eco_route.tcl flow/eco_route_insert.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef \
 	  flow/reports.tcl flow/extract.tcl --outputs $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef \
 	  --log $(FLOW_BUILD)/logs/eco_route.log \
 	  -- sh -c 'round=1; while :; do ECO_ROUTE_ROUND=$$round $(OPENROAD) flow/eco_route.tcl; status=$$?; \
