@@ -3,8 +3,9 @@
 FLOW_BUILD ?= build/flow
 PLATFORM_BUILD ?= build/platform/asap7_7m
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# Thread count of every OpenROAD stage. The global and detailed router give
-# other wires at another count, and the layout's figures hold at twelve.
+# Thread count of every OpenROAD stage: twelve, the count of the recorded
+# layouts. Eight gave the same layout to the picosecond through the ECO
+# stage (run record Clean checkout route).
 # A NUM_CORES in the environment is not read; only make's command line
 # (make NUM_CORES=8 ...) sets another count.
 NUM_CORES = 12

@@ -263,6 +263,15 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 5 extra iterations)
      - 0 after 10 iterations; the routed ECO leaves 1 router violation on the nets that it touched after each of rounds 2 and 3
      - utilization 57.9% after the ECO
+   * - `clean_checkout_route`_
+     - views, own checks and whole sign-off by ``make signoff``; RTL of b1097a4, from an empty build folder at twelve threads, stages to the ECO from a clone of 6bdedef and the rest from d2551b7, whose routed ECO rounds build on the round before
+     - 16
+     - -53.2 (routed, 86 endpoints); -27.9 (after the ECO's 168 Vt swaps, 9 endpoints); -28.3 (final, 21 endpoints)
+     - -1.32 (routed); -0.13 (after the ECO); -0.21 (final)
+     - -2.8 (routed, FF); +1.3 (after the routed ECO's 4 hold buffers, FF)
+     - 0 (first route, after 5 extra iterations)
+     - 0 after 10 iterations; the routed ECO leaves no router violation on the nets that it touched after round 4 of 4
+     - utilization 57.9% final
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -289,6 +298,7 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _early_prefetch_hold: early_prefetch_hold.rst
 .. _fetch_order_route: fetch_order_route.rst
 .. _thread_count: thread_count.rst
+.. _clean_checkout_route: clean_checkout_route.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route

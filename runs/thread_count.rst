@@ -71,7 +71,7 @@ Routed ECO
 ----------
 
 The stage puts three slew buffers and four hold buffers before data inputs
-of the function pool macro, as at twelve threads it put two. Its first
+of the function pool macro, where *Fetch order route* put two. Its first
 round, the whole routed ECO of 6d0931c with the violation report read line
 by line, gives the counts at which that stage stops:
 
@@ -139,17 +139,19 @@ What this run shows
   leave one corner spacing violation between a net that they rerouted and
   an untouched one, at another place each time. At eight threads the
   stage still fails. Every round starts again from the ECO stage's
-  database and reroutes all the nets listed so far; a round that started
-  from the route of the round before and unrouted only the nets at its
-  violations would keep the routes that came out clean. That was not
-  tried.
+  database and reroutes all the nets listed so far. Rounds that start
+  from the route of the round before and unroute only the nets at its
+  violations are those of *Clean checkout route*, which leave none after
+  round 4.
 - At eight threads setup is -27.9 ps at SS after the ECO stage, on 9
-  endpoints, against +0.7 ps at twelve threads. The routed ECO stage does
-  not repair setup. The layout's timing closure holds at twelve threads
-  only, so the flow runs at twelve.
+  endpoints, against +0.7 ps in *Fetch order route*. The routed ECO stage
+  does not repair setup.
+- The difference is not the thread count: *Clean checkout route*, at
+  twelve threads from an empty build folder, repeats this run's figures
+  to the picosecond through the ECO stage and its routed ECO's round 1.
 
 .. image:: thread_count.png
    :width: 100%
 
 The picture is the ECO stage's database at eight threads, drawn by
-``scripts/layout_picture.py``; its placement is that of twelve threads.
+``scripts/layout_picture.py``; its placement is that of *Fetch order route*.

@@ -9,7 +9,7 @@ acknowledged. The block is one flat level, `kingklip_rxq`, with 11 SRAM
 macros, built for 850 MHz on a seven-metal ASAP7 stack (M8 and M9 removed)
 that the project derives from the installed platform.
 
-![routed layout](runs/fetch_order_route.png)
+![routed layout](runs/clean_checkout_route.png)
 
 ## Targets and results
 
@@ -20,60 +20,62 @@ view and none at SS or FF, so every corner times them from that view with
 their cell delays derated by 0.90 early and 1.10 late. The setup, hold and
 power figures below rest on that view and are therefore estimates.
 The layout figures come from the RTL of b1097a4, which is the RTL of this
-commit, laid out from an empty build folder by the flow of e1af9dc at
-twelve threads ([fetch order route](runs/fetch_order_route.rst)), and from
-the whole sign-off run on that database (`signoff run
-signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`, from a clone
-of 622f2bc, 140 minutes beside CI), which wrote `runs/signoff.csv`. The bench
+commit, laid out from an empty build folder by `make signoff` with this
+commit's flow at twelve threads: the stages to the ECO stage ran in a
+clone of 6bdedef, whose flow is the same up to there, and the rest in the
+same clone brought to d2551b7 ([clean checkout
+route](runs/clean_checkout_route.rst)). The bench
 figures come from the testbench of 6598eb8 on the same RTL. The GDS, LEF
 abstract, Liberty models, netlist and SPEF of `make views` are those of
 this layout. The design is not signed off.
 
-The global and the detailed router lay out other wires at another thread
-count, so `make` runs every OpenROAD stage at `NUM_CORES` = 12, the count
-of this layout. The flow of this commit differs from that of e1af9dc only
-in the routed ECO stage: its first round makes the same route as that
-stage, and ends as that stage ended when it leaves no router violation on
-the nets that it touched, as at twelve threads. The layout was not run
-again with it. At eight threads the same RTL gives another layout, with
-setup at -27.9 ps at SS after the ECO stage
-([thread count](runs/thread_count.rst)).
+The same RTL was laid out before, at twelve threads, by the flow of
+e1af9dc, which differs from this commit's only in the routed ECO stage
+([fetch order route](runs/fetch_order_route.rst)). That layout closed
+setup at +0.7 ps, and the whole sign-off run on it (`signoff run
+signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`) wrote
+`runs/signoff.csv`. `make` does not make that layout again: from global
+route on, every run since gives the layout of this commit, at eight
+threads ([thread count](runs/thread_count.rst)) as at twelve, and the
+cause of the difference was not found. Rows marked *earlier layout* below
+come from that layout's sign-off run; the whole sign-off run on this
+commit's layout had not ended when this was written.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run on the layout of b1097a4 |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passed `workload` on the synthesized and the final netlist of the earlier layout | whole sign-off run, *earlier layout* |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run; [fetch order route](runs/fetch_order_route.rst) |
-| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run |
-| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% (57.893%) at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [fetch order route](runs/fetch_order_route.rst) |
-| core_clk 850 MHz | met, as an estimate: +0.7 ps at SS at the end of the flow, after the ECO's 86 Vt swaps; -24.9 ps as routed on 30 endpoints, +19.6 ps at the end of global route; signoff's slack check passes in both modes | whole sign-off run and [fetch order route](runs/fetch_order_route.rst) |
-| hold at the fast corner | met, as an estimate: +3.2 ps at FF after the routed ECO's two buffers (-2.3 ps before), +25.3 ps at SS; signoff's slack check passes in both modes | whole sign-off run and [fetch order route](runs/fetch_order_route.rst) |
-| pcie_clk 500 MHz | estimated +796.6 ps at the end of the flow | [fetch order route](runs/fetch_order_route.rst) |
-| global route without overflow | met: the first route ends with no overflow after 9 of 30 extra iterations | [fetch order](runs/fetch_order.rst), repeated in [fetch order route](runs/fetch_order_route.rst) |
-| clean DRC and LVS | the detailed router ends with no violation after eight iterations and finds no antenna violation; the routed ECO leaves no router violation on the nets that it touched; signoff's drc and lvs pass | [fetch order route](runs/fetch_order_route.rst); whole sign-off run |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, *earlier layout*; [clean checkout route](runs/clean_checkout_route.rst) |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passed on the final netlist of the earlier layout. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run, *earlier layout* |
+| outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [clean checkout route](runs/clean_checkout_route.rst) |
+| core_clk 850 MHz | missed, as an estimate: -28.3 ps at SS on 21 endpoints (-210.4 ps TNS) at the end of the flow; -27.9 ps on 9 after the ECO's 168 Vt swaps, -53.2 ps as routed on 86, -25.0 ps at the end of global route | [clean checkout route](runs/clean_checkout_route.rst) |
+| hold at the fast corner | met, as an estimate: +1.3 ps at FF after the routed ECO's four hold buffers (-2.8 ps before), +23.0 ps at SS | [clean checkout route](runs/clean_checkout_route.rst) |
+| pcie_clk 500 MHz | estimated +796.5 ps at the end of the flow | [clean checkout route](runs/clean_checkout_route.rst) |
+| global route without overflow | met: the first route ends with no overflow after 5 of 30 extra iterations | [clean checkout route](runs/clean_checkout_route.rst) |
+| clean DRC and LVS | the detailed router ends with no violation after ten iterations; the routed ECO leaves no router violation on the nets that it touched after its fourth and last round; signoff's drc and lvs passed on the earlier layout | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
-| SLVT at most 25% of instances | 7.5% of 154,121 logic cells (11,487) | `check-slvt-share` |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passed: every clock item in both modes, worst clock slew 35.9 ps at TT; port register skew within budget | whole sign-off run |
-| skew and insertion delay (own report) | core_clk 283.0 to 448.7 ps at the registers (165.7 ps spread), macros 297.5 to 424.4 ps; pcie_clk 61.8 to 78.6 ps | `check-clock-tree` |
-| static IR drop at most 3% per rail, power, slew and capacitance | signoff's ir, power, electrical and grid checks pass: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload, no pin over the slew or capacitance limit at SS or FF | whole sign-off run |
+| SLVT at most 25% of instances | 7.4% of 154,328 logic cells (11,469) | `check-slvt-share` |
+| clock slew at most 60 ps at TT (signoff's clocks check) | passed on the earlier layout: every clock item in both modes, worst clock slew 35.9 ps at TT; port register skew within budget | *earlier layout* |
+| skew and insertion delay (own report) | core_clk 284.5 to 477.4 ps at the registers (192.9 ps spread), macros 299.8 to 451.2 ps; pcie_clk 61.9 to 78.6 ps | `check-clock-tree` |
+| static IR drop at most 3% per rail, power, slew and capacitance | slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF. On the earlier layout signoff's ir, power, electrical and grid checks passed: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
 
-The own checks ran on the final database of this layout (`make
-FLOW_BUILD=... -k own-checks own-checks-fails`): every check passes and
-every failing case fails.
+The own checks and the floorplan check ran on the final database of this
+layout in its `make signoff` run: every check passes and every failing
+case fails.
 
 ## Status
 
-The design is not signed off. The whole sign-off run on the layout of
-b1097a4 ended SIGNOFF OPEN: 24 checks passed (lock, size, design,
-structure, equiv, crossings, lvs, drc, placement, rtl, power, electrical,
-parasitics, slack, corners, grid, exceptions, clocks, constrained, sdc, ir,
-macros, routing and goals), and bench, coverage, mutants and gatesim stay
-open on the pending rows of `busy_queue` and `slots`
-([fetch order route](runs/fetch_order_route.rst)). Gatesim passes `single`
-and every other run on the synthesized and the final netlist, from all four
-starts.
+The design is not signed off. On this commit's layout setup at SS misses
+by 28.3 ps and 5 pins are over the slew limit at SS; the whole sign-off
+run on it had not ended when this was written. The whole sign-off run on
+the earlier layout ended SIGNOFF OPEN: 24 checks passed (lock, size,
+design, structure, equiv, crossings, lvs, drc, placement, rtl, power,
+electrical, parasitics, slack, corners, grid, exceptions, clocks,
+constrained, sdc, ir, macros, routing and goals), and bench, coverage,
+mutants and gatesim stayed open on the pending rows of `busy_queue` and
+`slots` ([fetch order route](runs/fetch_order_route.rst)).
 
 The RTL lets a fetch go before a doorbell at the ring pointer port, keeps
 the last slot for queues that have nothing only while one waits, and
@@ -103,22 +105,20 @@ Closed:
 - The seven-metal platform and its subset check; constraints by mode, which
   pass `signoff run --early` in CI; the floorplan and scan check on placed
   databases and on the final database.
-- The routed ECO stage routes in up to three rounds: a round that leaves a
-  router violation on a net that it touched lists the other signal nets in
-  and within 300 nm of the violation, and the next round unroutes them too
-  so that the router may move them; after the last round the stage stops
-  with an error. Each violation left is printed with its type, layer, box
-  and nets, and a line of the router's report that the stage cannot read
-  stops it.
+- The routed ECO stage routes in up to four rounds: a round that leaves a
+  router violation on a net that it touched writes its routed database
+  and lists the signal nets in and within 300 nm of the violation, and the
+  next round unroutes only those on that database and routes them again;
+  after the last round the stage stops with an error. Each violation left
+  is printed with its type, layer, box and nets, and a line of the
+  router's report that the stage cannot read stops it. From a clean
+  checkout the stage passes in round 4, so `make signoff` goes on to the
+  views, the own checks and the sign-off.
 - The layout of the RTL of b1097a4 from RTL to GDS and the hand-off views
-  (`make views`): no overflow, no routing or antenna violation, setup at SS
-  +0.7 ps after the ECO's 86 Vt swaps, hold at FF +3.2 ps and no pin over
-  the slew limit after the routed ECO's two buffers, 57.9% utilization.
-- Setup at SS (+0.7 ps) and hold at FF (+3.2 ps) as the sign-off estimates
-  them, slew and capacitance at SS and FF, DRC, LVS, IR drop and the
-  floorplan check, on the final database of this layout.
+  (`make views`): no overflow, no routing violation, no router violation
+  on the routed ECO's nets, hold at FF +1.3 ps, 57.9% utilization.
 - Every own check passes on the final database with its failing case
-  failing (`make -k own-checks own-checks-fails`).
+  failing, and so does the floorplan check (`make signoff`).
 - CI (`.ci/run`, empty HOME) on a fresh clone of e09c7d2, at the default
   `NUM_CORES` of 12, beside a routed ECO run at eight threads, passed all
   15 steps, with `slots` and `busy_queue` open on their pending rows and
@@ -126,16 +126,27 @@ Closed:
 
 Open:
 
-- At eight threads (`NUM_CORES=8`, the default before this commit) the
-  flow lays out another route of the same RTL: setup at SS is -53.2 ps as
-  routed and -27.9 ps on 9 endpoints after the ECO stage's 168 Vt swaps,
-  and the routed ECO stage, which repairs slew and hold but not setup,
-  stops with an error: each of its three rounds leaves one router
-  violation on the nets that it touched (two shorts on M2 and M3 at
-  (168.73, 94.18) um after round 1, one corner spacing on M2 after rounds
-  2 and 3, at (173.72, 86.02) and (185.15, 47.65) um), so `make signoff`
-  at eight threads ends there ([thread count](runs/thread_count.rst)).
-  The figures above hold at twelve threads only.
+- Setup at SS on this commit's layout: -28.3 ps on 21 endpoints (-210.4
+  ps TNS) at the end of the flow. The worst paths run from the read data
+  of the ring pointer macro to the descriptor cache's lines-ahead counts,
+  through SLVT cells and two long nets; the ECO stage's 168 Vt swaps
+  brought them from -53.2 to -27.9 ps (9 endpoints). The routed ECO stage
+  does not repair setup, and after it 21 endpoints fail: among the new
+  ones, the paths from `engine_retry_held` to `slot_fill_request`, up to
+  -16.0 ps, pass through a load of the rerouted net `_133651_` below; the
+  paths from `probe_index` to `drain_valid` (-4.9 ps) were not traced
+  ([clean checkout route](runs/clean_checkout_route.rst)).
+- Slew at SS: 5 pins over the limit of 320 ps, up to 361.3 ps, all loads
+  of `_133651_`, a net that round 2 of the routed ECO rerouted beside the
+  shorts of round 1. The rounds reroute such nets whole and judge neither
+  their slew nor their timing.
+- The routed ECO stage passes from a clean checkout only in its fourth
+  and last round; rounds 2 and 3 each left one corner spacing on M2, at
+  the places where the rounds of the earlier stage, which restarted from
+  the ECO stage's database, left theirs ([thread count](runs/thread_count.rst)).
+- `make` does not make the layout of *fetch order route* again, which
+  met setup (+0.7 ps) and slew; the cause of the difference, from global
+  route on, was not found.
 - The busy queue beside 16 slow queues at the supported round trip with the
   reset `DEMAND_WINDOW` at 16 slots (bench run `busy_queue`, a listed miss
   on its pending row). It loses up to 4 frames at 4 of 16 phases at 64
@@ -199,8 +210,8 @@ Make `build/` a link to a folder that you keep, because a stage reruns only
 when the content of its inputs changes. CI starts from an empty `build/`.
 `NUM_CORES` is the thread count of every OpenROAD stage: 12, unless make's
 command line gives another (`make NUM_CORES=8 ...`); a `NUM_CORES` in the
-environment is not read. A layout repeats exactly only at the same count, and the figures above are
-those of twelve threads. The routed ECO stage's detailed route takes about
+environment is not read. Eight and twelve threads gave the same layout
+through the ECO stage. The routed ECO stage's detailed route takes about
 29 GB of memory at eight threads.
 
 ## Documents
