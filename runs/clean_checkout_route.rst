@@ -191,5 +191,44 @@ Own checks and sign-off
 
 ``make signoff`` ran the own checks and their failing cases on the final
 database: every check passed and every failing case failed. The
-floorplan check passed at 57.9% utilization. The whole sign-off run on
-this database had not ended when this record was written.
+floorplan check passed at 57.9% utilization. The whole sign-off run
+that ``make signoff`` then started on this database had given these
+results when this record was written; its other checks had not ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 90 s
+   OPEN  bench        14 of 16 items passed, 108 s
+   OPEN  coverage     1 of 2 items passed, 108 s
+   PASS  design       14 of 14 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   OPEN  mutants      0 of 1 items passed, 305 s
+   OPEN  gatesim      20 of 24 items passed, 390 s
+   PASS  placement    4 of 4 items passed, 513 s
+   PASS  crossings    6 of 6 items passed, 620 s
+   PASS  rtl          6 of 6 items passed, 926 s
+   PASS  grid         7 of 7 items passed, 990 s
+   PASS  drc          3 of 3 items passed, 2435 s
+   FAIL  electrical   11 of 13 items passed, 2536 s
+   PASS  parasitics   3 of 3 items passed, 2543 s
+   FAIL  slack        35 of 36 items passed, 2556 s
+   PASS  corners      11 of 11 items passed, 2558 s
+   PASS  lvs          7 of 7 items passed, 2640 s
+
+A run of the slack and electrical checks alone on the same database
+(``signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only
+slack,electrical -j 6`` with its own ``--out``) names the failing items:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst place18996/A 0.3613 ns (at most 0.32), _193956_/A2 0.36 ns (at most 0.32)
+   fail slew/shift/SS: 5 pins over; worst place18996/A 0.3613 ns (at most 0.32), _193956_/A2 0.36 ns (at most 0.32)
+   fail setup/func/SS: -0.02832 ns (at least 0), u_ring_manager.u_ring_pointers.u_macro/rd_out[20] to u_desc_cache.lines_ahead[250]$_SDFFE_PP0P_/D; 21 of 42917 endpoints miss, by 0.2104 ns in all
+   figures: period_ns=1.176 setup_slack_ns=-0.02832 hold_slack_ns=0.00353
+
+The three items stand in ``signoff/pending`` as listed misses with these
+figures. The gatesim items open are ``busy_queue`` and ``slots`` on the
+synthesized and the final netlist, the listed misses of the bench. The
+clone has no locked limits beside it, so its lock check had nothing to
+compare (N/A).

@@ -43,22 +43,22 @@ commit's layout had not ended when this was written.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passed `workload` on the synthesized and the final netlist of the earlier layout | whole sign-off run, *earlier layout* |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run of `make signoff`, [clean checkout route](runs/clean_checkout_route.rst) |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
 | about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, *earlier layout*; [clean checkout route](runs/clean_checkout_route.rst) |
-| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passed on the final netlist of the earlier layout. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run, *earlier layout* |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run of `make signoff` |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [clean checkout route](runs/clean_checkout_route.rst) |
-| core_clk 850 MHz | missed, as an estimate: -28.3 ps at SS on 21 endpoints (-210.4 ps TNS) at the end of the flow; -27.9 ps on 9 after the ECO's 168 Vt swaps, -53.2 ps as routed on 86, -25.0 ps at the end of global route | [clean checkout route](runs/clean_checkout_route.rst) |
-| hold at the fast corner | met, as an estimate: +1.3 ps at FF after the routed ECO's four hold buffers (-2.8 ps before), +23.0 ps at SS | [clean checkout route](runs/clean_checkout_route.rst) |
+| core_clk 850 MHz | missed, as an estimate: -28.3 ps at SS on 21 endpoints (-210.4 ps TNS) at the end of the flow, as signoff's slack check finds it in func mode (a listed miss); -27.9 ps on 9 after the ECO's 168 Vt swaps, -53.2 ps as routed on 86, -25.0 ps at the end of global route | [clean checkout route](runs/clean_checkout_route.rst) |
+| hold at the fast corner | met, as an estimate: +1.3 ps at FF after the routed ECO's four hold buffers (-2.8 ps before), +23.0 ps at SS; signoff's slack check reads +3.5 ps | [clean checkout route](runs/clean_checkout_route.rst) |
 | pcie_clk 500 MHz | estimated +796.5 ps at the end of the flow | [clean checkout route](runs/clean_checkout_route.rst) |
 | global route without overflow | met: the first route ends with no overflow after 5 of 30 extra iterations | [clean checkout route](runs/clean_checkout_route.rst) |
-| clean DRC and LVS | the detailed router ends with no violation after ten iterations; the routed ECO leaves no router violation on the nets that it touched after its fourth and last round; signoff's drc and lvs passed on the earlier layout | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
+| clean DRC and LVS | the detailed router ends with no violation after ten iterations; the routed ECO leaves no router violation on the nets that it touched after its fourth and last round; signoff's drc and lvs pass | [clean checkout route](runs/clean_checkout_route.rst); whole sign-off run of `make signoff` |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
 | SLVT at most 25% of instances | 7.4% of 154,328 logic cells (11,469) | `check-slvt-share` |
 | clock slew at most 60 ps at TT (signoff's clocks check) | passed on the earlier layout: every clock item in both modes, worst clock slew 35.9 ps at TT; port register skew within budget | *earlier layout* |
 | skew and insertion delay (own report) | core_clk 284.5 to 477.4 ps at the registers (192.9 ps spread), macros 299.8 to 451.2 ps; pcie_clk 61.9 to 78.6 ps | `check-clock-tree` |
-| static IR drop at most 3% per rail, power, slew and capacitance | slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF. On the earlier layout signoff's ir, power, electrical and grid checks passed: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
+| static IR drop at most 3% per rail, power, slew and capacitance | slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF; signoff's electrical check fails on them in both modes (listed misses). On the earlier layout signoff's ir, power, electrical and grid checks passed: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
 
 The own checks and the floorplan check ran on the final database of this
@@ -68,14 +68,18 @@ case fails.
 ## Status
 
 The design is not signed off. On this commit's layout setup at SS misses
-by 28.3 ps and 5 pins are over the slew limit at SS; the whole sign-off
-run on it had not ended when this was written. The whole sign-off run on
-the earlier layout ended SIGNOFF OPEN: 24 checks passed (lock, size,
-design, structure, equiv, crossings, lvs, drc, placement, rtl, power,
-electrical, parasitics, slack, corners, grid, exceptions, clocks,
-constrained, sdc, ir, macros, routing and goals), and bench, coverage,
-mutants and gatesim stayed open on the pending rows of `busy_queue` and
-`slots` ([fetch order route](runs/fetch_order_route.rst)).
+by 28.3 ps and 5 pins are over the slew limit at SS. The whole sign-off
+run of `make signoff` on it had passed size, structure, design, equiv,
+placement, crossings, rtl, grid, drc, parasitics, corners and lvs, had
+failed slack (setup in func mode at SS) and electrical (slew at SS in
+both modes), and had bench, coverage, mutants and gatesim open on the
+pending rows of `busy_queue` and `slots`, when this was written; its other
+checks had not ended. The failures of slack and electrical now stand as
+listed misses in `signoff/pending`, with their figures. The whole sign-off
+run on the earlier layout ended SIGNOFF OPEN: 24 checks passed, with
+slack, electrical, drc, lvs, ir, clocks and routing among them, and bench,
+coverage, mutants and gatesim stayed open on the same pending rows
+([fetch order route](runs/fetch_order_route.rst)).
 
 The RTL lets a fetch go before a doorbell at the ring pointer port, keeps
 the last slot for queues that have nothing only while one waits, and
