@@ -215,6 +215,14 @@ results when this record was written; its other checks had not ended:
    FAIL  slack        35 of 36 items passed, 2556 s
    PASS  corners      11 of 11 items passed, 2558 s
    PASS  lvs          7 of 7 items passed, 2640 s
+   PASS  exceptions   3 of 3 items passed, 5228 s
+   PASS  constrained  19 of 19 items passed, 5229 s
+   FAIL  clocks       14 of 16 items passed, 5229 s
+           fail slew/func/TT: 64.281 ps (at most 60), u_desc_cache.demand_count[1248]$_SDFF_PP0_/CLK; 1 of 20915 pins over
+           fail slew/shift/TT: 64.281 ps (at most 60), u_desc_cache.demand_count[1248]$_SDFF_PP0_/CLK; 1 of 20915 pins over
+   PASS  sdc          23 of 23 items passed, 5230 s
+   PASS  macros       19 of 19 items passed, 5539 s
+   PASS  power        4 of 4 items passed, 5540 s
 
 A run of the slack and electrical checks alone on the same database
 (``signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only
@@ -227,8 +235,10 @@ slack,electrical -j 6`` with its own ``--out``) names the failing items:
    fail setup/func/SS: -0.02832 ns (at least 0), u_ring_manager.u_ring_pointers.u_macro/rd_out[20] to u_desc_cache.lines_ahead[250]$_SDFFE_PP0P_/D; 21 of 42917 endpoints miss, by 0.2104 ns in all
    figures: period_ns=1.176 setup_slack_ns=-0.02832 hold_slack_ns=0.00353
 
-The three items stand in ``signoff/pending`` as listed misses with these
-figures. The gatesim items open are ``busy_queue`` and ``slots`` on the
+These three items and the two clock slew items stand in
+``signoff/pending`` as listed misses with their figures. The pin over the
+clock slew limit was not traced; the worst clock slew of *Fetch order
+route* was 35.9 ps. The gatesim items open are ``busy_queue`` and ``slots`` on the
 synthesized and the final netlist, the listed misses of the bench. The
 clone has no locked limits beside it, so its lock check had nothing to
 compare (N/A).

@@ -56,7 +56,7 @@ commit's layout had not ended when this was written.
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
 | SLVT at most 25% of instances | 7.4% of 154,328 logic cells (11,469) | `check-slvt-share` |
-| clock slew at most 60 ps at TT (signoff's clocks check) | passed on the earlier layout: every clock item in both modes, worst clock slew 35.9 ps at TT; port register skew within budget | *earlier layout* |
+| clock slew at most 60 ps at TT (signoff's clocks check) | missed at one pin: 64.3 ps at the clock pin of `u_desc_cache.demand_count[1248]`, 1 of 20,915 pins, in both modes (listed misses); the other 14 clock items pass. On the earlier layout the worst clock slew was 35.9 ps | whole sign-off run of `make signoff`; *earlier layout* |
 | skew and insertion delay (own report) | core_clk 284.5 to 477.4 ps at the registers (192.9 ps spread), macros 299.8 to 451.2 ps; pcie_clk 61.9 to 78.6 ps | `check-clock-tree` |
 | static IR drop at most 3% per rail, power, slew and capacitance | slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF; signoff's electrical check fails on them in both modes (listed misses). On the earlier layout signoff's ir, power, electrical and grid checks passed: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
@@ -70,12 +70,14 @@ case fails.
 The design is not signed off. On this commit's layout setup at SS misses
 by 28.3 ps and 5 pins are over the slew limit at SS. The whole sign-off
 run of `make signoff` on it had passed size, structure, design, equiv,
-placement, crossings, rtl, grid, drc, parasitics, corners and lvs, had
-failed slack (setup in func mode at SS) and electrical (slew at SS in
-both modes), and had bench, coverage, mutants and gatesim open on the
-pending rows of `busy_queue` and `slots`, when this was written; its other
-checks had not ended. The failures of slack and electrical now stand as
-listed misses in `signoff/pending`, with their figures. The whole sign-off
+placement, crossings, rtl, grid, drc, parasitics, corners, lvs,
+exceptions, constrained, sdc, macros and power, had failed slack (setup
+in func mode at SS), electrical (slew at SS in both modes) and clocks
+(clock slew at TT at one pin in both modes), and had bench, coverage,
+mutants and gatesim open on the pending rows of `busy_queue` and `slots`,
+when this was written; ir, routing and goals had not ended. The failures
+of slack, electrical and clocks now stand as listed misses in
+`signoff/pending`, with their figures. The whole sign-off
 run on the earlier layout ended SIGNOFF OPEN: 24 checks passed, with
 slack, electrical, drc, lvs, ir, clocks and routing among them, and bench,
 coverage, mutants and gatesim stayed open on the same pending rows
@@ -144,6 +146,8 @@ Open:
   of `_133651_`, a net that round 2 of the routed ECO rerouted beside the
   shorts of round 1. The rounds reroute such nets whole and judge neither
   their slew nor their timing.
+- Clock slew at TT: 64.3 ps against 60 ps at the clock pin of
+  `u_desc_cache.demand_count[1248]`, 1 of 20,915 pins; not traced.
 - The routed ECO stage passes from a clean checkout only in its fourth
   and last round; rounds 2 and 3 each left one corner spacing on M2, at
   the places where the rounds of the earlier stage, which restarted from
