@@ -192,8 +192,7 @@ Own checks and sign-off
 ``make signoff`` ran the own checks and their failing cases on the final
 database: every check passed and every failing case failed. The
 floorplan check passed at 57.9% utilization. The whole sign-off run
-that ``make signoff`` then started on this database had given these
-results when this record was written; its other checks had not ended:
+that ``make signoff`` then ran on this database, 107 minutes beside CI:
 
 .. code-block:: text
 
@@ -223,6 +222,14 @@ results when this record was written; its other checks had not ended:
    PASS  sdc          23 of 23 items passed, 5230 s
    PASS  macros       19 of 19 items passed, 5539 s
    PASS  power        4 of 4 items passed, 5540 s
+   PASS  ir           2 of 2 items passed, 5979 s
+   PASS  routing      7 of 7 items passed, 6408 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: -0.02832, recorded as 0.000735 (within 0.0235)
+   figures: ... power_mw=86.339 period_ns=1.176 setup_slack_ns=-0.02832 hold_slack_ns=0.00353 ...
+   SIGNOFF FAIL kingklip_rxq (not signed off): 20 passed; failed: slack, clocks, electrical, record; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   make status 2
 
 A run of the slack and electrical checks alone on the same database
 (``signoff run signoff/kingklip_rxq.toml -D flow_build=build/flow --only
@@ -235,8 +242,13 @@ slack,electrical -j 6`` with its own ``--out``) names the failing items:
    fail setup/func/SS: -0.02832 ns (at least 0), u_ring_manager.u_ring_pointers.u_macro/rd_out[20] to u_desc_cache.lines_ahead[250]$_SDFFE_PP0P_/D; 21 of 42917 endpoints miss, by 0.2104 ns in all
    figures: period_ns=1.176 setup_slack_ns=-0.02832 hold_slack_ns=0.00353
 
-These three items and the two clock slew items stand in
-``signoff/pending`` as listed misses with their figures. The pin over the
+IR drop is 2.63% on VDD (18.4 mV) and 1.40% on VSS. The record check
+compares the figures with ``runs/signoff.csv``, which the sign-off run of
+*Fetch order route* wrote; no run with ``--record`` was made on this
+layout. These three items, the two clock slew items and the record item
+stand in ``signoff/pending`` as listed misses with their figures; the
+clone ran with the pending list of d2551b7, which has none of them, so its
+verdict is FAIL and ``make`` exits with 2. The pin over the
 clock slew limit was not traced; the worst clock slew of *Fetch order
 route* was 35.9 ps. The gatesim items open are ``busy_queue`` and ``slots`` on the
 synthesized and the final netlist, the listed misses of the bench. The

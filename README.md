@@ -38,14 +38,13 @@ signoff/kingklip_rxq.toml -D flow_build=... -j 10 --record`) wrote
 route on, every run since gives the layout of this commit, at eight
 threads ([thread count](runs/thread_count.rst)) as at twelve, and the
 cause of the difference was not found. Rows marked *earlier layout* below
-come from that layout's sign-off run; the whole sign-off run on this
-commit's layout had not ended when this was written.
+come from that layout's sign-off run.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run of `make signoff`, [clean checkout route](runs/clean_checkout_route.rst) |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run, *earlier layout*; [clean checkout route](runs/clean_checkout_route.rst) |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run of `make signoff`; [clean checkout route](runs/clean_checkout_route.rst) |
 | sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 32 and 48 slots at the supported round trip, and by every case at 48 slots, at all 16 traffic phases. `single`, which holds the 16-queue case at 64 cycles with window 80 at the phases that lost frames on the RTL of 4e23aac, passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues at 16 slots and 64 cycles with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start; at 32 slots the busy queue loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48`; gatesim of the whole sign-off run of `make signoff` |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [clean checkout route](runs/clean_checkout_route.rst) |
 | core_clk 850 MHz | missed, as an estimate: -28.3 ps at SS on 21 endpoints (-210.4 ps TNS) at the end of the flow, as signoff's slack check finds it in func mode (a listed miss); -27.9 ps on 9 after the ECO's 168 Vt swaps, -53.2 ps as routed on 86, -25.0 ps at the end of global route | [clean checkout route](runs/clean_checkout_route.rst) |
@@ -58,7 +57,7 @@ commit's layout had not ended when this was written.
 | SLVT at most 25% of instances | 7.4% of 154,328 logic cells (11,469) | `check-slvt-share` |
 | clock slew at most 60 ps at TT (signoff's clocks check) | missed at one pin: 64.3 ps at the clock pin of `u_desc_cache.demand_count[1248]`, 1 of 20,915 pins, in both modes (listed misses); the other 14 clock items pass. On the earlier layout the worst clock slew was 35.9 ps | whole sign-off run of `make signoff`; *earlier layout* |
 | skew and insertion delay (own report) | core_clk 284.5 to 477.4 ps at the registers (192.9 ps spread), macros 299.8 to 451.2 ps; pcie_clk 61.9 to 78.6 ps | `check-clock-tree` |
-| static IR drop at most 3% per rail, power, slew and capacitance | slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF; signoff's electrical check fails on them in both modes (listed misses). On the earlier layout signoff's ir, power, electrical and grid checks passed: IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload | [clean checkout route](runs/clean_checkout_route.rst); *earlier layout* |
+| static IR drop at most 3% per rail, power, slew and capacitance | IR 2.63% on VDD (18.4 mV) and 1.40% on VSS, estimated power 86.3 mW at the workload, signoff's ir, power and grid checks pass. Slew missed: 5 pins over the limit at SS, up to 361.3 ps against 320 ps, all loads of one net that the routed ECO rerouted; none at FF; signoff's electrical check fails on them in both modes (listed misses) | whole sign-off run of `make signoff`, [clean checkout route](runs/clean_checkout_route.rst) |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
 
 The own checks and the floorplan check ran on the final database of this
@@ -68,20 +67,20 @@ case fails.
 ## Status
 
 The design is not signed off. On this commit's layout setup at SS misses
-by 28.3 ps and 5 pins are over the slew limit at SS. The whole sign-off
-run of `make signoff` on it had passed size, structure, design, equiv,
+by 28.3 ps, 5 pins are over the slew limit at SS and one clock pin is over
+the clock slew limit at TT. The whole sign-off run of `make signoff` on it
+ended SIGNOFF FAIL: 20 checks passed (size, structure, design, equiv,
 placement, crossings, rtl, grid, drc, parasitics, corners, lvs,
-exceptions, constrained, sdc, macros and power, had failed slack (setup
-in func mode at SS), electrical (slew at SS in both modes) and clocks
-(clock slew at TT at one pin in both modes), and had bench, coverage,
-mutants and gatesim open on the pending rows of `busy_queue` and `slots`,
-when this was written; ir, routing and goals had not ended. The failures
-of slack, electrical and clocks now stand as listed misses in
-`signoff/pending`, with their figures. The whole sign-off
-run on the earlier layout ended SIGNOFF OPEN: 24 checks passed, with
-slack, electrical, drc, lvs, ir, clocks and routing among them, and bench,
-coverage, mutants and gatesim stayed open on the same pending rows
-([fetch order route](runs/fetch_order_route.rst)).
+exceptions, constrained, sdc, macros, power, ir, routing and goals);
+slack (setup in func mode at SS), electrical (slew at SS in both modes),
+clocks (clock slew at TT at one pin in both modes) and record (setup
+against `runs/signoff.csv`, which holds the earlier layout's +0.7 ps)
+failed; bench, coverage, mutants and gatesim stayed open on the pending
+rows of `busy_queue` and `slots`. Those failures now stand as listed
+misses in `signoff/pending`, with their figures, so the same run with this
+commit's pending list would end SIGNOFF OPEN; that was not run. The
+whole sign-off run on the earlier layout ended SIGNOFF OPEN with 24 checks
+passed ([fetch order route](runs/fetch_order_route.rst)).
 
 The RTL lets a fetch go before a doorbell at the ring pointer port, keeps
 the last slot for queues that have nothing only while one waits, and
@@ -125,10 +124,10 @@ Closed:
   on the routed ECO's nets, hold at FF +1.3 ps, 57.9% utilization.
 - Every own check passes on the final database with its failing case
   failing, and so does the floorplan check (`make signoff`).
-- CI (`.ci/run`, empty HOME) on a fresh clone of e09c7d2, at the default
-  `NUM_CORES` of 12, beside a routed ECO run at eight threads, passed all
-  15 steps, with `slots` and `busy_queue` open on their pending rows and
-  listed misses.
+- CI (`.ci/run`, with only PATH and an empty HOME in its environment) on
+  a fresh clone of 3a1af73 passed all 15 steps, beside the whole sign-off
+  run of `make signoff`, with `slots` and `busy_queue` open on their
+  pending rows and listed misses.
 
 Open:
 
