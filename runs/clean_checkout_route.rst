@@ -254,3 +254,9 @@ route* was 35.9 ps. The gatesim items open are ``busy_queue`` and ``slots`` on t
 synthesized and the final netlist, the listed misses of the bench. The
 clone has no locked limits beside it, so its lock check had nothing to
 compare (N/A).
+
+With the pending list of 763e6b7, ``signoff run signoff/kingklip_rxq.toml
+-D flow_build=build/flow --only slack,electrical,record -j 8`` on the same
+database, with its own ``--out``, reads the three checks OPEN on those rows
+(SIGNOFF PARTIAL, 30 minutes). The clocks check was not run again with the
+clock slew rows.
