@@ -155,6 +155,7 @@ module kingklip_rxq_tb #(
   rxq_dma_engine dma (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .pcie_clk(pcie_clk),
     .host_cmd_valid(host_cmd_valid),
     .host_cmd_credit(host_cmd_credit),
     .host_wb_valid(host_wb_valid),

@@ -7,6 +7,7 @@ module rxq_dma_engine
 (
   input logic core_clk,
   input logic core_rst_n,
+  input logic pcie_clk,
   input logic host_cmd_valid,
   output logic host_cmd_credit,
   input logic host_wb_valid,
@@ -33,6 +34,15 @@ module rxq_dma_engine
   int ring_completed [256] = '{default: 0};
   int ring_chunk [256] = '{default: 4};
   int ring_ahead [256] = '{default: 0};
+
+  // Posting order
+  // By default one chunk a core cycle goes to the next ring with room, round robin, so the rings
+  // fill side by side. In order posting offers each pcie_clk cycle one chunk to every ring with
+  // room, lowest queue first, but only while no more than doorbell_backlog_limit doorbells wait.
+  // The backlog stays at the limit once the first few rounds are out, so the rings then fill one
+  // after another.
+  logic post_in_order = 1'b0;
+  int doorbell_backlog_limit = 40;
 
   // State
   longint cycle = 0;
@@ -108,26 +118,48 @@ module rxq_dma_engine
         host_wb_credit = 1'b1;
         wb_credits_to_grant--;
       end
-      post_next_ring();
+      if (!post_in_order)
+        post_next_ring();
     end
   end
+
+  // Post in queue order on pcie_clk
+  // The rising edge keeps clear of the doorbell driver, which pops and offers at the falling one.
+  always @(posedge pcie_clk)
+    if (core_rst_n && release_seen && post_in_order)
+      post_rings_in_order();
+
+  // Tell whether a ring takes one more chunk within its limit
+  function automatic logic has_room(int queue);
+    int limit;
+    if (!ring_active[queue] || !ring_automatic[queue])
+      return 1'b0;
+    limit = (1 << ring_size[queue]) - 1;
+    if (ring_ahead[queue] < limit)
+      limit = ring_ahead[queue];
+    return ring_posted[queue] + ring_chunk[queue] - ring_completed[queue] <= limit;
+  endfunction
 
   // Post one chunk on the next ring that has room
   function automatic void post_next_ring();
     for (int step = 0; step < 256; step++) begin
       int queue;
-      int limit;
       queue = (post_cursor + step) % 256;
-      if (ring_active[queue] && ring_automatic[queue]) begin
-        limit = (1 << ring_size[queue]) - 1;
-        if (ring_ahead[queue] < limit)
-          limit = ring_ahead[queue];
-        if (ring_posted[queue] + ring_chunk[queue] - ring_completed[queue] <= limit) begin
-          post(queue, ring_chunk[queue]);
-          post_cursor = (queue + 1) % 256;
-          return;
-        end
+      if (has_room(queue)) begin
+        post(queue, ring_chunk[queue]);
+        post_cursor = (queue + 1) % 256;
+        return;
       end
+    end
+  endfunction
+
+  // Post one chunk on every ring that has room, lowest queue first, while the backlog allows
+  function automatic void post_rings_in_order();
+    for (int queue = 0; queue < 256; queue++) begin
+      if (kingklip_rxq_tb.doorbells.backlog() > doorbell_backlog_limit)
+        return;
+      if (has_room(queue))
+        post(queue, ring_chunk[queue]);
     end
   endfunction
 
