@@ -2915,6 +2915,27 @@ module kingklip_rxq_tb #(
   logic core_reset_seen = 1'b0;
   logic first_frame_armed = 1'b0;
 
+  // Edges of the queue enables and of their answers
+  longint enable_edges [$];
+  longint answer_edges [$];
+  logic enable_tag [256] = '{default: 1'b0};
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && meta_valid && meta_ready) begin
+      config_word_t word;
+      word = meta_data;
+      if (word.kind == KIND_WRITE && int'(word.table_number) == TABLE_QUEUE && int'(word.field) == FIELD_CONTROL &&
+          word.data[0]) begin
+        enable_edges.push_back(cycle);
+        enable_tag[word.tag] = 1'b1;
+      end
+    end
+    if (core_rst_n && rsp_valid && rsp_ready && enable_tag[rsp_data[63:56]]) begin
+      enable_tag[rsp_data[63:56]] = 1'b0;
+      answer_edges.push_back(cycle);
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_reset_seen <= 1'b1;
@@ -2937,6 +2958,9 @@ module kingklip_rxq_tb #(
   int measured_discards [256] = '{default: 0};
   int measured_reasons [8] = '{default: 0};
   longint discard_cycles [$];
+  longint discard_frames [$];
+  int discard_queues [$];
+  int discard_reasons [$];
 
   always @(posedge core_clk)
     if (core_rst_n && host_cmd_valid) begin
@@ -2946,6 +2970,9 @@ module kingklip_rxq_tb #(
         measured_discards[command.queue]++;
         measured_reasons[command.reason]++;
         discard_cycles.push_back(cycle);
+        discard_frames.push_back(command_number - measure_from + 1);
+        discard_queues.push_back(int'(command.queue));
+        discard_reasons.push_back(int'(command.reason));
       end
       command_number++;
     end
@@ -3115,6 +3142,25 @@ module kingklip_rxq_tb #(
                                    busy_starts));
   endfunction
 
+  // List the descriptors posted to each ring, runs of equal counts together
+  function automatic string posted_list(int queues[$]);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    foreach (queues[i])
+      if (i == queues.size() - 1 || dma.ring_posted[queues[i + 1]] != dma.ring_posted[queues[first]]) begin
+        if (text != "")
+          text = {text, ", "};
+        if (i == first)
+          text = {text, $sformatf("queue %0d %0d", queues[i], dma.ring_posted[queues[i]])};
+        else
+          text = {text, $sformatf("queues %0d to %0d %0d", queues[first], queues[i], dma.ring_posted[queues[i]])};
+        first = i + 1;
+      end
+    return text;
+  endfunction
+
   // Wait until the host has posted every ring to its limit
   // The DMA engine posts its first doorbell at the next edge, so the doorbell backlog alone can
   // read empty before any ring is posted.
@@ -3229,13 +3275,20 @@ module kingklip_rxq_tb #(
         add_function(function_number, 0, function_number % 2 == 1, 12'(function_number * 13));
       queues.push_back(function_number * 4);
     end
+
+    // Enable the queues and start the host rings
+    enable_edges.delete();
+    answer_edges.delete();
+    enable_tag = '{default: 1'b0};
     setup_queues(queues, 10, 4, 400, 1'b1);
     note($sformatf("%s: %0d queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d, traffic %0d cycles into the %0d-cycle window",
                    rate_case_name(rate_case), queues.size(), rate_case.round_trip, rate_case.demand_window,
                    offset, window_length));
     note($sformatf("%s: pcie_clk %0d ps into its period at the falling core_clk edge before the reset", label,
                    clock_alignment));
-    note($sformatf("%s: rings started %0d edges after the first edge with core_rst_n high", label,
+    note($sformatf("%s: queues enabled at edges %0d to %0d, answered at %0d to %0d, rings started %0d edges after the first edge with core_rst_n high",
+                   label, enable_edges[0] - release_edge, enable_edges[enable_edges.size() - 1] - release_edge,
+                   answer_edges[0] - release_edge, answer_edges[answer_edges.size() - 1] - release_edge,
                    cycle - release_edge));
 
     // Let a phase start on full rings
@@ -3291,12 +3344,17 @@ module kingklip_rxq_tb #(
     measured_discards = '{default: 0};
     measured_reasons = '{default: 0};
     discard_cycles.delete();
+    discard_frames.delete();
+    discard_queues.delete();
+    discard_reasons.delete();
     measure_from = command_number + warm_up;
     measure_to = measure_from + measured;
     start_traffic(order, 1000);
     wait (first_frame_edge >= 0);
     note($sformatf("%s: first frame offered %0d edges after the first edge with core_rst_n high, %0d cycles into the window",
                    label, first_frame_edge - release_edge, (first_frame_edge - release_edge) % window_length));
+    note($sformatf("%s: descriptors posted by the first frame: %s, %0d doorbells waiting", label,
+                   posted_list(queues), doorbells.backlog()));
     if (point.start >= 0 && first_frame_edge - release_edge != point.start)
       fail($sformatf("%s: the first frame was offered at edge %0d after the release, not %0d", label,
                      first_frame_edge - release_edge, point.start));
@@ -3315,6 +3373,12 @@ module kingklip_rxq_tb #(
       end
     note($sformatf("%0d of %0d measured frames discarded, reasons 1 to 4: %0d/%0d/%0d/%0d", total, measured,
                    measured_reasons[1], measured_reasons[2], measured_reasons[3], measured_reasons[4]));
+
+    // Name the first discarded frames
+    foreach (discard_frames[i])
+      if (i < 8)
+        note($sformatf("%s: measured frame %0d, of queue %0d, discarded with reason %0d at edge %0d", label,
+                       discard_frames[i], discard_queues[i], discard_reasons[i], discard_cycles[i] - release_edge));
     note_bursts();
     check_counters();
 
