@@ -2899,6 +2899,9 @@ module kingklip_rxq_tb #(
     logic [RATE_PHASES-1:0] light_phases;
     int start_count;
     int starts [MAX_STARTS];
+    logic fill_in_order;
+    int ack_delay;
+    int ack_jitter;
   } rate_case_t;
 
   // One point of a sweep, a phase or a fixed start
@@ -3021,6 +3024,14 @@ module kingklip_rxq_tb #(
                      rate_case.demand_window);
     if (rate_case.demand_window == RESET_WINDOW)
       name = {name, " (reset value)"};
+    if (rate_case.fill_in_order) begin
+      name = {name, ", rings filled one after another"};
+      if (rate_case.ack_jitter == 0)
+        name = $sformatf("%s, acknowledgements after %0d cycles", name, rate_case.ack_delay);
+      else
+        name = $sformatf("%s, acknowledgements after %0d to %0d cycles", name, rate_case.ack_delay,
+                         rate_case.ack_delay + rate_case.ack_jitter);
+    end
     return name;
   endfunction
 
@@ -3046,6 +3057,20 @@ module kingklip_rxq_tb #(
     rate_case.starts = '{default: 0};
     foreach (starts[i])
       rate_case.starts[i] = starts[i];
+    rate_case.fill_in_order = 1'b0;
+    rate_case.ack_delay = 10;
+    rate_case.ack_jitter = 30;
+    return rate_case;
+  endfunction
+
+  // Make a case whose host fills the rings one after another
+  function automatic rate_case_t make_fill_case(string run, int round_trip, int ack_delay, int ack_jitter,
+                                                int starts[$]);
+    rate_case_t rate_case;
+    rate_case = make_rate_case(run, BUSY_QUEUE, round_trip, RESET_WINDOW, 0, '0, starts);
+    rate_case.fill_in_order = 1'b1;
+    rate_case.ack_delay = ack_delay;
+    rate_case.ack_jitter = ack_jitter;
     return rate_case;
   endfunction
 
@@ -3081,13 +3106,15 @@ module kingklip_rxq_tb #(
   // Build the case list for this slot count
   // Every slot count runs its supported round trip, and the busy queue also 90% of it. Every case
   // must lose no frame at any phase. The busy queue at the supported round trip with the reset
-  // window runs in busy_queue and every other case in single.
+  // window runs in busy_queue, at 32 slots also on rings that the host fills one after another,
+  // and every other case runs in single.
   function automatic void build_rate_cases(ref rate_case_t cases[$]);
     int supported;
     int ninety;
     int shorter [$];
     int no_starts [$];
     int busy_starts [$];
+    int fill_starts [$];
     logic [RATE_PHASES-1:0] window_light;
     logic [RATE_PHASES-1:0] ninety_light;
     logic [RATE_PHASES-1:0] supported_light;
@@ -3120,6 +3147,15 @@ module kingklip_rxq_tb #(
       default: ;
     endcase
 
+    // Choose the fixed starts of the busy queue on rings filled one after another
+    // A testbench outside the project lost a frame at start 2382. The other starts come from a
+    // sweep of the starts from 2200 to 2440 on the RTL of commit b1097a4, where each loses a frame
+    // of another slow queue.
+    case (FETCH_SLOTS)
+      32: fill_starts = '{2307, 2337, 2382, 2393, 2429, 2433};
+      default: ;
+    endcase
+
     // Run 16 queues at the supported round trip
     cases.push_back(make_rate_case("single", SIXTEEN_QUEUES, supported, supported + 16, 0, window_light, no_starts));
     cases.push_back(make_rate_case("single", SIXTEEN_QUEUES, supported, RESET_WINDOW, 0, '0, no_starts));
@@ -3140,6 +3176,14 @@ module kingklip_rxq_tb #(
     cases.push_back(make_rate_case("single", BUSY_QUEUE, ninety, RESET_WINDOW, 0, ninety_light, no_starts));
     cases.push_back(make_rate_case("busy_queue", BUSY_QUEUE, supported, RESET_WINDOW, 0, supported_light,
                                    busy_starts));
+
+    // Run the busy queue on rings filled one after another
+    // The host rings its doorbells in queue order, so at these starts the later rings are still
+    // nearly empty. Acknowledgements come at random or after a fixed 25 cycles.
+    if (fill_starts.size() != 0) begin
+      cases.push_back(make_fill_case("busy_queue", supported, 10, 30, fill_starts));
+      cases.push_back(make_fill_case("busy_queue", supported, 25, 0, fill_starts));
+    end
   endfunction
 
   // List the descriptors posted to each ring, runs of equal counts together
@@ -3160,6 +3204,33 @@ module kingklip_rxq_tb #(
       end
     return text;
   endfunction
+
+  // Enable the queues one after another, each once the one before is answered
+  // The host starts posting as soon as the last enable is written, on every ring whose enable
+  // has been answered, and starts the last ring only at its answer.
+  task automatic enable_in_turn(int queues[$], int size, int chunk, int ahead);
+    int answered [$];
+    int last [$];
+
+    // Write each enable after the answers of the one before
+    foreach (queues[i]) begin
+      post_queue(queues[i], size);
+      if (i < queues.size() - 1)
+        wait_config();
+    end
+
+    // Start the answered rings at the last enable
+    // Look at the falling edge, after the monitor has counted the enable at the rising one.
+    while (enable_edges.size() < queues.size())
+      @(negedge core_clk);
+    answered = queues[0:queues.size() - 2];
+    start_rings(answered, chunk, ahead, 1'b1);
+
+    // Start the last ring at its answer
+    wait_config();
+    last.push_back(queues[queues.size() - 1]);
+    start_rings(last, chunk, ahead, 1'b1);
+  endtask
 
   // Wait until the host has posted every ring to its limit
   // The DMA engine posts its first doorbell at the next edge, so the doorbell backlog alone can
@@ -3259,8 +3330,9 @@ module kingklip_rxq_tb #(
     fetch.round_trip = rate_case.round_trip;
     fetch.jitter = 0;
     fetch.reorder = 1'b0;
-    acks.delay = 10;
-    acks.jitter = 30;
+    acks.delay = rate_case.ack_delay;
+    acks.jitter = rate_case.ack_jitter;
+    dma.post_in_order = rate_case.fill_in_order;
 
     // Write DEMAND_WINDOW only when the case moves it
     if (rate_case.demand_window != RESET_WINDOW)
@@ -3280,7 +3352,10 @@ module kingklip_rxq_tb #(
     enable_edges.delete();
     answer_edges.delete();
     enable_tag = '{default: 1'b0};
-    setup_queues(queues, 10, 4, 400, 1'b1);
+    if (rate_case.fill_in_order)
+      enable_in_turn(queues, 10, 4, 400);
+    else
+      setup_queues(queues, 10, 4, 400, 1'b1);
     note($sformatf("%s: %0d queues on rings of 1,024, fetch round trip %0d cycles, DEMAND_WINDOW %0d, traffic %0d cycles into the %0d-cycle window",
                    rate_case_name(rate_case), queues.size(), rate_case.round_trip, rate_case.demand_window,
                    offset, window_length));
@@ -3290,6 +3365,9 @@ module kingklip_rxq_tb #(
                    label, enable_edges[0] - release_edge, enable_edges[enable_edges.size() - 1] - release_edge,
                    answer_edges[0] - release_edge, answer_edges[answer_edges.size() - 1] - release_edge,
                    cycle - release_edge));
+    if (rate_case.fill_in_order)
+      note($sformatf("%s: the host rings its doorbells in queue order while %0d or fewer wait, so the rings fill one after another",
+                     label, dma.doorbell_backlog_limit));
 
     // Let a phase start on full rings
     // A fixed start does not wait for them, so that it can come as early as a host starts its
@@ -3311,6 +3389,7 @@ module kingklip_rxq_tb #(
                        cycle - release_edge));
         total = 0;
         dma.stop_all_rings();
+        dma.post_in_order = 1'b0;
         settle_run();
         return;
       end
@@ -3384,6 +3463,7 @@ module kingklip_rxq_tb #(
 
     // Stop the host rings before the next core reset
     dma.stop_all_rings();
+    dma.post_in_order = 1'b0;
     settle_run();
   endtask
 
