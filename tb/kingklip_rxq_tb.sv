@@ -3253,8 +3253,12 @@ module kingklip_rxq_tb #(
   // The default puts the rising pcie_clk edge 296 ps after the falling core_clk edge, clear of
   // both core_clk edges. +rate_clock_alignment sets another.
   localparam longint DEFAULT_ALIGNMENT = 704;
+  localparam logic [31:0] ACK_SEED = 32'hacc0_1234;
   longint clock_alignment = DEFAULT_ALIGNMENT;
   logic alignment_given = 1'b0;
+
+  // Seed of the acknowledgement delays, 0 for the sequence that the generator starts from
+  int ack_seed = 0;
 
   // Wait for the clock alignment of the rate phases
   // The doorbells cross from pcie_clk, so where that clock stands at the core reset moves their
@@ -3309,7 +3313,7 @@ module kingklip_rxq_tb #(
     random_state = 32'h7e57_c0de;
     meta.random_state = 32'h0dd5_eed5;
     fetch.random_state = 32'h5eed_f00d;
-    acks.random_state = 32'hacc0_1234;
+    acks.random_state = ACK_SEED ^ (32'(ack_seed) * 32'h9e37_79b9);
     dma.post_cursor = 0;
     next_tag = 8'd0;
     align_clocks();
@@ -3474,6 +3478,7 @@ module kingklip_rxq_tb #(
   // elsewhere. +rate_case=N runs case N alone. +rate_phases=N runs N phases spread over the window
   // and +rate_phase=P runs phase P alone, in either sweep. +rate_start=E runs the start E alone,
   // and +rate_start_count=K with +rate_start_step=D runs K starts from E, D edges apart.
+  // +rate_ack_seed=N draws the acknowledgement delays of every point from another sequence.
   task automatic run_rate_cases();
     rate_case_t cases [$];
     string results [$];
@@ -3525,6 +3530,7 @@ module kingklip_rxq_tb #(
     void'($value$plusargs("rate_start_step=%d", start_step));
     if ($value$plusargs("rate_clock_alignment=%d", clock_alignment))
       alignment_given = 1'b1;
+    void'($value$plusargs("rate_ack_seed=%d", ack_seed));
     if (sweep != "full" && sweep != "light") begin
       fail($sformatf("+rate_sweep=%s is neither full nor light", sweep));
       return;
@@ -3553,6 +3559,8 @@ module kingklip_rxq_tb #(
     if (first_start >= 0)
       note($sformatf("sweep restricted to case %0d (0 for every case) and %0d starts from edge %0d, %0d apart",
                      only_case, start_count, first_start, start_step));
+    if (ack_seed != 0)
+      note($sformatf("acknowledgement delays drawn with seed %0d", ack_seed));
 
     // Run each case of this run at its phases and starts
     cases_run = 0;
