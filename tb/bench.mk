@@ -94,7 +94,7 @@ BENCH32_BUILD ?= build/bench32
 bench-slots32: BENCH_BUILD = $(BENCH32_BUILD)
 bench-slots32: BENCH_SLOTS = 32
 bench-slots32: BENCH_RUNS = single busy_queue
-bench-slots32: BENCH_MISSES = single
+bench-slots32: BENCH_MISSES = single busy_queue
 bench-slots32:
 	$(BENCH_SLOTS_RECIPE)
 
