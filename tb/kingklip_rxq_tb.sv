@@ -3177,6 +3177,10 @@ module kingklip_rxq_tb #(
     cases.push_back(make_rate_case("busy_queue", BUSY_QUEUE, supported, RESET_WINDOW, 0, supported_light,
                                    busy_starts));
 
+    // Run the busy queue with the window at the round trip plus 16
+    // The host may set DEMAND_WINDOW that low, and the busy queue then keeps the fewest lines ahead.
+    cases.push_back(make_rate_case("busy_queue", BUSY_QUEUE, supported, supported + 16, 0, '0, no_starts));
+
     // Run the busy queue on rings filled one after another
     // The host rings its doorbells in queue order, so at these starts the later rings are still
     // nearly empty. Acknowledgements come at random or after a fixed 25 cycles.
