@@ -24,12 +24,14 @@ signoff-bench:
 
 # Build the layout and the views, then run the project's own checks, their
 # failing cases and every sign-off check. Each part runs even when an
-# earlier one fails.
+# earlier one fails. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
 	@status=0; \
 	  $(MAKE) --no-print-directory -k own-checks own-checks-fails || status=1; \
 	  $(CHECK_FLOORPLAN) --odb $(FLOW_BUILD)/final.odb || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D flow_build=$(FLOW_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
 
 # Catch the drawn mutants with the bench, and measure line and branch

@@ -24,11 +24,20 @@
 
 source flow/settings.tcl
 set ::clock_tree_built 1
-set stage_input $flow_build/11_route.odb
+
+# Stage and input. The ECO stage works on the detailed route, and the
+# post-route ECO on the routed ECO's result, with the same rounds.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+switch $eco_stage {
+    eco { set input_stage route; set input_name 11_route }
+    eco_post { set input_stage eco_route; set input_name 12_eco_route }
+    default { error "$eco_stage: unknown ECO_STAGE $eco_stage" }
+}
+set stage_input $flow_build/$input_name.odb
 source flow/load.tcl
 source flow/reports.tcl
 
-set swaps_file $flow_build/reports/eco_vt_swaps.txt
+set swaps_file $flow_build/reports/${eco_stage}_vt_swaps.txt
 proc write_swaps {path swaps} {
     set handle [open $path w]
     puts $handle "# instance master (Vt swaps chosen by flow/eco.tcl)"
@@ -37,21 +46,21 @@ proc write_swaps {path swaps} {
 }
 
 # On request the routed database stays as it is
-if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
-    puts "eco: skipped (ECO_SKIP=1); the database stays as routed"
+if {$eco_stage eq "eco" && [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"} {
+    puts "$eco_stage: skipped (ECO_SKIP=1); the database stays as routed"
     write_swaps $swaps_file {}
     exit
 }
 
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-    read_spef -corner $corner $flow_build/11_route.spef
+    read_spef -corner $corner $flow_build/$input_name.spef
 }
-report_stage_timing route
+report_stage_timing $input_stage
 
 set setup [worst_slack max slow]
 set hold [expr {min([worst_slack min fast], [worst_slack min slow])}]
-puts "eco: routed worst setup slack $setup ps, worst hold slack $hold ps"
+puts "$eco_stage: routed worst setup slack $setup ps, worst hold slack $hold ps"
 
 proc cell_footprints {block} {
     set result {}
@@ -68,7 +77,7 @@ if {$setup ne "none" && $setup < 0} {
     repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 } else {
-    puts "eco: no setup miss to repair"
+    puts "$eco_stage: no setup miss to repair"
 }
 
 # The resizer's Vt move leaves registers alone. Where an endpoint still
@@ -94,10 +103,10 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
     set setup_now [worst_slack max slow]
     set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
     if {$setup_now > $setup_was && $hold_now >= 0} {
-        puts "eco: launch register [$inst getName] to $fast_name: setup $setup_was -> $setup_now ps, hold $hold_was -> $hold_now ps"
+        puts "$eco_stage: launch register [$inst getName] to $fast_name: setup $setup_was -> $setup_now ps, hold $hold_was -> $hold_now ps"
     } else {
         $inst swapMaster [$db findMaster $was]
-        puts "eco: launch register [$inst getName] kept as $was (setup $setup_now ps, hold $hold_now ps with SLVT)"
+        puts "$eco_stage: launch register [$inst getName] kept as $was (setup $setup_now ps, hold $hold_now ps with SLVT)"
     }
 }
 
@@ -110,7 +119,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group
 # Pins that stay over the limit are listed; the stage does not fail on them,
 # since signoff's electrical check judges them.
 proc slew_violators {corner} {
-    set listing [file join $::flow_build reports eco_slew_check_$corner.txt]
+    set listing [file join $::flow_build reports ${::eco_stage}_slew_check_$corner.txt]
     sta::redirect_file_begin $listing
     report_check_types -max_slew -corner $corner -violators
     sta::redirect_file_end
@@ -120,7 +129,7 @@ proc slew_violators {corner} {
         if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
             dict set pins $pin [list $limit $slew]
         } elseif {[regexp {VIOLATED} $line]} {
-            error "eco: unparsed slew check line: $line"
+            error "$::eco_stage: unparsed slew check line: $line"
         }
     }
     close $handle
@@ -133,7 +142,7 @@ proc pin_slew {pin} {
 set slew_swaps 0
 set slew_kept_over {}
 set violators [slew_violators slow]
-puts "eco: [dict size $violators] pins over the slew limit at the slow corner before the slew round"
+puts "$eco_stage: [dict size $violators] pins over the slew limit at the slow corner before the slew round"
 dict for {pin figures} $violators {
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin eq ""} { lappend slew_kept_over "$pin (port)"; continue }
@@ -154,28 +163,74 @@ dict for {pin figures} $violators {
     set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
     if {$slew_now < $slew_was && ($hold_now >= 0 || $hold_now >= $hold_was)} {
         incr slew_swaps
-        puts "eco: slew driver [$inst getName] to $fast_name: $pin slew $slew_was -> $slew_now ps, hold $hold_was -> $hold_now ps"
+        puts "$eco_stage: slew driver [$inst getName] to $fast_name: $pin slew $slew_was -> $slew_now ps, hold $hold_was -> $hold_now ps"
     } else {
         $inst swapMaster [$db findMaster $was]
         lappend slew_kept_over "$pin (SLVT driver read $slew_now ps, hold $hold_now ps)"
     }
 }
 set violators [slew_violators slow]
-puts "eco: slew round swapped $slew_swaps drivers; [dict size $violators] pins over the limit at the slow corner after it"
-foreach line $slew_kept_over { puts "eco: slew not repaired by a swap: $line" }
+puts "$eco_stage: slew round swapped $slew_swaps drivers; [dict size $violators] pins over the limit at the slow corner after it"
+foreach line $slew_kept_over { puts "$eco_stage: slew not repaired by a swap: $line" }
+
+# Clock slew round. The clock pins over the 60 ps limit at TT, which a
+# session of the typical corner lists beforehand (scripts/clock_slew.tcl),
+# get an SLVT leaf driver, kept only if the pin's slew falls at the slow
+# corner, hold stays met at both corners and setup gets no worse below
+# zero. The leaf's flops then clock a few picoseconds earlier.
+set clock_swaps 0
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+    set handle [open $::env(ECO_CLOCK_SLEW)]
+    set listed [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach line $listed {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+(\S+)\s+(\S+)\s+([0-9]+)$} $line -> pin slew leaf master pins]} {
+            error "$eco_stage: unparsed clock slew line: $line"
+        }
+        set net [$block findNet $leaf]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            puts "$eco_stage: clock slew at $pin ($slew ps at TT) left alone, leaf net $leaf has no driver"
+            continue
+        }
+        set inst [$driver getInst]
+        set was [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_L$} $was {_ASAP7_75t_SL} fast_name] || [set fast [$db findMaster $fast_name]] eq "NULL"} {
+            puts "$eco_stage: clock slew at $pin ($slew ps at TT) left alone, leaf driver [$inst getName] is $was"
+            continue
+        }
+        set slew_was [pin_slew $pin]
+        set setup_was [worst_slack max slow]
+        set hold_was [expr {min([worst_slack min fast], [worst_slack min slow])}]
+        $inst swapMaster $fast
+        set slew_now [pin_slew $pin]
+        set setup_now [worst_slack max slow]
+        set hold_now [expr {min([worst_slack min fast], [worst_slack min slow])}]
+        if {$slew_now < $slew_was && $hold_now >= 0 && ($setup_now >= min(0.0, $setup_was))} {
+            incr clock_swaps
+            puts "$eco_stage: clock leaf driver [$inst getName] to $fast_name for $pin ($slew ps at TT):\
+                slew at SS $slew_was -> $slew_now ps, setup $setup_was -> $setup_now ps, hold $hold_was -> $hold_now ps"
+        } else {
+            $inst swapMaster [$db findMaster $was]
+            puts "$eco_stage: clock leaf driver [$inst getName] kept as $was for $pin (SLVT read slew $slew_now ps,\
+                setup $setup_now ps, hold $hold_now ps)"
+        }
+    }
+    puts "$eco_stage: clock slew round swapped $clock_swaps leaf drivers of [llength $listed] listed pins"
+}
 
 # Every edit must be an in-place swap to another Vt of the same cell
 set swaps {}
 set after [cell_footprints $block]
-if {[dict size $after] != [dict size $before]} { error "eco: the Vt round added or removed cells" }
+if {[dict size $after] != [dict size $before]} { error "$eco_stage: the Vt round added or removed cells" }
 dict for {name now} $after {
-    if {![dict exists $before $name]} { error "eco: the Vt round added cell $name" }
+    if {![dict exists $before $name]} { error "$eco_stage: the Vt round added cell $name" }
     set was [dict get $before $name]
     if {$was eq $now} continue
     if {[lrange $was 0 1] ne [lrange $now 0 1] || [base_master [lindex $was 2]] ne [base_master [lindex $now 2]]} {
-        error "eco: the Vt round moved or resized $name ($was -> $now)"
+        error "$eco_stage: the Vt round moved or resized $name ($was -> $now)"
     }
     lappend swaps $name [lindex $now 2]
 }
 write_swaps $swaps_file $swaps
-puts "eco: Vt round chose [expr {[llength $swaps] / 2}] swaps in place"
+puts "$eco_stage: Vt round chose [expr {[llength $swaps] / 2}] swaps in place"

@@ -41,7 +41,7 @@ proc read_names {path} {
 }
 
 if {$round == 1} {
-    foreach stale [concat [list $reroute_list $touched_list $before_file] \
+    foreach stale [concat [list $reroute_list $touched_list $before_file $reports/eco_route_changed_nets.txt] \
                        [glob -nocomplain $flow_build/eco_route_round*.odb]] {
         file delete -force $stale
     }
@@ -577,6 +577,52 @@ if {[llength $lost] > 0} {
 if {[llength $unrouted] > 0} {
     error "eco_route: touched nets left unrouted: $unrouted"
 }
+# Place again the new cells beside a violation. Round 1 starts afresh on
+# the ECO's database with the sites of those cells barred, so that no net
+# beside them is routed again whole, up to three times; only then do later
+# rounds route the neighbours again. On the layout of Clean checkout route
+# the slew buffer of net25171 left the same two shorts at its output pin in
+# each round 1, and the neighbours that round 2 routed again ran 5 pins
+# over the slew limit.
+set barred_list $reports/eco_route_barred_sites.txt
+set max_restarts 3
+if {$on_touched > 0 && $round == 1} {
+    set barred [expr {[file exists $barred_list] ? [read_names $barred_list] : {}}]
+    set restarts [llength [lsort -unique [lmap entry $barred {lindex $entry 3}]]]
+    set new_cell_names {}
+    foreach cell $new_cells {
+        dict set new_cell_names $cell 1
+    }
+    set blamed {}
+    foreach record $left {
+        foreach name [violation_names $record] {
+            if {[dict exists $new_cell_names $name]} {
+                dict set blamed $name 1
+            }
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set cell [[$iterm getInst] getName]
+                if {[dict exists $new_cell_names $cell]} {
+                    dict set blamed $cell 1
+                }
+            }
+        }
+    }
+    if {[dict size $blamed] > 0 && $restarts < $max_restarts} {
+        set handle [open $barred_list a]
+        foreach cell [dict keys $blamed] {
+            lassign [[$block findInst $cell] getLocation] x y
+            puts $handle "$cell $x $y [expr {$restarts + 1}]"
+            puts "eco_route: site ($x, $y) of $cell barred for round 1 afresh"
+        }
+        close $handle
+        puts "eco_route: round 1 leaves $on_touched violations beside [dict size $blamed] new cells;\
+            round 1 starts again on the ECO's database with their sites barred ([minutes])"
+        exit 4
+    }
+}
+
 if {$on_touched > 0} {
     if {$round < $last_round} {
         set reroute [neighbour_nets $block $left {}]
@@ -613,6 +659,22 @@ if {$on_touched > 0} {
 }
 
 write_db $flow_build/12_eco_route.odb
+
+# List the nets that the rounds changed, for the post-route ECO's judgement
+set changed_nets $touched_nets
+foreach cell $new_cells {
+    foreach iterm [[$block findInst $cell] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend changed_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set handle [open $reports/eco_route_changed_nets.txt w]
+puts $handle "# signal and clock nets that the routed ECO's rounds changed or routed again"
+foreach name [lsort -unique $changed_nets] {
+    puts $handle $name
+}
+close $handle
 
 # Extract after writing the database, since extraction drops the router's patches.
 extract_routed $flow_build/12_eco_route.spef

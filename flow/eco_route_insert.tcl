@@ -85,10 +85,107 @@ dict for {pin slack} $hold_endpoints {
 }
 puts "eco_route: [dict size $hold_repairs] endpoints to delay for hold"
 
+# Choose macro clock moves. A macro whose read data miss setup while its
+# inputs have room is clocked one tree level earlier: its clock buffer takes
+# the input net of the buffer that drives it now. The read data gain that
+# buffer's delay and the inputs lose it, so a move is made only where the
+# worse of the two sides gets better and hold at the read data stays met.
+# The macro's clock pin sits at the end of the flops' tree, and on the
+# layout of Clean checkout route the ring pointer macro's read data missed
+# by 27.9 ps with 33.1 ps to spare at its address.
+set clock_move_hold_margin 10.0
+set clock_moves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    set leaf_net [[$inst findITerm Y] getNet]
+    set macro ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro [$iterm getInst]
+        }
+    }
+    if {$macro eq ""} continue
+    set out_setup ""
+    set out_hold ""
+    set in_setup ""
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        if {[get_property $pin is_clock]} continue
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup]} continue
+        if {[get_property $pin direction] eq "output"} {
+            set hold [get_property $pin slack_min]
+            if {$out_setup eq "" || $setup < $out_setup} { set out_setup $setup }
+            if {[string is double -strict $hold] && ($out_hold eq "" || $hold < $out_hold)} { set out_hold $hold }
+        } elseif {$in_setup eq "" || $setup < $in_setup} {
+            set in_setup $setup
+        }
+    }
+    if {$out_setup eq "" || $in_setup eq "" || $out_setup >= 0} continue
+    set parent_net [[$inst findITerm A] getNet]
+    set parent_driver [$parent_net getFirstOutput]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} continue
+    set parent [$parent_driver getInst]
+    set grand_net [[$parent findITerm A] getNet]
+    set gain [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] \
+        - [get_property [get_pins [$parent getName]/A] arrival_max_rise]}]
+    set worst_before [expr {min($out_setup, $in_setup)}]
+    set worst_after [expr {min($out_setup + $gain, $in_setup - $gain)}]
+    set verdict "left alone"
+    if {$worst_after > $worst_before && ($out_hold eq "" || $out_hold - $gain >= $clock_move_hold_margin)} {
+        set verdict "moved"
+        lappend clock_moves [list [$inst getName] [$parent_net getName] [$grand_net getName]]
+    }
+    puts [format "eco_route: clock of %s %s: read data setup %.1f ps, input setup %.1f ps, read data hold %s ps,\
+        %.1f ps earlier from %s" [$macro getName] $verdict $out_setup $in_setup $out_hold $gain [$grand_net getName]]
+}
+puts "eco_route: [llength $clock_moves] macro clocks to move a level up"
+
+# Choose clock leaf upsizes. Each clock pin over the 60 ps limit at TT,
+# which a session of the typical corner lists beforehand
+# (scripts/clock_slew.tcl), gets a leaf driver of the next size up, placed
+# anew near its old site, and its input and leaf nets are routed again. An
+# SLVT driver of the same size cuts the output transition by about a tenth
+# only (BUFx8 at 46 fF and TT: 51.3 ps LVT, 46.5 ps SLVT, 36.8 ps BUFx12f).
+set clock_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+set clock_upsizes {}
+if {[info exists ::env(ECO_ROUTE_CLOCK_SLEW)]} {
+    set handle [open $::env(ECO_ROUTE_CLOCK_SLEW)]
+    set listed [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach line $listed {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+(\S+)\s+(\S+)\s+([0-9]+)$} $line -> pin slew leaf master pins]} {
+            error "eco_route: unparsed clock slew line: $line"
+        }
+        set net [$block findNet $leaf]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            puts "eco_route: clock slew at $pin ($slew ps at TT) left alone, leaf net $leaf has no driver"
+            continue
+        }
+        set inst [$driver getInst]
+        set size [lsearch -exact $clock_sizes [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] ""]]
+        if {$size < 0 || $size == [llength $clock_sizes] - 1
+            || ![regexp {_ASAP7_75t_S?L$} [[$inst getMaster] getName] flavour]} {
+            puts "eco_route: clock slew at $pin ($slew ps at TT) left alone, leaf driver [[$inst getMaster] getName]"
+            continue
+        }
+        set bigger [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]$flavour]
+        if {![dict exists $clock_upsizes [$inst getName]]} {
+            dict set clock_upsizes [$inst getName] [list $bigger $pin $slew]
+        }
+    }
+}
+puts "eco_route: [dict size $clock_upsizes] clock leaf drivers to upsize"
+
 # Pass a clean input through
-if {[dict size $slew_nets] == 0 && [dict size $hold_repairs] == 0} {
+if {[dict size $slew_nets] == 0 && [dict size $hold_repairs] == 0 && [llength $clock_moves] == 0
+    && [dict size $clock_upsizes] == 0} {
     file copy -force $flow_build/12_eco.odb $flow_build/12_eco_route.odb
     file copy -force $flow_build/12_eco.spef $flow_build/12_eco_route.spef
+    set handle [open $reports/eco_route_changed_nets.txt w]
+    puts $handle "# signal and clock nets that the routed ECO's rounds changed or routed again: none"
+    close $handle
     puts "eco_route: nothing to repair; 12_eco_route.odb and 12_eco_route.spef are copies of the ECO's ([minutes])"
     exit
 }
@@ -151,8 +248,34 @@ dict for {pin count} $hold_repairs {
         puts "eco_route: hold buffer $cell before $pin"
     }
 }
+
+# Move the macro clocks
+foreach move $clock_moves {
+    lassign $move buffer_name parent_name grand_name
+    set pin [[$block findInst $buffer_name] findITerm A]
+    $pin disconnect
+    $pin connect [$block findNet $grand_name]
+    lappend touched_nets $parent_name $grand_name
+    puts "eco_route: $buffer_name/A moved from $parent_name to $grand_name"
+}
+
+# Upsize the clock leaf drivers
+dict for {name upsize} $clock_upsizes {
+    lassign $upsize bigger pin slew
+    set inst [$block findInst $name]
+    set was [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            lappend touched_nets [[$iterm getNet] getName]
+        }
+    }
+    $inst swapMaster $bigger
+    lappend new_cells $name
+    puts "eco_route: clock leaf driver $name from $was to [$bigger getName] for $pin ($slew ps at TT)"
+}
 set touched_nets [lsort -unique $touched_nets]
-puts "eco_route: [llength $new_cells] buffers inserted, [llength $touched_nets] nets touched ([minutes])"
+puts "eco_route: [llength $new_cells] buffers inserted or upsized, [llength $clock_moves] macro clocks moved,\
+    [llength $touched_nets] nets touched ([minutes])"
 
 # Collect shapes near the buffers
 set search_margin 17000
@@ -198,6 +321,14 @@ foreach inst [$block getInsts] {
 # power via stacks and of clock, large and timing-critical nets: the site
 # with the fewest wires to reroute, then the most free M2 tracks over its
 # pins, then the nearest.
+set barred_sites {}
+if {[file exists $reports/eco_route_barred_sites.txt]} {
+    foreach entry [read_names $reports/eco_route_barred_sites.txt] {
+        lassign $entry cell x y
+        dict set barred_sites "$cell $x $y" 1
+    }
+}
+puts "eco_route: [dict size $barred_sites] sites barred by earlier starts of round 1"
 set ripped {}
 foreach cell $new_cells {
     set inst [$block findInst $cell]
@@ -224,6 +355,7 @@ foreach cell $new_cells {
             foreach site [free_sites $block $occupied $target_x $target_y $site_reach \
                               [expr {$row_reach * $height}] $width] {
                 lassign $site x y orient
+                if {[dict exists $barred_sites "$cell $x $y"]} continue
                 set pins [pin_boxes [$inst getMaster] $x $y $orient]
                 lassign [site_blockers [list $x $y [expr {$x + $width}] [expr {$y + $height}]] $pins $nearby] \
                     verdict nets free
@@ -272,7 +404,8 @@ check_placement -verbose
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places_before $name] && [dict get $places_before $name] ne [$inst getLocation]} {
+    if {[dict exists $places_before $name] && ![dict exists $new_cell_names $name]
+        && [dict get $places_before $name] ne [$inst getLocation]} {
         incr moved
         puts "eco_route: cell $name moved from [dict get $places_before $name] to [$inst getLocation]"
     }

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set ::clock_tree_built 1
-set stage_input $flow_build/12_eco_route.odb
+set stage_input $flow_build/12_eco_post.odb
 source flow/load.tcl
 
 # Fill every gap in every row. Decap cells would break spacing to the

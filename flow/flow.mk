@@ -24,8 +24,8 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(CONSTRAINTS) $(TECH_LEF)
 
 .PHONY: platform check-stack check-stack-fails synth floorplan taps pdn scan-swap \
         global-place scan-stitch place check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
-        signoff-early route-probe cts global-route detail-route eco eco-route fill final gds layout views \
-        check-eco-swaps-fails
+        signoff-early route-probe cts global-route detail-route eco eco-route eco-post fill final gds layout views \
+        check-eco-swaps-fails check-eco-post-fails
 
 # Seven-metal platform
 platform:
@@ -112,6 +112,10 @@ eco: detail-route
 	      --swaps $(FLOW_BUILD)/reports/eco_vt_swaps.txt --out $(FLOW_BUILD)/12_eco.odb && \
 	    $(OPENROAD) flow/eco_extract.tcl'
 
+# List the clock pins over 60 ps at TT of a routed and extracted database
+CLOCK_SLEW_AT_TT = ODB=$(FLOW_BUILD)/$(1).odb SPEF=$(FLOW_BUILD)/$(1).spef OUT=$(FLOW_BUILD)/reports/$(2) \
+  $(OPENROAD) scripts/clock_slew.tcl
+
 # Routed ECO: buffers on nets over the slew limit and on hold endpoints under
 # a 1 ps margin, placed and routed on the routed database
 # (flow/eco_route.tcl, whose first round inserts the buffers with
@@ -120,16 +124,43 @@ eco: detail-route
 # router violations on the nets that it touched, having written its routed
 # database and listed the nets in and beside those violations; the stage
 # then runs it again, and the next round routes those nets again on that
-# database.
+# database. Round 1 exits with status 4 when its violations lie beside its
+# new cells, having barred their sites; the stage then runs round 1 again.
 eco-route: eco
-	@$(STAGE) eco_route --inputs flow/eco_route.tcl flow/eco_route_insert.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef \
+	@$(STAGE) eco_route --inputs flow/eco_route.tcl flow/eco_route_insert.tcl scripts/clock_slew.tcl $(FLOW_COMMON) $(FLOW_BUILD)/12_eco.odb $(FLOW_BUILD)/12_eco.spef \
 	  flow/reports.tcl flow/extract.tcl --outputs $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef \
+	  $(FLOW_BUILD)/reports/eco_route_changed_nets.txt \
 	  --log $(FLOW_BUILD)/logs/eco_route.log \
-	  -- sh -c 'round=1; while :; do ECO_ROUTE_ROUND=$$round $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	  -- sh -c '$(call CLOCK_SLEW_AT_TT,12_eco,eco_route_clock_slew.txt) || exit 1; \
+	    rm -f $(FLOW_BUILD)/reports/eco_route_barred_sites.txt; \
+	    round=1; while :; do ECO_ROUTE_ROUND=$$round ECO_ROUTE_CLOCK_SLEW=$(FLOW_BUILD)/reports/eco_route_clock_slew.txt \
+	    $(OPENROAD) flow/eco_route.tcl; status=$$?; \
+	    if [ $$status -eq 4 ]; then round=1; continue; fi; \
 	    [ $$status -eq 3 ] || exit $$status; round=$$((round + 1)); done'
 
-fill: eco-route
-	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco_route.odb,$(FLOW_BUILD)/13_fill.odb)
+# Post-route ECO: the ECO's Vt rounds again on the routed ECO's result, and
+# SLVT leaf drivers for clock pins over the 60 ps limit at TT, which a
+# session of the typical corner lists. The stage stops the flow when a
+# setup, hold or slew miss, or a clock pin over the limit at TT, lies on a
+# net that the routed ECO changed (flow/eco_extract.tcl).
+eco-post: eco-route
+	@$(STAGE) eco_post --inputs flow/eco.tcl flow/eco_swaps.py flow/eco_extract.tcl scripts/clock_slew.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/12_eco_route.odb $(FLOW_BUILD)/12_eco_route.spef $(FLOW_BUILD)/reports/eco_route_changed_nets.txt \
+	  flow/reports.tcl flow/extract.tcl --outputs $(FLOW_BUILD)/12_eco_post.odb $(FLOW_BUILD)/12_eco_post.spef \
+	  --log $(FLOW_BUILD)/logs/eco_post.log \
+	  -- sh -c '$(call CLOCK_SLEW_AT_TT,12_eco_route,eco_post_clock_slew_before.txt) && \
+	    ECO_STAGE=eco_post ECO_CLOCK_SLEW=$(FLOW_BUILD)/reports/eco_post_clock_slew_before.txt $(OPENROAD) flow/eco.tcl && \
+	    $(OPENROAD_PYTHON) flow/eco_swaps.py --routed $(FLOW_BUILD)/12_eco_route.odb \
+	      --swaps $(FLOW_BUILD)/reports/eco_post_vt_swaps.txt --out $(FLOW_BUILD)/12_eco_post.odb && \
+	    ECO_STAGE=eco_post $(OPENROAD) flow/eco_extract.tcl && \
+	    $(call CLOCK_SLEW_AT_TT,12_eco_post,eco_post_clock_slew.txt) && \
+	    made=$$(awk '"'"'NR == FNR { if ($$1 !~ /^#/) changed[$$1] = 1; next } ($$3 in changed)'"'"' \
+	      $(FLOW_BUILD)/reports/eco_route_changed_nets.txt $(FLOW_BUILD)/reports/eco_post_clock_slew.txt) && \
+	    if [ -n "$$made" ]; then echo "$$made"; \
+	      echo "eco_post: clock pins over 60 ps at TT on nets that the routed ECO changed"; exit 1; fi'
+
+fill: eco-post
+	$(call openroad_stage,fill,$(FLOW_BUILD)/12_eco_post.odb,$(FLOW_BUILD)/13_fill.odb)
 
 final: fill
 	$(call openroad_stage,final,$(FLOW_BUILD)/13_fill.odb flow/reports.tcl flow/extract.tcl,\
@@ -215,6 +246,31 @@ views: gds
 
 # Show that the ECO's swap step refuses a swap to another cell (needs the
 # routed database)
+# Show that the post-route ECO's judgement stops the flow: the routed
+# database, with its setup misses, is judged as the post-route result with
+# every net listed as changed by the routed ECO, and a TT clock listing of
+# two pins, one of them on a listed leaf net
+ECO_JUDGE_TEST = $(FLOW_BUILD)/tests/eco_judge
+check-eco-post-fails: detail-route
+	rm -rf $(ECO_JUDGE_TEST) && mkdir -p $(ECO_JUDGE_TEST)/reports
+	cp $(FLOW_BUILD)/11_route.odb $(ECO_JUDGE_TEST)/12_eco_post.odb
+	$(OPENROAD_PYTHON) -c 'import odb, sys; db = odb.dbDatabase.create(); odb.read_db(db, sys.argv[1]); \
+	  open(sys.argv[2], "w").write("".join(n.getName() + "\n" for n in db.getChip().getBlock().getNets() if not n.isSpecial()))' \
+	  $(FLOW_BUILD)/11_route.odb $(ECO_JUDGE_TEST)/reports/eco_route_changed_nets.txt > $(ECO_JUDGE_TEST)/nets.log 2>&1
+	FLOW_BUILD=$(ECO_JUDGE_TEST) ECO_STAGE=eco_post $(OPENROAD) flow/eco_extract.tcl > $(ECO_JUDGE_TEST)/judge.log 2>&1; status=$$?; \
+	  grep "^eco_post: .*misses" $(ECO_JUDGE_TEST)/judge.log | tail -n 3; \
+	  if [ $$status -ne 0 ] && grep -q "misses lie on nets that the routed ECO changed" $(ECO_JUDGE_TEST)/judge.log; then \
+	    echo "check-eco-post-fails: the setup misses on changed nets stopped the judgement as expected"; \
+	  else echo "check-eco-post-fails: FAIL, the setup misses on changed nets were not caught (status $$status)"; exit 1; fi
+	printf 'u_test/CLK 64.3 clknet_test BUFx8_ASAP7_75t_L 7\nu_other/CLK 61.0 clknet_other BUFx8_ASAP7_75t_L 5\n' \
+	  > $(ECO_JUDGE_TEST)/clock_slew.txt
+	printf '# changed nets\nclknet_test\n' > $(ECO_JUDGE_TEST)/clock_changed.txt
+	made=$$(awk 'NR == FNR { if ($$1 !~ /^#/) changed[$$1] = 1; next } ($$3 in changed)' \
+	  $(ECO_JUDGE_TEST)/clock_changed.txt $(ECO_JUDGE_TEST)/clock_slew.txt); \
+	  if [ "$$made" = "u_test/CLK 64.3 clknet_test BUFx8_ASAP7_75t_L 7" ]; then echo "$$made"; \
+	    echo "check-eco-post-fails: the clock pin over 60 ps at TT on a listed net was caught as expected"; \
+	  else echo "check-eco-post-fails: FAIL, the clock pins over 60 ps at TT were not caught"; exit 1; fi
+
 check-eco-swaps-fails: detail-route
 	mkdir -p $(FLOW_BUILD)/tests
 	$(OPENROAD_PYTHON) flow/eco_swaps.py --routed $(FLOW_BUILD)/11_route.odb --swaps tests/cases/eco_bad_swaps.txt \
