@@ -1023,7 +1023,8 @@ time. A queue qualifies for its next prefetch when a frame takes a
 descriptor, so its line is due one frame interval or less after the window
 plus the 8 cycles that the block adds for the wait to the request. The table
 gives the frames that the testbench loses on the RTL handed over, at 16
-traffic phases for each case (the Verification document, Frames lost). A
+traffic phases for each case or at the traffic starts that the row names
+(the Verification document, Frames lost). A
 busy queue takes three frames in four beside 16 slow queues that take one frame in 64 each, with ``DEMAND_WINDOW``
 at its reset value. Every other case of the table in the Verification
 document loses no frame.
@@ -1040,7 +1041,13 @@ document loses no frame.
      - 16
      - 64
      - up to 4 at 4 of 16 phases
-   * - the same
+   * - the same, on rings that the host fills one after another while the
+       frames arrive
+     - 32
+     - 192
+     - 1 at each of 6 starts, and at about one start in four from 2,200 to
+       2,440 cycles after the reset release
+   * - the same, on full rings
      - 32
      - 160
      - 1 at 2 of 16 phases
@@ -1062,5 +1069,10 @@ At 32 slots, the reset window is 52 to 64 cycles longer than the round
 trip, so the busy queue's demand keeps five or six of its lines staged. A
 slow queue of demand 1 that qualifies when the slots are full then waits
 for a free slot beyond its slack of about 80 cycles, and its next frame
-finds no descriptor. With ``DEMAND_WINDOW`` at the round trip plus 16, the
-case at 160 cycles loses no frame. These cases are listed misses.
+finds no descriptor. At the supported 192 cycles the same happens when the
+host fills its rings one after another: a slow queue of demand 1 waits
+about 58 cycles for a slot, past its slack, while the busy queue is short
+and takes each slot that frees. With ``DEMAND_WINDOW`` at the round trip
+plus 16, the cases at 160 and 192 cycles lose no frame, and the busy queue
+loses none at the supported round trip at 16, 32 and 48 slots. These cases
+are listed misses.

@@ -610,6 +610,13 @@ make targets run.
      - 64
      - 96, reset value
      - phases 3, 5 and 12, start 2,256
+   * - 16
+     - 8
+     - ``busy_queue``
+     - busy queue
+     - 64
+     - 80
+     -
    * - 32
      - 1
      - ``single``
@@ -645,6 +652,27 @@ make targets run.
      - 192
      - 224, reset value
      - starts 2,244 and 2,365
+   * - 32
+     - 6
+     - ``busy_queue``
+     - busy queue
+     - 192
+     - 208
+     -
+   * - 32
+     - 7
+     - ``busy_queue``
+     - busy queue, rings filled one after another, acknowledgements after 10 to 40 cycles
+     - 192
+     - 224, reset value
+     - starts 2,307, 2,337, 2,382, 2,393, 2,429 and 2,433
+   * - 32
+     - 8
+     - ``busy_queue``
+     - the same, acknowledgements after 25 cycles
+     - 192
+     - 224, reset value
+     - the same starts
    * - 48
      - 1
      - ``single``
@@ -673,6 +701,13 @@ make targets run.
      - 320
      - 352, reset value
      -
+   * - 48
+     - 5
+     - ``busy_queue``
+     - busy queue
+     - 320
+     - 336
+     -
 
 Every case must lose no frame at any phase or fixed start. The run prints
 each point's loss as it ends and a table of its cases at the end. A point
@@ -696,8 +731,19 @@ on either of those RTLs and run only in the full sweep, which
 busy queue lost frames in a testbench outside the project, counted as
 above. At 16
 slots start 2,256 loses a frame on the RTL of b1097a4 (see Frames lost).
-At 32 slots the two starts lose a frame each on the RTL of 4e23aac and none
-on b1097a4 (see Before the mend).
+At 32 slots the two starts of case 5 lose a frame each on the RTL of
+4e23aac and none on b1097a4 (see Before the mend).
+
+In cases 7 and 8 the host does not wait for full rings. From the last
+queue enable it offers a doorbell on every ``pcie_clk`` edge to each ring
+that has room, lowest queue first, while 40 or fewer doorbells wait, so the
+rings fill one after another. At start 2,382 the rings of queues 4 to 32
+hold 400 descriptors at the first frame, queue 36 holds 332, queues 40 to
+64 hold 8 to 12, and queue 68 none. The six starts are those of a scan from
+2,200 to 2,440, one edge apart, at which a slow queue loses a frame on the
+RTL of b1097a4, one for each queue that lost (queues 8, 20, 52, 60, 64 and
+68). ``+rate_ack_seed=N`` draws the acknowledgement delays of case 7 from
+another sequence.
 
 Model scenarios
 ---------------
@@ -901,7 +947,7 @@ The table lists every case of the runs in this section in which the design
 loses frames. In the sign-off runs these are ``slots`` and the light sweep
 of ``busy_queue``. ``bench-slots48`` lists ``slots`` as a miss,
 ``bench-rates16`` lists ``busy_queue`` and ``bench-slots32`` lists
-``single``. The other cases show only under a margin or slot count that
+``single`` and ``busy_queue``. The other cases show only under a margin or slot count that
 those runs do not use.
 
 .. list-table::
@@ -926,6 +972,12 @@ those runs do not use.
    * - ``busy_queue``
      - 16 slots, busy queue at round trip 64, reset window (case 7)
      - up to 4 frames at 4 of 16 phases
+   * - ``busy_queue``
+     - 32 slots, busy queue at round trip 192, reset window, rings filled
+       one after another (cases 7 and 8)
+     - 1 frame at each of the 6 fixed starts, in both cases: queue 8 at
+       start 2,307, 64 at 2,337, 60 at 2,382, 20 at 2,393, 52 at 2,429 and
+       68 at 2,433
    * - ``single``
      - 32 slots, busy queue at round trip 160, reset window (case 3)
      - 1 frame at 2 of 16 phases
@@ -939,22 +991,29 @@ those runs do not use.
 The other cases of ``single`` and ``busy_queue`` lose no frame at any phase
 or fixed start of the full sweep. Every frame lost in the rate cases has
 reason 1 and is a frame of a slow queue. The Interface document lists these
-three cases as rate losses.
+four cases as rate losses.
 
 At 16 slots start 2,256 loses a frame at some clock alignments and two at
 others, and never the three frames of the outside testbench. A scan of
 ``+rate_clock_alignment`` over all 250 alignments at that start lost 1 frame
 at 139 of them and 2 at the other 111.
 
-At 32 slots the busy queue at the supported round trip (case 5) loses no
-frame in this bench. The outside starts of 2,244 and 2,365 lose none at
-the default alignment, and 2,244 loses none at any of the 250 alignments.
-Nor does any start from 2,240 to 2,471 or from 4,520 to 4,751, one edge
-apart, at the default alignment, or any of the 16 phases. The first of
-those two windows has the rings still filling, and the second starts after
-the last phase start on full rings. The case runs at those two
-starts in ``busy_queue`` at 32 slots, and passes there. On the RTL of
-4e23aac the same two starts lose a frame each (see Before the mend).
+At 32 slots the busy queue at the supported round trip loses no frame
+while the host fills its rings side by side (case 5). The outside starts
+of 2,244 and 2,365 lose none at the default alignment, and 2,244 loses none
+at any of the 250 alignments. Nor does any start from 2,240 to 2,471 or
+from 4,520 to 4,751, one edge apart, at the default alignment, or any of
+the 16 phases. With the rings filled one after another (cases 7 and 8) it
+loses one frame of a slow queue at 58 of the 241 starts from 2,200 to
+2,440 with random acknowledgements and at 50 with acknowledgements after
+25 cycles, at the default alignment. Start 2,382 loses measured frame
+3,480, of queue 60, at edge 17,348 at all 250 alignments in both cases, and
+in case 7 with 16 acknowledgement seeds at 16 alignments each; the other
+five starts lose their frame at 30 to 32 of 32 alignments. On full rings
+the 16 phases of both cases lose none. With ``DEMAND_WINDOW`` at the round
+trip plus 16 (case 6, and cases 7 and 8 in a copy of the bench with that
+window) the busy queue loses no frame at 16, 32 and 48 slots. On the RTL
+of 4e23aac the starts of case 5 lose a frame each (see Before the mend).
 
 Round trip and phase sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1125,8 +1184,8 @@ Slot counts
 ~~~~~~~~~~~
 
 The three make targets ran with the default settings, four build threads
-and two runs at a time, beside the layout run. The times include the
-build.
+and two runs at a time, on the bench of 8eef8ca, beside a layout run. The
+times include the build.
 
 .. list-table::
    :header-rows: 1
@@ -1138,17 +1197,18 @@ build.
      - ``single`` and ``busy_queue``
    * - ``bench-rates16``
      - pass, ``busy_queue`` a listed miss
-     - 308 s
-     - ``single`` passes in 129 s. ``busy_queue`` fails in 30 s.
+     - 343 s
+     - ``single`` passes in 175 s. ``busy_queue`` fails in 72 s, 1 of 2
+       cases losing frames.
    * - ``bench-slots32``
-     - pass, ``single`` a listed miss
-     - 266 s
-     - ``single`` fails in 118 s, 2 of 4 cases losing frames.
-       ``busy_queue`` passes in 37 s.
+     - pass, ``single`` and ``busy_queue`` listed misses
+     - 288 s
+     - ``single`` fails in 115 s, 2 of 4 cases losing frames.
+       ``busy_queue`` fails in 159 s, 2 of 4 cases losing frames.
    * - ``bench-slots48``
      - pass, ``slots`` a listed miss
-     - 197 s
-     - ``single`` passes in 76 s and ``busy_queue`` in 34 s.
+     - 251 s
+     - ``single`` passes in 103 s and ``busy_queue`` in 82 s.
 
 In ``bench-slots48`` the eleven other runs pass, and ``slots`` loses 13
 frames on the new queues after the traffic shift. Each of the ten runs other
@@ -1180,6 +1240,15 @@ not listed loses no frame at any point.
      - 4, busy queue at round trip 172, reset window
      - 0 0 0 0 0 0 0 0 0 0 1 0 0 3 2 0
      - 3 of 16
+   * - 32
+     - 7, busy queue at round trip 192, reset window, rings filled one
+       after another, acknowledgements after 10 to 40 cycles
+     - 0 at every phase, then 1 1 1 1 1 1
+     - 6 of 22
+   * - 32
+     - 8, the same with acknowledgements after 25 cycles
+     - 0 at every phase, then 1 1 1 1 1 1
+     - 6 of 22
 
 Before the mend
 ~~~~~~~~~~~~~~~
