@@ -272,6 +272,33 @@ without fill, with flops at their scan size where the stage has swapped them.
      - 0 (first route, after 5 extra iterations)
      - 0 after 10 iterations; the routed ECO leaves no router violation on the nets that it touched after round 4 of 4
      - utilization 57.9% final
+   * - `deep_queue_hold`_
+     - synthesis; a scheduler rule that holds deep queues back while few slots are free, on the RTL of b1097a4, not merged
+     - 16
+     -
+     -
+     -
+     -
+     -
+     - 17,789.6 (synthesis, +55.3 over b1097a4; 17,737.3 from the same logic with other line numbers)
+   * - `macro_clock_route`_
+     - ``make gds`` and ``make views`` from an empty build folder with the flow of 2d2f10f, own checks and signoff's timing checks alone: macro clock moved a tree level up, clock leaf driver upsized, round 1 started again with a site barred, post-route ECO; no whole sign-off run
+     - 16
+     - -27.9 (after the ECO, 9 endpoints); +1.8 (after the routed ECO and final)
+     - -0.13 (after the ECO); 0.0 (final)
+     - +0.9 (final, FF)
+     - 0 (first route, after 5 extra iterations)
+     - the routed ECO leaves no router violation on the nets that it touched after round 1, started again once; DRC not run
+     - utilization 57.9% final
+   * - `lowest_depth_hold`_
+     - bench and synthesis; scheduler rules on top of `deep_queue_hold`_ that hold queues deeper than recent fetches, not merged
+     - 16, 32, 48
+     -
+     -
+     -
+     -
+     -
+     - 17,849.5 to 17,976.6 (synthesis of three rules)
 
 .. _trial_synthesis: trial_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -299,6 +326,9 @@ without fill, with flops at their scan size where the stage has swapped them.
 .. _fetch_order_route: fetch_order_route.rst
 .. _thread_count: thread_count.rst
 .. _clean_checkout_route: clean_checkout_route.rst
+.. _deep_queue_hold: deep_queue_hold.rst
+.. _macro_clock_route: macro_clock_route.rst
+.. _lowest_depth_hold: lowest_depth_hold.rst
 
 Hold is at the fast corner, before the clock tree unless marked. Overflow is
 the gcell overflow of a global route with no extra iterations (the route
