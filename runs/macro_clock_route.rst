@@ -144,3 +144,23 @@ Figures
    * - worst clock slew at TT (ps)
      - 64.3
      - 40.6
+
+Sign-off
+--------
+
+The whole sign-off run with ``--record`` did not run on this layout. Its
+timing checks ran alone (``signoff run --only
+slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics -j
+10``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1614 s
+   PASS  parasitics   3 of 3 items passed, 1619 s
+   PASS  slack        36 of 36 items passed, 1620 s
+   PASS  corners      11 of 11 items passed, 1620 s
+
+The worst slew at SS is 305.8 ps at ``place20876/A``, against 320 ps. The
+own checks and their failing cases, and the floorplan check, ran on the
+final database and pass. DRC, LVS, IR drop, power, the netlist checks,
+gatesim and the record were not run on this layout.
