@@ -38,22 +38,22 @@ made.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run of `make signoff`, [macro clock route](runs/macro_clock_route.rst) |
+| one frame every two cycles (`bench_frame_interval_cycles` at most 2.0) | 2.000 with no discard at the 57-cycle workload round trip; gatesim passes `workload` on the synthesized and the final netlist | whole sign-off run of 6d0931c on an earlier layout of the same RTL (`runs/signoff.csv`), [macro clock route](runs/macro_clock_route.rst) |
 | accept to command at most 9 cycles (`bench_command_latency_cycles`) | 8 | bench `+test=latency`, same run |
-| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run of `make signoff`; [clean checkout route](runs/clean_checkout_route.rst) |
-| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 48 slots and, on full rings, at 32 slots, and by every case with `DEMAND_WINDOW` at the round trip plus 16, at all 16 traffic phases. `single` passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start at 16 slots and 64 cycles, and 1 frame at each of its 6 fixed starts at 32 slots and 192 cycles when the host fills its rings one after another; at 32 slots the busy queue also loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48` on 8eef8ca; gatesim of the whole sign-off run of `make signoff` |
+| about 50,000 logic cells; `FETCH_SLOTS` from 16 to 48 nearest to it | 122,048 logic cells at 32 slots, so `FETCH_SLOTS` = 16; 129,980 at 16 with the RTL of 3ac1294 (signoff's size check passes against its bound of 1.5 times the planned 100,000 logic cells); synthesis of b1097a4 gives 140,731 standard cells with the flow's own count | [trial synthesis](runs/trial_synthesis.rst), RTL of 1a7cf7d; size check of the whole sign-off run of 6d0931c; [clean checkout route](runs/clean_checkout_route.rst) |
+| sustained rate at the supported host fetch round trip (`8 * (S - 4) - 32`, 64 cycles at 16 slots) | met by `workload` at its 57 cycles, by every 16-queue case, by the busy queue at 48 slots and, on full rings, at 32 slots, and by every case with `DEMAND_WINDOW` at the round trip plus 16, at all 16 traffic phases. `single` passes on the final netlist. Listed misses: `slots` (32 queues that turn a line together) loses 25 frames; `busy_queue`, the busy queue beside 16 slow queues with the reset window, loses up to 4 frames at 4 of 16 phases and 1 at its fixed start at 16 slots and 64 cycles, and 1 frame at each of its 6 fixed starts at 32 slots and 192 cycles when the host fills its rings one after another; at 32 slots the busy queue also loses 1 frame at 2 of 16 phases at 160 cycles and up to 3 at 3 of 16 phases at 172 cycles | Interface, Rates; Verification, Frames lost; `make bench-rates16 bench-slots32 bench-slots48` on 8eef8ca; gatesim of the whole sign-off run of 6d0931c on an earlier layout of the same RTL |
 | outline 4:1 at 52% utilization, fixed at RTL freeze | die 480.60 x 123.39 um (59,301 um2), core 476.28 x 119.07 um, as recorded at freeze (5367451). Utilization 57.9% at the end of the flow, under the floorplan check's limit of 58% | `check_floorplan` on the final database, [macro clock route](runs/macro_clock_route.rst) |
 | core_clk 850 MHz | +1.8 ps at SS with no endpoint failing, the flow's own figure at the end of the flow (0.0 ps TNS); signoff's slack check passes in every mode at SS, TT and FF | [macro clock route](runs/macro_clock_route.rst) |
 | hold at the fast corner | +0.9 ps at FF and +22.9 ps at SS, the flow's own figures at the end of the flow; signoff's slack check passes | [macro clock route](runs/macro_clock_route.rst) |
 | pcie_clk 500 MHz | estimated +796.5 ps at the end of the flow | [macro clock route](runs/macro_clock_route.rst) |
 | global route without overflow | met: the first route ends with no overflow after 5 of 30 extra iterations | [clean checkout route](runs/clean_checkout_route.rst) |
-| clean DRC and LVS | not run on this layout. The router leaves no violation on the nets that the routed ECO touched, and its checker reports 531 on the die, those of the route before the ECO | [clean checkout route](runs/clean_checkout_route.rst), [macro clock route](runs/macro_clock_route.rst); whole sign-off run of `make signoff` |
+| clean DRC and LVS | not run on this layout. The router leaves no violation on the nets that the routed ECO touched, and its checker reports 531 on the die, those of the route before the ECO | [clean checkout route](runs/clean_checkout_route.rst), [macro clock route](runs/macro_clock_route.rst) |
 | grid on M6 and M7 only, sized against 3% IR | the own check, which also counts the via landings, reads M6 7.0%, M7 24.1% of the track length | `check-grid-share` on the final database |
 | 16 scan chains, 15 on core_clk within 5% | 15 x 1,389 flops, 80 on pcie_clk; the scan shift simulation passes 64 bits through each of the 16 chains (20,915 flops) of the final netlist | floorplan check and `check-scan-shift` on the final database |
 | SLVT at most 25% of instances | 7.4% of 154,328 logic cells (11,469) | `check-slvt-share` |
-| clock slew at most 60 ps at TT (signoff's clocks check) | worst 40.6 ps, no clock pin over 60 ps of 20,926, by `scripts/clock_slew.tcl` in the post-route ECO stage. | whole sign-off run of `make signoff`; `scripts/clock_slew.tcl` in the post-route ECO stage |
+| clock slew at most 60 ps at TT (signoff's clocks check) | worst 40.6 ps, no clock pin over 60 ps of 20,926, by `scripts/clock_slew.tcl` in the post-route ECO stage. | `scripts/clock_slew.tcl` in the post-route ECO stage; signoff's clocks check had not ended on this layout |
 | skew and insertion delay (own report) | core_clk 284.5 to 477.4 ps at the registers (192.9 ps spread), macros 298.9 to 451.2 ps; pcie_clk 61.9 to 78.6 ps | `check-clock-tree` |
-| static IR drop at most 3% per rail, power, slew and capacitance | IR drop and power not run on this layout. No pin over the slew limit at SS or FF after extraction in the post-route ECO stage, and signoff's electrical check passes (worst slew 305.8 ps at SS against 320 ps). | whole sign-off run of `make signoff`, [macro clock route](runs/macro_clock_route.rst) |
+| static IR drop at most 3% per rail, power, slew and capacitance | IR drop and power not run on this layout. No pin over the slew limit at SS or FF after extraction in the post-route ECO stage, and signoff's electrical check passes (worst slew 305.8 ps at SS against 320 ps). | signoff `--only` timing checks, [macro clock route](runs/macro_clock_route.rst) |
 | nothing above M7 | no shape above M7 and no unknown layer in the GDS | `check-gds-layers` |
 
 The own checks (`make own-checks own-checks-fails`) and the floorplan
